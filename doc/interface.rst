@@ -176,18 +176,21 @@ reset values.
    * - 0x03
      - ``LOOP_GAIN``
      - RW
-     - 0x00020C05
+     - 0x00040C04
      - [4:0] ``KP_SHIFT``, [12:8] ``KI_SHIFT``, [19:16] ``PILOT_SHIFT``
    * - 0x04
      - ``SOF_THRESHOLD``
      - RW
-     - 0x00001000
-     - [15:0] SOF correlation magnitude threshold
+     - 0x00005024
+     - [7:0] ``SOF_CANDIDATE``, least SOF magnitude of a candidate header
+       (at most 50); [15:8] ``SOF_HEADER``, least SOF and PLS pair magnitude
+       of a header (at most 114)
    * - 0x05
      - ``PILOT_THRESHOLD``
      - RW
-     - 0x00000600
-     - [15:0] pilot correlation magnitude threshold
+     - 0x00000B00
+     - [15:0] pilot correlation magnitude threshold (the specification's
+       Trial correlator section gives the expected magnitude)
    * - 0x06
      - ``SCRAMBLE_X``
      - RW
@@ -196,17 +199,17 @@ reset values.
    * - 0x07
      - ``SCRAMBLE_XS``
      - RW
-     - code 0
+     - 0x01008
      - [17:0] ``x`` state at ``n`` + 131072
    * - 0x08
      - ``SCRAMBLE_YS``
      - RW
-     - code 0
+     - 0x2FAA8
      - [17:0] ``y`` state at 131072
    * - 0x09
      - ``HEADER_RADIUS``
      - RW
-     - 0x00000180
+     - 0x00000100
      - [9:0] header and pilot decision radius, interpolator units
    * - 0x0A
      - ``LAG_MIN``

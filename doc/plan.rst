@@ -235,6 +235,61 @@ corrected a second time.
 Each symbol carries its tags down the pipeline: lane, index in the frame,
 header, first symbol of a slot, pilot, and the frame's PLS code.
 
+The accumulator keeps ``P`` relative to the window, as ``P - 4 win_word - 1``,
+so every check of a symbol is a comparison of four bits. It computes the
+updates for no step, one step and two steps in parallel, and the decision of
+a cycle only selects among them. This sets the cycle relations below, which
+the model must follow to match the RTL bit for bit. Cycle ``c`` is the cycle that ends at the edge where the accumulator
+registers are loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rule
+   * - Update
+     - ``P`` becomes ``P + k T + corr``, where ``k`` is the number of symbols
+       emitted in cycle ``c``, ``T`` is the period estimate of cycle ``c - 1``
+       and ``corr`` the correction presented in cycle ``c``
+   * - Window
+     - The symbol at ``n`` fits when ``1 <= n - 4 win_word <= 9``.
+       ``win_advance`` is raised in cycle ``c + 1`` when the symbol at hand
+       after the update has ``5 <= n - 4 win_word <= 16``.
+   * - Rewind
+     - When a correction leaves the symbol at hand behind the window
+       (``n - 4 win_word < 1``) or far ahead of it (``n - 4 win_word > 16``),
+       ``win_restart`` restarts the window at word ``(n - 1) >> 2`` and no
+       symbol leaves in that cycle
+   * - Lag
+     - A symbol is emitted only if ``n + 2 <= write_pointer - LAG_MIN``, with
+       the write pointer of cycle ``c - 2``
+   * - Dwell end
+     - ``dwell_end_valid`` is held from its first cycle to the next restart
+       and applies from the second cycle after it. The frame ends when its
+       next symbol fits the window and has ``n + 2 >= dwell_end_index``.
+   * - Frame start
+     - ``frame_go`` is taken in a cycle with ``frame_done`` high. After a
+       restart no symbol leaves in the next cycle, and the window restarts at
+       word ``(n - 1) >> 2`` in the cycle of ``frame_go``.
+   * - Frame end
+     - ``frame_done`` rises in the cycle after the frame's last symbol or after
+       the cycle in which the dwell end was found
+   * - Corrections after a restart
+     - A correction presented in the 20 cycles after a restart comes from
+       the previous dwell and is dropped
+   * - Pilot correction
+     - For the symbol emitted in cycle ``c`` with index ``pilot_symbol``, the
+       difference ``P_pilot - P`` is registered at the end of cycle ``c``, the
+       shifted value at the end of cycle ``c + 1``, and it is added to ``P``
+       in the update of cycle ``c + 2``. It is dropped while
+       ``PILOT_CORRECT`` is low.
+
+The pilot measurement (``pilot_valid``) can arrive at any time before its
+symbol and is forgotten at the end of the frame. The slot tag marks the first
+symbol of the header and of each data slot, never a pilot symbol. Two frames
+are always at least one cycle apart, which costs less than 1% of the
+throughput because a frame has at least 180 symbols.
+
 Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~
 
@@ -256,6 +311,15 @@ I and, separately, Q. For samples ``a = x(n-1)``, ``b = x(n)``, ``c = x(n+1)``,
 
 ``y`` is four times the interpolated sample (1365/2048 is 4/6 to within 0.02%),
 saturated to s12. The east output saturates ``y`` to s10.
+
+The interpolator registers the four coefficients first and then performs one
+multiplication with its following addition per cycle (``h3 + V2``, ``h2 +
+V1``, ``h1 + V0``), followed by the scaling. Its latency is five cycles from
+the accumulator's output register to its own output register. No
+intermediate value can overflow, because ``|V3| <= 1020``, ``|V2|`` and
+``|V1|`` are at most 1530, the sums fit s13 and ``y6`` fits s14. Every
+multiplier has its own copy of ``mu``, which keeps the fan-out of each
+fraction register small.
 
 APSK slicer
 ~~~~~~~~~~~
@@ -289,6 +353,15 @@ radius ``HEADER_RADIUS``. The frame's ring set takes effect when the frame's
 first data symbol reaches step 3, and each symbol carries its own ring fields
 from there on.
 
+The slicer's latency is ten cycles, given stage by stage in the table of the
+decision loop. ``COS`` and ``SIN`` are read from one quarter-wave table of 257
+entries. The table gives exactly the values defined above, because ``2047
+cos(2 pi i / 1024)`` is never half an integer. The phase ``phi`` of a symbol is
+sampled at phase removal and travels with the symbol to step 5. The slicer
+raises ``params_swap`` while the frame's first symbol is in its fourth stage,
+so ``param_table`` switches sets at the edge before that symbol reaches ring
+selection.
+
 Mueller-Muller detector
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -305,6 +378,11 @@ symbol of a dwell has no predecessor and gives no error. The two errors of a
 cycle are summed, and ``e_out = (e_a + e_b) >>> 10`` saturated to s16 is passed
 on with a valid flag. Sampling late gives a negative error on average.
 
+The detector takes three cycles: the eight products, the error of each pair,
+and the sum with its shift and saturation. Only a reset makes it forget the
+previous symbol. A dwell's first symbol starts a new chain whatever came
+before it.
+
 Loop filter
 ~~~~~~~~~~~
 
@@ -313,6 +391,13 @@ saturating) and the phase correction ``(e_out << 16) >>> KP_SHIFT`` is sent to
 the accumulator, once. The period estimate is ``T = PERIOD_NOMINAL + integ``. The
 integrator is cleared when a dwell starts. With ``LOOP_ENABLE`` low the
 detector's errors are ignored and ``T = PERIOD_NOMINAL``.
+
+The integrator is updated in the cycle after the error arrives, and the
+correction and ``T`` are registered together one cycle later. The correction
+is saturated to s26, because ``KP_SHIFT`` below 6 can exceed it, and ``T`` is
+saturated to 0 to ``2^26 - 1``. While ``LOOP_ENABLE`` is low the integrator is
+held at zero, so the loop starts from ``PERIOD_NOMINAL`` when you enable it.
+A clear also drops the error that is in flight.
 
 Trial correlator and PLS decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,26 +410,43 @@ reduced precision (a cubic Farrow on six-bit samples and a six-bit fraction),
 so each branch keeps up with the 1.30 symbols a cycle that arrive at 2.05
 samples per symbol.
 
-A branch symbol ``z`` is on the input scale (s8): the samples enter as ``x >>>
-2`` and the fraction as ``mu >> 4``, and the interpolator of the symbol lanes
-is used with ``m`` on six bits (``>>> 6`` in place of ``>>> 10``). Each branch
-forms the differential products ``w_k = z_k conj(z_k-1)`` of its symbols and
-correlates the last 25 of them with the 25 differential products of the SOF,
-``C = sum w_k conj(v_k)``, where ``v_k = h_k conj(h_k-1)`` from the known SOF
-symbols with unit components. Its magnitude is ``M = (max(|Re C|, |Im C|) +
-min(|Re C|, |Im C|) / 2) >>> 4``, saturated to u16. A header whose symbols
-have components of amplitude ``A`` gives about ``M = 6.25 A^2``. In search,
-the first branch whose ``M`` exceeds ``SOF_THRESHOLD`` starts a comparison over
-that symbol and the next. The branch and symbol with the largest magnitude give the
-header's position: its sample position, with fraction, is that branch's
+A branch symbol ``z`` comes from the Farrow formula of the symbol lanes on
+six-bit samples (``x >>> 2``) and a six-bit fraction (``mu >> 4``, with ``>>>
+6`` in place of ``>>> 10``), without the final scaling: ``z = y6``, six times
+the six-bit sample. The branches correlate hard decisions, so that no
+multiplier is needed beyond the interpolators and the result does not depend
+on the signal level. The quadrant of ``z`` is ``q = 0`` for ``Re z >= 0, Im z
+>= 0``, 1 for ``Re z < 0, Im z >= 0``, 2 for both negative and 3 for ``Re z >=
+0, Im z < 0``, so that ``q`` grows by one for each quarter turn. The
+differential ``d_k = (q_k - q_k-1) mod 4`` is compared with the SOF's own:
+header symbol ``m`` lies in quadrant ``g_m = (m mod 2) + 2 v_m`` for its bit
+``v_m``, and ``e_k = (g_k - g_k-1) mod 4``. The SOF correlation at a symbol is
+the sum of ``j^((d_k - e_k) mod 4)`` over the 25 differentials of the SOF
+that ends there, and its magnitude is ``M = 2 max(|Re C|, |Im C|) + min(|Re
+C|, |Im C|)``, at most 50. In search, the first branch whose ``M`` reaches
+``SOF_CANDIDATE`` (``SOF_THRESHOLD`` bits 7:0) starts a comparison over that
+symbol and the next; the branch and symbol with the largest ``M`` give a
+candidate header, whose sample position, with fraction, is that branch's
 interpolation position of the header's first symbol.
 
-``pls_decoder`` takes the 90 header symbols of the best branch. It forms the
-phase reference ``R = sum of z_m conj(h_m)`` over the SOF, where ``h_m`` is the
-known SOF symbol, and for each PLS symbol the real value ``u_i =
+The candidate is confirmed on the PLS field. With ``p1 = 0`` the two symbols
+of PLS pair ``i`` (header symbols ``26 + 2i`` and ``27 + 2i``) differ by
+``f_i = (1 + 2 (s_2i ^ s_2i+1)) mod 4`` quarter turns, where ``s`` is the PLS
+scrambling sequence, and ``p1 = 1`` adds a half turn to every pair. The pair
+correlation ``C_P`` is the sum of ``j^((d - f_i) mod 4)`` over the 32 pairs,
+with ``d`` the measured differential within the pair, and ``M_P = 2 max(|Re
+C_P|, |Im C_P|) + min(|Re C_P|, |Im C_P|)``, at most 64. The header is found if
+``M + M_P`` reaches ``SOF_HEADER`` (``SOF_THRESHOLD`` bits 15:8); else the
+candidate is dropped and the search goes on.
+
+``pls_decoder`` takes the 90 soft header symbols of the candidate branch. It
+forms the phase reference ``R = sum of z_m conj(h_m)`` over the SOF, where
+``h_m`` is the known SOF symbol, and for each PLS symbol the real value ``u_i =
 Re(z_26+i conj(h'_i) conj(R))``, where ``h'_i`` is the modulation rotation of
 symbol ``26 + i``. The decoded code is the ``p`` that maximizes ``sum (1 - 2
-c_i(p)) u_i``; a tie goes to the lowest ``p``.
+c_i(p)) u_i``; a tie goes to the lowest ``p``. The decoder works serially, one
+butterfly pass at a time, and has its result within 100 cycles of the last PLS
+symbol.
 
 In track, ``frame_ctrl`` predicts each header and pilot block on the live
 stream from the current frame's length. The branches are centred on the
@@ -354,9 +456,119 @@ windows they are clock-gated. A header found within the window is decoded as
 in search, so consecutive frames with different PLS codes are each decoded. A
 pilot block is matched by ``C = sum z_i j^-R(i) (1 - j)`` over its 36
 symbols, with ``R`` the scrambling phase of each pilot symbol, and the
-magnitude ``max(|Re C|, |Im C|) + min(|Re C|, |Im C|) / 2`` (about ``72 A``,
-saturated to u16) is compared with ``PILOT_THRESHOLD``. For a matched block, the best branch's
+magnitude ``M = max(|Re C|, |Im C|) + min(|Re C|, |Im C|) / 2`` is compared
+with ``PILOT_THRESHOLD``. Symbols whose components have amplitude ``A`` on the
+input scale give ``z`` of amplitude ``1.5 A`` and ``M`` of about ``108 A``. For a matched block, the best branch's
 position, with fraction, is passed to the accumulator as ``P_pilot``.
+
+Live buffer and window
+^^^^^^^^^^^^^^^^^^^^^^
+
+The correlator keeps the last 20 groups of the live stream (160 samples) at
+the branch precision, six bits for I and for Q. The buffer must still hold a
+header's first sample when the search has decided on it: 25 symbols to the
+correlation peak (65 samples at 2.6 samples per symbol), 12 cycles from the
+window to the decision (32 samples at the input rate), half a symbol of
+centring and the group being written add up to about 110 samples. Each cycle
+one group is read into a window of four groups, and the branches take ten
+consecutive samples from sample ``floor(Q) - 1``. The trial period must
+therefore be below 3.0 samples, which covers the 2.05 to 2.6 samples per
+symbol of the requirements with room for the loop. If the trial position
+falls behind the oldest group, the correlator searches again from the newest
+group.
+
+Branch ``b`` sits at ``Q + b T_b`` with ``T_b = floor(T / TRIAL_PHASES)``,
+which a serial divider recomputes every 27 cycles. Slot 0 of a cycle is at
+``Q``, slot 1 at ``Q + T``, and ``Q`` grows by ``2 T``.
+
+Branch pipeline
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Content
+     - Width
+   * - 0
+     - Window of ten samples, ``Q``, symbol count and tags
+     - s6 samples
+   * - 1
+     - Tap choice, ``V3`` to ``V0``, six-bit ``mu``
+     - s10
+   * - 2 to 4
+     - Horner steps
+     - s11, s11, s12
+   * - 5
+     - ``z``, scaled by 1365/2048 and saturated
+     - s8
+   * - 6
+     - ``w = (z_k conj(z_k-1) + 32) >>> 6``; pilot sum
+     - s11; s15
+   * - 7
+     - Sums of the 25 products, negated where the SOF product is
+     - s16
+   * - 8
+     - ``M = 8 (max + min / 2)`` of the sums, which equals the definition
+       above up to the rounding of ``w``
+     - u16
+   * - 9, 10
+     - Largest ``M`` of each slot over the branches, ties to the lower
+       branch
+     - u16
+
+Each branch has its own clock gate (``clock_gate``, test enable on
+``scan_en``). The rest of the correlator is not gated.
+
+Header decision
+^^^^^^^^^^^^^^^
+
+In search, a symbol counts from the 25th symbol after the search started. The
+position of the best branch and symbol, less ``25 T``, is the header position.
+The trial position then moves back to that position less the offset of the
+centre branch (``TRIAL_PHASES / 2``), so that the centre branch interpolates
+exactly at the header, and the correlator enters track. Its 90 header symbols
+are those of the best branch and go to ``pls_decoder``.
+
+In track, a frame of ``L`` symbols puts the next header's correlation peak on
+symbol ``L + 25``. The decision compares symbols ``L + 24`` to ``L + 26``
+and finds the header if the largest ``M`` exceeds ``SOF_THRESHOLD``; else the
+header is missed. Pilot block ``j`` (from 1) starts on symbol ``1476 j + 54``
+and is matched on all branches. After the block the branches are scanned one
+a cycle; a matched block moves ``Q`` by the best branch offset less the
+centre branch offset.
+
+The branch clocks run while the trial position is on the header (symbols 0
+to 91), on symbols ``L - 4`` to ``L + 28``, and on each pilot block from four
+symbols before to 38 symbols after its start, and for 10 cycles after each of
+these so that the pipeline empties. They also run while the frame's length is
+not yet known, and always when ``BRANCH_GATING`` is low or outside track.
+
+Decoder schedule
+^^^^^^^^^^^^^^^^
+
+The decoder sums ``R`` over the SOF, scales it to s8 by the position of its
+leading one, and stores each PLS value ``u_i``, descrambled and shifted by
+that position plus 3, as s8. The 256 metrics come from four 32-point
+Hadamard transforms, one for each value of ``p1`` and ``p0``, on
+``u_2i + (1 - 2 p1) u_2i+1`` with the sign ``(1 - 2 p0 q(i))``,
+``q(i) = (i4 & i3) ^ (i2 & i1)``. Transform ``m`` gives the metric of every
+code with bits 6 to 2 equal to ``m``, and its sign gives bit 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Last PLS symbol from the correlator to the stored ``u``
+     - 2
+   * - Each of four transforms: load, five butterfly passes, scan of eight
+       metrics a cycle
+     - 10
+   * - Last comparison
+     - 2
+   * - Total after the last PLS symbol
+     - 44
 
 Frame control
 ~~~~~~~~~~~~~
@@ -388,6 +600,29 @@ start, and then restarts from the new dwell's first header once search has
 found it. A dwell start during a restart (a rewind that has not reached its
 header yet) replaces the pending header: the newer dwell wins.
 
+Decoded frames wait in a queue of two for the accumulator. The table is read
+for the oldest waiting frame only, because a read overwrites the slicer's
+second set, and the frame is released with ``frame_go`` once the accumulator
+has no frame. The first frame after a dwell start, a missed header or lost
+samples carries ``frame_restart``, ``frame_pos`` and ``loop_clear``. A restart
+whose header lies 4,032 samples or more behind the write pointer is no longer
+in the history: it is dropped, ``HEADER_MISS`` is set and the search goes on.
+A third decoded frame is dropped the same way.
+
+At a dwell start, ``dwell_end_index`` is set to the new dwell's first sample
+and stays until the new dwell's first frame is released. If an older dwell
+end is still pending, it is kept, and every waiting frame that starts a dwell
+is dropped with the frames behind it. After a missed header the correlator
+searches at once on the live stream, and the state stays Miss until a header
+is decoded and its entry read. A lane error or ``ENABLE`` low returns to
+idle, empties the queue and ends the dwell at the next live sample.
+
+``LOCKED`` is set in track when a predicted header or a pilot block is found,
+and cleared when one is missed and when track is left. A pilot measurement is
+passed to the accumulator once its frame has been released, and only while
+the accumulator has not reached the block's first sample. It is dropped when
+a later frame is released first.
+
 Parameter table
 ~~~~~~~~~~~~~~~
 
@@ -400,6 +635,109 @@ write from the register port, which waits until the read is done (at most two
 cycles) and is acknowledged after it. A write to the code of the frame in
 progress changes that frame's parameters only if the write lands before the
 frame's header is decoded.
+
+Each table sits behind an ``sram_256x128`` wrapper. The wrapper registers the
+macro's read data in the cycle after a read, because the macro output is
+undefined after any other cycle, and ``param_table`` drives the macro pins
+from registers. One access reaches the macros in each cycle. A load goes
+first, then a register-port write, then a register-port read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Request
+     - Completion
+   * - Load by ``frame_ctrl``
+     - ``load_req`` high for one cycle, with ``load_code``
+     - ``load_done`` pulses four cycles later. The shadow set and its format
+       fields (``load_rings``, ``load_slots``, ``load_pilots``) hold the entry
+       from then on.
+   * - Register-port write
+     - ``wr_req`` held until ``wr_done``
+     - ``wr_done`` one cycle later, or two behind a load
+   * - Register-port read
+     - ``rd_req`` held until ``rd_done``
+     - ``rd_done`` three cycles later, or four behind a load. ``rd_data`` is
+       valid while ``rd_done`` is high.
+
+``load_rings`` is the number of rings less one, as the entry stores it. The
+active set (``params_active``, table 1 entry above table 0 entry) is loaded
+from the shadow set at every clock edge where ``params_swap`` is high. The
+core reset clears both sets to 0, and the tables keep their contents.
+
+A register-port access waits one cycle for each load that is taken while it
+is pending. The bound of two cycles therefore holds as long as ``frame_ctrl``
+leaves at least one cycle between two load pulses. A load sees every write
+that was taken before it, and a write that waits behind a load is not seen by
+that load.
+
+The shadow set holds a single entry. You must not load the entry of a frame
+before the previous frame's first data symbol has swapped the shadow set in,
+or the previous frame would take over the new frame's rings.
+
+Register port
+~~~~~~~~~~~~~
+
+``reg_port`` runs on ``cfg_clk`` and passes one access at a time to
+``reg_bank`` in the core domain. It takes a request when ``reg_req`` is high,
+``reg_ack`` is low and the synchronized ``port_ack`` is low. It stores
+``reg_we``, ``reg_addr`` and ``reg_wdata`` in registers and raises
+``port_req`` one cfg cycle later, so the held access has been stable for a
+full cfg period before the core samples it. ``reg_bank`` passes ``port_req``
+through a two-stage synchronizer and then performs the access. A register
+access takes one core cycle, and a table access waits until the table reports
+it done. ``reg_bank`` then raises ``port_ack``, with ``port_rdata`` already
+valid. When the synchronized acknowledge arrives, ``reg_port`` drops
+``port_req``, copies ``port_rdata`` into ``reg_rdata`` and raises ``reg_ack``.
+``reg_bank`` drops ``port_ack`` once it sees ``port_req`` low, and
+``reg_port`` drops ``reg_ack`` once ``reg_req`` is low. A register access
+takes about five cfg cycles from ``reg_req`` to ``reg_ack``.
+
+The registers of the interface description behave as follows where that
+description leaves a choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behavior
+   * - Bits that a register does not define
+     - Read 0. Writes to them are ignored.
+   * - A write to a read-only register
+     - Ignored, and acknowledged
+   * - ``reg_rdata`` after a write
+     - 0
+   * - ``FIFO_OVERFLOW``
+     - Set when a lane's overflow level rises. The level stays high until the
+       lane is reset, so clearing the bit does not set it again.
+   * - ``LANE_ERROR``, ``HISTORY_OVERRUN``, ``HEADER_MISS``
+     - Set by a one-cycle pulse from their unit
+   * - ``FRAME_COUNT``, ``SYMBOL_COUNT``
+     - Count ``out_frame`` pulses and the symbols of ``out_symbols`` (0 to 2
+       a cycle). Both wrap at 2^32.
+   * - ``SCRAMBLE_XS``, ``SCRAMBLE_YS`` reset values
+     - 0x01008 and 0x2FAA8, the ``x`` and ``y`` states at 131072 for code
+       number 0
+   * - ``TABLE_WRITE``, ``TABLE_READ``
+     - Acknowledged after the table access is done. ``TABLE_DATA0`` to
+       ``TABLE_DATA3`` hold the entry after a ``TABLE_READ``.
+
+Three groups of registers are kept out of the resets on purpose. The held access in
+``reg_port`` has no reset, because a cfg reset must not change an access that
+the core may be performing. The synchronizer of ``port_ack`` is outside the
+cfg reset, so that right after that reset it shows whether the core still
+acknowledges an older access, and a new request waits until it falls.
+``port_rdata`` in the core has no reset, so that a core reset cannot change
+the read data under an acknowledge that ``reg_port`` has already
+synchronized. A request that meets a core reset before its acknowledge
+reaches ``reg_port`` is performed again after the reset, like any request that
+is held during the core reset.
+
+The held access (``port_we``, ``port_addr``, ``port_wdata``) is qualified in
+the core by the synchronized ``port_req``, and ``port_rdata`` in the cfg
+domain by the synchronized ``port_ack``. Both must settle within one cfg
+period.
 
 The decision loop
 -----------------
@@ -445,6 +783,42 @@ symbols that it captured two edges earlier: the value sampled at edge ``t``
 applies to the symbols captured by the neighbor at edge ``t - 2``. A neighbor
 whose own estimate is older must extrapolate it by its frequency estimate.
 
+Each row of the table is the number of registers of that stage in the RTL.
+The period estimate is registered together with the correction, so it first
+applies to the steps of the cycle after the correction is added. Counted from
+the accumulator's decision, the accumulator output register and the five
+interpolator stages come first, so a symbol emitted in cycle ``c`` moves ``P``
+at the end of cycle ``c + 21``.
+
+Reference model
+---------------
+
+The reference model in ``model/`` is a Python 3 package that computes the
+frame structure, the scrambling register values for any code number, the
+parameter table entries, and every unit of the decision loop bit-exactly: the
+Farrow interpolator, the slicer, the Mueller-Muller detector, the loop filter
+and the accumulator arithmetic. It also gives the trial correlator's
+magnitudes and the PLS decoder's decision. You run its self-tests with
+``python3 tests/model/run.py`` and write the unit test vectors in
+``tests/cases/`` with ``python3 model/gen_vectors.py``.
+
+``python3 model/simulate.py`` runs the whole loop cycle by cycle on
+raised-cosine samples at roll-off 0.2 and 0.35 and 2.05 and 2.6 samples per
+symbol, with a correction delay of 16 cycles, and prints how fast the loop
+settles and how well it holds. ``--reset`` uses the reset register values
+instead of the recommended ones.
+
+Where this specification leaves a detail open, the model saturates the loop
+filter's correction to s26 and the period to u26, holds the integrator at zero
+while ``LOOP_ENABLE`` is low, and saturates branch symbols to s8. The halving
+in the correlator magnitudes is a right shift, and a frame with ``S = 0`` is a
+header alone. The RTL follows the model in each of these.
+
+The recommended settings are an RMS symbol radius of 64 LSB at the input,
+``HEADER_RADIUS`` 0x100, ``LOOP_GAIN`` 0x00040C04, ``SOF_THRESHOLD`` 0x2800
+and ``PILOT_THRESHOLD`` 0x0900. At the reset ``HEADER_RADIUS`` of 0x180 the
+matching input level clips 3% to 9% of the samples.
+
 Resets
 ------
 
@@ -484,3 +858,188 @@ No port accepts a transfer while the logic behind it is in reset: lane data
 is ignored during its lane's reset and the core reset, ``cr_phase`` during the
 core reset, and ``reg_req`` during the cfg reset, and is held during the core
 reset.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period, func
+     - Setup uncertainty, func
+     - Period, shift
+     - Setup uncertainty, shift
+     - Hold uncertainty
+   * - ``core_clk``
+     - core PLL
+     - 888.9 ps
+     - 26.7 ps
+     - 10 ns
+     - 300 ps
+     - 8 ps
+   * - ``fe_clk0`` .. ``fe_clk3``
+     - forwarded with each lane
+     - 2,666.7 ps
+     - 80 ps
+     - 10 ns
+     - 300 ps
+     - 8 ps
+   * - ``cfg_clk``
+     - register port
+     - 10 ns
+     - 300 ps
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+The four lane clocks have the same frequency but no fixed phase to each other,
+so they are timed as asynchronous to each other and to ``core_clk``, and so is
+``cfg_clk``. The crossings are the FIFO pointers (Gray code, two-stage
+synchronizers), the FIFO read data (qualified by the synchronized write
+pointer), the overflow toggles and ready levels of the lanes, the register port
+handshake (request and acknowledge levels through synchronizers, with address
+and data held stable), and each reset. All control and status registers live
+in the core domain, so no quasi-static configuration crosses a clock boundary.
+
+In ``shift`` all six clocks run at 100 MHz, ``scan_en`` is high and every
+timed port has 5 ns of input or output delay.
+
+Budgets
+-------
+
+Sizes
+~~~~~
+
+The lane FIFO must absorb the pointer round trip (a write is seen in the core
+after about three core cycles, and a pop in the lane after about three lane
+cycles, so about four words), the skew between the four mesochronous lanes
+(one word), and the two cycles that a pop can wait for the history's write
+buffer. About eight words are in use at most, so the 32-word FIFO has four
+times that in reserve, which also covers the flush after a reset.
+
+The history must hold the dwell's first header from the time the search finds
+it until the interpolators reach it. The header is 90 symbols (234 samples at
+2.6 samples per symbol), its decode and table read take about 100 cycles (267
+samples), and the interpolators finish the previous dwell first, at a lag of
+``LAG_MIN`` (384 samples at reset). A rewind therefore starts at most about
+900 samples behind the write pointer and catches up at 4 - 8/3 = 1.33 samples
+a cycle. The 4,096-sample history leaves room for a dwell whose first header
+starts up to about 3,000 samples after the dwell start.
+
+Throughput
+~~~~~~~~~~
+
+The lanes bring 3.0 GS/s, 2.67 samples per core cycle. At 2.05 samples per
+symbol that is 1,463.4 MBaud, 1.30 symbols a cycle. The accumulator takes up to
+four samples a cycle and emits up to two symbols, so it can run at 4/2.05 =
+1.95 symbols a cycle and recovers any lag at 1.33 samples a cycle. The output
+rate over a dwell therefore equals the input symbol rate, at least 1,460
+MBaud.
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget inside the block at SS
+     - Derivation
+   * - East outputs
+     - 284 ps from the mean clock arrival to the pin
+     - 888.9 - 578 - 26.7; one flip-flop and one port buffer
+   * - ``cr_phase``
+     - 284 ps from the pin to the phase input register
+     - 888.9 - 578 - 26.7; one port buffer and the register's setup
+   * - Register port
+     - 5.2 ns each way
+     - 10,000 - 4,500 - 300
+   * - Lanes
+     - clock minus data within 60 ps at every capture flip-flop
+     - data valid 200 ps either side of each edge, less 80 ps of setup
+       uncertainty and the flip-flop's setup time
+
+Each lane is timed against its clock's pin, on both edges. Its capture
+flip-flops are clocked by a small local tree whose insertion delay is matched
+to the data path from the pins, so that the clock minus data arrival stays
+within 60 ps at both corners. That leaves at least 200 - 60 - 80 - 20 = 40 ps
+of setup slack and 200 - 60 - 10 - 8 = 122 ps of hold slack.
+
+Clock trees
+~~~~~~~~~~~
+
+Every clock has at most 350 ps of insertion delay and 80 ps of skew at the slow
+corner. ``core_clk`` is one tree with the macro clock pins balanced against the
+flip-flops. At most 35% of the cells may be SLVT, so SLVT is kept for the paths
+that need it.
+
+Power
+~~~~~
+
+The static IR drop must stay within 2% on each rail at the slow corner (12.6
+mV of 0.63 V), with the macros taken at 3.0 mW for each history bank, 4.0 mW
+for each parameter table and 1.5 mW for each lane FIFO.
+
+Timing constraints
+------------------
+
+Each mode has one SDC file, ``constraints/func.sdc`` and
+``constraints/shift.sdc``, which the flow and sign-off read alike. Times are in
+ps and loads in fF, as the ASAP7 libraries give them. Both files derate cells
+and nets by 5% early and late, and the memory macros by 10%, because their
+Liberty is typical only. Every input, clocks included, is driven by a
+``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
+
+The east and north delays count from the mean clock arrival at the block's
+registers (``at_mean_arrival``), so the SDC must be read again once the clock
+tree is built. The lanes count from their clock pin, on both edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, min and max
+     - ``shift``, min and max
+   * - ``fe_lanek_*``
+     - ``fe_clkk``, both edges, at the pin
+     - 200 ps, 1,133.4 ps
+     - cut
+   * - ``cr_phase``, east outputs
+     - ``core_clk``, mean arrival
+     - 0, 578 ps
+     - 0, 5 ns
+   * - ``reg_*``
+     - ``cfg_clk``, mean arrival
+     - 0, 4.5 ns
+     - 0, 5 ns
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - the chain's clock
+     - cut
+     - 0, 5 ns
+   * - ``rst_*``
+     - none
+     - bounded, 888.9 ps
+     - bounded, 5 ns
+
+``scan_en`` and ``scan_mode`` are held at 0 in ``func`` and at 1 in ``shift``
+by case analysis. Their own transitions are timed in neither mode, so you must
+change them at least one shift period before the next clock edge.
+
+Every path between ``core_clk`` and a lane clock or ``cfg_clk`` is a crossing
+with its own synchronizer or handshake. It is bounded by ``set_max_delay
+-ignore_clock_latency`` to one ``core_clk`` period in ``func`` (888.9 ps, which
+also keeps the bits of a Gray pointer within one period of each other) and to 5
+ns in ``shift``, and its hold check is cut. The reset pins carry no clock and
+are bounded in the same way. No other path is excepted, and no clock group is
+declared, so a crossing that was not planned shows as a timing failure and in
+the sign-off crossing check.
+
+In ``func`` the scan ports are cut, since no scan input is loaded while
+``scan_en`` is low. In ``shift`` the lane pins are cut, since their capture
+flip-flops load the scan input while shifting and the falling-edge half of
+them could not meet a 5 ns delay. For the same reason each lane chain must
+begin and end on a rising-edge flip-flop, because a falling-edge flip-flop next
+to a scan port leaves no time inside the 5 ns budget.

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who read only the requirements and the plan. Each finding below came
+with a concrete failing case. The plan was fixed for each, and no requirement
+was eased. The last column names the test or run that covers the finding; a
+row whose test has not been run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A dwell carries a QPSK frame and then a 16APSK frame. With the
+       correlator active only at pilots in track, the second header was never
+       decoded, so the code, the slicer rings and the predicted frame length
+       stayed those of QPSK.
+     - high
+     - The correlator runs on the live stream ahead of the interpolators,
+       which lag by at least a header plus the decode and table-read latency.
+       Every header is predicted, found and decoded before the interpolators
+       reach it. The slicer parameters are double-buffered and switch at the
+       frame's first symbol.
+     - Testbench run ``test=codes``: consecutive frames of different codes in
+       one dwell, every symbol, tag and code checked.
+   * - R2
+     - With single-port history banks and write priority, the read locked onto
+       the bank pair being written and got two words in three cycles, exactly
+       the input rate, so a rewind lag never shrank.
+     - high
+     - Reads have priority. A pop waits in a two-word write buffer until
+       neither of its banks is read, reads are served from the buffer when
+       they need its words, and the aligner pops only while the buffer is
+       empty.
+     - Unit test ``sample_history_tb``: four samples a cycle during catch-up
+       at the full input rate, no sample lost; testbench run ``test=hop``.
+   * - R3
+     - With one interpolator per branch, a branch at 2.05 samples per symbol
+       skipped one symbol in 4.3, or fell behind and was overwritten after
+       about 6,600 cycles, so a missed first header could never be found one
+       frame later.
+     - high
+     - Each branch interpolates two symbols a cycle at reduced precision.
+     - Testbench run ``test=corrupt``: the dwell's first header is corrupted
+       at 2.05 samples per symbol and the search finds the next one.
+   * - R4
+     - At 2.05 samples per symbol about 30% of cycles carry two symbols. When
+       one frame's last symbol and the next frame's first share a cycle, one
+       ``cr_pls_code`` tags both, and one slicer uses the wrong rings.
+     - medium
+     - In the cycle before a frame's first symbol the accumulator steps only
+       one symbol if needed, so every frame starts on symbol lane 0.
+     - Testbench assertions in every run: a frame's first symbol is on lane 0,
+       and ``cr_pls_code`` never changes within a frame.
+   * - R5
+     - The two sides of a lane FIFO are in different reset domains. A lane
+       reset alone cleared the write pointer while the read pointer stayed,
+       so the core read that lane 13 words behind the others for good. A core
+       reset alone let the lanes write into logic in reset, and a lane whose
+       clock stopped during reset was never cleared.
+     - high
+     - Each lane reset is carried into ``core_clk`` and the core reset into
+       each ``fe_clk``, so both pointers are held and cleared together. A
+       lane is empty to the core until a ready level arrives from its own
+       domain. After any lane or core reset all FIFOs are flushed and the
+       lanes realign at the next frame flag.
+     - Testbench runs ``test=rst_core``, ``test=rst_lane`` (one lane clock
+       stopped during its reset) and ``test=rst_cfg``, each with an access in
+       the first cycle after the reset ends; unit test ``lane_fifo_tb``.
+   * - R6
+     - The clock table gave the func uncertainties beside the 10 ns shift
+       period, so a shift SDC written from it fails the 300 ps limit for five
+       of the six clocks.
+     - medium
+     - The clock table has a shift column: 300 ps setup and 8 ps hold for all
+       six clocks.
+     - The shift SDC; ``signoff run --early`` in CI checks it in every
+       landing.
+   * - R7
+     - The output registers drove the east pins directly. Sign-off requires a
+       buffer at each port that switches, so all 66 east ports fail. A buffer
+       fits: 888.9 - 578 - 26.7 - 44 leaves 240 ps, and clock-to-output plus
+       one buffer is about 146 ps at SS.
+     - medium
+     - Every switching port gets one buffer next to the pin, and the output
+       registers sit beside their pins.
+     - The full run's electrical and slack checks and the placed timing of the
+       east ports (not run yet: first full pass).
+   * - R8
+     - Static IR drop was judged at the typical corner, where 2% is 14 mV,
+       but the targets are set at SS (0.63 V, 12.6 mV), where leakage is
+       about seven times higher.
+     - medium
+     - Power and IR drop are judged at the slow corner.
+     - The full run's power and ir checks (not run yet: first full pass).
+   * - R9
+     - Sign-off holds none of the insertion, skew, SLVT share, lane offset or
+       loop latency targets, so a tree with 480 ps of insertion would pass.
+     - high
+     - The project's own scripts measure each of these targets, fail on a
+       miss, run in ``make signoff``, and report in the README's table.
+     - The insertion and skew, SLVT share, per-lane table and loop latency
+       scripts, each seen to fail on a bad input (not written yet: first full
+       pass).
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, with nothing run, gave the
+two cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - A symbol leaves the interpolator at edge 0 and reaches the neighbor at
+       edge 2, while the slicer needs its carrier phase in the phase input
+       register at edge 4. That leaves the neighbor one cycle, so a phase
+       measured by it belongs to a much older symbol: at a 1 MHz residual
+       offset and 40 cycles of delay it is 13 degrees off, against 5.6
+       degrees of tolerance on a 32-point ring.
+     - high
+     - ``cr_phase`` is defined as the neighbor's prediction of the carrier
+       phase of the symbols it captured two edges earlier, and a neighbor with
+       an older estimate extrapolates it by its frequency estimate.
+     - Testbench run ``test=phase``: a carrier frequency offset and a neighbor
+       with tens of cycles of latency that predicts.
+   * - C2
+     - The pilot block is measured on the live stream against a phase
+       predicted while the interpolators are far behind. If the decision loop
+       removes part of the error before the interpolators reach the block,
+       adding the stored offset corrects that part twice.
+     - medium
+     - The correlator stores the block's absolute sample position and
+       fraction, and the accumulator corrects by the difference between that
+       position and its own at the block's first symbol.
+     - Unit test of ``timing_nco``: a pilot correction applied after the
+       loop has already moved the accumulator (not written yet).

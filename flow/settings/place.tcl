@@ -1,0 +1,24 @@
+# Placement settings
+
+# global placement
+set place_density 0.60
+set place_padding 1
+set min_clock_layer M4
+
+# scan: chains by clock port, core chains balanced
+set scan_domains {
+  fe_clk0 {0}
+  fe_clk1 {1}
+  fe_clk2 {2}
+  fe_clk3 {3}
+  cfg_clk {4}
+  core_clk {5 6 7 8 9 10 11 12}
+}
+set scan_band 10.0
+set scan_first_stage {\.stage1(\\?\[[0-9]+\\?\])?$}
+
+# repair
+set port_buffer BUFx4_ASAP7_75t_L
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0

@@ -1,0 +1,66 @@
+# Synthesis
+set settings [file dirname [info script]]/settings
+source $settings/common.tcl
+source $settings/synth.tcl
+yosys -import
+
+# Yosys and ABC take the run-time copies of the gzipped Liberty
+set libs {}
+foreach lib [concat $cell_libs $macro_libs] {
+  if {[file extension $lib] eq ".gz"} {
+    set lib $out_dir/lib/[file rootname [file tail $lib]]
+  }
+  lappend libs $lib
+}
+set seq_lib [lindex [lsearch -all -inline $libs *SEQ_[lindex $vt_list 0]VT*] 0]
+
+# read cells as black boxes, then the design
+foreach lib $libs {
+  read_liberty -lib $lib
+}
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top $design_top {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $design_top
+
+# generic synthesis, flat, without the adder map
+synth -flatten -noabc -top $design_top -extra-map +/choices/kogge-stone.v
+chformal -remove
+delete t:\$print
+opt -purge
+
+# keep register names for equivalence and scan
+splitnets
+yosys rename -wire t:\$_*DFF*
+
+# map flip-flops to the first Vt, barring the cells without a scan twin
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# map logic for the core clock period
+set constraints $out_dir/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell $abc_driver"
+puts $file "set_load $abc_load_ff"
+close $file
+set lib_args {}
+foreach lib $libs {
+  lappend lib_args -liberty $lib
+}
+abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraints -D $clock_period_ps
+
+# clean up, tie constants, buffer feed-throughs
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$pass_buffer
+
+# report and write
+tee -o $out_dir/reports/synth_check.txt check
+tee -o $out_dir/reports/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

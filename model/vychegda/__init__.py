@@ -1,0 +1,1 @@
+# vychegda-str reference model

@@ -1,0 +1,294 @@
+# Bit-exact units of the decision loop and the correlator
+
+import math
+
+import numpy as np
+
+from . import frame
+
+POSITION_BITS = 40
+POSITION_MASK = (1 << POSITION_BITS) - 1
+FRACTION_BITS = 24
+PERIOD_BITS = 26
+PERIOD_MASK = (1 << PERIOD_BITS) - 1
+MU_BITS = 10
+
+CORDIC_STEPS = 10
+CORDIC_ANGLES = [math.floor(math.atan(2.0**-i) * 65536 / (2 * math.pi) + 0.5)
+                 for i in range(CORDIC_STEPS)]
+COSINE = [math.floor(2047 * math.cos(2 * math.pi * i / 1024) + 0.5) for i in range(1024)]
+SINE = [math.floor(2047 * math.sin(2 * math.pi * i / 1024) + 0.5) for i in range(1024)]
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high - 1, min(high, value))
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# Farrow interpolator
+
+def farrow(a, b, c, d, mu, mu_bits=MU_BITS):
+    v3 = -a + 3 * b - 3 * c + d
+    v2 = 3 * a - 6 * b + 3 * c
+    v1 = -2 * a - 3 * b + 6 * c - d
+    v0 = 6 * b
+    h3 = (v3 * mu) >> mu_bits
+    h2 = ((h3 + v2) * mu) >> mu_bits
+    h1 = ((h2 + v1) * mu) >> mu_bits
+    y6 = h1 + v0
+    return saturate((y6 * 1365 + 1024) >> 11, 12)
+
+
+def interpolate(samples_i, samples_q, mu):
+    """One symbol lane: four I and four Q samples (n-1 .. n+2) and mu (u10)."""
+    return farrow(*samples_i, mu), farrow(*samples_q, mu)
+
+
+def branch_interpolate(samples_i, samples_q, mu):
+    """Reduced-precision branch symbol of the trial correlator, on the input scale.
+
+    The model saturates the result to s8.
+    """
+    coarse_mu = mu >> 4
+    z_i = farrow(*[x >> 2 for x in samples_i], coarse_mu, mu_bits=6)
+    z_q = farrow(*[x >> 2 for x in samples_q], coarse_mu, mu_bits=6)
+    return saturate(z_i, 8), saturate(z_q, 8)
+
+
+# APSK slicer
+
+def cordic_vector(y_i, y_q):
+    """Magnitude (u10, CORDIC gain over two) and angle (u16) of a symbol."""
+    if y_i < 0:
+        x, z, angle = -y_i, -y_q, 0x8000
+    else:
+        x, z, angle = y_i, y_q, 0
+    for i in range(CORDIC_STEPS):
+        if z >= 0:
+            x, z, angle = x + (z >> i), z - (x >> i), angle + CORDIC_ANGLES[i]
+        else:
+            x, z, angle = x - (z >> i), z + (x >> i), angle - CORDIC_ANGLES[i]
+    return min(x >> 1, 1023), angle & 0xFFFF
+
+
+def reciprocal(points):
+    return (65536 + points // 2) // points
+
+
+def select_ring(magnitude, rings):
+    for index in range(len(rings) - 1):
+        if magnitude <= rings[index][1]:
+            return index
+    return len(rings) - 1
+
+
+def slice_symbol(y_i, y_q, phase, rings):
+    """Decide one symbol. rings holds (radius, bound, N, q) from the inside out.
+
+    Returns (d_i, d_q) and the intermediate values in a dict.
+    """
+    magnitude, angle = cordic_vector(y_i, y_q)
+    rotation = 16 * phase
+    theta = (angle - rotation) & 0xFFFF
+    ring = select_ring(magnitude, rings)
+    radius, _, points, q = rings[ring]
+    point = ((theta * points - q * 16384 + 32768) // 65536) % points
+    theta_decided = (((4 * point + q) * reciprocal(points)) >> 2) & 0xFFFF
+    theta_out = (theta_decided + rotation) & 0xFFFF
+    d_i = (radius * COSINE[theta_out >> 6] + 1024) >> 11
+    d_q = (radius * SINE[theta_out >> 6] + 1024) >> 11
+    detail = {"magnitude": magnitude, "angle": angle, "theta": theta, "ring": ring,
+              "point": point, "theta_decided": theta_decided}
+    return (d_i, d_q), detail
+
+
+def unpack_params(params):
+    """Ring list from the 256-bit slicer parameter set."""
+    table0 = params & ((1 << 128) - 1)
+    table1 = params >> 128
+    count = ((table0 >> 112) & 0x7) + 1
+    fields = [(table0 >> (28 * index)) & 0xFFFFFFF for index in range(4)]
+    fields += [(table1 >> (28 * index)) & 0xFFFFFFF for index in range(4)]
+    rings = []
+    for field in fields[:count]:
+        rings.append((field & 0x3FF, (field >> 10) & 0x3FF, ((field >> 20) & 0x3F) + 1,
+                      (field >> 26) & 0x3))
+    return rings
+
+
+# Mueller-Muller detector
+
+def pair_error(earlier, later):
+    """Error of one pair; each symbol is (y_i, y_q, d_i, d_q)."""
+    y_i1, y_q1, d_i1, d_q1 = earlier
+    y_i2, y_q2, d_i2, d_q2 = later
+    return d_i1 * y_i2 + d_q1 * y_q2 - d_i2 * y_i1 - d_q2 * y_q1
+
+
+class MuellerMuller:
+    def __init__(self):
+        self.last = None
+
+    def reset(self):
+        self.last = None
+
+    def step(self, symbols):
+        """symbols: up to two (y_i, y_q, d_i, d_q, dwell_first), lane 0 first.
+
+        Returns e_out (s16) or None when the cycle gives no error.
+        """
+        errors = []
+        for y_i, y_q, d_i, d_q, dwell_first in symbols:
+            current = (y_i, y_q, d_i, d_q)
+            if dwell_first:
+                self.last = None
+            if self.last is not None:
+                errors.append(pair_error(self.last, current))
+            self.last = current
+        if not errors:
+            return None
+        return saturate(sum(errors) >> 10, 16)
+
+
+# Loop filter
+
+class LoopFilter:
+    def __init__(self):
+        self.integral = 0
+
+    def reset(self):
+        self.integral = 0
+
+    def step(self, error, loop_enable, kp_shift, ki_shift, period_nominal, clear=False):
+        """One cycle. error is e_out or None.
+
+        Returns (correction or None, period). The correction is saturated to
+        s26, the period to u26, and the integrator is held at zero while the
+        loop is disabled.
+        """
+        correction = None
+        if clear or not loop_enable:
+            self.integral = 0
+        elif error is not None:
+            scaled = error << 16
+            self.integral = saturate(self.integral + (scaled >> ki_shift), PERIOD_BITS)
+            correction = saturate(scaled >> kp_shift, PERIOD_BITS)
+        period = max(0, min(PERIOD_MASK, period_nominal + self.integral))
+        return correction, period
+
+
+# Timing accumulator
+
+def position_fields(position):
+    """Sample index n (u16) and mu (u10) of a 40-bit position."""
+    return (position >> FRACTION_BITS) & 0xFFFF, (position >> (FRACTION_BITS - MU_BITS)) & 0x3FF
+
+
+def advance(position, period):
+    return (position + period) & POSITION_MASK
+
+
+def correct(position, correction):
+    return (position + correction) & POSITION_MASK
+
+
+def pilot_correction(pilot_position, position, pilot_shift):
+    difference = to_signed(pilot_position - position, POSITION_BITS)
+    return difference >> pilot_shift
+
+
+# Trial correlator
+
+def _multiply(a, b):
+    return a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0]
+
+
+def _conjugate(a):
+    return a[0], -a[1]
+
+
+def sof_differential_reference():
+    sof = frame.header_symbols_unit(0)[:frame.SOF_LENGTH]
+    return [_multiply(sof[k], _conjugate(sof[k - 1])) for k in range(1, frame.SOF_LENGTH)]
+
+
+SOF_REFERENCE = sof_differential_reference()
+
+
+def approximate_magnitude(value):
+    high = max(abs(value[0]), abs(value[1]))
+    low = min(abs(value[0]), abs(value[1]))
+    return high + (low >> 1)
+
+
+def sof_magnitude(symbols):
+    """M over the last 26 branch symbols (oldest first), u16."""
+    total_i = 0
+    total_q = 0
+    for k in range(1, frame.SOF_LENGTH):
+        product = _multiply(symbols[k], _conjugate(symbols[k - 1]))
+        term = _multiply(product, _conjugate(SOF_REFERENCE[k - 1]))
+        total_i += term[0]
+        total_q += term[1]
+    return min(approximate_magnitude((total_i, total_q)) >> 4, 0xFFFF)
+
+
+def rotate_quarters(value, quarters):
+    i, q = value
+    for _ in range(quarters % 4):
+        i, q = -q, i
+    return i, q
+
+
+def pilot_magnitude(symbols, phases):
+    """Magnitude of one pilot block: 36 branch symbols and their R(i), u16."""
+    total_i = 0
+    total_q = 0
+    for symbol, phase in zip(symbols, phases):
+        term = _multiply(rotate_quarters(symbol, -int(phase)), (1, -1))
+        total_i += term[0]
+        total_q += term[1]
+    return min(approximate_magnitude((total_i, total_q)), 0xFFFF)
+
+
+# PLS decoder
+
+def _code_signs():
+    signs = np.empty((256, frame.PLS_LENGTH), dtype=np.int64)
+    for code in range(256):
+        signs[code] = 1 - 2 * np.array(frame.pls_bits(code), dtype=np.int64)
+    return signs
+
+
+CODE_SIGNS = _code_signs()
+
+
+def pls_soft_values(symbols):
+    """u_i for the 64 PLS symbols from the 90 header branch symbols."""
+    known = frame.header_symbols_unit(0)
+    reference_i = 0
+    reference_q = 0
+    for m in range(frame.SOF_LENGTH):
+        term = _multiply(symbols[m], _conjugate(known[m]))
+        reference_i += term[0]
+        reference_q += term[1]
+    conjugate_reference = (reference_i, -reference_q)
+    values = []
+    for i in range(frame.PLS_LENGTH):
+        m = frame.SOF_LENGTH + i
+        rotated = _multiply(symbols[m], _conjugate(frame.header_rotation(m)))
+        values.append(_multiply(rotated, conjugate_reference)[0])
+    return values
+
+
+def pls_decode(symbols):
+    """Maximum-likelihood code and its metric; ties go to the lowest code."""
+    values = np.array(pls_soft_values(symbols), dtype=np.int64)
+    metrics = CODE_SIGNS @ values
+    code = int(np.argmax(metrics))
+    return code, int(metrics[code])

@@ -1,0 +1,99 @@
+// Proportional-integral loop filter
+module loop_filter
+  import vychegda_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   err_valid,
+  input  logic [ERR_BITS-1:0]    err,
+  input  logic                   loop_enable,
+  input  logic [4:0]             kp_shift,
+  input  logic [4:0]             ki_shift,
+  input  logic [PERIOD_BITS-1:0] period_nominal,
+  input  logic                   clear,
+  output logic [PERIOD_BITS-1:0] period,
+  output logic                   corr_valid,
+  output logic [PERIOD_BITS-1:0] corr
+);
+
+  localparam int WIDE_BITS = ERR_BITS + 16;
+  localparam logic signed [WIDE_BITS:0] LARGEST = (WIDE_BITS+1)'(2 ** (PERIOD_BITS - 1) - 1);
+  localparam logic signed [WIDE_BITS:0] SMALLEST = -(WIDE_BITS+1)'(2 ** (PERIOD_BITS - 1));
+
+  // shift the error into position fractions
+  logic signed [WIDE_BITS-1:0] error_wide;
+  logic signed [WIDE_BITS-1:0] integral_step;
+  logic signed [WIDE_BITS-1:0] proportional;
+
+  assign error_wide = {err, 16'd0};
+  assign integral_step = error_wide >>> ki_shift;
+  assign proportional = error_wide >>> kp_shift;
+
+  // stage 1: integrator and proportional term, both saturated to s26
+  logic signed [PERIOD_BITS-1:0] integral;
+  logic signed [WIDE_BITS:0]     integral_sum;
+  logic signed [PERIOD_BITS-1:0] proportional_held;
+  logic                          proportional_valid;
+  logic                          take_error;
+
+  assign take_error = err_valid & loop_enable & ~clear;
+  assign integral_sum = (WIDE_BITS+1)'(integral) + (WIDE_BITS+1)'(integral_step);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || !loop_enable) begin
+      integral <= '0;
+    end else if (err_valid) begin
+      if (integral_sum > LARGEST) begin
+        integral <= LARGEST[PERIOD_BITS-1:0];
+      end else if (integral_sum < SMALLEST) begin
+        integral <= SMALLEST[PERIOD_BITS-1:0];
+      end else begin
+        integral <= integral_sum[PERIOD_BITS-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      proportional_valid <= 1'b0;
+    end else begin
+      proportional_valid <= take_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (proportional > LARGEST) begin
+      proportional_held <= LARGEST[PERIOD_BITS-1:0];
+    end else if (proportional < SMALLEST) begin
+      proportional_held <= SMALLEST[PERIOD_BITS-1:0];
+    end else begin
+      proportional_held <= proportional[PERIOD_BITS-1:0];
+    end
+  end
+
+  // stage 2: correction and period estimate
+  logic signed [PERIOD_BITS+1:0] period_sum;
+
+  assign period_sum = $signed({2'b00, period_nominal}) + (PERIOD_BITS+2)'(integral);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corr_valid <= 1'b0;
+      period <= '0;
+    end else begin
+      corr_valid <= proportional_valid;
+      if (period_sum < 0) begin
+        period <= '0;
+      end else if (period_sum[PERIOD_BITS]) begin
+        period <= '1;
+      end else begin
+        period <= period_sum[PERIOD_BITS-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    corr <= proportional_held;
+  end
+
+endmodule

@@ -1,0 +1,793 @@
+// Trial correlator
+module trial_correlator
+  import vychegda_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // live stream
+  input  logic                   live_valid,
+  input  logic [INDEX_BITS-1:0]  live_index,
+  input  logic [8*16-1:0]        live_data,
+
+  // settings
+  input  logic [PERIOD_BITS-1:0] period,
+  input  logic [15:0]            sof_threshold,
+  input  logic [15:0]            pilot_threshold,
+  input  logic [17:0]            scramble_x,
+  input  logic [17:0]            scramble_xs,
+  input  logic [17:0]            scramble_ys,
+  input  logic                   branch_gating,
+
+  // commands from frame control
+  input  logic                   stop,
+  input  logic                   search,
+  input  logic                   jump,
+  input  logic [INDEX_BITS-1:0]  jump_index,
+  input  logic                   format_load,
+  input  logic [15:0]            format_symbols,
+  input  logic [5:0]             format_pilot_blocks,
+
+  // measurements
+  output logic                   header_found,
+  output logic                   header_predicted,
+  output logic [POS_BITS-1:0]    header_pos,
+  output logic                   header_missed,
+  output logic                   lost,
+  output logic                   pilot_found,
+  output logic                   pilot_missed,
+  output logic [15:0]            pilot_symbol,
+  output logic [POS_BITS-1:0]    pilot_pos,
+
+  // header symbols of the best branch, to the decoder
+  output logic                   decode_start,
+  output logic                   decode_valid,
+  output logic [6:0]             decode_index,
+  output logic [1:0][15:0]       decode_symbol
+);
+
+  localparam int BRANCHES = TRIAL_PHASES;
+  localparam int CENTRE = TRIAL_PHASES / 2;
+  localparam int BRANCH_BITS = $clog2(TRIAL_PHASES);
+  localparam int GROUPS = 20;
+  localparam int GROUP_BITS = INDEX_BITS - 3;
+  localparam int SYMBOL_BITS = 17;
+  localparam int DEPTH = 10;
+  localparam int QUADS = (TRIAL_PHASES + 3) / 4;
+
+  localparam logic [1:0] MODE_STOP = 2'd0;
+  localparam logic [1:0] MODE_SEARCH = 2'd1;
+  localparam logic [1:0] MODE_TRACK = 2'd2;
+
+  localparam logic [SYMBOL_BITS-1:0] SYMBOL_LIMIT = '1;
+  localparam logic [SYMBOL_BITS-1:0] FIRST_PILOT = 17'd1530;
+  localparam logic [SYMBOL_BITS-1:0] PILOT_PITCH = 17'd1476;
+
+  // period and branch offsets
+  logic [PERIOD_BITS-1:0] step_period;
+  logic [PERIOD_BITS+4:0] header_span;
+
+  always_ff @(posedge clk) begin
+    step_period <= period;
+    header_span <= (PERIOD_BITS+5)'(step_period) * 31'd25;
+  end
+
+  // divide the period by the branch count, one quotient bit a cycle
+  logic [4:0]             divide_count;
+  logic [PERIOD_BITS-1:0] divide_dividend;
+  logic [PERIOD_BITS-1:0] divide_quotient;
+  logic [3:0]             divide_remainder;
+  logic [4:0]             divide_trial;
+  logic [PERIOD_BITS-1:0] branch_step;
+
+  assign divide_trial = {divide_remainder, divide_dividend[PERIOD_BITS-1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divide_count <= '0;
+      branch_step <= '0;
+    end else if (divide_count == '0) begin
+      divide_count <= 5'(PERIOD_BITS);
+      divide_dividend <= step_period;
+      divide_remainder <= '0;
+    end else begin
+      divide_count <= divide_count - 5'd1;
+      divide_dividend <= divide_dividend << 1;
+      if (divide_trial >= 5'(BRANCHES)) begin
+        divide_remainder <= 4'(divide_trial - 5'(BRANCHES));
+        divide_quotient <= {divide_quotient[PERIOD_BITS-2:0], 1'b1};
+      end else begin
+        divide_remainder <= divide_trial[3:0];
+        divide_quotient <= {divide_quotient[PERIOD_BITS-2:0], 1'b0};
+      end
+      if (divide_count == 5'd1) begin
+        branch_step <= (divide_trial >= 5'(BRANCHES)) ? {divide_quotient[PERIOD_BITS-2:0], 1'b1}
+                                                       : {divide_quotient[PERIOD_BITS-2:0], 1'b0};
+      end
+    end
+  end
+
+  logic [BRANCHES-1:0][PERIOD_BITS-1:0] offset;
+
+  always_ff @(posedge clk) begin
+    for (int branch = 0; branch < BRANCHES; branch++) begin
+      offset[branch] <= PERIOD_BITS'(branch_step * PERIOD_BITS'(branch));
+    end
+  end
+
+  // live buffer: the last 20 groups of eight samples at six bits
+  logic [GROUPS-1:0][7:0][11:0] store;
+  logic [4:0]                   write_slot;
+  logic [GROUP_BITS-1:0]        newest_group;
+  logic [4:0]                   fill;
+  logic [7:0][11:0]             reduced;
+  logic [GROUP_BITS-1:0]        arriving_group;
+
+  for (genvar sample = 0; sample < 8; sample++) begin : gen_reduce
+    assign reduced[sample] = {live_data[16*sample+15 -: 6], live_data[16*sample+7 -: 6]};
+  end
+
+  assign arriving_group = live_index[INDEX_BITS-1:3];
+
+  always_ff @(posedge clk) begin
+    if (live_valid) begin
+      store[write_slot] <= reduced;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      newest_group <= '0;
+      fill <= '0;
+    end else if (live_valid) begin
+      write_slot <= (write_slot == 5'(GROUPS - 1)) ? '0 : write_slot + 5'd1;
+      newest_group <= arriving_group;
+      if (arriving_group != newest_group + GROUP_BITS'(1)) begin
+        fill <= 5'd1;
+      end else if (fill != 5'(GROUPS)) begin
+        fill <= fill + 5'd1;
+      end
+    end
+  end
+
+  // window assembly: four consecutive groups from the buffer
+  logic [1:0]             mode;
+  logic [POS_BITS-1:0]    position;
+  logic [SYMBOL_BITS-1:0] symbol;
+  logic [1:0]             epoch;
+
+  logic [3:0][7:0][11:0]  hold;
+  logic [3:0]             hold_valid;
+  logic [GROUP_BITS-1:0]  hold_group;
+  logic [4:0]             hold_slot;
+
+  logic                   reload;
+  logic                   reload_frame;
+  logic [POS_BITS-1:0]    reload_position;
+
+  // oldest empty hold entry and the group that belongs there
+  logic [2:0]             fetch_entry;
+  logic [GROUP_BITS-1:0]  fetch_group;
+  logic [GROUP_BITS-1:0]  fetch_age;
+  logic [5:0]             fetch_sum;
+  logic [4:0]             fetch_slot;
+  logic                   fetch_ready;
+  logic                   fetch_lost;
+
+  always_comb begin
+    fetch_entry = 3'd4;
+    for (int entry = 3; entry >= 0; entry--) begin
+      if (!hold_valid[entry]) begin
+        fetch_entry = 3'(entry);
+      end
+    end
+  end
+
+  assign fetch_group = hold_group + GROUP_BITS'(fetch_entry);
+  assign fetch_age = newest_group - fetch_group;
+  assign fetch_sum = 6'(hold_slot) + 6'(fetch_entry);
+  assign fetch_slot = (fetch_sum >= 6'(GROUPS)) ? 5'(fetch_sum - 6'(GROUPS)) : 5'(fetch_sum);
+  assign fetch_ready = !fetch_entry[2] && (fetch_age < GROUP_BITS'(fill));
+  assign fetch_lost = !fetch_entry[2] && !reload && !fetch_age[GROUP_BITS-1]
+                      && (fetch_age >= GROUP_BITS'(fill)) && (mode != MODE_STOP);
+
+  // window of ten samples from sample floor(position) - 1
+  logic [INDEX_BITS-1:0]  base;
+  logic [2:0]             base_offset;
+  logic                   window_ready;
+  logic [31:0][11:0]      joined;
+  logic [9:0][11:0]       window_next;
+
+  assign base = position[POS_BITS-1:FRAC_BITS] - INDEX_BITS'(1);
+  assign base_offset = base[2:0];
+  assign window_ready = hold_valid[0] && hold_valid[1] && (base_offset != 3'd7 || hold_valid[2]);
+  assign joined = hold;
+
+  always_comb begin
+    for (int sample = 0; sample < 10; sample++) begin
+      window_next[sample] = joined[5'(base_offset) + 5'(sample)];
+    end
+  end
+
+  // detection results that steer the position
+  logic                   rewind;
+  logic [POS_BITS-1:0]    rewind_position;
+  logic                   recentre;
+  logic [POS_BITS-1:0]    recentre_amount;
+  logic                   missed_now;
+
+  // emission of two trial symbols
+  logic                   emit;
+  logic [POS_BITS-1:0]    position_next;
+  logic [INDEX_BITS-1:0]  base_next;
+  logic                   shift_hold;
+  assign emit = (mode != MODE_STOP) && window_ready && !reload && !recentre;
+  assign position_next = position + POS_BITS'({step_period, 1'b0});
+  assign base_next = position_next[POS_BITS-1:FRAC_BITS] - INDEX_BITS'(1);
+  assign shift_hold = emit && (base_next[INDEX_BITS-1:3] != hold_group);
+
+  // track-mode frame format and prediction
+  logic                   format_valid;
+  logic [SYMBOL_BITS-1:0] header_window;
+  logic [5:0]             pilots_left;
+  logic [SYMBOL_BITS-1:0] next_pilot;
+  logic                   pilot_now;
+  logic                   pilot_first;
+  logic [1:0]             pilot_slots;
+  logic                   pilot_last;
+
+  logic [15:0]            format_symbols_held;
+
+  assign header_window = SYMBOL_BITS'(format_symbols_held);
+
+  assign pilot_now = (mode == MODE_TRACK) && format_valid && (pilots_left != '0)
+                     && (symbol + SYMBOL_BITS'(1) >= next_pilot)
+                     && (symbol <= next_pilot + SYMBOL_BITS'(35));
+  assign pilot_first = pilot_now && (symbol == next_pilot);
+  assign pilot_last = pilot_now && (symbol + SYMBOL_BITS'(1) >= next_pilot + SYMBOL_BITS'(35));
+  assign pilot_slots[0] = pilot_now && (symbol >= next_pilot);
+  assign pilot_slots[1] = pilot_now && (symbol + SYMBOL_BITS'(1) <= next_pilot + SYMBOL_BITS'(35));
+
+  // scrambling phase of the two symbols, counted from the end of the header
+  logic [1:0][1:0] scramble_phase;
+
+  pilot_scrambler u_scrambler (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load        (reload && reload_frame),
+    .advance     (emit && (mode == MODE_TRACK) && (symbol >= SYMBOL_BITS'(90))),
+    .scramble_x  (scramble_x),
+    .scramble_xs (scramble_xs),
+    .scramble_ys (scramble_ys),
+    .phase       (scramble_phase)
+  );
+
+  // position, mode and symbol count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= MODE_STOP;
+      position <= '0;
+      symbol <= '0;
+      epoch <= '0;
+      reload <= 1'b0;
+      reload_frame <= 1'b0;
+      format_valid <= 1'b0;
+      pilots_left <= '0;
+      next_pilot <= FIRST_PILOT;
+    end else begin
+      reload <= 1'b0;
+      reload_frame <= 1'b0;
+
+      if (stop) begin
+        mode <= MODE_STOP;
+        format_valid <= 1'b0;
+      end else if (jump || fetch_lost) begin
+        mode <= MODE_SEARCH;
+        symbol <= '0;
+        epoch <= epoch + 2'd1;
+        reload <= 1'b1;
+        reload_position <= jump ? {jump_index + INDEX_BITS'(1), FRAC_BITS'(0)}
+                                : {newest_group, 3'd1, FRAC_BITS'(0)};
+        format_valid <= 1'b0;
+      end else if (rewind) begin
+        mode <= MODE_TRACK;
+        symbol <= '0;
+        epoch <= epoch + 2'd1;
+        reload <= 1'b1;
+        reload_frame <= 1'b1;
+        reload_position <= rewind_position;
+        format_valid <= 1'b0;
+        pilots_left <= '0;
+        next_pilot <= FIRST_PILOT;
+      end else if (search || missed_now) begin
+        mode <= MODE_SEARCH;
+        symbol <= '0;
+        format_valid <= 1'b0;
+      end else begin
+        // a matched pilot block moves the window by the best branch offset
+        if (recentre) begin
+          reload <= 1'b1;
+          reload_position <= position + recentre_amount;
+        end
+        if (format_load && mode == MODE_TRACK) begin
+          format_valid <= 1'b1;
+          format_symbols_held <= format_symbols;
+          pilots_left <= format_pilot_blocks;
+        end
+        if (emit) begin
+          if (mode == MODE_TRACK || symbol < SYMBOL_LIMIT - SYMBOL_BITS'(2)) begin
+            symbol <= symbol + SYMBOL_BITS'(2);
+          end
+          if (pilot_last) begin
+            next_pilot <= next_pilot + PILOT_PITCH;
+            pilots_left <= pilots_left - 6'd1;
+          end
+        end
+      end
+
+      if (reload) begin
+        position <= reload_position;
+      end else if (emit) begin
+        position <= position_next;
+      end
+    end
+  end
+
+  // buffer slot of the first group after a reload
+  logic [INDEX_BITS-1:0]  reload_base;
+  logic [GROUP_BITS-1:0]  reload_base_group;
+  logic [GROUP_BITS-1:0]  reload_age;
+  logic signed [6:0]      reload_difference;
+  logic [4:0]             reload_slot;
+
+  assign reload_base = reload_position[POS_BITS-1:FRAC_BITS] - INDEX_BITS'(1);
+  assign reload_base_group = reload_base[INDEX_BITS-1:3];
+  assign reload_age = newest_group - reload_base_group;
+  assign reload_difference = 7'(write_slot) - 7'sd1 - 7'($signed(reload_age[5:0]));
+  assign reload_slot = (reload_difference < 0) ? 5'(reload_difference + 7'(GROUPS))
+                     : (reload_difference >= 7'(GROUPS)) ? 5'(reload_difference - 7'(GROUPS))
+                     : 5'(reload_difference);
+
+  // hold entries follow the position
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= '0;
+      hold_group <= '0;
+      hold_slot <= '0;
+    end else if (reload) begin
+      hold_valid <= '0;
+      hold_group <= reload_base_group;
+      hold_slot <= reload_slot;
+    end else begin
+      if (shift_hold) begin
+        hold_valid <= {1'b0, hold_valid[3:1]};
+        hold_group <= hold_group + GROUP_BITS'(1);
+        hold_slot <= (hold_slot == 5'(GROUPS - 1)) ? '0 : hold_slot + 5'd1;
+        if (fetch_ready) begin
+          hold_valid[fetch_entry[1:0] - 2'd1] <= 1'b1;
+        end
+      end else if (fetch_ready) begin
+        hold_valid[fetch_entry[1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift_hold) begin
+      hold <= {hold[3], hold[3:1]};
+      if (fetch_ready) begin
+        hold[fetch_entry[1:0] - 2'd1] <= store[fetch_slot];
+      end
+    end else if (fetch_ready) begin
+      hold[fetch_entry[1:0]] <= store[fetch_slot];
+    end
+  end
+
+  // stage 0: window and tags
+  logic [9:0][11:0]       window;
+  logic [FRAC_BITS-1:0]   fraction;
+
+  typedef struct packed {
+    logic                   track;
+    logic [1:0]             epoch;
+    logic [SYMBOL_BITS-1:0] symbol;
+    logic [POS_BITS-1:0]    position;
+  } tag_t;
+
+  typedef struct packed {
+    logic            first;
+    logic            last;
+    logic [1:0]      slots;
+    logic [1:0][1:0] phase;
+  } pilot_tag_t;
+
+  tag_t       tag [DEPTH+1];
+  logic       tag_valid [DEPTH+1];
+  pilot_tag_t pilot_tag [6];
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      window <= window_next;
+      fraction <= position[FRAC_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage <= DEPTH; stage++) begin
+        tag_valid[stage] <= 1'b0;
+      end
+    end else begin
+      tag_valid[0] <= emit;
+      for (int stage = 1; stage <= DEPTH; stage++) begin
+        tag_valid[stage] <= tag_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag[0] <= '{track: (mode == MODE_TRACK), epoch: epoch, symbol: symbol, position: position};
+    for (int stage = 1; stage <= DEPTH; stage++) begin
+      tag[stage] <= tag[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 6; stage++) begin
+        pilot_tag[stage] <= '0;
+      end
+    end else begin
+      pilot_tag[0].first <= emit && pilot_first;
+      pilot_tag[0].last <= emit && pilot_last;
+      pilot_tag[0].slots <= emit ? pilot_slots : 2'b00;
+      pilot_tag[0].phase <= scramble_phase;
+      for (int stage = 1; stage < 6; stage++) begin
+        pilot_tag[stage] <= pilot_tag[stage-1];
+      end
+    end
+  end
+
+  // position of the pilot block's first symbol, as emitted
+  logic [POS_BITS-1:0] pilot_base;
+  logic [15:0]         pilot_base_symbol;
+
+  always_ff @(posedge clk) begin
+    if (emit && pilot_first) begin
+      pilot_base <= position;
+      pilot_base_symbol <= 16'(next_pilot);
+    end
+  end
+
+  // branch clocks run only around predicted headers and pilot blocks in track
+  logic       gate_wanted;
+  logic [3:0] gate_hold;
+  logic       gate_enable;
+
+  assign gate_wanted = !branch_gating || (mode != MODE_TRACK) || !format_valid
+                       || (symbol < SYMBOL_BITS'(92))
+                       || ((symbol + SYMBOL_BITS'(4) >= header_window) && (symbol <= header_window + SYMBOL_BITS'(28)))
+                       || ((pilots_left != '0) && (symbol + SYMBOL_BITS'(4) >= next_pilot)
+                           && (symbol <= next_pilot + SYMBOL_BITS'(38)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_hold <= '0;
+      gate_enable <= 1'b1;
+    end else begin
+      if (gate_wanted) begin
+        gate_hold <= 4'(DEPTH);
+      end else if (gate_hold != '0) begin
+        gate_hold <= gate_hold - 4'd1;
+      end
+      gate_enable <= gate_wanted || (gate_hold != '0);
+    end
+  end
+
+  // branches
+  logic [BRANCHES-1:0][1:0][15:0] branch_symbol;
+  logic [BRANCHES-1:0][1:0][15:0] branch_magnitude;
+  logic [BRANCHES-1:0][1:0][14:0] branch_pilot;
+  logic                           pilot_current;
+
+  assign pilot_current = (pilot_tag[5].slots != 2'b00) && (tag[5].epoch == epoch);
+
+  for (genvar branch = 0; branch < BRANCHES; branch++) begin : gen_branch
+    logic branch_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gclk        (branch_clk)
+    );
+
+    trial_branch u_branch (
+      .clk           (branch_clk),
+      .window        (window),
+      .fraction      (fraction),
+      .offset        (offset[branch]),
+      .period        (step_period),
+      .symbol_valid  (tag_valid[5]),
+      .product_valid (tag_valid[6]),
+      .pilot_clear   (pilot_tag[5].first),
+      .pilot_enable  (pilot_current ? pilot_tag[5].slots : 2'b00),
+      .pilot_phase   (pilot_tag[5].phase),
+      .symbol        (branch_symbol[branch]),
+      .sof_magnitude (branch_magnitude[branch]),
+      .pilot_sum     (branch_pilot[branch])
+    );
+  end
+
+  // header symbols of the centre branch, which sits on the found header
+  assign decode_valid = tag_valid[5] && tag[5].track && (tag[5].epoch == epoch)
+                        && (tag[5].symbol < SYMBOL_BITS'(90));
+  assign decode_index = tag[5].symbol[6:0];
+  assign decode_symbol = branch_symbol[CENTRE];
+
+  // stages 9 and 10: best branch for each symbol
+  logic [QUADS-1:0][1:0][15:0]            quad_magnitude;
+  logic [QUADS-1:0][1:0][BRANCH_BITS-1:0] quad_branch;
+  logic [1:0][15:0]                       best_magnitude;
+  logic [1:0][BRANCH_BITS-1:0]            best_branch;
+
+  always_ff @(posedge clk) begin
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        logic [15:0]            magnitude;
+        logic [BRANCH_BITS-1:0] index;
+        magnitude = branch_magnitude[4*quad][slot];
+        index = BRANCH_BITS'(4 * quad);
+        for (int member = 1; member < 4; member++) begin
+          if (4 * quad + member < BRANCHES) begin
+            if (branch_magnitude[4*quad+member][slot] > magnitude) begin
+              magnitude = branch_magnitude[4*quad+member][slot];
+              index = BRANCH_BITS'(4 * quad + member);
+            end
+          end
+        end
+        quad_magnitude[quad][slot] <= magnitude;
+        quad_branch[quad][slot] <= index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [15:0]            magnitude;
+      logic [BRANCH_BITS-1:0] index;
+      magnitude = quad_magnitude[0][slot];
+      index = quad_branch[0][slot];
+      for (int quad = 1; quad < QUADS; quad++) begin
+        if (quad_magnitude[quad][slot] > magnitude) begin
+          magnitude = quad_magnitude[quad][slot];
+          index = quad_branch[quad][slot];
+        end
+      end
+      best_magnitude[slot] <= magnitude;
+      best_branch[slot] <= index;
+    end
+  end
+
+  // header decision over the symbol that passed the threshold and the next,
+  // or over the three symbols around a predicted header
+  typedef struct packed {
+    logic                   open;
+    logic [1:0]             remaining;
+    logic [15:0]            magnitude;
+    logic [BRANCH_BITS-1:0] branch;
+    logic                   slot;
+    logic [POS_BITS-1:0]    position;
+  } candidate_t;
+
+  candidate_t candidate;
+  candidate_t candidate_next;
+  logic       decided;
+  logic       decided_found;
+  logic       window_done;
+  logic       window_done_next;
+  logic       current;
+  logic       late;
+
+  assign current = tag_valid[DEPTH] && (tag[DEPTH].epoch == epoch) && (mode != MODE_STOP);
+
+  logic [SYMBOL_BITS-1:0] at;
+  logic                   start;
+  logic                   searching;
+
+  always_comb begin
+    candidate_next = candidate;
+    decided = 1'b0;
+    decided_found = 1'b0;
+    window_done_next = window_done;
+    late = 1'b0;
+    at = '0;
+    start = 1'b0;
+    searching = 1'b0;
+    if (current) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        at = tag[DEPTH].symbol + SYMBOL_BITS'(slot);
+        searching = !tag[DEPTH].track && (mode == MODE_SEARCH);
+        start = !candidate_next.open && !decided
+                && ((searching && at >= SYMBOL_BITS'(25) && best_magnitude[slot] > sof_threshold)
+                    || (tag[DEPTH].track && (mode == MODE_TRACK) && format_valid && !window_done_next
+                        && at == header_window + SYMBOL_BITS'(24)));
+        if (start) begin
+          candidate_next.open = 1'b1;
+          candidate_next.remaining = searching ? 2'd1 : 2'd2;
+          candidate_next.magnitude = best_magnitude[slot];
+          candidate_next.branch = best_branch[slot];
+          candidate_next.slot = slot[0];
+          candidate_next.position = tag[DEPTH].position;
+          window_done_next = 1'b1;
+        end else if (candidate_next.open && !decided) begin
+          if (best_magnitude[slot] > candidate_next.magnitude) begin
+            candidate_next.magnitude = best_magnitude[slot];
+            candidate_next.branch = best_branch[slot];
+            candidate_next.slot = slot[0];
+            candidate_next.position = tag[DEPTH].position;
+          end
+          candidate_next.remaining = candidate_next.remaining - 2'd1;
+          if (candidate_next.remaining == 2'd0) begin
+            decided = 1'b1;
+            decided_found = candidate_next.magnitude > sof_threshold;
+            candidate_next.open = 1'b0;
+          end
+        end
+        if (tag[DEPTH].track && (mode == MODE_TRACK) && !window_done_next
+            && (!format_valid ? (at == SYMBOL_LIMIT) : (at > header_window + SYMBOL_BITS'(26)))) begin
+          late = 1'b1;
+          window_done_next = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic found_pending;
+  logic predicted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop || jump || rewind || search || missed_now || fetch_lost) begin
+      candidate.open <= 1'b0;
+      window_done <= 1'b0;
+      found_pending <= 1'b0;
+    end else begin
+      candidate <= candidate_next;
+      window_done <= window_done_next;
+      found_pending <= decided && decided_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decided) begin
+      predicted <= (mode == MODE_TRACK);
+    end
+  end
+
+  // header position: the peak lies on the SOF's last symbol
+  logic [POS_BITS-1:0] peak_position;
+  logic                found_ready;
+
+  always_ff @(posedge clk) begin
+    if (found_pending) begin
+      peak_position <= candidate.position + POS_BITS'(offset[candidate.branch])
+                       + (candidate.slot ? POS_BITS'(step_period) : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop || jump || search || fetch_lost) begin
+      found_ready <= 1'b0;
+      rewind <= 1'b0;
+    end else begin
+      found_ready <= found_pending;
+      rewind <= found_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (found_ready) begin
+      header_pos <= peak_position - POS_BITS'(header_span);
+      rewind_position <= peak_position - POS_BITS'(header_span) - POS_BITS'(offset[CENTRE]);
+    end
+  end
+
+  assign missed_now = (decided && !decided_found && mode == MODE_TRACK) || late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_found <= 1'b0;
+      header_missed <= 1'b0;
+      lost <= 1'b0;
+      decode_start <= 1'b0;
+    end else begin
+      header_found <= found_ready && !stop && !jump && !search && !fetch_lost;
+      header_missed <= missed_now && !stop && !jump && !rewind && !fetch_lost;
+      lost <= fetch_lost && !stop && !jump;
+      decode_start <= rewind;
+    end
+  end
+
+  assign header_predicted = predicted;
+
+  // pilot block: scan the branches for the largest match once the block ends
+  logic                   scan_active;
+  logic [BRANCH_BITS:0]   scan_branch;
+  logic [15:0]            scan_best;
+  logic [BRANCH_BITS-1:0] scan_best_branch;
+  logic [15:0]            scan_magnitude;
+  logic                   scan_done;
+  logic                   scan_start;
+
+  assign scan_start = pilot_tag[5].last && (tag[5].epoch == epoch) && tag_valid[5];
+
+  always_comb begin
+    logic signed [14:0] part_i;
+    logic signed [14:0] part_q;
+    logic [14:0]        size_i;
+    logic [14:0]        size_q;
+    logic [15:0]        larger;
+    logic [14:0]        smaller;
+    part_i = branch_pilot[scan_branch[BRANCH_BITS-1:0]][0];
+    part_q = branch_pilot[scan_branch[BRANCH_BITS-1:0]][1];
+    size_i = part_i < 0 ? -part_i : part_i;
+    size_q = part_q < 0 ? -part_q : part_q;
+    larger = 16'((size_i > size_q) ? size_i : size_q);
+    smaller = (size_i > size_q) ? size_q : size_i;
+    scan_magnitude = larger + 16'(smaller >> 1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop || jump || rewind || search || missed_now || fetch_lost) begin
+      scan_active <= 1'b0;
+      scan_done <= 1'b0;
+    end else begin
+      scan_done <= 1'b0;
+      if (scan_start) begin
+        scan_active <= 1'b1;
+        scan_branch <= '0;
+        scan_best <= '0;
+        scan_best_branch <= '0;
+      end else if (scan_active) begin
+        if (scan_branch == '0 || scan_magnitude > scan_best) begin
+          scan_best <= scan_magnitude;
+          scan_best_branch <= scan_branch[BRANCH_BITS-1:0];
+        end
+        if (scan_branch == (BRANCH_BITS+1)'(BRANCHES - 1)) begin
+          scan_active <= 1'b0;
+          scan_done <= 1'b1;
+        end else begin
+          scan_branch <= scan_branch + (BRANCH_BITS+1)'(1);
+        end
+      end
+    end
+  end
+
+  // matched pilot: report its position and centre the branches on it
+  logic pilot_match;
+
+  assign pilot_match = scan_done && (scan_best > pilot_threshold);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pilot_found <= 1'b0;
+      pilot_missed <= 1'b0;
+      recentre <= 1'b0;
+    end else begin
+      pilot_found <= pilot_match;
+      pilot_missed <= scan_done && !pilot_match;
+      recentre <= pilot_match && (mode == MODE_TRACK) && !reload && !stop && !jump && !rewind && !search;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pilot_match) begin
+      pilot_pos <= pilot_base + POS_BITS'(offset[scan_best_branch]);
+      pilot_symbol <= pilot_base_symbol;
+      recentre_amount <= POS_BITS'(offset[scan_best_branch]) - POS_BITS'(offset[CENTRE]);
+    end
+  end
+
+endmodule

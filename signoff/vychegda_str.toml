@@ -1,0 +1,96 @@
+# vychegda-str sign-off configuration
+
+include = "signoff/vychegda_str.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# memories: the kit's views, with the project's own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The layout flow swaps the flip-flops for scan flip-flops and stitches the chains, so the synthesized netlist and the RTL have neither."
+
+# lane FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane*.u_fifo.wr_gray*"]
+to = ["gen_lane*.u_fifo.u_wr_gray_sync.stage1*"]
+reason = "The write pointer is a Gray count, so at most one bit changes between two core clock edges."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane*.u_fifo.rd_gray*", "gen_lane*.u_fifo.rd_bin[5]"]
+to = ["gen_lane*.u_fifo.u_rd_gray_sync.stage1*"]
+reason = "The read pointer is a Gray count, so at most one bit changes between two lane clock edges. Synthesis merges its top bit with that of the binary count, which is equal."
+
+# The FIFO words cross inside the fakeregfile_32x46 macros, written at the lane
+# clock and read at core_clk only at addresses that the synchronized write
+# pointer has passed. No path crosses outside the macros, so they need no entry.
+
+# lane status levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane*.u_fifo.overflow_toggle*"]
+to = ["gen_lane*.u_fifo.u_overflow_sync.stage1*"]
+reason = "The overflow toggle changes once per dropped word, and the core detects each change as an edge."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane*.u_fe_reset.stage2*"]
+to = ["gen_lane*.u_fifo.u_up_sync.stage1*"]
+reason = "The lane ready level is the released lane reset, a level that holds for the whole time the lane runs."
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.port_req*"]
+to = ["u_reg_bank.u_req_sync.stage1*"]
+reason = "The request is a level of a four-phase handshake and stays high until the acknowledge returns."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bank.port_ack*"]
+to = ["u_reg_port.u_ack_sync.stage1*"]
+reason = "The acknowledge is a level of a four-phase handshake and stays high until the request falls."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.port_we*", "u_reg_port.port_addr*", "u_reg_port.port_wdata*"]
+reason = "The access is loaded a cfg_clk cycle before the request rises and held until the acknowledge returns, and the core takes it only after the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bank.port_rdata*"]
+reason = "The read data is loaded before the acknowledge rises and held until the request falls, and reg_port takes it only after the synchronized acknowledge."
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fe*_n", "rst_cfg_n"]
+reason = "Every reset pin asserts asynchronously and is released through a two-stage reset synchronizer in each domain that it clears."

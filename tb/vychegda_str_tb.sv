@@ -1,0 +1,1995 @@
+// vychegda-str top-level testbench
+`timescale 1ns/1ps
+
+module vychegda_str_tb;
+  import vychegda_pkg::*;
+
+  // signal scale and limits
+  localparam real PI = 3.14159265358979323846;
+  localparam real UNIT = 48.0;
+  localparam real OUT_UNIT = 4.0 * UNIT;
+  localparam real PULSE_SPAN = 8.0;
+  localparam int LEAD_BEFORE = 10;
+  localparam int SETTLE_SYMBOLS = 180;
+  localparam real ERROR_LIMIT = 0.2;
+  localparam real RMS_LIMIT = 0.08;
+  localparam int ERROR_STOP = 20;
+  localparam int SCRAMBLE_CODE = 1234;
+  localparam int LFSR_PERIOD = 262143;
+  localparam int NEIGHBOR_AGE = 32;
+  localparam real NEIGHBOR_DRIFT_ERROR = 1.02;
+  localparam real STEADY_WINDOW_US = 10.0;
+
+  // Forward latency from the accumulator register to the east pins, counted from
+  // the edge that loads the accumulator to the edge at which the neighbor
+  // captures the first symbol interpolated at the new position.
+  localparam int ACCUMULATOR_TO_CAPTURE = 0;
+
+  // register addresses
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_PERIOD_NOMINAL = 8'h02;
+  localparam logic [7:0] ADDR_LOOP_GAIN = 8'h03;
+  localparam logic [7:0] ADDR_SOF_THRESHOLD = 8'h04;
+  localparam logic [7:0] ADDR_PILOT_THRESHOLD = 8'h05;
+  localparam logic [7:0] ADDR_SCRAMBLE_X = 8'h06;
+  localparam logic [7:0] ADDR_SCRAMBLE_XS = 8'h07;
+  localparam logic [7:0] ADDR_SCRAMBLE_YS = 8'h08;
+  localparam logic [7:0] ADDR_HEADER_RADIUS = 8'h09;
+  localparam logic [7:0] ADDR_LAG_MIN = 8'h0A;
+  localparam logic [7:0] ADDR_STATUS = 8'h10;
+  localparam logic [7:0] ADDR_PLS_CODE = 8'h11;
+  localparam logic [7:0] ADDR_PERIOD_ESTIMATE = 8'h12;
+  localparam logic [7:0] ADDR_FRAME_COUNT = 8'h13;
+  localparam logic [7:0] ADDR_SYMBOL_COUNT = 8'h14;
+  localparam logic [7:0] ADDR_TABLE_DATA0 = 8'h20;
+  localparam logic [7:0] ADDR_TABLE_WRITE = 8'h24;
+  localparam logic [7:0] ADDR_TABLE_READ = 8'h25;
+
+  // register reset values
+  localparam logic [31:0] RESET_ID = 32'h56535452;
+  localparam logic [31:0] RESET_CONTROL = 32'h0000000E;
+  localparam logic [31:0] RESET_PERIOD_NOMINAL = 32'h020CCCCD;
+  localparam logic [31:0] RESET_LOOP_GAIN = 32'h00020C05;
+  localparam logic [31:0] RESET_SOF_THRESHOLD = 32'h00001000;
+  localparam logic [31:0] RESET_PILOT_THRESHOLD = 32'h00000600;
+  localparam logic [31:0] RESET_HEADER_RADIUS = 32'h00000180;
+  localparam logic [31:0] RESET_LAG_MIN = 32'h00000180;
+
+  // STATUS fields
+  localparam logic [31:0] STATUS_STATE = 32'h00000003;
+  localparam logic [31:0] STATUS_OVERFLOW = 32'h000000F0;
+  localparam logic [31:0] STATUS_LANE_ERROR = 32'h00000100;
+  localparam logic [31:0] STATUS_HEADER_MISS = 32'h00000400;
+  localparam logic [31:0] STATUS_STICKY = 32'h000007F0;
+
+  // PLS codes of the runs
+  localparam int CODE_QPSK = 8'h14;
+  localparam int CODE_QPSK_SHORT = 8'h15;
+  localparam int CODE_8PSK = 8'h4A;
+  localparam int CODE_8PSK_SHORT = 8'h4B;
+  localparam int CODE_16APSK = 8'h9C;
+  localparam int CODE_16APSK_LONG = 8'h9D;
+  localparam int CODE_32APSK = 8'hD3;
+  localparam int CODE_SPARE = 8'hEE;
+
+  // decision sets
+  localparam int SET_HEADER = 0;
+  localparam int SET_QPSK = 1;
+  localparam int SET_8PSK = 2;
+  localparam int SET_16APSK = 3;
+  localparam int SET_32APSK = 4;
+
+  // clocks, resets and ports
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic fe_clk [4];
+  logic [7:0] lane_i [4];
+  logic [7:0] lane_q [4];
+  logic lane_frame [4];
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic rst_fe_n [4];
+  logic [9:0] cr_sym0_i;
+  logic [9:0] cr_sym0_q;
+  logic [9:0] cr_sym1_i;
+  logic [9:0] cr_sym1_q;
+  logic [1:0] cr_valid;
+  logic [1:0] cr_slot;
+  logic [1:0] cr_pilot;
+  logic [7:0] cr_pls_code;
+  logic [11:0] cr_phase = 12'd0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = 8'd0;
+  logic [31:0] reg_wdata = 32'd0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  vychegda_str dut (
+    .fe_clk0(fe_clk[0]),
+    .fe_clk1(fe_clk[1]),
+    .fe_clk2(fe_clk[2]),
+    .fe_clk3(fe_clk[3]),
+    .fe_lane0_i(lane_i[0]),
+    .fe_lane0_q(lane_q[0]),
+    .fe_lane0_frame(lane_frame[0]),
+    .fe_lane1_i(lane_i[1]),
+    .fe_lane1_q(lane_q[1]),
+    .fe_lane1_frame(lane_frame[1]),
+    .fe_lane2_i(lane_i[2]),
+    .fe_lane2_q(lane_q[2]),
+    .fe_lane2_frame(lane_frame[2]),
+    .fe_lane3_i(lane_i[3]),
+    .fe_lane3_q(lane_q[3]),
+    .fe_lane3_frame(lane_frame[3]),
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .rst_core_n(rst_core_n),
+    .rst_fe0_n(rst_fe_n[0]),
+    .rst_fe1_n(rst_fe_n[1]),
+    .rst_fe2_n(rst_fe_n[2]),
+    .rst_fe3_n(rst_fe_n[3]),
+    .rst_cfg_n(rst_cfg_n),
+    .cr_sym0_i(cr_sym0_i),
+    .cr_sym0_q(cr_sym0_q),
+    .cr_sym1_i(cr_sym1_i),
+    .cr_sym1_q(cr_sym1_q),
+    .cr_valid(cr_valid),
+    .cr_slot(cr_slot),
+    .cr_pilot(cr_pilot),
+    .cr_pls_code(cr_pls_code),
+    .cr_phase(cr_phase),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // run state and error reporting
+  // ------------------------------------------------------------------
+
+  string test_name = "workload";
+  real period_ns = 0.8889;
+  longint core_fs = 888900;
+  longint fe_fs = 2666700;
+  longint cfg_fs = 10000000;
+  longint lane_phase_fs [4];
+  bit lane_running [4];
+  longint first_cycle = 64'd1 << 40;
+  longint core_cycle = 0;
+  int error_count = 0;
+  bit finished = 1'b0;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  task automatic wait_ps(longint target);
+    longint now = now_ps();
+    if (target > now) begin
+      #((target - now) / 1000.0);
+    end
+  endtask
+
+  function automatic void note(string text);
+    $display("[%0.3f ns] %s", $realtime, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    error_count++;
+    $display("[%0.3f ns] ERROR: %s", $realtime, text);
+    if (error_count >= ERROR_STOP) begin
+      finish_run();
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // pseudo-random numbers, independent of the simulator's seeding
+  // ------------------------------------------------------------------
+
+  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  // ------------------------------------------------------------------
+  // constellations, PLS codes and scrambling
+  // ------------------------------------------------------------------
+
+  int ring_count [5];
+  real ring_radius [5][4];
+  int ring_points [5][4];
+  int ring_offset [5][4];
+  int point_count [5];
+  real point_re [5][32];
+  real point_im [5][32];
+
+  int code_set [256];
+  int code_slots [256];
+  bit code_pilots [256];
+
+  bit x_sequence [];
+  bit y_sequence [];
+
+  function automatic void define_set(int set, int rings, real ratio1, real ratio2,
+                                     int points0, int points1, int points2,
+                                     int offset0, int offset1, int offset2);
+    real energy;
+    real inner;
+    int total;
+    ring_count[set] = rings;
+    ring_points[set][0] = points0;
+    ring_points[set][1] = points1;
+    ring_points[set][2] = points2;
+    ring_offset[set][0] = offset0;
+    ring_offset[set][1] = offset1;
+    ring_offset[set][2] = offset2;
+
+    // normalize to unit mean energy
+    total = points0 + (rings > 1 ? points1 : 0) + (rings > 2 ? points2 : 0);
+    energy = points0;
+    if (rings > 1) begin
+      energy += points1 * ratio1 * ratio1;
+    end
+    if (rings > 2) begin
+      energy += points2 * ratio2 * ratio2;
+    end
+    inner = $sqrt(total / energy);
+    ring_radius[set][0] = inner;
+    ring_radius[set][1] = inner * ratio1;
+    ring_radius[set][2] = inner * ratio2;
+
+    // list the points
+    point_count[set] = 0;
+    for (int ring = 0; ring < rings; ring++) begin
+      for (int k = 0; k < ring_points[set][ring]; k++) begin
+        real angle = 2.0 * PI * (k + ring_offset[set][ring] / 4.0) / ring_points[set][ring];
+        point_re[set][point_count[set]] = ring_radius[set][ring] * $cos(angle);
+        point_im[set][point_count[set]] = ring_radius[set][ring] * $sin(angle);
+        point_count[set]++;
+      end
+    end
+  endfunction
+
+  function automatic void define_code(int code, int set, int slots, bit pilots);
+    code_set[code] = set;
+    code_slots[code] = slots;
+    code_pilots[code] = pilots;
+  endfunction
+
+  function automatic void define_signals();
+    define_set(SET_HEADER, 1, 1.0, 1.0, 4, 0, 0, 2, 0, 0);
+    define_set(SET_QPSK, 1, 1.0, 1.0, 4, 0, 0, 2, 0, 0);
+    define_set(SET_8PSK, 1, 1.0, 1.0, 8, 0, 0, 0, 0, 0);
+    define_set(SET_16APSK, 2, 2.57, 1.0, 4, 12, 0, 2, 2, 0);
+    define_set(SET_32APSK, 3, 2.53, 4.30, 4, 12, 16, 2, 2, 0);
+
+    define_code(CODE_QPSK, SET_QPSK, 17, 1'b1);
+    define_code(CODE_QPSK_SHORT, SET_QPSK, 9, 1'b0);
+    define_code(CODE_8PSK, SET_8PSK, 33, 1'b1);
+    define_code(CODE_8PSK_SHORT, SET_8PSK, 9, 1'b0);
+    define_code(CODE_16APSK, SET_16APSK, 17, 1'b1);
+    define_code(CODE_16APSK_LONG, SET_16APSK, 33, 1'b1);
+    define_code(CODE_32APSK, SET_32APSK, 17, 1'b1);
+    define_code(CODE_SPARE, SET_8PSK, 9, 1'b0);
+
+    // DVB-S2 Gold sequences, x(0) = 1 and y(0..17) = 1
+    x_sequence = new[LFSR_PERIOD];
+    y_sequence = new[LFSR_PERIOD];
+    for (int i = 0; i < 18; i++) begin
+      x_sequence[i] = (i == 0);
+      y_sequence[i] = 1'b1;
+    end
+    for (int i = 0; i < LFSR_PERIOD - 18; i++) begin
+      x_sequence[i + 18] = x_sequence[i + 7] ^ x_sequence[i];
+      y_sequence[i + 18] = y_sequence[i + 10] ^ y_sequence[i + 7] ^ y_sequence[i + 5] ^ y_sequence[i];
+    end
+  endfunction
+
+  function automatic logic [31:0] scramble_state(bit use_y, int start);
+    logic [31:0] state = '0;
+    for (int i = 0; i < 18; i++) begin
+      state[i] = use_y ? y_sequence[(start + i) % LFSR_PERIOD] : x_sequence[(start + i) % LFSR_PERIOD];
+    end
+    return state;
+  endfunction
+
+  function automatic int scramble_phase(int number, int index);
+    bit z_now;
+    bit z_far;
+    z_now = x_sequence[(index + number) % LFSR_PERIOD] ^ y_sequence[index % LFSR_PERIOD];
+    z_far = x_sequence[(index + 131072 + number) % LFSR_PERIOD] ^ y_sequence[(index + 131072) % LFSR_PERIOD];
+    return 2 * z_far + z_now;
+  endfunction
+
+  function automatic logic [63:0] pls_bits(int code);
+    logic [63:0] bits;
+    logic [7:0] p;
+    logic [63:0] pattern_bits;
+    p = code[7:0];
+    pattern_bits = 64'h719D83C953422DFA;
+    for (int i = 0; i < 32; i++) begin
+      logic [4:0] n;
+      logic y;
+      logic g;
+      n = i[4:0];
+      y = p[7] ^ (p[6] & n[4]) ^ (p[5] & n[3]) ^ (p[4] & n[2]) ^ (p[3] & n[1]) ^ (p[2] & n[0]);
+      g = p[0] & ((n[4] & n[3]) ^ (n[2] & n[1]));
+      bits[63 - 2 * i] = y ^ g ^ pattern_bits[63 - 2 * i];
+      bits[63 - (2 * i + 1)] = y ^ g ^ p[1] ^ pattern_bits[63 - (2 * i + 1)];
+    end
+    return bits;
+  endfunction
+
+  // header bits, SOF then PLS field, bit 89 - m is header symbol m
+  function automatic logic [89:0] header_bits(int code, bit corrupt);
+    logic [25:0] sof;
+    sof = 26'h18D2E82;
+
+    // Flip SOF bits 2, 3, 6, 7 and so on, which reverses 12 of the 25
+    // differential products, so the SOF correlation nearly cancels.
+    if (corrupt) begin
+      for (int m = 0; m < 26; m++) begin
+        if (((m >> 1) & 1) == 1) begin
+          sof[25 - m] = ~sof[25 - m];
+        end
+      end
+    end
+    return {sof, pls_bits(code)};
+  endfunction
+
+  function automatic logic [127:0] table_entry(int code);
+    logic [127:0] entry = '0;
+    int set = code_set[code];
+    for (int ring = 0; ring < ring_count[set]; ring++) begin
+      logic [27:0] field;
+      int radius = int'(ring_radius[set][ring] * OUT_UNIT);
+      int bound = 1023;
+      if (ring < ring_count[set] - 1) begin
+        bound = int'((ring_radius[set][ring] + ring_radius[set][ring + 1]) / 2.0 * OUT_UNIT * 0.82338);
+      end
+      field[9:0] = radius[9:0];
+      field[19:10] = bound[9:0];
+      field[25:20] = 6'(ring_points[set][ring] - 1);
+      field[27:26] = 2'(ring_offset[set][ring]);
+      entry[ring * 28 +: 28] = field;
+    end
+    entry[114:112] = 3'(ring_count[set] - 1);
+    entry[124:115] = 10'(code_slots[code]);
+    entry[125] = code_pilots[code];
+    return entry;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // transmitter: dwells, frames and symbols
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    real re;
+    real im;
+    real position;
+    real phase;
+    int set;
+    int code;
+    int frame;
+    bit slot;
+    bit pilot;
+    bit first;
+    bit last;
+  } symbol_t;
+
+  typedef struct {
+    int start;
+    int stop;
+    bit quiet;
+    bit must;
+    bit cut;
+    real beta;
+    real step;
+    real base;
+    real phase;
+    real drift;
+    int symbol_first;
+    int symbol_count;
+    int out_first;
+    int out_required;
+    int out_count;
+    int header_end;
+    int first_code;
+  } dwell_t;
+
+  symbol_t symbols [$];
+  dwell_t dwells [$];
+  int expected [$];
+  int plan_codes [$];
+  bit plan_corrupt [$];
+  int frame_total = 0;
+  logic [7:0] sample_i [];
+  logic [7:0] sample_q [];
+  bit group_flag [];
+  int total_groups = 0;
+  int saturated = 0;
+
+  function automatic void plan_frame(int code, bit corrupt);
+    plan_codes.push_back(code);
+    plan_corrupt.push_back(corrupt);
+  endfunction
+
+  function automatic void push_symbol(ref dwell_t dwell, input real re, input real im, input int set,
+                                      input int code, input int frame, input bit slot,
+                                      input bit pilot, input bit first, input bit last);
+    symbol_t symbol;
+    symbol.re = re;
+    symbol.im = im;
+    symbol.position = dwell.base + dwell.symbol_count * dwell.step;
+    symbol.phase = dwell.phase + dwell.drift * (symbol.position - dwell.start * 8);
+    symbol.set = set;
+    symbol.code = code;
+    symbol.frame = frame;
+    symbol.slot = slot;
+    symbol.pilot = pilot;
+    symbol.first = first;
+    symbol.last = last;
+    symbols.push_back(symbol);
+    dwell.symbol_count++;
+  endfunction
+
+  function automatic void push_filler(ref dwell_t dwell);
+    int pick = next_random() % 4;
+    push_symbol(dwell, point_re[SET_QPSK][pick], point_im[SET_QPSK][pick], SET_QPSK, 0, -1, 0, 0, 0, 0);
+  endfunction
+
+  function automatic void push_frame(ref dwell_t dwell, input int code, input bit corrupt);
+    logic [89:0] bits = header_bits(code, corrupt);
+    int frame = corrupt ? -1 : frame_total;
+    int slots = code_slots[code];
+    int set = code_set[code];
+    int length = 90 + 90 * slots + (code_pilots[code] ? 36 * ((slots - 1) / 16) : 0);
+    int index = 0;
+    real scale = 1.0 / $sqrt(2.0);
+    if (!corrupt) begin
+      frame_total++;
+    end
+
+    // header, pi/2-BPSK
+    for (int m = 0; m < 90; m++) begin
+      real sign = bits[89 - m] ? -1.0 : 1.0;
+      real re = (m % 2 == 0) ? sign * scale : -sign * scale;
+      push_symbol(dwell, re, sign * scale, SET_HEADER, code, frame, m == 0, 0, m == 0, 0);
+    end
+
+    // data slots and pilot blocks, scrambled
+    for (int slot = 0; slot < slots; slot++) begin
+      for (int m = 0; m < 90; m++) begin
+        int pick = next_random() % point_count[set];
+        push_scrambled(dwell, point_re[set][pick], point_im[set][pick], set, code, frame,
+                       m == 0, 0, index, index == length - 91);
+        index++;
+      end
+      if (code_pilots[code] && slot % 16 == 15 && slot < slots - 1) begin
+        for (int m = 0; m < 36; m++) begin
+          push_scrambled(dwell, scale, scale, SET_HEADER, code, frame, 0, 1, index, 0);
+          index++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void push_scrambled(ref dwell_t dwell, input real re, input real im,
+                                         input int set, input int code, input int frame,
+                                         input bit slot, input bit pilot, input int index,
+                                         input bit last);
+    real out_re = re;
+    real out_im = im;
+    case (scramble_phase(SCRAMBLE_CODE, index))
+      1: begin
+        out_re = -im;
+        out_im = re;
+      end
+      2: begin
+        out_re = -re;
+        out_im = -im;
+      end
+      3: begin
+        out_re = im;
+        out_im = -re;
+      end
+      default: ;
+    endcase
+    push_symbol(dwell, out_re, out_im, set, code, frame, slot, pilot, 0, last);
+  endfunction
+
+  // Add a dwell of the planned frames. With groups = 0 the dwell ends just
+  // after its last frame, else after that many eight-sample groups.
+  function automatic void add_dwell(int groups, real sps, real beta, real offset, real ppm,
+                                    real phase, real drift, int lead, bit must);
+    dwell_t dwell;
+    real limit;
+    int last;
+    dwell.start = dwells.size() > 0 ? dwells[dwells.size() - 1].stop : 0;
+    dwell.quiet = 1'b0;
+    dwell.must = must;
+    dwell.cut = 1'b0;
+    dwell.beta = beta;
+    dwell.step = sps / (1.0 + ppm * 1.0e-6);
+    dwell.base = dwell.start * 8 + offset - LEAD_BEFORE * dwell.step;
+    dwell.phase = phase;
+    dwell.drift = drift;
+    dwell.symbol_first = symbols.size();
+    dwell.symbol_count = 0;
+    dwell.first_code = -1;
+
+    // lead-in, frames
+    for (int i = 0; i < LEAD_BEFORE + lead; i++) begin
+      push_filler(dwell);
+    end
+    for (int f = 0; f < plan_codes.size(); f++) begin
+      if (!plan_corrupt[f] && dwell.first_code < 0) begin
+        dwell.first_code = plan_codes[f];
+      end
+      push_frame(dwell, plan_codes[f], plan_corrupt[f]);
+    end
+    plan_codes.delete();
+    plan_corrupt.delete();
+
+    // end of the dwell, then lead-out symbols to fill the pulse tails
+    last = dwell.symbol_first + dwell.symbol_count - 1;
+    if (groups == 0) begin
+      dwell.stop = int'($floor((symbols[last].position + 4.0) / 8.0)) + 1;
+    end else begin
+      dwell.stop = dwell.start + groups;
+    end
+    while (dwell.base + dwell.symbol_count * dwell.step < dwell.stop * 8 + PULSE_SPAN * dwell.step + 4.0) begin
+      push_filler(dwell);
+    end
+
+    // symbols to be output, the last ones optional near the dwell end
+    limit = dwell.stop * 8;
+    dwell.out_first = expected.size();
+    dwell.out_required = 0;
+    dwell.out_count = 0;
+    dwell.header_end = 0;
+    for (int s = dwell.symbol_first; s < dwell.symbol_first + dwell.symbol_count; s++) begin
+      if (symbols[s].frame < 0) begin
+        continue;
+      end
+      if (symbols[s].position >= limit - 1.5) begin
+        break;
+      end
+      if (dwell.out_count == 0) begin
+        dwell.header_end = int'($ceil(symbols[s].position + 90 * dwell.step + 3.0));
+      end
+      expected.push_back(s);
+      dwell.out_count++;
+      if (symbols[s].position < limit - 2.5) begin
+        dwell.out_required++;
+      end
+    end
+    dwells.push_back(dwell);
+  endfunction
+
+  function automatic void add_quiet(int groups);
+    dwell_t dwell;
+    dwell.start = dwells.size() > 0 ? dwells[dwells.size() - 1].stop : 0;
+    dwell.stop = dwell.start + groups;
+    dwell.quiet = 1'b1;
+    dwell.must = 1'b0;
+    dwell.cut = 1'b0;
+    dwell.beta = 0.25;
+    dwell.step = 2.0;
+    dwell.base = 0.0;
+    dwell.phase = 0.0;
+    dwell.drift = 0.0;
+    dwell.symbol_first = symbols.size();
+    dwell.symbol_count = 0;
+    dwell.out_first = expected.size();
+    dwell.out_required = 0;
+    dwell.out_count = 0;
+    dwell.header_end = 0;
+    dwell.first_code = -1;
+    dwells.push_back(dwell);
+  endfunction
+
+  function automatic real raised_cosine(real t, real beta);
+    real x;
+    if (t < 0.0) begin
+      t = -t;
+    end
+    if (t < 1.0e-9) begin
+      return 1.0;
+    end
+    x = 2.0 * beta * t;
+    if (x > 0.999999 && x < 1.000001) begin
+      return PI / 4.0 * $sin(PI / (2.0 * beta)) / (PI / (2.0 * beta));
+    end
+    return $sin(PI * t) / (PI * t) * $cos(PI * beta * t) / (1.0 - x * x);
+  endfunction
+
+  // matched-filter output of a dwell at sample n, unit scale
+  function automatic void waveform(int dwell_index, real n, output real re, output real im);
+    dwell_t dwell = dwells[dwell_index];
+    real center = (n - dwell.base) / dwell.step;
+    int low = int'($ceil(center - PULSE_SPAN));
+    int high = int'($floor(center + PULSE_SPAN));
+    real sum_re = 0.0;
+    real sum_im = 0.0;
+    real angle;
+    if (low < 0) begin
+      low = 0;
+    end
+    if (high > dwell.symbol_count - 1) begin
+      high = dwell.symbol_count - 1;
+    end
+    for (int k = low; k <= high; k++) begin
+      symbol_t symbol = symbols[dwell.symbol_first + k];
+      real g = raised_cosine((n - symbol.position) / dwell.step, dwell.beta);
+      sum_re += symbol.re * g;
+      sum_im += symbol.im * g;
+    end
+    angle = 2.0 * PI * (dwell.phase + dwell.drift * (n - dwell.start * 8));
+    re = sum_re * $cos(angle) - sum_im * $sin(angle);
+    im = sum_re * $sin(angle) + sum_im * $cos(angle);
+  endfunction
+
+  function automatic logic [7:0] quantize(real value);
+    int level = int'(value * UNIT);
+    if (level > 127) begin
+      level = 127;
+      saturated++;
+    end
+    if (level < -128) begin
+      level = -128;
+      saturated++;
+    end
+    return level[7:0];
+  endfunction
+
+  function automatic void render();
+    total_groups = dwells[dwells.size() - 1].stop;
+    sample_i = new[total_groups * 8];
+    sample_q = new[total_groups * 8];
+    group_flag = new[total_groups];
+    for (int d = 0; d < dwells.size(); d++) begin
+      group_flag[dwells[d].start] = 1'b1;
+      for (int n = dwells[d].start * 8; n < dwells[d].stop * 8; n++) begin
+        real re = 0.0;
+        real im = 0.0;
+        if (!dwells[d].quiet) begin
+          waveform(d, n, re, im);
+        end
+        sample_i[n] = quantize(re);
+        sample_q[n] = quantize(im);
+      end
+    end
+    note($sformatf("stimulus: %0d dwells, %0d samples, %0d symbols, %0d expected, %0d saturated",
+                   dwells.size(), total_groups * 8, symbols.size(), expected.size(), saturated));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // clocks and lanes
+  // ------------------------------------------------------------------
+
+  function automatic longint fe_edge_ps(int lane, longint cycle, int quarter);
+    return (cycle * fe_fs + lane_phase_fs[lane] + quarter * (fe_fs / 4) + 500) / 1000;
+  endfunction
+
+  function automatic longint now_group();
+    longint now_fs = now_ps() * 1000;
+    return (now_fs - lane_phase_fs[0]) / fe_fs - first_cycle;
+  endfunction
+
+  function automatic void put_sample(int lane, longint group, bit falling);
+    longint n = group * 8 + 2 * lane + falling;
+    if (group >= 0 && group < total_groups) begin
+      lane_i[lane] = sample_i[n];
+      lane_q[lane] = sample_q[n];
+      lane_frame[lane] = group_flag[group];
+    end else begin
+      lane_i[lane] = 8'd0;
+      lane_q[lane] = 8'd0;
+      lane_frame[lane] = 1'b0;
+    end
+  endfunction
+
+  // Each lane follows its own fixed phase. The data changes midway between
+  // the edges, a quarter of the lane period after each edge.
+  task automatic drive_lane(int lane);
+    for (longint cycle = 0; ; cycle++) begin
+      wait_ps(fe_edge_ps(lane, cycle, 0));
+      fe_clk[lane] = lane_running[lane];
+      wait_ps(fe_edge_ps(lane, cycle, 1));
+      put_sample(lane, cycle - first_cycle, 1'b1);
+      wait_ps(fe_edge_ps(lane, cycle, 2));
+      fe_clk[lane] = 1'b0;
+      wait_ps(fe_edge_ps(lane, cycle, 3));
+      put_sample(lane, cycle + 1 - first_cycle, 1'b0);
+    end
+  endtask
+
+  task automatic drive_core_clock();
+    for (longint half = 1; ; half++) begin
+      wait_ps((half * core_fs / 2 + 500) / 1000);
+      core_clk = ~core_clk;
+    end
+  endtask
+
+  task automatic drive_cfg_clock();
+    for (longint half = 1; ; half++) begin
+      wait_ps((half * cfg_fs / 2 + 1300000 + 500) / 1000);
+      cfg_clk = ~cfg_clk;
+    end
+  endtask
+
+  task automatic start_traffic();
+    longint now_fs = now_ps() * 1000;
+    first_cycle = (now_fs - lane_phase_fs[0]) / fe_fs + 3;
+    note($sformatf("traffic starts, %0d groups", total_groups));
+  endtask
+
+  task automatic wait_group(longint group);
+    wait_ps(((group + first_cycle) * fe_fs + lane_phase_fs[0] + 500) / 1000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // register port
+  // ------------------------------------------------------------------
+
+  int access_count = 0;
+  int read_count = 0;
+  int read_checked = 0;
+
+  // Set start_now to drive the request at once, in the cycle that is running.
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] value, input bit start_now = 1'b0);
+    int cycles = 0;
+    if (!start_now) begin
+      @(negedge cfg_clk);
+    end
+    reg_addr = address;
+    reg_we = write;
+    reg_wdata = data;
+    reg_req = 1'b1;
+
+    // wait for the acknowledge
+    do begin
+      @(posedge cfg_clk);
+      cycles++;
+      if (reg_ack && !rst_core_n) begin
+        fail($sformatf("reg_ack rose while the core domain is in reset (address 0x%02h)", address));
+      end
+    end while (!reg_ack && cycles < 4000);
+    if (!reg_ack) begin
+      fail($sformatf("no acknowledge for address 0x%02h", address));
+    end
+    value = reg_rdata;
+
+    // close the handshake
+    @(negedge cfg_clk);
+    reg_req = 1'b0;
+    cycles = 0;
+    do begin
+      @(posedge cfg_clk);
+      cycles++;
+    end while (reg_ack && cycles < 4000);
+    if (reg_ack) begin
+      fail($sformatf("reg_ack stuck high after address 0x%02h", address));
+    end
+    access_count++;
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    reg_access(1'b0, address, 32'd0, value);
+    read_count++;
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] value,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] read_value;
+    reg_read(address, read_value);
+    read_checked++;
+    if ((read_value & mask) !== (value & mask)) begin
+      fail($sformatf("%s: address 0x%02h read 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     what, address, read_value, value, mask));
+    end
+  endtask
+
+  task automatic write_table(int code, int table_index, logic [127:0] entry);
+    for (int word = 0; word < 4; word++) begin
+      reg_write(ADDR_TABLE_DATA0 + word, entry[word * 32 +: 32]);
+    end
+    reg_write(ADDR_TABLE_WRITE, {23'd0, 1'(table_index), 8'(code)});
+  endtask
+
+  task automatic expect_table(int code, int table_index, logic [127:0] entry, string what);
+    reg_write(ADDR_TABLE_READ, {23'd0, 1'(table_index), 8'(code)});
+    for (int word = 0; word < 4; word++) begin
+      reg_expect(ADDR_TABLE_DATA0 + word, entry[word * 32 +: 32], 32'hFFFFFFFF, what);
+    end
+  endtask
+
+  // configuration of the runs
+  real run_sps = 2.05;
+  int run_kp_shift = 5;
+
+  task automatic program_config();
+    logic [31:0] period = longint'(run_sps * 16777216.0 + 0.5);
+    reg_write(ADDR_PERIOD_NOMINAL, period);
+    reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd2, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
+    reg_write(ADDR_SOF_THRESHOLD, int'(0.5 * 6.25 * UNIT * UNIT / 2.0));
+    reg_write(ADDR_PILOT_THRESHOLD, int'(0.5 * 72.0 * UNIT / $sqrt(2.0)));
+    reg_write(ADDR_SCRAMBLE_X, scramble_state(1'b0, SCRAMBLE_CODE));
+    reg_write(ADDR_SCRAMBLE_XS, scramble_state(1'b0, SCRAMBLE_CODE + 131072));
+    reg_write(ADDR_SCRAMBLE_YS, scramble_state(1'b1, 131072));
+    reg_write(ADDR_HEADER_RADIUS, int'(OUT_UNIT));
+    reg_write(ADDR_CONTROL, 32'h0000000F);
+  endtask
+
+  task automatic program_tables();
+    bit done [256];
+    for (int i = 0; i < symbols.size(); i++) begin
+      int code = symbols[i].code;
+      if (symbols[i].first && !done[code]) begin
+        done[code] = 1'b1;
+        write_table(code, 0, table_entry(code));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // output checker
+  // ------------------------------------------------------------------
+
+  int current = -1;
+  int position = 0;
+  bit can_continue = 1'b0;
+  int reached [$];
+  int checked_values = 0;
+  int output_symbols = 0;
+  int symbols_since_reset = 0;
+  int frames_started = 0;
+  int frames_completed = 0;
+  real error_energy = 0.0;
+  real error_peak = 0.0;
+  int frame_open = -1;
+  int frame_open_code = 0;
+  longint first_output_cycle = -1;
+  longint last_output_cycle = -1;
+  int cumulative [$];
+
+  // twin dwells for the loop response
+  int twin_reference = -1;
+  int twin_probe = -1;
+  int twin_i [$];
+  int twin_q [$];
+  int flip_position = -1;
+  bit flip_armed = 1'b0;
+  longint flip_sample_cycle = -1;
+  int flip_symbol_position = -1;
+  longint response_cycle = -1;
+  int response_position = -1;
+  int twin_mismatch = 0;
+
+  // neighbor model
+  real phase_prediction = 0.0;
+  logic [11:0] phase_drive = 12'd0;
+  logic [11:0] phase_next = 12'd0;
+  longint neighbor_cycle [$];
+  real neighbor_position [$];
+  real neighbor_phase [$];
+  int neighbor_dwell [$];
+
+  function automatic int signed_value(logic [9:0] value);
+    return int'($signed(value));
+  endfunction
+
+  function automatic bit header_arrived(int d);
+    return now_group() * 8 >= dwells[d].header_end + 8;
+  endfunction
+
+  // new dwell for a symbol that does not continue the current one
+  function automatic int pick_dwell(int lane, int code, bit slot, bit pilot);
+    for (int d = dwells.size() - 1; d > current; d--) begin
+      if (dwells[d].out_count > 0 && dwells[d].first_code == code && header_arrived(d)
+          && slot && !pilot && lane == 0) begin
+        return d;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void close_dwell();
+    if (current < 0) begin
+      return;
+    end
+    if (position < dwells[current].out_required && !dwells[current].cut) begin
+      fail($sformatf("dwell %0d ended after %0d of %0d symbols", current, position,
+                     dwells[current].out_required));
+    end
+  endfunction
+
+  function automatic void take_symbol(int lane, int value_i, int value_q, bit slot, bit pilot, int code);
+    int d;
+    int index;
+    symbol_t symbol;
+    bit continues = 1'b0;
+
+    // continue the current dwell, or start a new one
+    if (current >= 0 && can_continue && position < dwells[current].out_count) begin
+      symbol = symbols[expected[dwells[current].out_first + position]];
+      if (position < dwells[current].out_required && !dwells[current].cut) begin
+        continues = 1'b1;
+      end else if (symbol.slot == slot && symbol.pilot == pilot && symbol.code == code) begin
+        continues = 1'b1;
+      end
+    end
+    if (!continues) begin
+      d = pick_dwell(lane, code, slot, pilot);
+      if (d < 0) begin
+        fail($sformatf("unexpected symbol on lane %0d (code 0x%02h, slot %0d, pilot %0d), dwell %0d at %0d",
+                       lane, code, slot, pilot, current, position));
+        can_continue = 1'b0;
+        return;
+      end
+      close_dwell();
+      for (int skipped = current + 1; skipped < d; skipped++) begin
+        if (dwells[skipped].must) begin
+          fail($sformatf("dwell %0d was not output", skipped));
+        end
+      end
+      current = d;
+      position = 0;
+      can_continue = 1'b1;
+      note($sformatf("dwell %0d: output starts, %0d symbols expected", d, dwells[d].out_count));
+    end
+
+    // tags
+    index = expected[dwells[current].out_first + position];
+    symbol = symbols[index];
+    if (symbol.slot != slot || symbol.pilot != pilot) begin
+      fail($sformatf("dwell %0d symbol %0d: slot %0d pilot %0d, expected %0d %0d", current, position,
+                     slot, pilot, symbol.slot, symbol.pilot));
+    end
+    if (symbol.code != code) begin
+      fail($sformatf("dwell %0d symbol %0d: cr_pls_code 0x%02h, expected 0x%02h", current, position,
+                     code, symbol.code));
+    end
+    if (symbol.first && lane != 0) begin
+      fail($sformatf("dwell %0d symbol %0d: frame starts on lane 1", current, position));
+    end
+
+    // value
+    if (position >= SETTLE_SYMBOLS) begin
+      check_value(symbol, value_i, value_q);
+    end
+
+    // twin dwells
+    if (current == twin_reference) begin
+      twin_i.push_back(value_i);
+      twin_q.push_back(value_q);
+    end
+    if (current == twin_probe && position < twin_i.size()) begin
+      if (value_i != twin_i[position] || value_q != twin_q[position]) begin
+        if (flip_sample_cycle < 0 || position <= flip_symbol_position) begin
+          twin_mismatch++;
+        end else if (response_cycle < 0) begin
+          response_cycle = core_cycle;
+          response_position = position;
+        end
+      end
+    end
+
+    // frame bookkeeping
+    if (symbol.first) begin
+      frames_started++;
+      frame_open = symbol.frame;
+      frame_open_code = symbol.code;
+    end
+    if (symbol.last) begin
+      frames_completed++;
+      frame_open = -1;
+    end
+    position++;
+    if (reached[current] < position) begin
+      reached[current] = position;
+    end
+    output_symbols++;
+    symbols_since_reset++;
+    if (output_symbols % 5000 == 0) begin
+      note($sformatf("%0d symbols checked", output_symbols));
+    end
+  endfunction
+
+  function automatic void check_value(symbol_t symbol, int value_i, int value_q);
+    real re = value_i / OUT_UNIT;
+    real im = value_q / OUT_UNIT;
+    real angle = -2.0 * PI * symbol.phase;
+    real back_re = re * $cos(angle) - im * $sin(angle);
+    real back_im = re * $sin(angle) + im * $cos(angle);
+    real best = 1.0e9;
+    int pick = 0;
+    real error;
+    for (int p = 0; p < point_count[symbol.set]; p++) begin
+      real distance = (back_re - point_re[symbol.set][p]) ** 2 + (back_im - point_im[symbol.set][p]) ** 2;
+      if (distance < best) begin
+        best = distance;
+        pick = p;
+      end
+    end
+    error = $sqrt((back_re - symbol.re) ** 2 + (back_im - symbol.im) ** 2);
+    if ((point_re[symbol.set][pick] - symbol.re) ** 2 + (point_im[symbol.set][pick] - symbol.im) ** 2 > 1.0e-6) begin
+      fail($sformatf("dwell %0d symbol %0d: decision (%.3f, %.3f) for (%.3f, %.3f), received (%0d, %0d)",
+                     current, position, point_re[symbol.set][pick], point_im[symbol.set][pick],
+                     symbol.re, symbol.im, value_i, value_q));
+    end else if (error > ERROR_LIMIT) begin
+      fail($sformatf("dwell %0d symbol %0d: error vector %.3f over %.3f", current, position, error,
+                     ERROR_LIMIT));
+    end
+    error_energy += error * error;
+    if (error > error_peak) begin
+      error_peak = error;
+    end
+    checked_values++;
+  endfunction
+
+  // The neighbor predicts the carrier phase of the symbols captured at this
+  // edge from a measurement NEIGHBOR_AGE cycles old and its own frequency
+  // estimate, which is two percent off.
+  function automatic real predict_phase(symbol_t symbol);
+    real prediction = symbol.phase;
+    dwell_t dwell = dwells[current];
+    for (int i = 0; i < neighbor_cycle.size(); i++) begin
+      if (neighbor_cycle[i] <= core_cycle - NEIGHBOR_AGE && neighbor_dwell[i] == current) begin
+        prediction = neighbor_phase[i] + dwell.drift * NEIGHBOR_DRIFT_ERROR * (symbol.position - neighbor_position[i]);
+      end
+    end
+    neighbor_cycle.push_back(core_cycle);
+    neighbor_position.push_back(symbol.position);
+    neighbor_phase.push_back(symbol.phase);
+    neighbor_dwell.push_back(current);
+    while (neighbor_cycle.size() > 0 && neighbor_cycle[0] < core_cycle - 2 * NEIGHBOR_AGE) begin
+      void'(neighbor_cycle.pop_front());
+      void'(neighbor_position.pop_front());
+      void'(neighbor_phase.pop_front());
+      void'(neighbor_dwell.pop_front());
+    end
+    return prediction;
+  endfunction
+
+  bit reset_seen = 1'b0;
+  logic [1:0] valid_before = 2'b00;
+  bit core_reset_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+
+    // outputs in reset
+    if (!rst_core_n) begin
+      if (core_reset_before && cr_valid !== 2'b00) begin
+        fail($sformatf("cr_valid = %b while rst_core_n is low", cr_valid));
+      end
+      core_reset_before = 1'b1;
+      can_continue = 1'b0;
+      frame_open = -1;
+      symbols_since_reset = 0;
+      frames_started = 0;
+      frames_completed = 0;
+    end else begin
+      core_reset_before = 1'b0;
+      monitor_cycle();
+    end
+    cumulative.push_back(output_symbols);
+
+    // drive the prediction for the symbols captured one edge ago
+    phase_drive = phase_next;
+    phase_next = 12'(int'($floor((phase_prediction - $floor(phase_prediction)) * 4096.0 + 0.5)));
+    if (flip_armed && cr_valid == 2'b11 && current == twin_probe && position >= flip_position) begin
+      phase_next = phase_next + 12'd455;
+      flip_armed = 1'b0;
+      flip_sample_cycle = core_cycle + 2;
+      flip_symbol_position = position - 1;
+      note($sformatf("cr_phase moved by 0.111 turn for the symbols captured at cycle %0d", core_cycle));
+    end
+  end
+
+  always @(negedge core_clk) begin
+    cr_phase <= phase_drive;
+  end
+
+  function automatic void monitor_cycle();
+    int count = 0;
+    if (cr_valid === 2'b10) begin
+      fail("cr_valid[1] without cr_valid[0]");
+    end
+    if ($isunknown(cr_valid)) begin
+      fail($sformatf("cr_valid unknown (%b)", cr_valid));
+      return;
+    end
+
+    // symbols of this cycle
+    if (cr_valid[0]) begin
+      if (first_output_cycle < 0) begin
+        first_output_cycle = core_cycle;
+      end
+      take_symbol(0, signed_value(cr_sym0_i), signed_value(cr_sym0_q), cr_slot[0], cr_pilot[0], cr_pls_code);
+      if (current >= 0 && position > 0) begin
+        phase_prediction = predict_phase(symbols[expected[dwells[current].out_first + position - 1]]);
+      end
+      count++;
+    end
+    if (cr_valid[1]) begin
+      take_symbol(1, signed_value(cr_sym1_i), signed_value(cr_sym1_q), cr_slot[1], cr_pilot[1], cr_pls_code);
+      count++;
+    end
+    if (count > 0) begin
+      last_output_cycle = core_cycle;
+    end
+
+    // code held within a frame
+    if (count == 0 && frame_open >= 0 && current >= 0 && position < dwells[current].out_required
+        && cr_pls_code !== 8'(frame_open_code)) begin
+      fail($sformatf("cr_pls_code changed to 0x%02h within frame %0d", cr_pls_code, frame_open));
+    end
+
+    // idle neighbor between dwells
+    if (count == 0 && (current < 0 || position >= dwells[current].out_required)) begin
+      phase_prediction = 0.0;
+    end
+  endfunction
+
+  assert property (@(posedge core_clk) disable iff (!rst_core_n) cr_valid[1] |-> cr_valid[0]);
+
+  logic cfg_reset_before = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (!rst_cfg_n && cfg_reset_before && reg_ack !== 1'b0) begin
+      fail("reg_ack high while rst_cfg_n is low");
+    end
+    cfg_reset_before = !rst_cfg_n;
+  end
+
+  // ------------------------------------------------------------------
+  // events
+  // ------------------------------------------------------------------
+
+  // Let every dwell that has started, or starts within margin groups, end
+  // early or go unseen.
+  function automatic void disrupt(int margin);
+    longint group = now_group();
+    for (int d = 0; d < dwells.size(); d++) begin
+      if (dwells[d].start <= group + margin) begin
+        dwells[d].must = 1'b0;
+        dwells[d].cut = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic wait_output(int d, int count);
+    while (!(current == d && position >= count) && !(current > d)) begin
+      @(posedge core_clk);
+    end
+    if (current > d) begin
+      fail($sformatf("dwell %0d ended before symbol %0d", d, count));
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic release_cfg_aligned();
+    @(negedge cfg_clk);
+    #1;
+  endtask
+
+  task automatic check_schedule(int d, string what);
+    if (now_group() >= dwells[d].start) begin
+      fail($sformatf("%s finished after dwell %0d started (group %0d, start %0d)", what, d,
+                     now_group(), dwells[d].start));
+    end
+  endtask
+
+  task automatic expect_idle_state(string what);
+    reg_expect(ADDR_STATUS, 32'd0, STATUS_STATE, what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // runs
+  // ------------------------------------------------------------------
+
+  task automatic build_workload();
+    for (int f = 0; f < 6; f++) begin
+      plan_frame(CODE_8PSK, 1'b0);
+    end
+    add_dwell(0, 2.05, 0.25, 0.37, 30.0, 0.03, 0.0, 24, 1'b1);
+    add_quiet(64);
+  endtask
+
+  task automatic build_sps26();
+    plan_frame(CODE_16APSK_LONG, 1'b0);
+    plan_frame(CODE_32APSK, 1'b0);
+    plan_frame(CODE_16APSK_LONG, 1'b0);
+    add_dwell(0, 2.6, 0.35, 0.81, -25.0, 0.11, 0.0, 30, 1'b1);
+    add_quiet(64);
+  endtask
+
+  task automatic build_hop();
+    // first dwell cut in the middle of its second frame
+    plan_frame(CODE_QPSK, 1'b0);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    add_dwell(545, 2.05, 0.25, 0.12, 0.0, 0.0, 0.0, 20, 1'b1);
+
+    // second dwell, then one that ends before its header is whole
+    plan_frame(CODE_16APSK, 1'b0);
+    add_dwell(300, 2.05, 0.25, 1.64, -15.0, 0.0, 0.0, 28, 1'b1);
+    plan_frame(CODE_32APSK, 1'b0);
+    add_dwell(30, 2.05, 0.25, 0.5, 0.0, 0.0, 0.0, 40, 1'b0);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_QPSK, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.93, 20.0, 0.0, 0.0, 36, 1'b1);
+    add_quiet(64);
+  endtask
+
+  task automatic build_codes();
+    plan_frame(CODE_QPSK, 1'b0);
+    plan_frame(CODE_16APSK, 1'b0);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_32APSK, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.55, 10.0, 0.0, 0.0, 26, 1'b1);
+    add_quiet(64);
+  endtask
+
+  task automatic build_corrupt();
+    plan_frame(CODE_8PSK, 1'b1);
+    plan_frame(CODE_16APSK, 1'b0);
+    plan_frame(CODE_8PSK_SHORT, 1'b1);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 1.21, 0.0, 0.0, 0.0, 22, 1'b1);
+    add_quiet(64);
+  endtask
+
+  task automatic build_phase();
+    int twin_groups;
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_16APSK, 1'b0);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.44, 0.0, 0.2, 1.0e-4, 24, 1'b1);
+
+    // twin dwells with the same timing against every clock
+    add_quiet(540 - dwells[0].stop % 30);
+    plan_frame(CODE_QPSK, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    twin_groups = 450;
+    add_dwell(twin_groups, 2.05, 0.25, 0.71, 0.0, 0.35, 1.0e-4, 20, 1'b1);
+    twin_reference = dwells.size() - 1;
+    add_quiet(540);
+    plan_frame(CODE_QPSK, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(twin_groups, 2.05, 0.25, 0.71, 0.0, 0.35, 1.0e-4, 20, 1'b1);
+    twin_probe = dwells.size() - 1;
+    add_quiet(64);
+  endtask
+
+  task automatic build_resets(int count, int groups);
+    for (int d = 0; d < count; d++) begin
+      plan_frame(d % 2 ? CODE_8PSK_SHORT : CODE_QPSK_SHORT, 1'b0);
+      plan_frame(CODE_16APSK, 1'b0);
+      add_dwell(groups, 2.05, 0.25, 0.3 + 0.17 * d, 0.0, 0.0, 0.0, 20 + d, 1'b1);
+    end
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.66, 0.0, 0.0, 0.0, 24, 1'b1);
+    add_quiet(64);
+  endtask
+
+  task automatic build_rst_cfg();
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_16APSK, 1'b0);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.27, 0.0, 0.05, 0.0, 20, 1'b1);
+    add_quiet(64);
+  endtask
+
+  task automatic build_regs();
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.48, 0.0, 0.0, 0.0, 20, 1'b1);
+    add_quiet(64);
+  endtask
+
+  task automatic build_overflow();
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.2, 0.0, 0.0, 0.0, 20, 1'b1);
+    add_quiet(300);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.9, 0.0, 0.0, 0.0, 20, 1'b1);
+    add_quiet(300);
+    plan_frame(CODE_16APSK, 1'b0);
+    add_dwell(260, 2.05, 0.25, 1.3, 0.0, 0.0, 0.0, 20, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.6, 0.0, 0.0, 0.0, 20, 1'b1);
+    add_quiet(64);
+  endtask
+
+  task automatic run_codes();
+    int frame_first [$];
+    for (int p = 0; p < dwells[0].out_count; p++) begin
+      if (symbols[expected[dwells[0].out_first + p]].first) begin
+        frame_first.push_back(p);
+      end
+    end
+
+    // read PLS_CODE in the middle of each frame
+    foreach (frame_first[f]) begin
+      logic [31:0] value;
+      int code_before;
+      wait_output(0, frame_first[f] + 400);
+      code_before = frame_open_code;
+      reg_read(ADDR_PLS_CODE, value);
+      read_checked++;
+      if (value[8:0] !== {1'b1, 8'(code_before)} && value[8:0] !== {1'b1, 8'(frame_open_code)}) begin
+        fail($sformatf("PLS_CODE read 0x%03h during a frame of code 0x%02h", value[8:0], code_before));
+      end
+    end
+  endtask
+
+  task automatic run_corrupt();
+    int third;
+    // the missed header of the third frame
+    third = 0;
+    for (int p = 0; p < dwells[0].out_count; p++) begin
+      if (symbols[expected[dwells[0].out_first + p]].first) begin
+        third = p;
+      end
+    end
+    wait_output(0, third + 200);
+    reg_expect(ADDR_STATUS, STATUS_HEADER_MISS, STATUS_HEADER_MISS, "HEADER_MISS after a lost header");
+    reg_write(ADDR_STATUS, STATUS_HEADER_MISS);
+    reg_expect(ADDR_STATUS, 32'd0, STATUS_HEADER_MISS, "HEADER_MISS cleared");
+  endtask
+
+  task automatic run_phase();
+    wait_output(twin_probe, 0);
+    flip_position = 700;
+    flip_armed = 1'b1;
+  endtask
+
+  task automatic run_rst_core();
+    logic [31:0] value;
+    logic [127:0] entry;
+
+    // reset with a request held over it
+    wait_output(0, 700);
+    disrupt(0);
+    #0.37;
+    rst_core_n = 1'b0;
+    note("rst_core_n asserted in mid-traffic, request held over the reset");
+    fork
+      begin
+        reg_read(ADDR_ID, value);
+        read_checked++;
+        if (value !== RESET_ID) begin
+          fail($sformatf("ID read over a core reset: 0x%08h", value));
+        end
+      end
+      begin
+        #80;
+        rst_core_n = 1'b1;
+        note("rst_core_n released");
+      end
+    join
+    disrupt(16);
+
+    // request in the first cycle after a second reset
+    release_cfg_aligned();
+    rst_core_n = 1'b0;
+    #43;
+    release_cfg_aligned();
+    rst_core_n = 1'b1;
+    reg_access(1'b0, ADDR_CONTROL, 32'd0, value, 1'b1);
+    read_checked++;
+    if ((value & 32'hF) !== RESET_CONTROL) begin
+      fail($sformatf("CONTROL read in the first cycle after the core reset: 0x%08h", value));
+    end
+    disrupt(16);
+
+    // registers back at reset values, tables kept
+    expect_reset_values("after rst_core_n");
+    entry = table_entry(CODE_16APSK);
+    expect_table(CODE_16APSK, 0, entry, "table kept over rst_core_n");
+    program_config();
+    check_schedule(1, "reprogramming after rst_core_n");
+  endtask
+
+  task automatic run_rst_lane();
+    logic [31:0] value;
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_output(lane, 300);
+      disrupt(0);
+      if (lane == 2) begin
+        lane_running[2] = 1'b0;
+        note("fe_clk2 stopped");
+      end
+      #0.61;
+      rst_fe_n[lane] = 1'b0;
+      note($sformatf("rst_fe%0d_n asserted in mid-traffic", lane));
+      #40;
+      release_cfg_aligned();
+      rst_fe_n[lane] = 1'b1;
+      reg_access(1'b0, ADDR_ID, 32'd0, value, 1'b1);
+      read_checked++;
+      if (value !== RESET_ID) begin
+        fail($sformatf("ID read in the first cycle after rst_fe%0d_n: 0x%08h", lane, value));
+      end
+      if (lane == 2) begin
+        #7.3;
+        lane_running[2] = 1'b1;
+        note("fe_clk2 running again");
+      end
+      disrupt(16);
+      expect_idle_state($sformatf("state after rst_fe%0d_n", lane));
+      check_schedule(lane + 1, $sformatf("accesses after rst_fe%0d_n", lane));
+    end
+  endtask
+
+  task automatic run_rst_cfg();
+    logic [31:0] value;
+    logic [31:0] old_value;
+
+    // reset while idle
+    wait_output(0, 600);
+    reg_read(ADDR_TABLE_DATA0 + 1, old_value);
+    release_cfg_aligned();
+    rst_cfg_n = 1'b0;
+    note("rst_cfg_n asserted while the port is idle");
+    #37;
+    release_cfg_aligned();
+    rst_cfg_n = 1'b1;
+    reg_access(1'b0, ADDR_ID, 32'd0, value, 1'b1);
+    read_checked++;
+    if (value !== RESET_ID) begin
+      fail($sformatf("ID read in the first cycle after rst_cfg_n: 0x%08h", value));
+    end
+
+    // reset in the middle of a write
+    @(negedge cfg_clk);
+    reg_addr = ADDR_TABLE_DATA0 + 1;
+    reg_we = 1'b1;
+    reg_wdata = ~old_value;
+    reg_req = 1'b1;
+    @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    #2.1;
+    rst_cfg_n = 1'b0;
+    note("rst_cfg_n asserted during a write");
+    @(negedge cfg_clk);
+    reg_req = 1'b0;
+    access_count++;
+    #52;
+    release_cfg_aligned();
+    rst_cfg_n = 1'b1;
+    reg_access(1'b0, ADDR_TABLE_DATA0 + 1, 32'd0, value, 1'b1);
+    read_checked++;
+    if (value !== old_value && value !== ~old_value) begin
+      fail($sformatf("TABLE_DATA1 after a write cut by rst_cfg_n: 0x%08h, neither 0x%08h nor 0x%08h",
+                     value, old_value, ~old_value));
+    end
+    note($sformatf("the write cut by rst_cfg_n %s", value === old_value ? "was dropped" : "completed"));
+    reg_expect(ADDR_ID, RESET_ID, 32'hFFFFFFFF, "ID after rst_cfg_n");
+  endtask
+
+  task automatic expect_reset_values(string what);
+    logic [31:0] value;
+    reg_expect(ADDR_ID, RESET_ID, 32'hFFFFFFFF, {what, ": ID"});
+    reg_expect(ADDR_CONTROL, RESET_CONTROL, 32'h0000000F, {what, ": CONTROL"});
+    reg_expect(ADDR_PERIOD_NOMINAL, RESET_PERIOD_NOMINAL, 32'h03FFFFFF, {what, ": PERIOD_NOMINAL"});
+    reg_expect(ADDR_LOOP_GAIN, RESET_LOOP_GAIN, 32'h000F1F1F, {what, ": LOOP_GAIN"});
+    reg_expect(ADDR_SOF_THRESHOLD, RESET_SOF_THRESHOLD, 32'h0000FFFF, {what, ": SOF_THRESHOLD"});
+    reg_expect(ADDR_PILOT_THRESHOLD, RESET_PILOT_THRESHOLD, 32'h0000FFFF, {what, ": PILOT_THRESHOLD"});
+    reg_expect(ADDR_SCRAMBLE_X, scramble_state(1'b0, 0), 32'h0003FFFF, {what, ": SCRAMBLE_X"});
+    reg_expect(ADDR_SCRAMBLE_XS, scramble_state(1'b0, 131072), 32'h0003FFFF, {what, ": SCRAMBLE_XS"});
+    reg_expect(ADDR_SCRAMBLE_YS, scramble_state(1'b1, 131072), 32'h0003FFFF, {what, ": SCRAMBLE_YS"});
+    reg_expect(ADDR_HEADER_RADIUS, RESET_HEADER_RADIUS, 32'h000003FF, {what, ": HEADER_RADIUS"});
+    reg_expect(ADDR_LAG_MIN, RESET_LAG_MIN, 32'h00000FFF, {what, ": LAG_MIN"});
+    reg_expect(ADDR_STATUS, 32'd0, 32'h000007F7, {what, ": STATUS"});
+    reg_expect(ADDR_PLS_CODE, 32'd0, 32'h000001FF, {what, ": PLS_CODE"});
+    reg_expect(ADDR_FRAME_COUNT, 32'd0, 32'hFFFFFFFF, {what, ": FRAME_COUNT"});
+    reg_expect(ADDR_SYMBOL_COUNT, 32'd0, 32'hFFFFFFFF, {what, ": SYMBOL_COUNT"});
+
+    // PERIOD_ESTIMATE resets to 0, while T = PERIOD_NOMINAL + integ reads the nominal period
+    reg_read(ADDR_PERIOD_ESTIMATE, value);
+    read_checked++;
+    if (value[25:0] !== 26'd0 && value[25:0] !== RESET_PERIOD_NOMINAL[25:0]) begin
+      fail($sformatf("%s: PERIOD_ESTIMATE 0x%08h", what, value));
+    end
+  endtask
+
+  task automatic run_regs_before();
+    logic [31:0] value;
+    logic [31:0] pattern [2];
+    logic [7:0] address [12];
+    logic [31:0] mask [12];
+    logic [7:0] unmapped [7];
+    logic [127:0] entry;
+    longint unsigned saved_state;
+    pattern[0] = 32'hFFFFFFFF;
+    pattern[1] = 32'hA5A5A5A5;
+
+    // reset values
+    expect_reset_values("reset value");
+    for (int word = 0; word < 4; word++) begin
+      reg_expect(ADDR_TABLE_DATA0 + word, 32'd0, 32'hFFFFFFFF, "TABLE_DATA reset value");
+    end
+
+    // read and write
+    address = '{ADDR_CONTROL, ADDR_PERIOD_NOMINAL, ADDR_LOOP_GAIN, ADDR_SOF_THRESHOLD,
+                ADDR_PILOT_THRESHOLD, ADDR_SCRAMBLE_X, ADDR_SCRAMBLE_XS, ADDR_SCRAMBLE_YS,
+                ADDR_HEADER_RADIUS, ADDR_LAG_MIN, ADDR_TABLE_DATA0, ADDR_TABLE_DATA0 + 3};
+    mask = '{32'h0000000E, 32'h03FFFFFF, 32'h000F1F1F, 32'h0000FFFF, 32'h0000FFFF, 32'h0003FFFF,
+             32'h0003FFFF, 32'h0003FFFF, 32'h000003FF, 32'h00000FFF, 32'hFFFFFFFF, 32'hFFFFFFFF};
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 12; r++) begin
+        reg_write(address[r], pattern[p] & mask[r]);
+        reg_expect(address[r], pattern[p], mask[r], $sformatf("read back of 0x%02h", address[r]));
+      end
+    end
+    reg_write(ADDR_LAG_MIN, RESET_LAG_MIN);
+    reg_write(ADDR_LOOP_GAIN, RESET_LOOP_GAIN);
+
+    // read-only registers ignore writes
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, RESET_ID, 32'hFFFFFFFF, "ID after a write");
+    reg_write(ADDR_SYMBOL_COUNT, 32'h12345678);
+    reg_expect(ADDR_SYMBOL_COUNT, 32'd0, 32'hFFFFFFFF, "SYMBOL_COUNT after a write");
+    reg_write(ADDR_FRAME_COUNT, 32'h12345678);
+    reg_expect(ADDR_FRAME_COUNT, 32'd0, 32'hFFFFFFFF, "FRAME_COUNT after a write");
+    reg_write(ADDR_PLS_CODE, 32'h1FF);
+    reg_expect(ADDR_PLS_CODE, 32'd0, 32'h1FF, "PLS_CODE after a write");
+    reg_write(ADDR_STATUS, 32'hFFFFFFFF);
+    reg_expect(ADDR_STATUS, 32'd0, 32'h000007F7, "STATUS after writing ones");
+
+    // unmapped addresses
+    unmapped = '{8'h0B, 8'h0F, 8'h15, 8'h1F, 8'h26, 8'h81, 8'hFF};
+    foreach (unmapped[u]) begin
+      reg_write(unmapped[u], 32'hFFFFFFFF);
+      reg_expect(unmapped[u], 32'd0, 32'hFFFFFFFF, $sformatf("unmapped 0x%02h", unmapped[u]));
+    end
+    reg_expect(ADDR_CONTROL, 32'hA5A5A5A5, 32'h0000000E, "CONTROL after unmapped writes");
+    reg_expect(ADDR_PERIOD_NOMINAL, 32'hA5A5A5A5, 32'h03FFFFFF, "PERIOD_NOMINAL after unmapped writes");
+
+    // table entries in both tables
+    saved_state = random_state;
+    for (int t = 0; t < 2; t++) begin
+      for (int c = 0; c < 3; c++) begin
+        int code = (c == 0) ? 0 : (c == 1) ? 8'h7F : 8'hFF;
+        entry = {4{next_random()}} ^ {96'd0, 24'(code), 8'(t)};
+        write_table(code, t, entry);
+      end
+    end
+    random_state = saved_state;
+    for (int t = 0; t < 2; t++) begin
+      for (int c = 0; c < 3; c++) begin
+        int code = (c == 0) ? 0 : (c == 1) ? 8'h7F : 8'hFF;
+        entry = {4{next_random()}} ^ {96'd0, 24'(code), 8'(t)};
+        expect_table(code, t, entry, $sformatf("table %0d entry 0x%02h", t, code));
+      end
+    end
+  endtask
+
+  task automatic run_regs_traffic();
+    logic [31:0] value;
+    int second;
+    logic [127:0] spare;
+    logic [127:0] garbage;
+
+    // table writes around the second frame's header decode
+    second = 0;
+    for (int p = dwells[0].out_count - 1; p > 0; p--) begin
+      if (symbols[expected[dwells[0].out_first + p]].first) begin
+        second = p;
+      end
+    end
+    spare = table_entry(CODE_SPARE);
+    wait_group(int'($floor(symbols[expected[dwells[0].out_first + second]].position / 8.0)) + 20);
+    note("table writes while the tables are read at a header");
+    for (int i = 0; i < 12; i++) begin
+      spare[15:0] = 16'(i);
+      write_table(CODE_SPARE, 0, spare);
+    end
+    expect_table(CODE_SPARE, 0, spare, "spare entry written over a header");
+
+    // a write to the entry of the frame being output
+    wait_output(0, 200);
+    garbage = '1;
+    write_table(CODE_8PSK_SHORT, 0, garbage);
+    note("entry of the frame being output overwritten");
+    wait_output(0, second);
+    write_table(CODE_8PSK_SHORT, 0, table_entry(CODE_8PSK_SHORT));
+  endtask
+
+  task automatic run_overflow();
+    logic [31:0] value;
+
+    // one lane stopped until the others overflow
+    wait_group(dwells[1].start + 40);
+    disrupt(0);
+    lane_running[2] = 1'b0;
+    note("fe_clk2 stopped for 48 cycles");
+    wait_group(dwells[1].start + 88);
+    lane_running[2] = 1'b1;
+    wait_group(dwells[1].start + 120);
+    disrupt(16);
+    reg_expect(ADDR_STATUS, 32'h000001B0, 32'h000001F0, "overflow on lanes 0, 1 and 3");
+    reg_write(ADDR_STATUS, 32'd0);
+    reg_expect(ADDR_STATUS, 32'h000001B0, 32'h000001F0, "STATUS after writing zeros");
+    reg_write(ADDR_STATUS, STATUS_STICKY);
+    reg_expect(ADDR_STATUS, 32'd0, STATUS_OVERFLOW | STATUS_LANE_ERROR, "STATUS cleared");
+    check_schedule(2, "status accesses after the overflow");
+
+    // one lane word lost
+    wait_group(dwells[3].start + 100);
+    lane_running[1] = 1'b0;
+    wait_group(dwells[3].start + 101);
+    lane_running[1] = 1'b1;
+    note("one fe_clk1 cycle dropped");
+    wait_group(dwells[4].start + 40);
+    disrupt(0);
+    reg_expect(ADDR_STATUS, STATUS_LANE_ERROR, STATUS_OVERFLOW | STATUS_LANE_ERROR, "lost lane word");
+    reg_write(ADDR_STATUS, STATUS_STICKY);
+    reg_expect(ADDR_STATUS, 32'd0, STATUS_OVERFLOW | STATUS_LANE_ERROR, "STATUS cleared");
+    check_schedule(5, "status accesses after the lost word");
+  endtask
+
+  // ------------------------------------------------------------------
+  // summary
+  // ------------------------------------------------------------------
+
+  task automatic final_checks();
+    logic [31:0] value;
+    real rms;
+
+    // every dwell that had to be output, output whole
+    close_dwell();
+    for (int d = 0; d < dwells.size(); d++) begin
+      if (dwells[d].must && reached[d] < dwells[d].out_required) begin
+        fail($sformatf("dwell %0d: %0d of %0d symbols output", d, reached[d], dwells[d].out_required));
+      end
+    end
+
+    // counters
+    reg_expect(ADDR_SYMBOL_COUNT, symbols_since_reset, 32'hFFFFFFFF, "SYMBOL_COUNT");
+    reg_read(ADDR_FRAME_COUNT, value);
+    read_checked++;
+    if (value != frames_started && value != frames_completed) begin
+      fail($sformatf("FRAME_COUNT %0d, %0d frames started and %0d completed", value, frames_started,
+                     frames_completed));
+    end
+    reg_read(ADDR_STATUS, value);
+    note($sformatf("STATUS 0x%08h at the end", value));
+
+    // error vector
+    rms = checked_values > 0 ? $sqrt(error_energy / checked_values) : 0.0;
+    if (checked_values == 0) begin
+      fail("no symbol value was checked");
+    end else if (rms > RMS_LIMIT) begin
+      fail($sformatf("RMS error vector %.4f over %.4f", rms, RMS_LIMIT));
+    end
+    $display("symbols %0d, values checked %0d, RMS error %.4f, peak %.4f (unit symbol energy)",
+             output_symbols, checked_values, rms, error_peak);
+    $display("register accesses %0d, reads %0d, checked %0d", access_count, read_count, read_checked);
+    $display("FIGURE symbols %0d", output_symbols);
+    $display("FIGURE evm_rms_pct %.2f", 100.0 * rms);
+    $display("FIGURE cycles %0d", core_cycle);
+  endtask
+
+  task automatic report_rate(bit figure);
+    longint start = first_output_cycle + 500;
+    longint stop = last_output_cycle - 200;
+    real window_us = (stop - start) * period_ns / 1000.0;
+    real rate;
+    if (first_output_cycle < 0 || window_us < STEADY_WINDOW_US) begin
+      fail($sformatf("steady window of %.2f us is shorter than %.1f us", window_us, STEADY_WINDOW_US));
+      return;
+    end
+    rate = (cumulative[stop - 1] - cumulative[start - 1]) / window_us;
+    $display("output rate %.1f MBaud over %.2f us (cycles %0d to %0d)", rate, window_us, start, stop);
+    if (figure) begin
+      $display("FIGURE out_mbaud %.1f", rate);
+      $display("FIGURE steady_start_ns %.1f", start * period_ns);
+      $display("FIGURE steady_end_ns %.1f", stop * period_ns);
+    end
+  endtask
+
+  task automatic report_loop();
+    int latency;
+    if (flip_sample_cycle < 0) begin
+      fail("loop response: cr_phase was never moved");
+      return;
+    end
+    if (twin_mismatch > 0) begin
+      fail($sformatf("loop response: the twin dwells differ in %0d symbols before the phase step",
+                     twin_mismatch));
+      return;
+    end
+    if (response_cycle < 0) begin
+      fail("loop response: no output symbol moved after the phase step");
+      return;
+    end
+
+    // The phase sampled at edge s belongs to symbols that left the interpolator
+    // output register at edge s - 4. The loop latency is therefore the response
+    // less the forward path from the accumulator to the neighbor's capture edge,
+    // plus those four edges.
+    latency = int'(response_cycle - flip_sample_cycle) - ACCUMULATOR_TO_CAPTURE + 4;
+    $display("loop response: phase sampled at cycle %0d, first moved symbol %0d captured at cycle %0d",
+             flip_sample_cycle, response_position, response_cycle);
+    $display("FIGURE loop_response_cycles %0d", response_cycle - flip_sample_cycle);
+    $display("FIGURE loop_latency_cycles %0d", latency);
+  endtask
+
+  // ------------------------------------------------------------------
+  // self-test of the transmitter
+  // ------------------------------------------------------------------
+
+  function automatic int farrow(int a, int b, int c, int d, int m);
+    int v3 = -a + 3 * b - 3 * c + d;
+    int v2 = 3 * a - 6 * b + 3 * c;
+    int v1 = -2 * a - 3 * b + 6 * c - d;
+    int v0 = 6 * b;
+    int h3 = (v3 * m) >>> 10;
+    int h2 = ((h3 + v2) * m) >>> 10;
+    int h1 = ((h2 + v1) * m) >>> 10;
+    int y = ((h1 + v0) * 1365 + 1024) >>> 11;
+    return y > 2047 ? 2047 : y < -2048 ? -2048 : y;
+  endfunction
+
+  task automatic self_test();
+    int codes [4];
+    real sps [2];
+    int distance_min = 64;
+    codes = '{CODE_QPSK, CODE_8PSK_SHORT, CODE_16APSK, CODE_32APSK};
+    sps = '{2.05, 2.6};
+
+    // PLS code distance
+    for (int a = 0; a < 256; a++) begin
+      for (int b = a + 1; b < 256; b++) begin
+        int distance = $countones(pls_bits(a) ^ pls_bits(b));
+        if (distance < distance_min) begin
+          distance_min = distance;
+        end
+      end
+    end
+    $display("self-test: PLS minimum distance %0d", distance_min);
+    if (distance_min < 16) begin
+      fail("PLS code distance below 16");
+    end
+
+    // symbols at the symbol instants, exact and through the Farrow model
+    for (int r = 0; r < 2; r++) begin
+      dwells.delete();
+      symbols.delete();
+      expected.delete();
+      saturated = 0;
+      foreach (codes[c]) begin
+        plan_frame(codes[c], 1'b0);
+      end
+      add_dwell(0, sps[r], r == 0 ? 0.25 : 0.35, 0.37, 0.0, 0.07, 0.0, 20, 1'b1);
+      add_quiet(8);
+      render();
+      foreach (codes[c]) begin
+        real exact_peak = 0.0;
+        real energy = 0.0;
+        real peak = 0.0;
+        int count = 0;
+        for (int p = 0; p < dwells[0].out_count; p++) begin
+          symbol_t symbol = symbols[expected[p]];
+          real re;
+          real im;
+          real angle = 2.0 * PI * symbol.phase;
+          real want_re = symbol.re * $cos(angle) - symbol.im * $sin(angle);
+          real want_im = symbol.re * $sin(angle) + symbol.im * $cos(angle);
+          int n;
+          int m;
+          real error;
+          if (symbol.code != codes[c] || symbol.set == SET_HEADER) begin
+            continue;
+          end
+          waveform(0, symbol.position, re, im);
+          error = $sqrt((re - want_re) ** 2 + (im - want_im) ** 2);
+          if (error > exact_peak) begin
+            exact_peak = error;
+          end
+          n = int'($floor(symbol.position));
+          m = int'($floor((symbol.position - n) * 1024.0));
+          re = farrow($signed(sample_i[n - 1]), $signed(sample_i[n]), $signed(sample_i[n + 1]),
+                       $signed(sample_i[n + 2]), m) / OUT_UNIT;
+          im = farrow($signed(sample_q[n - 1]), $signed(sample_q[n]), $signed(sample_q[n + 1]),
+                      $signed(sample_q[n + 2]), m) / OUT_UNIT;
+          error = $sqrt((re - want_re) ** 2 + (im - want_im) ** 2);
+          energy += error * error;
+          if (error > peak) begin
+            peak = error;
+          end
+          count++;
+        end
+        $display("self-test: %.2f samples per symbol, code 0x%02h: exact peak %.5f, Farrow RMS %.4f peak %.4f over %0d",
+                 sps[r], codes[c], exact_peak, $sqrt(energy / count), peak, count);
+        if (exact_peak > 0.01) begin
+          fail("transmitter waveform misses its symbols");
+        end
+      end
+      if (saturated > 0) begin
+        fail($sformatf("%0d samples saturated", saturated));
+      end
+    end
+    $display("self-test: SCRAMBLE_X 0x%05h XS 0x%05h YS 0x%05h for code %0d",
+             scramble_state(1'b0, SCRAMBLE_CODE), scramble_state(1'b0, SCRAMBLE_CODE + 131072),
+             scramble_state(1'b1, 131072), SCRAMBLE_CODE);
+  endtask
+
+  // ------------------------------------------------------------------
+  // main sequence
+  // ------------------------------------------------------------------
+
+  initial begin
+    longint deadline;
+    for (int lane = 0; lane < 4; lane++) begin
+      fe_clk[lane] = 1'b0;
+      lane_i[lane] = 8'd0;
+      lane_q[lane] = 8'd0;
+      lane_frame[lane] = 1'b0;
+      rst_fe_n[lane] = 1'b0;
+      lane_running[lane] = 1'b1;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_fs = longint'(period_ns * 1.0e6 + 0.5);
+    fe_fs = 3 * core_fs;
+    lane_phase_fs = '{210000, 930000, 1640000, 2370000};
+    define_signals();
+    note($sformatf("run %s, core period %.4f ns", test_name, period_ns));
+
+    if ($test$plusargs("selftest")) begin
+      self_test();
+      finish_run();
+    end
+
+    // stimulus
+    case (test_name)
+      "workload": build_workload();
+      "sps26": begin
+        run_sps = 2.6;
+        build_sps26();
+      end
+      "hop": build_hop();
+      "codes": build_codes();
+      "corrupt": build_corrupt();
+      "phase": build_phase();
+      "rst_core": build_resets(1, 1500);
+      "rst_lane": build_resets(4, 400);
+      "rst_cfg": build_rst_cfg();
+      "regs": build_regs();
+      "overflow": build_overflow();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_run();
+      end
+    endcase
+    render();
+    for (int d = 0; d < dwells.size(); d++) begin
+      reached.push_back(0);
+    end
+
+    // clocks, lanes and the watchdog
+    fork
+      drive_core_clock();
+      drive_cfg_clock();
+      drive_lane(0);
+      drive_lane(1);
+      drive_lane(2);
+      drive_lane(3);
+    join_none
+    deadline = longint'((total_groups * 3.0 * period_ns + 12000.0) * 1000.0);
+    fork
+      begin
+        wait_ps(deadline);
+        fail($sformatf("watchdog: run still going at %0d ns", deadline / 1000));
+        finish_run();
+      end
+    join_none
+
+    // resets
+    #40;
+    rst_cfg_n = 1'b1;
+    #3.3;
+    for (int lane = 0; lane < 4; lane++) begin
+      rst_fe_n[lane] = 1'b1;
+    end
+    #5.1;
+    rst_core_n = 1'b1;
+    #20;
+
+    // configuration
+    if (test_name == "regs") begin
+      run_regs_before();
+    end
+    if (test_name == "phase") begin
+      run_kp_shift = 5;
+    end
+    program_config();
+    program_tables();
+    note($sformatf("registers programmed, %0d accesses", access_count));
+    start_traffic();
+
+    // run events
+    case (test_name)
+      "codes": run_codes();
+      "corrupt": run_corrupt();
+      "phase": begin
+        wait_group(dwells[twin_reference].start - 300);
+        run_kp_shift = 3;
+        reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd2, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
+        check_schedule(twin_reference, "loop gain change");
+        run_phase();
+      end
+      "rst_core": run_rst_core();
+      "rst_lane": run_rst_lane();
+      "rst_cfg": run_rst_cfg();
+      "regs": run_regs_traffic();
+      "overflow": run_overflow();
+      default: ;
+    endcase
+
+    // drain
+    wait_group(total_groups + 200);
+    wait_cycles(1500);
+    if (last_output_cycle > core_cycle - 1000) begin
+      fail("output still running after the last dwell");
+    end
+    final_checks();
+    if (test_name == "workload") begin
+      report_rate(1'b1);
+    end
+    if (test_name == "sps26") begin
+      report_rate(1'b0);
+    end
+    if (test_name == "phase") begin
+      report_loop();
+    end
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+# Floorplan with known faults
+# Each edit below breaks one rule of the floorplan check, on a copy of the placed
+# design. The check must reject the copy and name every fault.
+
+read_db $::env(FAULTS_IN)
+set block [ord::get_db_block]
+
+# find the first instance of a master
+proc first_of {master} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      return $inst
+    }
+  }
+  error "floorplan_faults: no instance of $master"
+}
+
+# turn a history bank so that its pins face the west edge
+set bank [first_of fakeram_256x64]
+$bank setPlacementStatus PLACED
+lassign [$bank getLocation] x y
+$bank setOrient R0
+$bank setLocation $x $y
+$bank setPlacementStatus FIRM
+puts "floorplan_faults: [$bank getName] turned to R0"
+
+# move a parameter table off the manufacturing grid and away from the north edge
+set table [first_of fakeram_256x128]
+$table setPlacementStatus PLACED
+lassign [$table getLocation] x y
+$table setLocation [expr {$x + 1}] [expr {$y - 2000}]
+$table setPlacementStatus FIRM
+puts "floorplan_faults: [$table getName] moved off the grid"
+
+# move a lane pin to the east edge
+set bterm [$block findBTerm "fe_lane2_i\[3\]"]
+set die [$block getDieArea]
+foreach bpin [$bterm getBPins] {
+  foreach box [$bpin getBoxes] {
+    set width [$box getDX]
+    set height [$box getDY]
+    set layer [$box getTechLayer]
+  }
+  odb::dbBPin_destroy $bpin
+}
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer [expr {[$die xMax] - $width}] [$die yMin] [$die xMax] [expr {[$die yMin] + $height}]
+$bpin setPlacementStatus PLACED
+puts "floorplan_faults: fe_lane2_i\[3\] moved to the east edge"
+
+# cut scan chain 7 after its first flop
+set net [[$block findBTerm "scan_in\[7\]"] getNet]
+foreach iterm [$net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    set first [$iterm getInst]
+  }
+}
+set next_net [[$first findITerm QN] getNet]
+foreach iterm [$next_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    $iterm disconnect
+    puts "floorplan_faults: scan chain 7 cut after [$first getName]"
+    break
+  }
+}
+
+# leave one supply pin unconnected
+set cell [first_of TAPCELL_ASAP7_75t_L]
+[$cell findITerm VDD] disconnect
+puts "floorplan_faults: [$cell getName]/VDD disconnected"
+
+write_db $::env(FAULTS_OUT)

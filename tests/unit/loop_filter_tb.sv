@@ -1,0 +1,130 @@
+// Loop filter unit test
+`timescale 1ns / 1ps
+
+module loop_filter_tb;
+  import vychegda_pkg::*;
+
+  localparam logic [PERIOD_BITS-1:0] NOMINAL = 26'h20ccccd;
+
+  logic                   clk = 1'b0;
+  logic                   rst_n = 1'b0;
+  logic                   err_valid = 1'b0;
+  logic [ERR_BITS-1:0]    err = '0;
+  logic                   loop_enable = 1'b1;
+  logic [4:0]             kp_shift = 5'd5;
+  logic [4:0]             ki_shift = 5'd12;
+  logic                   clear = 1'b0;
+  logic [PERIOD_BITS-1:0] period;
+  logic                   corr_valid;
+  logic [PERIOD_BITS-1:0] corr;
+
+  loop_filter dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .err_valid      (err_valid),
+    .err            (err),
+    .loop_enable    (loop_enable),
+    .kp_shift       (kp_shift),
+    .ki_shift       (ki_shift),
+    .period_nominal (NOMINAL),
+    .clear          (clear),
+    .period         (period),
+    .corr_valid     (corr_valid),
+    .corr           (corr)
+  );
+
+  always #0.4445 clk = ~clk;
+
+  int errors = 0;
+
+  // one error in, then check the correction and period two cycles later
+  task automatic apply(input int value, input bit expect_corr, input int expected_corr,
+                       input int expected_period);
+    @(negedge clk);
+    err_valid = 1'b1;
+    err = 16'(value);
+    @(negedge clk);
+    err_valid = 1'b0;
+    @(negedge clk);
+    if (corr_valid !== expect_corr) begin
+      $display("loop_filter_tb: error %0d gives corr_valid %0b", value, corr_valid);
+      errors++;
+    end else if (expect_corr && $signed(corr) != expected_corr) begin
+      $display("loop_filter_tb: error %0d gives correction %0d, expected %0d", value, $signed(corr), expected_corr);
+      errors++;
+    end
+    if (period != PERIOD_BITS'(expected_period)) begin
+      $display("loop_filter_tb: error %0d gives period 0x%0h, expected 0x%0h", value, period, expected_period);
+      errors++;
+    end
+    @(negedge clk);
+    if (corr_valid) begin
+      $display("loop_filter_tb: correction repeated");
+      errors++;
+    end
+  endtask
+
+  initial begin
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
+
+    $display("loop_filter_tb: positive error, KP_SHIFT 5, KI_SHIFT 12");
+    apply(100, 1, 100 * 65536 / 32, NOMINAL + 1600);
+
+    $display("loop_filter_tb: negative error cancels the integrator");
+    apply(-100, 1, -204800, NOMINAL);
+
+    $display("loop_filter_tb: shifts round towards minus infinity");
+    kp_shift <= 5'd20;
+    ki_shift <= 5'd20;
+    apply(-1, 1, -1, NOMINAL - 1);
+
+    $display("loop_filter_tb: correction saturates to s26");
+    kp_shift <= 5'd0;
+    ki_shift <= 5'd31;
+    apply(32767, 1, 33554431, NOMINAL - 1);
+    apply(-32768, 1, -33554432, NOMINAL - 2);
+
+    $display("loop_filter_tb: integrator and period saturate");
+    ki_shift <= 5'd0;
+    apply(32767, 1, 33554431, 67108863);
+    ki_shift <= 5'd1;
+    apply(-32768, 1, -33554432, NOMINAL - 33554432);
+    apply(-32768, 1, -33554432, NOMINAL - 33554432);
+
+    $display("loop_filter_tb: clear empties the integrator");
+    @(negedge clk);
+    clear = 1'b1;
+    @(negedge clk);
+    clear = 1'b0;
+    @(negedge clk);
+    if (period != NOMINAL) begin
+      $display("loop_filter_tb: period 0x%0h after clear", period);
+      errors++;
+    end
+
+    $display("loop_filter_tb: errors are ignored with the loop off");
+    loop_enable <= 1'b0;
+    kp_shift <= 5'd5;
+    ki_shift <= 5'd12;
+    apply(1000, 0, 0, NOMINAL);
+    loop_enable <= 1'b1;
+    apply(1000, 1, 2048000, NOMINAL + 16000);
+
+    if (errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("UNIT FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #1000;
+    $display("loop_filter_tb: timeout");
+    $display("UNIT FAIL");
+    $finish;
+  end
+
+endmodule
