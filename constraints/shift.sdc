@@ -35,6 +35,7 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# mean clock arrivals
 foreach clock {core_clk fe_clk0 fe_clk1 fe_clk2 fe_clk3 cfg_clk} {
   set outside($clock) [at_mean_arrival $clock]
 }

@@ -188,7 +188,7 @@ reset values.
    * - 0x05
      - ``PILOT_THRESHOLD``
      - RW
-     - 0x00000B00
+     - 0x00000780
      - [15:0] pilot correlation magnitude threshold (the specification's
        Trial correlator section gives the expected magnitude)
    * - 0x06
@@ -214,7 +214,7 @@ reset values.
    * - 0x0A
      - ``LAG_MIN``
      - RW
-     - 0x00000180
+     - 0x00000260
      - [11:0] least lag of the interpolators behind the write pointer, samples
    * - 0x10
      - ``STATUS``

@@ -145,10 +145,13 @@ Units
 Lane capture and FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``lane_rx`` captures I, Q and the frame flag on the rising edge of ``fe_clkk``
-and again on the falling edge, each in a register at the pins. On the next
-rising edge it writes the word below into the FIFO. The word count starts at 0
-after the lane's reset and wraps at 4,096.
+``lane_rx`` captures I, Q and the frame flag in pin registers on the rising
+edge of ``fe_clkk`` and again on the falling edge. On the next rising edge it
+writes the word below into the FIFO, one word in every lane cycle. The word
+count starts at 0 after the lane's reset and wraps at 4,096. The rising-edge
+sample of the first cycle after the reset is released was taken while the
+reset was still asserted, so the first word is written on the second rising
+edge and holds the first two samples taken out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -167,40 +170,116 @@ after the lane's reset and wraps at 4,096.
 ``lane_fifo`` is a 32-word FIFO on a ``fakeregfile_32x46`` macro, written at
 ``fe_clkk`` and read at ``core_clk``. The pointers are six-bit Gray counts,
 each passed through a two-stage synchronizer. A word that arrives while the
-FIFO is full is dropped, and a sticky overflow flag is set in the lane's domain
-and passed to the core as a level.
+FIFO is full is dropped. Its count is still used up, so the aligner sees the
+gap. Each dropped word flips a toggle in the lane domain, and the toggle is
+synchronized into the core, where every change gives a one-cycle pulse on the
+lane's ``overflow``. ``FIFO_OVERFLOW`` in ``STATUS`` holds the pulses.
+
+The read side shows the head word (``rd_valid``, ``rd_word``), and a pop
+removes it in the same cycle. The head and the next word are held in two
+registers that take the macro output directly in the cycle after the read. A
+word is fetched while fewer than two words are held or on their way, so the
+FIFO can be popped in two cycles out of three, and a word is at the head four
+to six core cycles after it was written.
+
+Both sides of a lane FIFO are reset by the lane reset combined with the core
+reset, and each side releases it through its own synchronizer. ``lane_up`` is
+the write side's reset level passed through a synchronizer into
+``core_clk``. The level is asserted asynchronously, so it falls even while the
+lane clock is stopped. The read side fetches nothing while ``lane_up`` is low,
+which keeps the head empty. If the lane clock stops during the reset, the
+write pointer keeps its old value until the clock returns. The write side then
+clears at its first edge, and ``lane_up`` rises two lane edges and two core
+edges later, after the synchronized write pointer has settled at 0. While the
+lane is down the core follows the overflow toggle without a pulse, so a
+toggle that was left set gives no false overflow.
 
 Alignment
 ~~~~~~~~~
 
-After reset, and after any lane or core reset, ``lane_align`` flushes: it pops
-and discards each lane's words until that lane's head word carries a frame flag
-on both samples, and then waits until all four lanes hold such a word. From
-then on it pops all four lanes in the same cycle, only when all four are not
-empty and ``sample_history`` can take the words. At the first aligned pop it
-records the four word counts; at every later pop the counts must keep their
-differences. A mismatch, a FIFO overflow, or a frame flag on some lanes but not
-all marks a lost lane word: the sticky status bit ``LANE_ERROR`` is set, the
-aligner flushes again, and ``frame_ctrl`` returns to idle.
+``lane_align`` pops the four FIFOs together, in the same cycle that all four
+heads are valid and ``sample_history`` is ready. The popped words form one
+eight-sample group on ``live_data`` in that cycle. Lane ``k`` gives samples
+``2k`` and ``2k+1``, and sample ``s`` is at bits ``16s+15:16s`` as ``{Q, I}``.
+``live_index`` is the index of sample 0. It starts at 0 after the core reset,
+grows by 8 for every group and wraps at 65,536. ``live_dwell`` marks a group
+whose eight frame flags are set, which is the first group of a dwell.
 
-Each aligned pop is one eight-sample group. A group whose frame flags are set
-starts a dwell.
+After the core reset, and after any lost lane word, the aligner flushes. It
+discards each lane's words until that lane's head carries a frame flag on
+both samples, and then waits until all four heads carry one. The first pop is
+therefore a dwell start. A lane waits at most 32 core cycles with a flagged
+head. If the other lanes have not caught up by then, the flagged heads are
+discarded as well and the search goes on at the next dwell start. Lane skew
+and synchronizer delay are well below that limit, and it keeps a lane that is
+down, or one that missed a flag, from filling the other FIFOs.
+
+Between two aligned pops, the count of every lane must grow by exactly one.
+Any of the following marks a lost lane word, and ``lane_error`` pulses for one
+cycle:
+
+* a lane count that did not grow by one,
+* frame flags set on some samples of a group but not on all,
+* an overflow pulse of any lane,
+* ``lane_up`` low on any lane.
+
+These are checked only while the lanes are aligned. The check is made on the
+popped group, so that group is passed on and ``lane_error`` follows it in the
+next cycle. The aligner then flushes, ``frame_ctrl`` returns to idle and
+``LANE_ERROR`` is set.
 
 Sample history
 ~~~~~~~~~~~~~~
 
 The history stores sample ``n`` in word ``n / 4`` (four samples, 64 bits, I in
 the low byte of each 16-bit sample). Word ``w`` goes to bank ``w mod 4`` at
-address ``(w / 4) mod 256``. A pop writes two words, so banks {0, 1} or {2, 3}.
-Reads have priority over writes. A pop waits in a two-word write buffer until
-neither of its banks is read in that cycle, which takes at most two cycles, and
-``lane_align`` pops only while the buffer is empty. The read window takes a
-word from the write buffer when it needs one that the buffer holds.
+address ``(w / 4) mod 256``. A group writes two words, so banks {0, 1} or {2,
+3}. The four banks are ``u_bank0`` to ``u_bank3``.
+
+A group is taken into a two-word write buffer in the cycle that it is popped,
+and ``write_pointer`` then points past it. Reads have priority over writes.
+Each buffered word is written to its bank in the first cycle in which that bank
+is not read. A bank is never read in two cycles running while a buffered word
+waits for it, so the buffer is empty again within two cycles. ``wr_ready`` is
+high while the buffer is empty, and the aligner can pop every second or third
+cycle, which is faster than the lanes deliver.
 
 The read window is three consecutive words (12 samples) starting at word
-``win_base``. ``timing_nco`` advances it one word per cycle at most and can
-restart it at any word address. The history fills the window ahead of its use,
-so the read gets one word in every cycle that it asks for one.
+``win_word``. Sample ``s`` of the window is at bits ``16s+15:16s`` of
+``win_data``. Behind the window, each bank has one slot for the next word that
+the window will need from it, so up to four words are fetched ahead. One word
+is read in every cycle that a slot is free, and the bank output is registered
+straight into its slot. The window takes its next word from its slot or, while
+the word is still in the write buffer, from the buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event in cycle ``c``
+     - Window
+   * - ``win_restart`` with ``win_restart_word``
+     - invalid in ``c + 1``, when the window moves; valid from ``c + 7`` if
+       the words are written
+   * - ``win_advance`` while ``win_valid``
+     - starts at ``win_word + 1`` in ``c + 1``, and is valid if the new last
+       word has been written
+   * - writer more than 4,096 samples ahead of ``win_word``
+     - ``overrun`` pulses once, and the window stays invalid until the next
+       restart
+
+After an advance, the window is late by up to two cycles in one case only: the
+new last word belongs to the group before the latest one, and the latest
+group arrived in the cycle before. This cannot happen while the window is more
+than four words (16 samples) behind the write pointer. Catching up, the window
+advances once in every cycle, which is four samples a cycle. The unit test of
+``sample_history`` measures 4.000 samples a cycle over 2,938 cycles with a group
+arriving every third cycle, and the writer is never held back by more than one
+group.
+
+The window is idle after the core reset until the first restart, and an idle
+window never gives ``overrun``. Once started, it stays where the accumulator
+leaves it, so ``HISTORY_OVERRUN`` is also set when the block stops tracking for
+longer than the history lasts.
 
 Timing accumulator
 ~~~~~~~~~~~~~~~~~~
@@ -239,8 +318,8 @@ The accumulator keeps ``P`` relative to the window, as ``P - 4 win_word - 1``,
 so every check of a symbol is a comparison of four bits. It computes the
 updates for no step, one step and two steps in parallel, and the decision of
 a cycle only selects among them. This sets the cycle relations below, which
-the model must follow to match the RTL bit for bit. Cycle ``c`` is the cycle that ends at the edge where the accumulator
-registers are loaded.
+the model must follow to match the RTL bit for bit. Cycle ``c`` ends at the
+edge where the accumulator registers are loaded.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +329,8 @@ registers are loaded.
    * - Update
      - ``P`` becomes ``P + k T + corr``, where ``k`` is the number of symbols
        emitted in cycle ``c``, ``T`` is the period estimate of cycle ``c - 1``
-       and ``corr`` the correction presented in cycle ``c``
+       and ``corr`` the sum of the loop and pilot corrections presented in
+       cycle ``c``
    * - Window
      - The symbol at ``n`` fits when ``1 <= n - 4 win_word <= 9``.
        ``win_advance`` is raised in cycle ``c + 1`` when the symbol at hand
@@ -410,10 +490,12 @@ reduced precision (a cubic Farrow on six-bit samples and a six-bit fraction),
 so each branch keeps up with the 1.30 symbols a cycle that arrive at 2.05
 samples per symbol.
 
-A branch symbol ``z`` comes from the Farrow formula of the symbol lanes on
-six-bit samples (``x >>> 2``) and a six-bit fraction (``mu >> 4``, with ``>>>
-6`` in place of ``>>> 10``), without the final scaling: ``z = y6``, six times
-the six-bit sample. The branches correlate hard decisions, so that no
+A branch symbol ``z`` is a linear interpolation on six-bit samples (``a =
+x(n) >>> 2``, ``b = x(n+1) >>> 2``) with a six-bit fraction (``m = mu >> 4``):
+``z = 4a + (((b - a) * m) >>> 4)``, four times the six-bit sample. Linear
+interpolation is enough here, because the branches only need the quadrant of
+each symbol and the pilot sums, and it costs one multiplier for each part of a
+symbol where a cubic costs three. The branches correlate hard decisions, so that no
 multiplier is needed beyond the interpolators and the result does not depend
 on the signal level. The quadrant of ``z`` is ``q = 0`` for ``Re z >= 0, Im z
 >= 0``, 1 for ``Re z < 0, Im z >= 0``, 2 for both negative and 3 for ``Re z >=
@@ -458,7 +540,7 @@ pilot block is matched by ``C = sum z_i j^-R(i) (1 - j)`` over its 36
 symbols, with ``R`` the scrambling phase of each pilot symbol, and the
 magnitude ``M = max(|Re C|, |Im C|) + min(|Re C|, |Im C|) / 2`` is compared
 with ``PILOT_THRESHOLD``. Symbols whose components have amplitude ``A`` on the
-input scale give ``z`` of amplitude ``1.5 A`` and ``M`` of about ``108 A``. For a matched block, the best branch's
+input scale give ``z`` of amplitude ``A`` and ``M`` of about ``72 A``. For a matched block, the best branch's
 position, with fraction, is passed to the accumulator as ``P_pilot``.
 
 Live buffer and window
@@ -477,12 +559,22 @@ symbol of the requirements with room for the loop. If the trial position
 falls behind the oldest group, the correlator searches again from the newest
 group.
 
-Branch ``b`` sits at ``Q + b T_b`` with ``T_b = floor(T / TRIAL_PHASES)``,
-which a serial divider recomputes every 27 cycles. Slot 0 of a cycle is at
-``Q``, slot 1 at ``Q + T``, and ``Q`` grows by ``2 T``.
+The branches interpolate on a grid of 2^-12 sample. Branch ``b`` sits at
+``Q + b T_b``, where ``T_b`` is ``floor(T / TRIAL_PHASES)`` with its low 12
+bits cleared, recomputed by a serial divider every 27 cycles. Slot 0 of a
+cycle is at ``Q``, slot 1 at ``Q + T``, and ``Q`` grows by ``2 T``. Only the
+top 12 bits of the fraction of ``Q`` and ``T`` reach the branches, so an
+interpolation instant lies less than 2^-11 sample from the position that the
+correlator reports for it.
 
 Branch pipeline
 ^^^^^^^^^^^^^^^
+
+Each branch computes ``z`` for both slots, I and Q, with the Horner steps of
+the symbol lanes. Every width below holds the exact range of its value over
+all six-bit samples and fractions (``|V3| <= 252``, ``|V2|`` and ``|V1|`` at
+most 378, the Horner sums at most 426, and ``z`` from -240 to 233), so nothing
+saturates.
 
 .. list-table::
    :header-rows: 1
@@ -491,31 +583,40 @@ Branch pipeline
      - Content
      - Width
    * - 0
-     - Window of ten samples, ``Q``, symbol count and tags
+     - Window of ten samples, fraction of slot 0 and position of slot 1, tags
      - s6 samples
    * - 1
-     - Tap choice, ``V3`` to ``V0``, six-bit ``mu``
+     - Tap choice, ``V3``, ``V2``, ``V1`` and the sample ``b``, six-bit ``mu``
+     - s9, s10, s10, s6
+   * - 2, 3
+     - Horner steps ``h3 + V2`` and ``h2 + V1``
      - s10
-   * - 2 to 4
-     - Horner steps
-     - s11, s11, s12
+   * - 4
+     - ``z = h1 + 6 b``
+     - s9
    * - 5
-     - ``z``, scaled by 1365/2048 and saturated
-     - s8
+     - Quadrant differentials ``d`` of the last 26 symbols; pilot sums
+     - 2 bits each; s16
    * - 6
-     - ``w = (z_k conj(z_k-1) + 32) >>> 6``; pilot sum
-     - s11; s15
+     - For each slot, the counts of ``t[1]`` and of ``t[1] ^ t[0]`` over the 25
+       terms ``t = (d_k - e_k) mod 4``, in four groups of up to seven terms
+     - u3
    * - 7
-     - Sums of the 25 products, negated where the SOF product is
-     - s16
+     - ``Re C = 25 - A - B`` and ``Im C = B - A`` from the two totals
+     - s7
    * - 8
-     - ``M = 8 (max + min / 2)`` of the sums, which equals the definition
-       above up to the rounding of ``w``
-     - u16
+     - ``M = 2 max + min``
+     - u6
    * - 9, 10
-     - Largest ``M`` of each slot over the branches, ties to the lower
-       branch
-     - u16
+     - Largest ``M`` of each slot over the branches, with the first and the
+       last branch that reach it
+     - u6
+
+The counting follows from ``j^t (1 + j)``, which is ``(1 - 2 (t[1] ^ t[0]))
++ j (1 - 2 t[1])``, so ``C`` needs no adder wider than five bits. The pilot sum adds
+``z (1 - j)`` turned back by the scrambling phase. Both slots enter one sum,
+and a negated term enters as its inverted word with a carry, so the sum is a
+single four-input adder per part.
 
 Each branch has its own clock gate (``clock_gate``, test enable on
 ``scan_en``). The rest of the correlator is not gated.
@@ -524,19 +625,32 @@ Header decision
 ^^^^^^^^^^^^^^^
 
 In search, a symbol counts from the 25th symbol after the search started. The
-position of the best branch and symbol, less ``25 T``, is the header position.
-The trial position then moves back to that position less the offset of the
-centre branch (``TRIAL_PHASES / 2``), so that the centre branch interpolates
-exactly at the header, and the correlator enters track. Its 90 header symbols
-are those of the best branch and go to ``pls_decoder``.
+first symbol whose largest ``M`` reaches ``SOF_CANDIDATE`` opens a comparison
+with the next symbol. Hard decisions give the same ``M`` over a range of
+phases around the best one, so the candidate's peak is the middle between the
+first and the last branch position that reach the largest ``M`` of the
+compared symbols. The peak less ``25 T`` is the candidate header position.
+
+The trial position then moves back to the candidate position less the offset
+of the centre branch (``TRIAL_PHASES / 2``), so that the centre branch
+interpolates exactly at the header, and ``pls_decoder`` starts. The centre
+branch's 90 symbols go to the decoder. Its pairs of symbols 26 to 89 form
+``M_P`` as counts, in the same way as ``C``. Three cycles after symbol 89
+leaves stage 4, the header is found (``header_found``) if ``M + M_P`` reaches
+``SOF_HEADER``. Otherwise the candidate is dropped and the search goes on from
+the current trial position with a new count of 25 symbols. A header that
+begins within the 90 symbols of a dropped candidate is therefore found one
+frame later.
 
 In track, a frame of ``L`` symbols puts the next header's correlation peak on
-symbol ``L + 25``. The decision compares symbols ``L + 24`` to ``L + 26``
-and finds the header if the largest ``M`` exceeds ``SOF_THRESHOLD``; else the
-header is missed. Pilot block ``j`` (from 1) starts on symbol ``1476 j + 54``
-and is matched on all branches. After the block the branches are scanned one
-a cycle; a matched block moves ``Q`` by the best branch offset less the
-centre branch offset.
+symbol ``L + 25``. The decision compares symbols ``L + 24`` to ``L + 26``. If
+the largest ``M`` reaches ``SOF_CANDIDATE``, the header is confirmed on its
+PLS pairs as in search, else it is missed. A candidate that fails the
+confirmation in track is missed as well. Pilot block ``j`` (from 1) starts on
+symbol ``1476 j + 54`` and is matched on all branches. After the block the
+branches are scanned one a cycle, and a block whose largest magnitude reaches
+``PILOT_THRESHOLD`` is matched. A matched block moves ``Q`` by the best branch
+offset less the centre branch offset.
 
 The branch clocks run while the trial position is on the header (symbols 0
 to 91), on symbols ``L - 4`` to ``L + 28``, and on each pilot block from four
@@ -547,28 +661,47 @@ not yet known, and always when ``BRANCH_GATING`` is low or outside track.
 Decoder schedule
 ^^^^^^^^^^^^^^^^
 
-The decoder sums ``R`` over the SOF, scales it to s8 by the position of its
-leading one, and stores each PLS value ``u_i``, descrambled and shifted by
-that position plus 3, as s8. The 256 metrics come from four 32-point
-Hadamard transforms, one for each value of ``p1`` and ``p0``, on
-``u_2i + (1 - 2 p1) u_2i+1`` with the sign ``(1 - 2 p0 q(i))``,
-``q(i) = (i4 & i3) ^ (i2 & i1)``. Transform ``m`` gives the metric of every
-code with bits 6 to 2 equal to ``m``, and its sign gives bit 7.
+The decoder sums ``R`` over the SOF (s15). It shifts ``R`` right by ``r``,
+the position of the leading one of ``max(|Re R|, |Im R|) + min(|Re R|, |Im
+R|) / 2`` less 3 (0 at least), which leaves the components within s5, and
+forms ``W = (1 + j) (R >>> r)``. For an even header symbol ``u = Re(z
+conj(W))``, for an odd one ``u = Im(z conj(W))``, which equals ``Re(z
+conj(h'_i) conj(R))`` up to the scale. Each ``u`` is shifted right by ``r - 1``
+(0 at least), saturated to -31 to 31 and descrambled. A clean symbol gives
+``|u|`` of about 4 to 20, depending on where the level falls within an octave.
+
+The 64 values are stored in four shift registers of 16, one for each value of
+``n mod 4``, behind two clock gates. The 256 metrics come from four 32-point
+Hadamard transforms, one for each value of ``p1`` and ``p0``, on ``u_2i + (1 -
+2 p1) u_2i+1`` with the sign ``(1 - 2 p0 q(i))``, ``q(i) = (i4 & i3) ^ (i2 &
+i1)``. Each step reads ``u_4k`` to ``u_4k+3`` as the registers rotate, forms
+the two pairs ``i = 2k`` and ``2k + 1`` and their butterfly over ``i0``, and
+passes the two results through four delay-feedback butterfly stages over
+``i4`` to ``i1`` (delays of 8, 4, 2 and 1 steps). Output element ``e`` of lane
+``l`` is the metric of the codes with bits 6 to 3 equal to ``e[3:0]``, bit 2
+equal to ``l`` and bits 1 and 0 equal to the variant. Its sign gives bit 7,
+and a running comparison keeps the largest magnitude, a tie going to the lower
+code.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Last PLS symbol from the correlator to the stored ``u``
-     - 2
-   * - Each of four transforms: load, five butterfly passes, scan of eight
-       metrics a cycle
-     - 10
-   * - Last comparison
-     - 2
+   * - Last PLS symbol at the decoder input to the stored ``u``
+     - 4
+   * - Four variants of 16 steps
+     - 64
+   * - Pipeline drain and the last comparison
+     - 19
    * - Total after the last PLS symbol
-     - 44
+     - 87
+
+Note that the header is confirmed when its last symbol reaches the
+correlator, and decoded 87 cycles (232 samples) later. Together with the
+table read, a frame is ready about 520 samples after its header began on the
+live stream. A ``LAG_MIN`` below that lets the accumulator reach a header
+before its frame is released, and it then waits for ``frame_go``.
 
 Frame control
 ~~~~~~~~~~~~~
@@ -923,7 +1056,7 @@ The history must hold the dwell's first header from the time the search finds
 it until the interpolators reach it. The header is 90 symbols (234 samples at
 2.6 samples per symbol), its decode and table read take about 100 cycles (267
 samples), and the interpolators finish the previous dwell first, at a lag of
-``LAG_MIN`` (384 samples at reset). A rewind therefore starts at most about
+``LAG_MIN`` (608 samples at reset). A rewind therefore starts at most about
 900 samples behind the write pointer and catches up at 4 - 8/3 = 1.33 samples
 a cycle. The 4,096-sample history leaves room for a dwell whose first header
 starts up to about 3,000 samples after the dwell start.
@@ -1015,12 +1148,16 @@ tree is built. The lanes count from their clock pin, on both edges.
      - ``cfg_clk``, mean arrival
      - 0, 4.5 ns
      - 0, 5 ns
-   * - ``scan_in[k]``, ``scan_out[k]``
+   * - ``scan_in[k]``
+     - the chain's clock
+     - bounded, 5 ns
+     - 0, 5 ns
+   * - ``scan_out[k]``
      - the chain's clock
      - cut
      - 0, 5 ns
    * - ``rst_*``
-     - none
+     - its own domain's, replaced by the bound
      - bounded, 888.9 ps
      - bounded, 5 ns
 
@@ -1032,13 +1169,16 @@ Every path between ``core_clk`` and a lane clock or ``cfg_clk`` is a crossing
 with its own synchronizer or handshake. It is bounded by ``set_max_delay
 -ignore_clock_latency`` to one ``core_clk`` period in ``func`` (888.9 ps, which
 also keeps the bits of a Gray pointer within one period of each other) and to 5
-ns in ``shift``, and its hold check is cut. The reset pins carry no clock and
-are bounded in the same way. No other path is excepted, and no clock group is
-declared, so a crossing that was not planned shows as a timing failure and in
-the sign-off crossing check.
+ns in ``shift``, and its hold check is cut. The reset pins are asynchronous
+and are bounded in the same way. No clock group is declared. A path between two
+lane clocks, or between a lane clock and ``cfg_clk``, has no exception and would
+be timed as synchronous, and the sign-off crossing check holds every crossing
+to its listed scheme.
 
-In ``func`` the scan ports are cut, since no scan input is loaded while
-``scan_en`` is low. In ``shift`` the lane pins are cut, since their capture
+In ``func`` no scan input is loaded while ``scan_en`` is low and nothing
+samples a scan output. The scan inputs are bounded to 5 ns rather than cut, so
+that the first flip-flop of each chain keeps a constrained endpoint, and the
+scan outputs are cut. In ``shift`` the lane pins are cut, since their capture
 flip-flops load the scan input while shifting and the falling-edge half of
 them could not meet a 5 ns delay. For the same reason each lane chain must
 begin and end on a rising-edge flip-flop, because a falling-edge flip-flop next

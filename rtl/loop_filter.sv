@@ -71,10 +71,17 @@ module loop_filter
     end
   end
 
+  // take the nominal period of the same cycle as the error
+  logic [PERIOD_BITS-1:0] nominal_held;
+
+  always_ff @(posedge clk) begin
+    nominal_held <= period_nominal;
+  end
+
   // stage 2: correction and period estimate
   logic signed [PERIOD_BITS+1:0] period_sum;
 
-  assign period_sum = $signed({2'b00, period_nominal}) + (PERIOD_BITS+2)'(integral);
+  assign period_sum = $signed({2'b00, nominal_held}) + (PERIOD_BITS+2)'(integral);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

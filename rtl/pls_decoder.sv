@@ -1,22 +1,23 @@
 // PLS code decoder
 module pls_decoder (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            start,
-  input  logic            in_valid,
-  input  logic [6:0]      in_index,
-  input  logic [1:0][15:0] in_symbol,
-  output logic            done,
-  output logic [7:0]      code
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             start,
+  input  logic             in_valid,
+  input  logic [6:0]       in_index,
+  input  logic [1:0][17:0] in_symbol,
+  output logic             done,
+  output logic [7:0]       code
 );
 
   localparam logic [25:0] SOF_BITS = 26'h18D2E82;
   localparam logic [63:0] PLS_SCRAMBLE = 64'h719D83C953422DFA;
 
-  // stage 1: header symbols, turned by the conjugate of their modulation
-  logic                   symbol_valid;
-  logic [6:0]             symbol_index;
-  logic [1:0][1:0][9:0]   turned;
+  // input register
+  logic                         symbol_valid;
+  logic [6:0]                   symbol_index;
+  logic signed [8:0]            symbol [2][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -27,215 +28,320 @@ module pls_decoder (
   end
 
   always_ff @(posedge clk) begin
-    symbol_index <= in_index;
-    for (int slot = 0; slot < 2; slot++) begin
-      logic signed [9:0] sample_i;
-      logic signed [9:0] sample_q;
-      sample_i = 10'($signed(in_symbol[slot][7:0]));
-      sample_q = 10'($signed(in_symbol[slot][15:8]));
-      // even symbols carry (1 + j), odd symbols (-1 + j)
-      if (slot == 0) begin
-        turned[slot][0] <= sample_i + sample_q;
-        turned[slot][1] <= sample_q - sample_i;
-      end else begin
-        turned[slot][0] <= sample_q - sample_i;
-        turned[slot][1] <= -sample_i - sample_q;
+    if (in_valid) begin
+      symbol_index <= in_index;
+      for (int slot = 0; slot < 2; slot++) begin
+        symbol[slot][0] <= in_symbol[slot][8:0];
+        symbol[slot][1] <= in_symbol[slot][17:9];
       end
     end
   end
 
-  // phase reference over the SOF
-  logic signed [13:0] reference_i;
-  logic signed [13:0] reference_q;
+  // phase reference R over the SOF: z (1 - j) for even symbols, z (-1 - j) for odd ones
+  logic signed [14:0] reference_i;
+  logic signed [14:0] reference_q;
 
   always_ff @(posedge clk) begin
     if (start) begin
       reference_i <= '0;
       reference_q <= '0;
     end else if (symbol_valid && symbol_index < 7'd26) begin
-      logic signed [13:0] sum_i;
-      logic signed [13:0] sum_q;
+      logic signed [14:0] sum_i;
+      logic signed [14:0] sum_q;
+      logic signed [9:0]  even_i;
+      logic signed [9:0]  even_q;
+      logic signed [9:0]  odd_i;
+      logic signed [9:0]  odd_q;
+      even_i = 10'(symbol[0][0]) + 10'(symbol[0][1]);
+      even_q = 10'(symbol[0][1]) - 10'(symbol[0][0]);
+      odd_i = 10'(symbol[1][1]) - 10'(symbol[1][0]);
+      odd_q = -10'(symbol[1][0]) - 10'(symbol[1][1]);
       sum_i = reference_i;
       sum_q = reference_q;
-      for (int slot = 0; slot < 2; slot++) begin
-        if (SOF_BITS[25 - (int'(symbol_index) + slot)]) begin
-          sum_i = sum_i - 14'($signed(turned[slot][0]));
-          sum_q = sum_q - 14'($signed(turned[slot][1]));
-        end else begin
-          sum_i = sum_i + 14'($signed(turned[slot][0]));
-          sum_q = sum_q + 14'($signed(turned[slot][1]));
-        end
+      if (SOF_BITS[25 - int'(symbol_index)]) begin
+        sum_i = sum_i - 15'(even_i);
+        sum_q = sum_q - 15'(even_q);
+      end else begin
+        sum_i = sum_i + 15'(even_i);
+        sum_q = sum_q + 15'(even_q);
+      end
+      if (SOF_BITS[24 - int'(symbol_index)]) begin
+        sum_i = sum_i - 15'(odd_i);
+        sum_q = sum_q - 15'(odd_q);
+      end else begin
+        sum_i = sum_i + 15'(odd_i);
+        sum_q = sum_q + 15'(odd_q);
       end
       reference_i <= sum_i;
       reference_q <= sum_q;
     end
   end
 
-  // reference scaled to s8, and the shift that brings u to s8
-  logic [12:0]       reference_size;
-  logic [3:0]        reference_top;
-  logic [3:0]        reference_shift;
-  logic signed [7:0] scaled_i;
-  logic signed [7:0] scaled_q;
-  logic [3:0]        product_shift;
+  // scale R by the leading one of max + min / 2, so that it lies between 8 and 16
+  logic [13:0] size_i;
+  logic [13:0] size_q;
+  logic [14:0] size;
+  logic [3:0]  top;
+  logic [3:0]  reference_shift;
 
-  assign reference_size = 13'((reference_i < 0 ? -reference_i : reference_i)
-                              | (reference_q < 0 ? -reference_q : reference_q));
+  assign size_i = 14'(reference_i < 0 ? -reference_i : reference_i);
+  assign size_q = 14'(reference_q < 0 ? -reference_q : reference_q);
+  assign size = (size_i > size_q) ? 15'(size_i) + 15'(size_q >> 1) : 15'(size_q) + 15'(size_i >> 1);
 
   always_comb begin
-    reference_top = '0;
-    for (int bit_index = 0; bit_index < 13; bit_index++) begin
-      if (reference_size[bit_index]) begin
-        reference_top = 4'(bit_index);
+    top = '0;
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      if (size[bit_index]) begin
+        top = 4'(bit_index);
       end
     end
   end
 
-  assign reference_shift = (reference_top > 4'd6) ? reference_top - 4'd6 : 4'd0;
+  assign reference_shift = (top > 4'd3) ? top - 4'd3 : 4'd0;
+
+  // weight W = (1 + j) R, registered once per cycle; u is shifted by one less than R
+  logic signed [5:0] weight_i;
+  logic signed [5:0] weight_q;
+  logic [3:0]        value_shift;
 
   always_ff @(posedge clk) begin
-    scaled_i <= 8'(reference_i >>> reference_shift);
-    scaled_q <= 8'(reference_q >>> reference_shift);
-    product_shift <= reference_shift + 4'd3;
+    logic signed [14:0] scaled_i;
+    logic signed [14:0] scaled_q;
+    scaled_i = reference_i >>> reference_shift;
+    scaled_q = reference_q >>> reference_shift;
+    weight_i <= 6'(scaled_i - scaled_q);
+    weight_q <= 6'(scaled_i + scaled_q);
+    value_shift <= (reference_shift > 4'd0) ? reference_shift - 4'd1 : 4'd0;
   end
 
-  // stage 2: bit_metric PLS bits, descrambled, saturated to s8
-  logic                   bit_valid;
-  logic [5:0]             metric_index;
-  logic [1:0][7:0]        bit_metric;
-  logic [63:0][7:0]       bit_metrics;
+  // PLS symbols wait one cycle for the weight of the complete SOF
+  logic                        wait_valid;
+  logic [5:0]                  wait_index;
+  logic signed [8:0]           wait_symbol [2][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      bit_valid <= 1'b0;
+      wait_valid <= 1'b0;
     end else begin
-      bit_valid <= symbol_valid && (symbol_index >= 7'd26) && (symbol_index < 7'd90);
+      wait_valid <= symbol_valid && symbol_index >= 7'd26 && symbol_index < 7'd90;
     end
   end
 
   always_ff @(posedge clk) begin
-    metric_index <= 6'(symbol_index - 7'd26);
+    wait_index <= 6'(symbol_index - 7'd26);
+    wait_symbol <= symbol;
+  end
+
+  // u = Re(z conj(W)) for even symbols and Im(z conj(W)) for odd ones
+  logic                    product_valid;
+  logic [5:0]              product_index;
+  logic signed [15:0]      product [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= wait_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_index <= wait_index;
+    product[0] <= 16'(wait_symbol[0][0]) * 16'(weight_i) + 16'(wait_symbol[0][1]) * 16'(weight_q);
+    product[1] <= 16'(wait_symbol[1][1]) * 16'(weight_i) - 16'(wait_symbol[1][0]) * 16'(weight_q);
+  end
+
+  // shift, saturate to s6 and descramble
+  logic                  value_valid;
+  logic [5:0]            value_index;
+  logic [5:0]            value [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      value_valid <= 1'b0;
+    end else begin
+      value_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    value_index <= product_index;
     for (int slot = 0; slot < 2; slot++) begin
-      logic signed [18:0] product;
-      logic signed [18:0] shifted;
-      logic signed [8:0]  limited;
-      product = 19'($signed(turned[slot][0]) * scaled_i) + 19'($signed(turned[slot][1]) * scaled_q);
-      shifted = product >>> product_shift;
-      if (shifted > 19'sd127) begin
-        limited = 9'sd127;
-      end else if (shifted < -19'sd127) begin
-        limited = -9'sd127;
+      logic signed [15:0] shifted;
+      logic signed [5:0]  limited;
+      shifted = product[slot] >>> value_shift;
+      if (shifted > 16'sd31) begin
+        limited = 6'sd31;
+      end else if (shifted < -16'sd31) begin
+        limited = -6'sd31;
       end else begin
-        limited = 9'(shifted);
+        limited = 6'(shifted);
       end
-      if (PLS_SCRAMBLE[63 - (int'(6'(symbol_index - 7'd26)) + slot)]) begin
-        limited = -limited;
-      end
-      bit_metric[slot] <= limited[7:0];
+      value[slot] <= PLS_SCRAMBLE[63 - (int'(product_index) + slot)] ? -limited : limited;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bit_valid) begin
-      bit_metrics[metric_index] <= bit_metric[0];
-      bit_metrics[metric_index + 6'd1] <= bit_metric[1];
+  // store: ring r holds u_n for n mod 4 = r, oldest at the head
+  logic [1:0]      store_load;
+  logic            rotate;
+  logic [1:0]      store_enable;
+  logic [1:0]      store_clk;
+  logic [3:0][5:0] head;
+
+  assign store_load[0] = value_valid && !value_index[1];
+  assign store_load[1] = value_valid && value_index[1];
+  assign store_enable = store_load | {2{rotate}};
+
+  for (genvar half = 0; half < 2; half++) begin : gen_store
+    logic [1:0][15:0][5:0] ring;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store_enable[half]),
+      .test_enable (scan_en),
+      .gclk        (store_clk[half])
+    );
+
+    for (genvar member = 0; member < 2; member++) begin : gen_ring
+      always_ff @(posedge store_clk[half]) begin
+        ring[member] <= {rotate ? ring[member][0] : value[member], ring[member][15:1]};
+      end
+
+      assign head[2*half+member] = ring[member][0];
     end
   end
 
-  // transform: for each of p1 and p0, a 32-point Hadamard transform gives
-  // the metric of all 64 values of bits 7 to 2
-  typedef enum logic [2:0] {
-    IDLE,
-    COLLECT,
-    LOAD,
-    BUTTERFLY,
-    SCAN,
-    DRAIN
-  } phase_t;
+  // transform schedule: four variants of 16 steps, then the pipeline drains
+  localparam int STEPS = 64;
+  localparam int LAST = STEPS + 18;
 
-  phase_t           phase;
-  logic [1:0]       variant;
-  logic [2:0]       count;
-  logic [31:0][14:0] spectrum;
+  logic       busy;
+  logic [6:0] step;
+  logic       transform_clk;
+
+  assign rotate = busy && step < 7'(STEPS);
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      phase <= start ? COLLECT : IDLE;
-      variant <= '0;
-      count <= '0;
+      busy <= 1'b0;
+      step <= '0;
+    end else if (!busy) begin
+      if (value_valid && value_index == 6'd62) begin
+        busy <= 1'b1;
+        step <= '0;
+      end
+    end else if (step == 7'(LAST)) begin
+      busy <= 1'b0;
     end else begin
-      case (phase)
-        COLLECT: begin
-          if (bit_valid && metric_index == 6'd62) begin
-            phase <= LOAD;
-          end
-        end
-        LOAD: begin
-          phase <= BUTTERFLY;
-          count <= '0;
-        end
-        BUTTERFLY: begin
-          if (count == 3'd4) begin
-            phase <= SCAN;
-            count <= '0;
-          end else begin
-            count <= count + 3'd1;
-          end
-        end
-        SCAN: begin
-          if (count == 3'd3) begin
-            count <= '0;
-            if (variant == 2'd3) begin
-              phase <= DRAIN;
-            end else begin
-              variant <= variant + 2'd1;
-              phase <= LOAD;
-            end
-          end else begin
-            count <= count + 3'd1;
-          end
-        end
-        DRAIN: begin
-          if (count == 3'd1) begin
-            phase <= IDLE;
-          end else begin
-            count <= count + 3'd1;
-          end
-        end
-        default: begin
-        end
-      endcase
+      step <= step + 7'd1;
     end
   end
 
-  // load a'_i = (-1)^(p0 q(i)) (u_2i + (-1)^p1 u_2i+1), with q(i) = i4 i3 ^ i2 i1
-  always_ff @(posedge clk) begin
-    if (phase == LOAD) begin
-      for (int index = 0; index < 32; index++) begin
-        logic signed [14:0] pair;
-        logic [4:0]         bits;
-        bits = 5'(index);
-        if (variant[1]) begin
-          pair = 15'($signed(bit_metrics[2*index])) - 15'($signed(bit_metrics[2*index+1]));
-        end else begin
-          pair = 15'($signed(bit_metrics[2*index])) + 15'($signed(bit_metrics[2*index+1]));
-        end
-        if (variant[0] && ((bits[4] & bits[3]) ^ (bits[2] & bits[1]))) begin
-          pair = -pair;
-        end
-        spectrum[index] <= pair;
+  clock_gate u_transform_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gclk        (transform_clk)
+  );
+
+  // a_i = (-1)^(p0 q(i)) (u_2i + (-1)^p1 u_2i+1), then the butterfly over i0
+  logic [1:0]        variant;
+  logic [3:0]        pair;
+  logic              flip;
+  logic signed [6:0] pair_even;
+  logic signed [6:0] pair_odd;
+  logic signed [7:0] lane_in [2];
+
+  assign variant = step[5:4];
+  assign pair = step[3:0];
+  assign flip = variant[0] && ((pair[3] & pair[2]) ^ (pair[1] & pair[0]));
+  assign pair_even = variant[1] ? 7'($signed(head[0])) - 7'($signed(head[1]))
+                                : 7'($signed(head[0])) + 7'($signed(head[1]));
+  assign pair_odd = variant[1] ? 7'($signed(head[2])) - 7'($signed(head[3]))
+                               : 7'($signed(head[2])) + 7'($signed(head[3]));
+
+  always_ff @(posedge transform_clk) begin
+    lane_in[0] <= flip ? -(8'(pair_even) + 8'(pair_odd)) : 8'(pair_even) + 8'(pair_odd);
+    lane_in[1] <= flip ? -(8'(pair_even) - 8'(pair_odd)) : 8'(pair_even) - 8'(pair_odd);
+  end
+
+  // Delay-feedback butterflies over i4 to i1, each on its own element count.
+  // Element e of stage k enters when step = e + STAGE_START[k].
+  logic signed [8:0]  delay1 [2][8];
+  logic signed [9:0]  delay2 [2][4];
+  logic signed [10:0] delay3 [2][2];
+  logic signed [11:0] delay4 [2];
+  logic signed [9:0]  middle [2];
+  logic signed [11:0] result [2];
+
+  logic [6:0] element1;
+  logic [6:0] element2;
+  logic [6:0] element3;
+  logic [6:0] element4;
+  logic [6:0] element_out;
+
+  assign element1 = step - 7'd1;
+  assign element2 = step - 7'd9;
+  assign element3 = step - 7'd14;
+  assign element4 = step - 7'd16;
+  assign element_out = step - 7'd18;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
+    logic signed [8:0]  out1;
+    logic signed [9:0]  out2;
+    logic signed [10:0] out3;
+    logic signed [11:0] out4;
+
+    // stage 1, delay 8
+    always_comb begin
+      out1 = element1[3] ? delay1[lane][0] + 9'(lane_in[lane]) : delay1[lane][0];
+    end
+
+    always_ff @(posedge transform_clk) begin
+      for (int index = 0; index < 7; index++) begin
+        delay1[lane][index] <= delay1[lane][index+1];
       end
-    end else if (phase == BUTTERFLY) begin
-      for (int index = 0; index < 16; index++) begin
-        spectrum[index] <= spectrum[2*index] + spectrum[2*index+1];
-        spectrum[index+16] <= spectrum[2*index] - spectrum[2*index+1];
+      delay1[lane][7] <= element1[3] ? delay1[lane][0] - 9'(lane_in[lane]) : 9'(lane_in[lane]);
+    end
+
+    // stage 2, delay 4, registered
+    always_comb begin
+      out2 = element2[2] ? delay2[lane][0] + 10'(out1) : delay2[lane][0];
+    end
+
+    always_ff @(posedge transform_clk) begin
+      for (int index = 0; index < 3; index++) begin
+        delay2[lane][index] <= delay2[lane][index+1];
       end
+      delay2[lane][3] <= element2[2] ? delay2[lane][0] - 10'(out1) : 10'(out1);
+      middle[lane] <= out2;
+    end
+
+    // stage 3, delay 2
+    always_comb begin
+      out3 = element3[1] ? delay3[lane][0] + 11'(middle[lane]) : delay3[lane][0];
+    end
+
+    always_ff @(posedge transform_clk) begin
+      delay3[lane][0] <= delay3[lane][1];
+      delay3[lane][1] <= element3[1] ? delay3[lane][0] - 11'(middle[lane]) : 11'(middle[lane]);
+    end
+
+    // stage 4, delay 1, registered
+    always_comb begin
+      out4 = element4[0] ? delay4[lane] + 12'(out3) : delay4[lane];
+    end
+
+    always_ff @(posedge transform_clk) begin
+      delay4[lane] <= element4[0] ? delay4[lane] - 12'(out3) : 12'(out3);
+      result[lane] <= out4;
     end
   end
 
-  // scan eight metrics a cycle; a tie goes to the lower code
+  // Output element e carries bits 6 to 2 of the code as {e[3:0], lane},
+  // bits 1 and 0 as e[5:4], and bit 7 as the sign of the metric.
   typedef struct packed {
-    logic [14:0] metric;
+    logic [11:0] metric;
     logic [7:0]  code;
   } choice_t;
 
@@ -246,47 +352,33 @@ module pls_decoder (
     return first;
   endfunction
 
-  choice_t    pair_best [4];
-  logic       pair_valid;
-  choice_t    best;
-  logic       best_valid;
+  logic    result_valid;
+  choice_t lane_best;
+  logic    lane_best_valid;
+  choice_t best;
+
+  assign result_valid = busy && step >= 7'(18) && step < 7'(18 + STEPS);
 
   always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 4; pair++) begin
-      choice_t choice [2];
-      for (int member = 0; member < 2; member++) begin
-        logic signed [14:0] value;
-        logic [4:0]         mask;
-        value = $signed(spectrum[8*int'(count[1:0]) + 2*pair + member]);
-        mask = 5'(8 * int'(count[1:0]) + 2 * pair + member);
-        choice[member].metric = 15'(value < 0 ? -value : value);
-        choice[member].code = {value < 0, mask, variant};
-      end
-      pair_best[pair] <= better(choice[0], choice[1]);
+    choice_t choice [2];
+    for (int lane = 0; lane < 2; lane++) begin
+      choice[lane].metric = 12'(result[lane] < 0 ? -result[lane] : result[lane]);
+      choice[lane].code = {result[lane] < 0, element_out[3:0], 1'(lane), element_out[5:4]};
     end
+    lane_best <= better(choice[0], choice[1]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      pair_valid <= 1'b0;
-      best_valid <= 1'b0;
+      lane_best_valid <= 1'b0;
       done <= 1'b0;
+      best <= '0;
     end else begin
-      pair_valid <= (phase == SCAN);
-      done <= (phase == DRAIN) && (count == 3'd1);
-      if (pair_valid) begin
-        best_valid <= 1'b1;
-      end else if (phase == COLLECT) begin
-        best_valid <= 1'b0;
+      lane_best_valid <= result_valid;
+      done <= busy && step == 7'(LAST);
+      if (lane_best_valid) begin
+        best <= (step == 7'(19)) ? lane_best : better(best, lane_best);
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      choice_t group_best;
-      group_best = better(better(pair_best[0], pair_best[1]), better(pair_best[2], pair_best[3]));
-      best <= best_valid ? better(best, group_best) : group_best;
     end
   end
 

@@ -61,6 +61,25 @@ module sample_history
   assign wr_ready = ~(|buffer_pending);
   assign write_pointer = {write_word, 2'b00};
 
+  // Register the restart before it moves any pointer, to keep the request
+  // off the long paths. The window is invalid in the cycle in between.
+  logic          restart;
+  logic [WB-1:0] restart_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= win_restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_restart) begin
+      restart_word <= win_restart_word;
+    end
+  end
+
   // window state
   logic                active;
   logic                lost;
@@ -76,14 +95,17 @@ module sample_history
   logic [1:0]          read_bank_q;
 
   // fetch the next word into its bank's slot
-  logic [WB-1:0] readable_words;
+  logic [WB-1:0] unread;
+  logic          unread_small;
   logic          held_hit;
   logic          pending_hit;
   logic          bank_busy;
   logic          issue;
 
-  assign readable_words = write_word - fetch_word;
-  assign held_hit = buffer_held & (fetch_word[WB-1:1] == buffer_word[WB-1:1]);
+  // The count of written words not yet fetched replaces pointer compares:
+  // the fetch word is in the buffer exactly when the count is 1 or 2.
+  assign unread_small = unread[WB-1:3] == '0;
+  assign held_hit = buffer_held & unread_small & ((unread[2:0] == 3'd1) | (unread[2:0] == 3'd2));
 
   // Never read one bank in two cycles running while a buffered word waits
   // for it, so every buffered word is written within two cycles.
@@ -95,26 +117,21 @@ module sample_history
   assign pending_hit = held_hit & buffer_pending[fetch_word[0]];
 
   assign issue = active & ~lost & (3'(ahead - 3'(filled)) < 3'd4)
-               & (readable_words != '0) & ~readable_words[WB-1]
+               & (unread != '0) & ~unread[WB-1]
                & ~pending_hit & ~bank_busy;
 
   // bank ports: reads first, buffered writes where the bank is free
   logic [BANKS-1:0]       bank_read;
+  logic [BANKS-1:0]       bank_enable;
+  logic [BANKS-1:0][7:0]  bank_addr;
   logic [BANKS-1:0][63:0] bank_rdata;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
     assign bank_read[bank] = issue & (fetch_word[1:0] == bank);
     assign bank_write[bank] = buffer_pending[bank % 2] & (buffer_word[1] == (bank / 2))
                             & ~bank_read[bank];
-
-    sram_256x64 u_bank (
-      .clk   (clk),
-      .ce    (bank_read[bank] | bank_write[bank]),
-      .we    (bank_write[bank]),
-      .addr  (bank_read[bank] ? fetch_word[9:2] : buffer_word[9:2]),
-      .wdata (buffer_data[bank % 2]),
-      .rdata (bank_rdata[bank])
-    );
+    assign bank_enable[bank] = bank_read[bank] | bank_write[bank];
+    assign bank_addr[bank] = bank_read[bank] ? fetch_word[9:2] : buffer_word[9:2];
 
     // register the macro output only in the cycle after a read
     always_ff @(posedge clk) begin
@@ -124,12 +141,47 @@ module sample_history
     end
   end
 
+  sram_256x64 u_bank0 (
+    .clk   (clk),
+    .ce    (bank_enable[0]),
+    .we    (bank_write[0]),
+    .addr  (bank_addr[0]),
+    .wdata (buffer_data[0]),
+    .rdata (bank_rdata[0])
+  );
+
+  sram_256x64 u_bank1 (
+    .clk   (clk),
+    .ce    (bank_enable[1]),
+    .we    (bank_write[1]),
+    .addr  (bank_addr[1]),
+    .wdata (buffer_data[1]),
+    .rdata (bank_rdata[1])
+  );
+
+  sram_256x64 u_bank2 (
+    .clk   (clk),
+    .ce    (bank_enable[2]),
+    .we    (bank_write[2]),
+    .addr  (bank_addr[2]),
+    .wdata (buffer_data[0]),
+    .rdata (bank_rdata[2])
+  );
+
+  sram_256x64 u_bank3 (
+    .clk   (clk),
+    .ce    (bank_enable[3]),
+    .we    (bank_write[3]),
+    .addr  (bank_addr[3]),
+    .wdata (buffer_data[1]),
+    .rdata (bank_rdata[3])
+  );
+
   // fill the window from the buffer while it holds the word, else the slots
   logic          advance;
   logic [1:0]    fill_offset;
   logic [1:0]    fill_bank;
-  logic [WB-1:0] next_word;
-  logic [WB-1:0] after_word;
+  logic [3:0]    distance;
   logic          from_buffer;
   logic          from_slot;
   logic          fill;
@@ -139,10 +191,8 @@ module sample_history
   assign advance = win_advance & win_valid;
   assign fill_offset = advance ? 2'd3 : filled;
   assign fill_bank = base[1:0] + fill_offset;
-  assign next_word = base + WB'(filled);
-  assign after_word = base + WB'(3);
-  assign from_buffer = buffer_held & (advance ? (after_word[WB-1:1] == buffer_word[WB-1:1])
-                                              : (next_word[WB-1:1] == buffer_word[WB-1:1]));
+  assign distance = unread[3:0] + 4'(ahead) - 4'(fill_offset);
+  assign from_buffer = buffer_held & unread_small & ((distance == 4'd1) | (distance == 4'd2));
   assign from_slot = (3'(fill_offset) < ahead) & slot_valid[fill_bank];
   assign fill = active & ~lost & (advance | (filled != 2'd3)) & (from_buffer | from_slot);
   assign fill_data = from_buffer ? buffer_data[fill_bank[0]] : slot[fill_bank];
@@ -171,6 +221,24 @@ module sample_history
     end
   end
 
+  // Written words ahead of the fetch word. The new group only selects
+  // between two sums, because wr_valid arrives late from the aligner.
+  logic [WB-1:0] unread_kept;
+  logic [WB-1:0] unread_restart;
+
+  assign unread_kept = unread - WB'(issue | fill_fetch);
+  assign unread_restart = write_word - restart_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unread <= '0;
+    end else if (restart) begin
+      unread <= wr_valid ? unread_restart + WB'(2) : unread_restart;
+    end else begin
+      unread <= wr_valid ? unread_kept + WB'(2) : unread_kept;
+    end
+  end
+
   // window and fetch pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,11 +249,11 @@ module sample_history
       ahead <= '0;
       slot_valid <= '0;
       read_q <= 1'b0;
-    end else if (win_restart) begin
+    end else if (restart) begin
       active <= 1'b1;
-      base <= win_restart_word;
+      base <= restart_word;
       filled <= '0;
-      fetch_word <= win_restart_word;
+      fetch_word <= restart_word;
       ahead <= '0;
       slot_valid <= '0;
       read_q <= 1'b0;
@@ -214,7 +282,7 @@ module sample_history
   assign lag_lost = active & ~window_lag[WB-1] & (window_lag > WB'(HISTORY_WORDS));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || win_restart) begin
+    if (!rst_n || restart) begin
       lost <= 1'b0;
       overrun <= 1'b0;
     end else begin
@@ -223,7 +291,7 @@ module sample_history
     end
   end
 
-  assign win_valid = active & ~lost & (filled == 2'd3);
+  assign win_valid = active & ~lost & ~restart & (filled == 2'd3);
   assign win_word = base;
   assign win_data = window;
 

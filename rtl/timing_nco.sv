@@ -124,8 +124,9 @@ module timing_nco
   // so that every check of a symbol is a four-bit comparison.
   logic [POS_BITS-1:0]    relative;
   logic [POS_BITS-1:0]    relative_next;
-  logic [PERIOD_BITS-1:0] step;
+  logic [POS_BITS-1:0]    relative_far;
   logic                   advance_held;
+  logic                   reach_lost;
 
   // frame state
   symbol_state_t state;
@@ -176,21 +177,23 @@ module timing_nco
   assign emit1 = emit0 & left_many & fits[1] & lag_ok[1] & dwell_ok[1];
   assign dwell_reached = checks_ready & frame_active & fits[0] & !dwell_ok[0];
   assign frame_last = emit1 ? (state.left == 16'd2) : (emit0 & (state.left == 16'd1));
-  assign rewind = checks_ready & frame_active & !restart & (offset_full[0][INDEX_BITS-1:4] != '0);
+  assign rewind = checks_ready & frame_active & reach_lost;
 
   // restart the window at a new dwell, or move it when P left its reach
   logic [INDEX_BITS-1:0]      restart_sample;
   logic [INDEX_BITS-1:0]      move;
   logic [WORD_INDEX_BITS-1:0] window_next;
+  logic                       advance_now;
 
   assign restart_sample = frame_pos[POS_BITS-1:FRAC_BITS] - 16'd1;
+  assign advance_now = advance_held & !rewind;
   assign win_restart = restart | rewind;
-  assign win_advance = advance_held & !win_restart;
+  assign win_advance = advance_now & !restart;
 
   always_comb begin
     if (rewind) begin
       move = {offset_full[0][INDEX_BITS-1:2], 2'b00};
-    end else if (advance_held) begin
+    end else if (advance_now) begin
       move = 16'd4;
     end else begin
       move = '0;
@@ -198,45 +201,63 @@ module timing_nco
   end
 
   assign win_restart_word = restart ? restart_sample[INDEX_BITS-1:2] : win_word + move[INDEX_BITS-1:2];
-  assign window_next = restart ? restart_sample[INDEX_BITS-1:2] : win_word + move[INDEX_BITS-1:2];
+  assign window_next = win_restart_word;
 
   // drop corrections from symbols of the previous dwell
   logic [4:0]          blank_count;
   logic [POS_BITS-1:0] pilot_adjust;
   logic                pilot_adjust_valid;
-  logic [POS_BITS-1:0] adjust;
+  logic [POS_BITS-1:0] loop_term;
+  logic [POS_BITS-1:0] pilot_term;
+  logic [POS_BITS-1:0] window_term;
 
-  always_comb begin
-    adjust = '0;
-    if (blank_count == '0) begin
-      if (corr_valid) begin
-        adjust = POS_BITS'($signed(corr));
-      end
-      if (pilot_adjust_valid) begin
-        adjust = adjust + pilot_adjust;
-      end
-    end
-  end
+  assign loop_term = (corr_valid && blank_count == '0) ? POS_BITS'($signed(corr)) : '0;
+  assign pilot_term = (pilot_adjust_valid && blank_count == '0) ? pilot_adjust : '0;
+  assign window_term = {{14{advance_now}}, 26'd0};
 
-  // candidates for zero, one and two steps
+  // carry-save sum of three terms
+  function automatic logic [1:0][POS_BITS-1:0] compress(logic [POS_BITS-1:0] a,
+                                                        logic [POS_BITS-1:0] b,
+                                                        logic [POS_BITS-1:0] c);
+    logic [1:0][POS_BITS-1:0] result;
+
+    result[0] = a ^ b ^ c;
+    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // The three updates are summed in carry-save form, each with one carry
+  // propagation at the end, so the loop holds no chain of adders.
+  logic [1:0][POS_BITS-1:0] common;
   logic [2:0][POS_BITS-1:0] base;
+  logic [2:0][1:0][POS_BITS-1:0] partial;
+  logic [2:0][1:0][POS_BITS-1:0] partial_next;
+  logic [2:0][1:0][POS_BITS-1:0] partial_far;
   logic [2:0][POS_BITS-1:0] candidate;
   logic [2:0][POS_BITS-1:0] candidate_next;
+  logic [2:0][POS_BITS-1:0] candidate_far;
   logic [2:0]               candidate_advance;
-  logic [POS_BITS-1:0]      shift;
+  logic [2:0]               candidate_lost;
 
-  assign base[0] = relative;
+  // a rewind keeps the two low bits of the offset, as the window moves by
+  // whole words
+  assign base[0] = rewind ? {14'd0, relative[FRAC_BITS+1:0]} : relative;
   assign base[1] = relative_next;
-  assign base[2] = relative_next + POS_BITS'(step);
-  assign shift = {move, 24'd0};
+  assign base[2] = relative_far;
+  assign common = compress(loop_term, pilot_term, window_term);
 
   for (genvar k = 0; k < 3; k++) begin : gen_candidate
     logic [INDEX_BITS-1:0] offset;
 
-    assign candidate[k] = base[k] + adjust - shift;
-    assign candidate_next[k] = base[k] + adjust - shift + POS_BITS'(period);
+    assign partial[k] = compress(base[k], common[0], common[1]);
+    assign partial_next[k] = compress(partial[k][0], partial[k][1], POS_BITS'(period));
+    assign partial_far[k] = compress(partial[k][0], partial[k][1], POS_BITS'({period, 1'b0}));
+    assign candidate[k] = partial[k][0] + partial[k][1];
+    assign candidate_next[k] = partial_next[k][0] + partial_next[k][1];
+    assign candidate_far[k] = partial_far[k][0] + partial_far[k][1];
     assign offset = candidate[k][POS_BITS-1:FRAC_BITS];
     assign candidate_advance[k] = offset[INDEX_BITS-1:4] == '0 && offset[3:2] != 2'b00;
+    assign candidate_lost[k] = offset[INDEX_BITS-1:4] != '0;
   end
 
   // update the accumulator
@@ -248,20 +269,24 @@ module timing_nco
     if (!rst_n) begin
       relative <= '0;
       relative_next <= '0;
-      step <= '0;
+      relative_far <= '0;
       checks_ready <= 1'b0;
       advance_held <= 1'b0;
+      reach_lost <= 1'b0;
     end else begin
-      step <= period;
       checks_ready <= !restart;
       if (restart) begin
         relative <= {14'd0, restart_sample[1:0], frame_pos[FRAC_BITS-1:0]};
         relative_next <= {14'd0, restart_sample[1:0], frame_pos[FRAC_BITS-1:0]};
+        relative_far <= {14'd0, restart_sample[1:0], frame_pos[FRAC_BITS-1:0]};
         advance_held <= 1'b0;
+        reach_lost <= 1'b0;
       end else begin
         relative <= candidate[steps];
         relative_next <= candidate_next[steps];
+        relative_far <= candidate_far[steps];
         advance_held <= candidate_advance[steps];
+        reach_lost <= candidate_lost[steps];
       end
     end
   end

@@ -44,7 +44,7 @@ module trial_correlator
   output logic                   decode_start,
   output logic                   decode_valid,
   output logic [6:0]             decode_index,
-  output logic [1:0][15:0]       decode_symbol
+  output logic [1:0][17:0]       decode_symbol
 );
 
   localparam int BRANCHES = TRIAL_PHASES;
@@ -61,6 +61,25 @@ module trial_correlator
   localparam logic [1:0] MODE_TRACK = 2'd2;
 
   localparam logic [SYMBOL_BITS-1:0] SYMBOL_LIMIT = '1;
+  localparam logic [63:0] PLS_SCRAMBLE = 64'h719D83C953422DFA;
+
+  // scrambling of PLS pair i turns its second symbol by a half turn where this bit is set
+  function automatic logic [31:0] pair_flips();
+    logic [31:0] flips;
+    for (int pair = 0; pair < 32; pair++) begin
+      flips[pair] = PLS_SCRAMBLE[63-2*pair] ^ PLS_SCRAMBLE[62-2*pair];
+    end
+    return flips;
+  endfunction
+
+  localparam logic [31:0] PAIR_FLIPS = pair_flips();
+
+  // the two SOF thresholds
+  logic [7:0] sof_candidate;
+  logic [7:0] sof_header;
+
+  assign sof_candidate = sof_threshold[7:0];
+  assign sof_header = sof_threshold[15:8];
   localparam logic [SYMBOL_BITS-1:0] FIRST_PILOT = 17'd1530;
   localparam logic [SYMBOL_BITS-1:0] PILOT_PITCH = 17'd1476;
 
@@ -108,11 +127,13 @@ module trial_correlator
     end
   end
 
-  logic [BRANCHES-1:0][PERIOD_BITS-1:0] offset;
+  // branch offsets on a grid of 2^-12 sample, which the branches interpolate at
+  logic [BRANCHES-1:0][13:0] offset;
 
   always_ff @(posedge clk) begin
-    for (int branch = 0; branch < BRANCHES; branch++) begin
-      offset[branch] <= PERIOD_BITS'(branch_step * PERIOD_BITS'(branch));
+    offset[0] <= '0;
+    for (int branch = 1; branch < BRANCHES; branch++) begin
+      offset[branch] <= offset[branch-1] + branch_step[PERIOD_BITS-1:12];
     end
   end
 
@@ -217,6 +238,7 @@ module trial_correlator
   logic                   recentre;
   logic [POS_BITS-1:0]    recentre_amount;
   logic                   missed_now;
+  logic                   dropped;
 
   // emission of two trial symbols
   logic                   emit;
@@ -301,7 +323,7 @@ module trial_correlator
         format_valid <= 1'b0;
         pilots_left <= '0;
         next_pilot <= FIRST_PILOT;
-      end else if (search || missed_now) begin
+      end else if (search || missed_now || dropped) begin
         mode <= MODE_SEARCH;
         symbol <= '0;
         format_valid <= 1'b0;
@@ -387,13 +409,14 @@ module trial_correlator
 
   // stage 0: window and tags
   logic [9:0][11:0]       window;
-  logic [FRAC_BITS-1:0]   fraction;
+  logic [11:0]            fraction;
+  logic [14:0]            second;
 
   typedef struct packed {
     logic                   track;
     logic [1:0]             epoch;
     logic [SYMBOL_BITS-1:0] symbol;
-    logic [POS_BITS-1:0]    position;
+    logic [POS_BITS-1:12]   position;
   } tag_t;
 
   typedef struct packed {
@@ -410,7 +433,8 @@ module trial_correlator
   always_ff @(posedge clk) begin
     if (emit) begin
       window <= window_next;
-      fraction <= position[FRAC_BITS-1:0];
+      fraction <= position[FRAC_BITS-1:12];
+      second <= 15'(position[FRAC_BITS-1:12]) + 15'(step_period[PERIOD_BITS-1:12]);
     end
   end
 
@@ -428,7 +452,7 @@ module trial_correlator
   end
 
   always_ff @(posedge clk) begin
-    tag[0] <= '{track: (mode == MODE_TRACK), epoch: epoch, symbol: symbol, position: position};
+    tag[0] <= '{track: (mode == MODE_TRACK), epoch: epoch, symbol: symbol, position: position[POS_BITS-1:12]};
     for (int stage = 1; stage <= DEPTH; stage++) begin
       tag[stage] <= tag[stage-1];
     end
@@ -487,12 +511,12 @@ module trial_correlator
   end
 
   // branches
-  logic [BRANCHES-1:0][1:0][15:0] branch_symbol;
-  logic [BRANCHES-1:0][1:0][15:0] branch_magnitude;
-  logic [BRANCHES-1:0][1:0][14:0] branch_pilot;
+  logic [BRANCHES-1:0][1:0][17:0] branch_symbol;
+  logic [BRANCHES-1:0][1:0][5:0]  branch_magnitude;
+  logic [BRANCHES-1:0][1:0][15:0] branch_pilot;
   logic                           pilot_current;
 
-  assign pilot_current = (pilot_tag[5].slots != 2'b00) && (tag[5].epoch == epoch);
+  assign pilot_current = (pilot_tag[4].slots != 2'b00) && (tag[4].epoch == epoch);
 
   for (genvar branch = 0; branch < BRANCHES; branch++) begin : gen_branch
     logic branch_clk;
@@ -508,13 +532,12 @@ module trial_correlator
       .clk           (branch_clk),
       .window        (window),
       .fraction      (fraction),
+      .second        (second),
       .offset        (offset[branch]),
-      .period        (step_period),
-      .symbol_valid  (tag_valid[5]),
-      .product_valid (tag_valid[6]),
-      .pilot_clear   (pilot_tag[5].first),
-      .pilot_enable  (pilot_current ? pilot_tag[5].slots : 2'b00),
-      .pilot_phase   (pilot_tag[5].phase),
+      .symbol_valid  (tag_valid[4]),
+      .pilot_clear   (pilot_tag[4].first),
+      .pilot_enable  (pilot_current ? pilot_tag[4].slots : 2'b00),
+      .pilot_phase   (pilot_tag[4].phase),
       .symbol        (branch_symbol[branch]),
       .sof_magnitude (branch_magnitude[branch]),
       .pilot_sum     (branch_pilot[branch])
@@ -522,52 +545,57 @@ module trial_correlator
   end
 
   // header symbols of the centre branch, which sits on the found header
-  assign decode_valid = tag_valid[5] && tag[5].track && (tag[5].epoch == epoch)
-                        && (tag[5].symbol < SYMBOL_BITS'(90));
-  assign decode_index = tag[5].symbol[6:0];
+  assign decode_valid = tag_valid[4] && tag[4].track && (tag[4].epoch == epoch)
+                        && (tag[4].symbol < SYMBOL_BITS'(90));
+  assign decode_index = tag[4].symbol[6:0];
   assign decode_symbol = branch_symbol[CENTRE];
 
-  // stages 9 and 10: best branch for each symbol
-  logic [QUADS-1:0][1:0][15:0]            quad_magnitude;
-  logic [QUADS-1:0][1:0][BRANCH_BITS-1:0] quad_branch;
-  logic [1:0][15:0]                       best_magnitude;
-  logic [1:0][BRANCH_BITS-1:0]            best_branch;
+  // stages 9 and 10: largest M of each symbol and the first and last branch that
+  // reach it, because hard decisions give a plateau of equal M around the best phase
+  typedef struct packed {
+    logic [5:0]             magnitude;
+    logic [BRANCH_BITS-1:0] first;
+    logic [BRANCH_BITS-1:0] last;
+  } peak_t;
+
+  function automatic peak_t merge(input peak_t lower, input peak_t upper);
+    peak_t merged;
+    merged = lower;
+    if (upper.magnitude > lower.magnitude) begin
+      merged = upper;
+    end else if (upper.magnitude == lower.magnitude) begin
+      merged.last = upper.last;
+    end
+    return merged;
+  endfunction
+
+  peak_t quad_peak [QUADS][2];
+  peak_t best_peak [2];
 
   always_ff @(posedge clk) begin
     for (int quad = 0; quad < QUADS; quad++) begin
       for (int slot = 0; slot < 2; slot++) begin
-        logic [15:0]            magnitude;
-        logic [BRANCH_BITS-1:0] index;
-        magnitude = branch_magnitude[4*quad][slot];
-        index = BRANCH_BITS'(4 * quad);
+        peak_t peak;
+        peak = '{branch_magnitude[4*quad][slot], BRANCH_BITS'(4 * quad), BRANCH_BITS'(4 * quad)};
         for (int member = 1; member < 4; member++) begin
           if (4 * quad + member < BRANCHES) begin
-            if (branch_magnitude[4*quad+member][slot] > magnitude) begin
-              magnitude = branch_magnitude[4*quad+member][slot];
-              index = BRANCH_BITS'(4 * quad + member);
-            end
+            peak = merge(peak, '{branch_magnitude[4*quad+member][slot], BRANCH_BITS'(4 * quad + member),
+                                 BRANCH_BITS'(4 * quad + member)});
           end
         end
-        quad_magnitude[quad][slot] <= magnitude;
-        quad_branch[quad][slot] <= index;
+        quad_peak[quad][slot] <= peak;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
-      logic [15:0]            magnitude;
-      logic [BRANCH_BITS-1:0] index;
-      magnitude = quad_magnitude[0][slot];
-      index = quad_branch[0][slot];
+      peak_t peak;
+      peak = quad_peak[0][slot];
       for (int quad = 1; quad < QUADS; quad++) begin
-        if (quad_magnitude[quad][slot] > magnitude) begin
-          magnitude = quad_magnitude[quad][slot];
-          index = quad_branch[quad][slot];
-        end
+        peak = merge(peak, quad_peak[quad][slot]);
       end
-      best_magnitude[slot] <= magnitude;
-      best_branch[slot] <= index;
+      best_peak[slot] <= peak;
     end
   end
 
@@ -576,10 +604,13 @@ module trial_correlator
   typedef struct packed {
     logic                   open;
     logic [1:0]             remaining;
-    logic [15:0]            magnitude;
-    logic [BRANCH_BITS-1:0] branch;
-    logic                   slot;
-    logic [POS_BITS-1:0]    position;
+    logic [5:0]             magnitude;
+    logic [BRANCH_BITS-1:0] first_branch;
+    logic                   first_slot;
+    logic [POS_BITS-1:12]   first_position;
+    logic [BRANCH_BITS-1:0] last_branch;
+    logic                   last_slot;
+    logic [POS_BITS-1:12]   last_position;
   } candidate_t;
 
   candidate_t candidate;
@@ -611,28 +642,29 @@ module trial_correlator
         at = tag[DEPTH].symbol + SYMBOL_BITS'(slot);
         searching = !tag[DEPTH].track && (mode == MODE_SEARCH);
         start = !candidate_next.open && !decided
-                && ((searching && at >= SYMBOL_BITS'(25) && best_magnitude[slot] > sof_threshold)
+                && ((searching && at >= SYMBOL_BITS'(25) && best_peak[slot].magnitude >= sof_candidate)
                     || (tag[DEPTH].track && (mode == MODE_TRACK) && format_valid && !window_done_next
                         && at == header_window + SYMBOL_BITS'(24)));
+        if (start || (candidate_next.open && !decided && best_peak[slot].magnitude > candidate_next.magnitude)) begin
+          candidate_next.magnitude = best_peak[slot].magnitude;
+          candidate_next.first_branch = best_peak[slot].first;
+          candidate_next.first_slot = slot[0];
+          candidate_next.first_position = tag[DEPTH].position;
+        end
+        if (start || (candidate_next.open && !decided && best_peak[slot].magnitude >= candidate_next.magnitude)) begin
+          candidate_next.last_branch = best_peak[slot].last;
+          candidate_next.last_slot = slot[0];
+          candidate_next.last_position = tag[DEPTH].position;
+        end
         if (start) begin
           candidate_next.open = 1'b1;
           candidate_next.remaining = searching ? 2'd1 : 2'd2;
-          candidate_next.magnitude = best_magnitude[slot];
-          candidate_next.branch = best_branch[slot];
-          candidate_next.slot = slot[0];
-          candidate_next.position = tag[DEPTH].position;
           window_done_next = 1'b1;
         end else if (candidate_next.open && !decided) begin
-          if (best_magnitude[slot] > candidate_next.magnitude) begin
-            candidate_next.magnitude = best_magnitude[slot];
-            candidate_next.branch = best_branch[slot];
-            candidate_next.slot = slot[0];
-            candidate_next.position = tag[DEPTH].position;
-          end
           candidate_next.remaining = candidate_next.remaining - 2'd1;
           if (candidate_next.remaining == 2'd0) begin
             decided = 1'b1;
-            decided_found = candidate_next.magnitude > sof_threshold;
+            decided_found = candidate_next.magnitude >= sof_candidate;
             candidate_next.open = 1'b0;
           end
         end
@@ -666,16 +698,29 @@ module trial_correlator
     end
   end
 
-  // header position: the peak lies on the SOF's last symbol
+  // header position: the middle of the plateau, which lies on the SOF's last symbol
+  logic [POS_BITS-1:0] peak_first;
+  logic [POS_BITS-1:0] peak_last;
+  logic [POS_BITS:0]   peak_sum;
   logic [POS_BITS-1:0] peak_position;
+  logic [POS_BITS-1:0] centre_span;
   logic                found_ready;
 
   always_ff @(posedge clk) begin
+    centre_span <= POS_BITS'(header_span) + POS_BITS'({offset[CENTRE], 12'd0});
+  end
+
+  always_ff @(posedge clk) begin
     if (found_pending) begin
-      peak_position <= candidate.position + POS_BITS'(offset[candidate.branch])
-                       + (candidate.slot ? POS_BITS'(step_period) : '0);
+      peak_first <= {candidate.first_position, 12'd0} + POS_BITS'({offset[candidate.first_branch], 12'd0})
+                    + (candidate.first_slot ? POS_BITS'(step_period) : '0);
+      peak_last <= {candidate.last_position, 12'd0} + POS_BITS'({offset[candidate.last_branch], 12'd0})
+                   + (candidate.last_slot ? POS_BITS'(step_period) : '0);
     end
   end
+
+  assign peak_sum = (POS_BITS+1)'(peak_first) + (POS_BITS+1)'(peak_last);
+  assign peak_position = peak_sum[POS_BITS:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop || jump || search || fetch_lost) begin
@@ -690,11 +735,91 @@ module trial_correlator
   always_ff @(posedge clk) begin
     if (found_ready) begin
       header_pos <= peak_position - POS_BITS'(header_span);
-      rewind_position <= peak_position - POS_BITS'(header_span) - POS_BITS'(offset[CENTRE]);
+      rewind_position <= peak_position - centre_span;
     end
   end
 
-  assign missed_now = (decided && !decided_found && mode == MODE_TRACK) || late;
+  // confirmation over the 32 PLS pairs of the centre branch
+  logic       confirming;
+  logic [5:0] confirm_sof;
+  logic [5:0] pair_half;
+  logic [5:0] pair_quarter;
+  logic       pair_now;
+  logic       pair_done;
+  logic [4:0] pair_index;
+  logic [1:0] pair_turn;
+  logic       confirm_pass;
+  logic       confirm_fail;
+
+  assign pair_now = confirming && tag_valid[4] && tag[4].track && (tag[4].epoch == epoch)
+                    && (tag[4].symbol >= SYMBOL_BITS'(26)) && (tag[4].symbol < SYMBOL_BITS'(90));
+  assign pair_index = 5'((tag[4].symbol - SYMBOL_BITS'(26)) >> 1);
+
+  always_comb begin
+    logic [1:0] quadrant0;
+    logic [1:0] quadrant1;
+    quadrant0 = {branch_symbol[CENTRE][0][17], branch_symbol[CENTRE][0][8] ^ branch_symbol[CENTRE][0][17]};
+    quadrant1 = {branch_symbol[CENTRE][1][17], branch_symbol[CENTRE][1][8] ^ branch_symbol[CENTRE][1][17]};
+    pair_turn = quadrant1 - quadrant0 - {PAIR_FLIPS[pair_index], 1'b1};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop || jump || search || fetch_lost) begin
+      confirming <= 1'b0;
+      pair_done <= 1'b0;
+    end else if (rewind) begin
+      confirming <= 1'b1;
+      pair_done <= 1'b0;
+      pair_half <= '0;
+      pair_quarter <= '0;
+    end else begin
+      pair_done <= 1'b0;
+      if (pair_now) begin
+        pair_half <= pair_half + 6'(pair_turn[1]);
+        pair_quarter <= pair_quarter + 6'(pair_turn[1] ^ pair_turn[0]);
+        if (tag[4].symbol == SYMBOL_BITS'(88)) begin
+          confirming <= 1'b0;
+          pair_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (found_ready) begin
+      confirm_sof <= candidate.magnitude;
+    end
+  end
+
+  // M_P = 2 max + min of Re C_P = 32 - A - B and Im C_P = B - A
+  logic signed [7:0] pair_real;
+  logic signed [7:0] pair_imag;
+  logic [5:0]        pair_size_real;
+  logic [5:0]        pair_size_imag;
+  logic [6:0]        pair_magnitude;
+  logic [7:0]        header_total;
+
+  assign pair_real = 8'sd32 - 8'(pair_half) - 8'(pair_quarter);
+  assign pair_imag = 8'(pair_quarter) - 8'(pair_half);
+  assign pair_size_real = 6'(pair_real < 0 ? -pair_real : pair_real);
+  assign pair_size_imag = 6'(pair_imag < 0 ? -pair_imag : pair_imag);
+  assign pair_magnitude = (pair_size_real > pair_size_imag) ? {pair_size_real, 1'b0} + 7'(pair_size_imag)
+                                                            : {pair_size_imag, 1'b0} + 7'(pair_size_real);
+  assign header_total = 8'(confirm_sof) + 8'(pair_magnitude);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop || jump || search || fetch_lost) begin
+      confirm_pass <= 1'b0;
+      confirm_fail <= 1'b0;
+    end else begin
+      confirm_pass <= pair_done && (header_total >= sof_header);
+      confirm_fail <= pair_done && (header_total < sof_header);
+    end
+  end
+
+  // a candidate that fails in search is dropped and the search goes on
+  assign dropped = confirm_fail && !predicted;
+  assign missed_now = (decided && !decided_found && mode == MODE_TRACK) || late || (confirm_fail && predicted);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -703,7 +828,7 @@ module trial_correlator
       lost <= 1'b0;
       decode_start <= 1'b0;
     end else begin
-      header_found <= found_ready && !stop && !jump && !search && !fetch_lost;
+      header_found <= confirm_pass && !stop && !jump && !search && !fetch_lost;
       header_missed <= missed_now && !stop && !jump && !rewind && !fetch_lost;
       lost <= fetch_lost && !stop && !jump;
       decode_start <= rewind;
@@ -721,19 +846,19 @@ module trial_correlator
   logic                   scan_done;
   logic                   scan_start;
 
-  assign scan_start = pilot_tag[5].last && (tag[5].epoch == epoch) && tag_valid[5];
+  assign scan_start = pilot_tag[4].last && (tag[4].epoch == epoch) && tag_valid[4];
 
   always_comb begin
-    logic signed [14:0] part_i;
-    logic signed [14:0] part_q;
+    logic signed [15:0] part_i;
+    logic signed [15:0] part_q;
     logic [14:0]        size_i;
     logic [14:0]        size_q;
     logic [15:0]        larger;
     logic [14:0]        smaller;
     part_i = branch_pilot[scan_branch[BRANCH_BITS-1:0]][0];
     part_q = branch_pilot[scan_branch[BRANCH_BITS-1:0]][1];
-    size_i = part_i < 0 ? -part_i : part_i;
-    size_q = part_q < 0 ? -part_q : part_q;
+    size_i = 15'(part_i < 0 ? -part_i : part_i);
+    size_q = 15'(part_q < 0 ? -part_q : part_q);
     larger = 16'((size_i > size_q) ? size_i : size_q);
     smaller = (size_i > size_q) ? size_q : size_i;
     scan_magnitude = larger + 16'(smaller >> 1);
@@ -768,7 +893,7 @@ module trial_correlator
   // matched pilot: report its position and centre the branches on it
   logic pilot_match;
 
-  assign pilot_match = scan_done && (scan_best > pilot_threshold);
+  assign pilot_match = scan_done && (scan_best >= pilot_threshold);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -784,9 +909,9 @@ module trial_correlator
 
   always_ff @(posedge clk) begin
     if (pilot_match) begin
-      pilot_pos <= pilot_base + POS_BITS'(offset[scan_best_branch]);
+      pilot_pos <= pilot_base + POS_BITS'({offset[scan_best_branch], 12'd0});
       pilot_symbol <= pilot_base_symbol;
-      recentre_amount <= POS_BITS'(offset[scan_best_branch]) - POS_BITS'(offset[CENTRE]);
+      recentre_amount <= POS_BITS'({offset[scan_best_branch], 12'd0}) - POS_BITS'({offset[CENTRE], 12'd0});
     end
   end
 

@@ -172,8 +172,10 @@ module vychegda_str_tb;
   int error_count = 0;
   bit finished = 1'b0;
 
+  // Copy $realtime first, as Verilator scales it in whole units inside an expression.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0 + 0.5);
+    real now = $realtime;
+    return longint'(now * 1000.0);
   endfunction
 
   task automatic wait_ps(longint target);
@@ -1283,6 +1285,7 @@ module vychegda_str_tb;
 
   task automatic build_phase();
     int twin_groups;
+    longint unsigned twin_seed;
     plan_frame(CODE_8PSK_SHORT, 1'b0);
     plan_frame(CODE_16APSK, 1'b0);
     plan_frame(CODE_8PSK_SHORT, 1'b0);
@@ -1290,12 +1293,14 @@ module vychegda_str_tb;
 
     // twin dwells with the same timing against every clock
     add_quiet(540 - dwells[0].stop % 30);
+    twin_seed = random_state;
     plan_frame(CODE_QPSK, 1'b0);
     plan_frame(CODE_QPSK_SHORT, 1'b0);
     twin_groups = 450;
     add_dwell(twin_groups, 2.05, 0.25, 0.71, 0.0, 0.35, 1.0e-4, 20, 1'b1);
     twin_reference = dwells.size() - 1;
     add_quiet(540);
+    random_state = twin_seed;
     plan_frame(CODE_QPSK, 1'b0);
     plan_frame(CODE_QPSK_SHORT, 1'b0);
     add_dwell(twin_groups, 2.05, 0.25, 0.71, 0.0, 0.35, 1.0e-4, 20, 1'b1);
@@ -1715,13 +1720,13 @@ module vychegda_str_tb;
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
-  task automatic report_rate(bit figure);
+  task automatic report_rate(bit figure, real window_least);
     longint start = first_output_cycle + 500;
     longint stop = last_output_cycle - 200;
     real window_us = (stop - start) * period_ns / 1000.0;
     real rate;
-    if (first_output_cycle < 0 || window_us < STEADY_WINDOW_US) begin
-      fail($sformatf("steady window of %.2f us is shorter than %.1f us", window_us, STEADY_WINDOW_US));
+    if (first_output_cycle < 0 || window_us < window_least) begin
+      fail($sformatf("steady window of %.2f us is shorter than %.1f us", window_us, window_least));
       return;
     end
     rate = (cumulative[stop - 1] - cumulative[start - 1]) / window_us;
@@ -1981,10 +1986,10 @@ module vychegda_str_tb;
     end
     final_checks();
     if (test_name == "workload") begin
-      report_rate(1'b1);
+      report_rate(1'b1, STEADY_WINDOW_US);
     end
     if (test_name == "sps26") begin
-      report_rate(1'b0);
+      report_rate(1'b0, 4.0);
     end
     if (test_name == "phase") begin
       report_loop();

@@ -3,6 +3,7 @@
 # global placement
 set place_density 0.60
 set place_padding 1
+set place_timing_overflow 30
 set min_clock_layer M4
 
 # scan: chains by clock port, core chains balanced

@@ -20,6 +20,7 @@ module apsk_slicer_tb;
   logic                  in_dwell_first = 1'b0;
   logic [PHASE_BITS-1:0] phase = '0;
   logic [PARAM_BITS-1:0] params = SLICER_PARAMS_A;
+  logic [9:0]            header_radius = SLICER_HEADER_RADIUS;
   logic                  params_swap;
   logic                  out_valid;
   logic [SYM_BITS-1:0]   out_y_i;
@@ -39,7 +40,7 @@ module apsk_slicer_tb;
     .in_dwell_first  (in_dwell_first),
     .phase           (phase),
     .params          (params),
-    .header_radius   (SLICER_HEADER_RADIUS),
+    .header_radius   (header_radius),
     .params_swap     (params_swap),
     .out_valid       (out_valid),
     .out_y_i         (out_y_i),
@@ -89,6 +90,7 @@ module apsk_slicer_tb;
       $display("apsk_slicer_tb: only %0d of %0d decisions seen", checked, SLICER_COUNT);
       errors++;
     end
+    run_model_vectors();
     if (swaps != 1) begin
       $display("apsk_slicer_tb: %0d parameter swaps, expected 1", swaps);
       errors++;
@@ -100,6 +102,79 @@ module apsk_slicer_tb;
     end
     $finish;
   end
+
+  // the model's vectors: every input that ring selection reads follows its
+  // symbol by five cycles
+  logic [11:0]  model_y_i [$];
+  logic [11:0]  model_y_q [$];
+  logic [11:0]  model_phase [$];
+  logic         model_header [$];
+  logic [9:0]   model_radius [$];
+  logic [255:0] model_params [$];
+  logic [11:0]  model_d_i [$];
+  logic [11:0]  model_d_q [$];
+  int           model_checked = 0;
+  bit           model_running = 1'b0;
+  int           model_start;
+
+  task automatic run_model_vectors();
+    int file;
+    int count;
+    string line;
+    logic [11:0] y_i, y_q, phase_value, d_i, d_q;
+    logic header;
+    logic [9:0] radius;
+    logic [255:0] params_value;
+
+    file = $fopen("tests/cases/apsk_slicer.txt", "r");
+    if (file == 0) begin
+      $display("apsk_slicer_tb: cannot read tests/cases/apsk_slicer.txt");
+      errors++;
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h", y_i, y_q, phase_value, header, radius,
+                  params_value, d_i, d_q) != 8) begin
+        continue;
+      end
+      model_y_i.push_back(y_i);
+      model_y_q.push_back(y_q);
+      model_phase.push_back(phase_value);
+      model_header.push_back(header);
+      model_radius.push_back(radius);
+      model_params.push_back(params_value);
+      model_d_i.push_back(d_i);
+      model_d_q.push_back(d_q);
+    end
+    $fclose(file);
+    count = model_y_i.size();
+    $display("apsk_slicer_tb: %0d vectors from the model", count);
+    model_start = cycle + 1;
+    model_running = 1'b1;
+    for (int index = 0; index < count + LATENCY + 2; index++) begin
+      in_valid <= index < count;
+      in_first <= 1'b0;
+      in_dwell_first <= 1'b0;
+      if (index < count) begin
+        in_i <= model_y_i[index];
+        in_q <= model_y_q[index];
+        in_header <= model_header[index];
+      end
+      if (index >= PHASE_DELAY && index - PHASE_DELAY < count) begin
+        phase <= model_phase[index-PHASE_DELAY];
+        params <= model_params[index-PHASE_DELAY];
+        header_radius <= model_radius[index-PHASE_DELAY];
+      end
+      @(negedge clk);
+    end
+    if (count == 0 || model_checked != count) begin
+      $display("apsk_slicer_tb: %0d of %0d model decisions seen", model_checked, count);
+      errors++;
+    end
+  endtask
 
   // act as the parameter table: take the new set at the swap edge
   always @(posedge clk) begin
@@ -115,7 +190,15 @@ module apsk_slicer_tb;
 
   // check each decision and the delayed symbol
   always @(posedge clk) begin
-    if (rst_n && out_valid) begin
+    if (model_running && out_valid) begin
+      if (out_d_i != model_d_i[model_checked] || out_d_q != model_d_q[model_checked]) begin
+        $display("apsk_slicer_tb: model vector %0d gives %0d %0d, expected %0d %0d", model_checked,
+                 $signed(out_d_i), $signed(out_d_q), $signed(model_d_i[model_checked]),
+                 $signed(model_d_q[model_checked]));
+        errors++;
+      end
+      model_checked++;
+    end else if (rst_n && out_valid) begin
       if (cycle - checked != LATENCY) begin
         $display("apsk_slicer_tb: decision %0d in cycle %0d", checked, cycle);
         errors++;
@@ -143,7 +226,7 @@ module apsk_slicer_tb;
   end
 
   initial begin
-    #10000;
+    #20000;
     $display("apsk_slicer_tb: timeout");
     $display("UNIT FAIL");
     $finish;

@@ -14,6 +14,7 @@ module loop_filter_tb;
   logic [4:0]             kp_shift = 5'd5;
   logic [4:0]             ki_shift = 5'd12;
   logic                   clear = 1'b0;
+  logic [PERIOD_BITS-1:0] period_nominal = NOMINAL;
   logic [PERIOD_BITS-1:0] period;
   logic                   corr_valid;
   logic [PERIOD_BITS-1:0] corr;
@@ -26,7 +27,7 @@ module loop_filter_tb;
     .loop_enable    (loop_enable),
     .kp_shift       (kp_shift),
     .ki_shift       (ki_shift),
-    .period_nominal (NOMINAL),
+    .period_nominal (period_nominal),
     .clear          (clear),
     .period         (period),
     .corr_valid     (corr_valid),
@@ -60,6 +61,68 @@ module loop_filter_tb;
     @(negedge clk);
     if (corr_valid) begin
       $display("loop_filter_tb: correction repeated");
+      errors++;
+    end
+  endtask
+
+  // the model's cycle-by-cycle vectors from reset, outputs two cycles later
+  task automatic run_model_vectors();
+    int file;
+    int count;
+    string line;
+    logic valid_in, enable_in, clear_in, valid_out;
+    logic [15:0] err_in;
+    logic [4:0] kp_in, ki_in;
+    logic [25:0] nominal_in, corr_out, period_out;
+    logic [25:0] want_corr [$];
+    logic [25:0] want_period [$];
+    logic        want_valid [$];
+
+    file = $fopen("tests/cases/loop_filter.txt", "r");
+    if (file == 0) begin
+      $display("loop_filter_tb: cannot read tests/cases/loop_filter.txt");
+      errors++;
+      return;
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    err_valid = 1'b0;
+    clear = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    count = 0;
+    while ($fgets(line, file) != 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h %h %h", valid_in, err_in, enable_in, clear_in,
+                  kp_in, ki_in, nominal_in, valid_out, corr_out, period_out) != 10) begin
+        continue;
+      end
+      err_valid = valid_in;
+      err = err_in;
+      loop_enable = enable_in;
+      clear = clear_in;
+      kp_shift = kp_in;
+      ki_shift = ki_in;
+      period_nominal = nominal_in;
+      want_valid.push_back(valid_out);
+      want_corr.push_back(corr_out);
+      want_period.push_back(period_out);
+      @(negedge clk);
+      if (count >= 1) begin
+        if (corr_valid !== want_valid[count-1] || (corr_valid && corr !== want_corr[count-1])
+            || period !== want_period[count-1]) begin
+          $display("loop_filter_tb: model line %0d gives %0b %h %h, expected %0b %h %h", count - 1,
+                   corr_valid, corr, period, want_valid[count-1], want_corr[count-1], want_period[count-1]);
+          errors++;
+        end
+      end
+      count++;
+    end
+    $fclose(file);
+    $display("loop_filter_tb: %0d cycles of model vectors", count);
+    if (count == 0) begin
       errors++;
     end
   endtask
@@ -112,6 +175,8 @@ module loop_filter_tb;
     loop_enable <= 1'b1;
     apply(1000, 1, 2048000, NOMINAL + 16000);
 
+    run_model_vectors();
+
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
@@ -121,7 +186,7 @@ module loop_filter_tb;
   end
 
   initial begin
-    #1000;
+    #10000;
     $display("loop_filter_tb: timeout");
     $display("UNIT FAIL");
     $finish;

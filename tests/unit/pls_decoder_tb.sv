@@ -6,20 +6,22 @@ module pls_decoder_tb;
   localparam realtime CLOCK_HALF = 0.4445;
   localparam logic [25:0] SOF_BITS = 26'h18D2E82;
   localparam logic [63:0] PLS_SCRAMBLE = 64'h719D83C953422DFA;
-  localparam real AMPLITUDE = 40.0;
+  // branch symbols are six times the six-bit sample, so 1.5 times the input amplitude
+  localparam real AMPLITUDE = 60.0;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
   logic             start = 1'b0;
   logic             in_valid = 1'b0;
   logic [6:0]       in_index = '0;
-  logic [1:0][15:0] in_symbol = '0;
+  logic [1:0][17:0] in_symbol = '0;
   logic             done;
   logic [7:0]       code;
 
   pls_decoder dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .start     (start),
     .in_valid  (in_valid),
     .in_index  (in_index),
@@ -31,6 +33,12 @@ module pls_decoder_tb;
   always #(CLOCK_HALF) clk = ~clk;
 
   int errors = 0;
+  int cycle = 0;
+  int longest = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+  end
 
   // PLS field bits of a code, before scrambling is undone
   function automatic logic [63:0] field_bits(input logic [7:0] p);
@@ -48,12 +56,12 @@ module pls_decoder_tb;
     return bits;
   endfunction
 
-  function automatic logic [7:0] quantize(input real value);
+  function automatic logic [8:0] quantize(input real value);
     int rounded;
     rounded = int'(value);
-    if (rounded > 127) rounded = 127;
-    if (rounded < -128) rounded = -128;
-    return 8'(rounded);
+    if (rounded > 233) rounded = 233;
+    if (rounded < -240) rounded = -240;
+    return 9'(rounded);
   endfunction
 
   // one header at a carrier phase, with some PLS symbols inverted
@@ -89,7 +97,14 @@ module pls_decoder_tb;
       in_valid <= 1'b0;
       repeat (gaps * (m % 3)) @(posedge clk);
     end
-    wait (done);
+    begin
+      int last_symbol;
+      last_symbol = cycle;
+      wait (done);
+      if (cycle - last_symbol > longest) begin
+        longest = cycle - last_symbol;
+      end
+    end
     @(posedge clk);
   endtask
 
@@ -114,6 +129,12 @@ module pls_decoder_tb;
         $display("pls_decoder_tb: code 0x%02h with inverted symbols decoded as 0x%02h", p, code);
         errors++;
       end
+    end
+
+    $display("pls_decoder_tb: longest decode %0d cycles after the last PLS symbol", longest);
+    if (longest > 100) begin
+      $display("pls_decoder_tb: decode took longer than 100 cycles");
+      errors++;
     end
 
     if (errors == 0) begin

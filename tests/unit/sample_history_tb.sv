@@ -114,12 +114,14 @@ module sample_history_tb;
 
   // the window is lost once the writer is more than the history ahead
   int lost_cycle = -1;
+  int restart_cycle = -10;
 
   task automatic check_window();
     logic [WB-1:0] lag;
     lag = written_words() - model_base;
     if (model_active && !lag[WB-1] && int'(lag) > HISTORY_SAMPLES / 4 && lost_cycle < 0) begin
-      lost_cycle = cycle;
+      // a restart moves the window one cycle after the request
+      lost_cycle = (cycle == restart_cycle + 1) ? cycle + 1 : cycle;
     end
     if (overrun) begin
       overruns++;
@@ -165,6 +167,7 @@ module sample_history_tb;
       model_base = restart_word;
       model_active = 1'b1;
       lost_cycle = -1;
+      restart_cycle = cycle;
       return;
     end
     if (!reader_on || !win_valid) begin

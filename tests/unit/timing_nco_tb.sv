@@ -103,8 +103,13 @@ module timing_nco_tb;
 
   assign win_valid = refill == 0 && !stall_now;
 
+  int rewinds = 0;
+
   always @(posedge clk) begin
     stall_now <= stalls && ($urandom_range(9) == 0);
+    if (win_restart && !(frame_go && frame_done)) begin
+      rewinds++;
+    end
     if (win_restart) begin
       win_word <= win_restart_word;
       refill <= RESTART_DELAY;
@@ -395,6 +400,32 @@ module timing_nco_tb;
     expect_symbols("pilot frame", 90 + 17 * 90 + 36);
     pilot_target = -1;
 
+    $display("timing_nco_tb: a large pilot correction backwards rewinds the window");
+    write_pointer = 16'd9000;
+    writer_on = 1'b0;
+    pilot_shift = 4'd0;
+    pilot_target = 100;
+    start_frame(1'b1, {16'd5000, 24'h200000}, 300, 1'b0, 8'h35);
+    pilot_valid = 1'b1;
+    pilot_symbol = 16'd100;
+    pilot_pos = {16'd5000, 24'h200000} + 40'(100) * 40'(PERIOD_205) - {16'd40, 24'h300000};
+    @(negedge clk);
+    pilot_valid = 1'b0;
+    wait_done();
+    expect_symbols("rewound frame", 300);
+
+    $display("timing_nco_tb: a large pilot correction forwards moves the window ahead");
+    start_frame(1'b1, {16'd5000, 24'h200000}, 300, 1'b0, 8'h36);
+    pilot_valid = 1'b1;
+    pilot_symbol = 16'd100;
+    pilot_pos = {16'd5000, 24'h200000} + 40'(100) * 40'(PERIOD_205) + {16'd60, 24'h300000};
+    @(negedge clk);
+    pilot_valid = 1'b0;
+    wait_done();
+    expect_symbols("forward frame", 300);
+    pilot_target = -1;
+    writer_on = 1'b1;
+
     $display("timing_nco_tb: dwell end stops the frame");
     end_limit = 8000;
     start_frame(1'b1, {16'd7500, 24'h800000}, 1000, 1'b0, 8'h41);
@@ -414,6 +445,12 @@ module timing_nco_tb;
     start_frame(1'b1, {16'd8010, 24'h000000}, 90, 1'b0, 8'h42);
     wait_done();
     expect_symbols("new dwell", 90);
+
+    $display("timing_nco_tb: %0d window moves outside restarts", rewinds);
+    if (rewinds < 2) begin
+      $display("timing_nco_tb: the large corrections did not move the window");
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("UNIT PASS");

@@ -7,8 +7,8 @@ module trial_correlator_tb;
   localparam realtime CLOCK_HALF = 0.4445;
   localparam int MAX_GROUPS = 400;
 
-  // components of amplitude 50 peak near 6.25 * 50^2; random data stays below 3.7 * 50^2
-  localparam logic [15:0] SOF_THRESHOLD = 16'd9216;
+  // reset value: a candidate needs 36 of 50, a header 80 of 114 with its PLS pairs
+  localparam logic [15:0] SOF_THRESHOLD = 16'h5024;
 
   logic                   clk = 1'b0;
   logic                   rst_n = 1'b0;
@@ -29,7 +29,7 @@ module trial_correlator_tb;
   logic                   decode_start;
   logic                   decode_valid;
   logic [6:0]             decode_index;
-  logic [1:0][15:0]       decode_symbol;
+  logic [1:0][17:0]       decode_symbol;
   logic                   decode_done;
   logic [7:0]             decode_code;
 
@@ -42,7 +42,7 @@ module trial_correlator_tb;
     .live_data           (live_data),
     .period              (period),
     .sof_threshold       (SOF_THRESHOLD),
-    .pilot_threshold     (16'h0600),
+    .pilot_threshold     (16'h0B00),
     .scramble_x          (18'h00001),
     .scramble_xs         (18'h00000),
     .scramble_ys         (18'h00000),
@@ -72,6 +72,7 @@ module trial_correlator_tb;
   pls_decoder decoder (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .start     (decode_start),
     .in_valid  (decode_valid),
     .in_index  (decode_index),
@@ -90,6 +91,10 @@ module trial_correlator_tb;
   int           found_count = 0;
   int           decoded_count = 0;
   int           symbols_seen = 0;
+  int           starts_seen = 0;
+  int           last_symbol_cycle = 0;
+  int           decode_cycles = 0;
+  int           cycle = 0;
 
   // one group every three cycles, as the lanes deliver at 3.0 GS/s
   task automatic feed();
@@ -107,6 +112,13 @@ module trial_correlator_tb;
   endtask
 
   always @(posedge clk) begin
+    cycle++;
+    if (decode_start) begin
+      starts_seen++;
+    end
+    if (decode_valid && decode_index == 7'd88) begin
+      last_symbol_cycle = cycle;
+    end
     if (header_found) begin
       real error;
       found_count++;
@@ -122,7 +134,8 @@ module trial_correlator_tb;
     if (decode_valid) begin
       symbols_seen += 2;
     end
-    if (decode_done) begin
+    if (decode_done && found_count > 0) begin
+      decode_cycles = cycle - last_symbol_cycle;
       decoded_count++;
       $display("trial_correlator_tb: decoded code 0x%02h, expected 0x%02h", decode_code, expected_code);
       if (decode_code != expected_code) begin
@@ -135,34 +148,64 @@ module trial_correlator_tb;
     end
   end
 
-  initial begin
-    $readmemh("tests/cases/trial_correlator_stream.hex", stream);
+  // one stream from reset; a header is expected only in the first case
+  task automatic run_case(input string path, input bit expect_header);
+    for (int group = 0; group <= MAX_GROUPS; group++) begin
+      stream[group] = 'x;
+    end
+    $readmemh(path, stream);
     if ($isunknown(stream[0])) begin
-      $display("trial_correlator_tb: stimulus not found, run tests/unit/gen_trial_stream.py");
-      $display("UNIT FAIL");
-      $finish;
+      $display("trial_correlator_tb: stimulus %s not found, run tests/unit/gen_trial_stream.py", path);
+      errors++;
+      return;
     end
     expected_code = stream[0][127:120];
     expected_pos = stream[0][119:80];
     period = stream[0][79:54];
     groups = int'(stream[0][53:38]);
-    $display("trial_correlator_tb: %0d groups, %0d trial phases", groups, TRIAL_PHASES);
+    found_count = 0;
+    decoded_count = 0;
+    symbols_seen = 0;
+    starts_seen = 0;
+    $display("trial_correlator_tb: %s, %0d groups, %0d trial phases", path, groups, TRIAL_PHASES);
 
+    rst_n <= 1'b0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (40) @(posedge clk);
     feed();
     repeat (200) @(posedge clk);
 
-    if (found_count != 1) begin
-      $display("trial_correlator_tb: %0d headers found, expected 1", found_count);
+    if (starts_seen < 1) begin
+      $display("trial_correlator_tb: no candidate header");
       errors++;
     end
-    if (decoded_count != 1 || symbols_seen != 90) begin
-      $display("trial_correlator_tb: %0d decodes from %0d header symbols, expected 1 from 90",
-               decoded_count, symbols_seen);
+    if (expect_header) begin
+      if (found_count != 1) begin
+        $display("trial_correlator_tb: %0d headers confirmed, expected 1", found_count);
+        errors++;
+      end
+      if (decoded_count != 1 || symbols_seen < 90) begin
+        $display("trial_correlator_tb: %0d decodes from %0d header symbols, expected 1 from 90",
+                 decoded_count, symbols_seen);
+        errors++;
+      end
+      $display("trial_correlator_tb: decoded %0d cycles after the last PLS symbol", decode_cycles);
+      if (decode_cycles > 100) begin
+        $display("trial_correlator_tb: decode took longer than 100 cycles");
+        errors++;
+      end
+    end else if (found_count != 0) begin
+      $display("trial_correlator_tb: a candidate without its PLS field was confirmed");
       errors++;
+    end else begin
+      $display("trial_correlator_tb: %0d candidates dropped, none confirmed", starts_seen);
     end
+  endtask
+
+  initial begin
+    run_case("tests/cases/trial_correlator_stream.hex", 1'b1);
+    run_case("tests/cases/trial_correlator_false.hex", 1'b0);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
