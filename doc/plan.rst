@@ -486,8 +486,7 @@ The correlator has ``TRIAL_PHASES`` branches (8 planned, 4 to 12 accepted,
 set once in the package). A trial position ``Q`` steps through the live stream
 by ``PERIOD_NOMINAL`` in search and by the loop's period estimate in track.
 Branch ``b`` interpolates two symbols a cycle at ``Q + b T / TRIAL_PHASES`` at
-reduced precision (a cubic Farrow on six-bit samples and a six-bit fraction),
-so each branch keeps up with the 1.30 symbols a cycle that arrive at 2.05
+reduced precision, so each branch keeps up with the 1.30 symbols a cycle that arrive at 2.05
 samples per symbol.
 
 A branch symbol ``z`` is a linear interpolation on six-bit samples (``a =
@@ -547,17 +546,23 @@ Live buffer and window
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The correlator keeps the last 20 groups of the live stream (160 samples) at
-the branch precision, six bits for I and for Q. The buffer must still hold a
-header's first sample when the search has decided on it: 25 symbols to the
-correlation peak (65 samples at 2.6 samples per symbol), 12 cycles from the
-window to the decision (32 samples at the input rate), half a symbol of
-centring and the group being written add up to about 110 samples. Each cycle
-one group is read into a window of four groups, and the branches take ten
-consecutive samples from sample ``floor(Q) - 1``. The trial period must
-therefore be below 3.0 samples, which covers the 2.05 to 2.6 samples per
-symbol of the requirements with room for the loop. If the trial position
-falls behind the oldest group, the correlator searches again from the newest
-group.
+the branch precision, six bits for I and for Q. The buffer is a shift register,
+newest group first, on a clock that is gated by ``live_valid``, so no register
+of it needs an enable. The buffer must still hold a header's first sample when
+the search has decided on it: 25 symbols to the correlation peak (65 samples
+at 2.6 samples per symbol), 14 cycles from the window to the rewind (37
+samples at the input rate), half a symbol of centring, the group being written
+and the group that the window holds add up to about 120 samples.
+
+Each cycle one group is read into a hold of three groups. The group is
+selected by its age, the newest group less the wanted one, through a one-hot
+multiplexer, and the window's eight samples are taken the same way. The
+branches take eight consecutive samples from sample ``floor(Q)``, and the
+slopes ``x(n+1) - x(n)`` of the window are formed once for all branches. The
+trial period must therefore be below 3.0 samples, which covers the 2.05 to 2.6
+samples per symbol of the requirements with room for the loop. If the trial
+position falls behind the oldest group, the correlator searches again from the
+newest group.
 
 The branches interpolate on a grid of 2^-12 sample. Branch ``b`` sits at
 ``Q + b T_b``, where ``T_b`` is ``floor(T / TRIAL_PHASES)`` with its low 12
@@ -570,11 +575,10 @@ correlator reports for it.
 Branch pipeline
 ^^^^^^^^^^^^^^^
 
-Each branch computes ``z`` for both slots, I and Q, with the Horner steps of
-the symbol lanes. Every width below holds the exact range of its value over
-all six-bit samples and fractions (``|V3| <= 252``, ``|V2|`` and ``|V1|`` at
-most 378, the Horner sums at most 426, and ``z`` from -240 to 233), so nothing
-saturates.
+Each branch computes ``z`` for both slots, I and Q, with one multiplier for
+each part of a symbol. Every width below holds the exact range of its value
+over all six-bit samples and fractions (``z`` lies between -128 and 124), so
+nothing saturates.
 
 .. list-table::
    :header-rows: 1
@@ -583,43 +587,44 @@ saturates.
      - Content
      - Width
    * - 0
-     - Window of ten samples, fraction of slot 0 and position of slot 1, tags
+     - Window of eight samples, fraction of slot 0 and position of slot 1,
+       tags
      - s6 samples
    * - 1
-     - Tap choice, ``V3``, ``V2``, ``V1`` and the sample ``b``, six-bit ``mu``
-     - s9, s10, s10, s6
-   * - 2, 3
-     - Horner steps ``h3 + V2`` and ``h2 + V1``
-     - s10
-   * - 4
-     - ``z = h1 + 6 b``
-     - s9
-   * - 5
+     - Tap choice, the sample ``a``, the slope ``b - a`` and the six-bit
+       fraction ``m``
+     - s6, s7, u6
+   * - 2
+     - ``z = 4 a + (((b - a) m) >>> 4)``
+     - s8
+   * - 3
      - Quadrant differentials ``d`` of the last 26 symbols; pilot sums
-     - 2 bits each; s16
-   * - 6
+     - 2 bits each; s15
+   * - 4
      - For each slot, the counts of ``t[1]`` and of ``t[1] ^ t[0]`` over the 25
        terms ``t = (d_k - e_k) mod 4``, in four groups of up to seven terms
      - u3
-   * - 7
+   * - 5
      - ``Re C = 25 - A - B`` and ``Im C = B - A`` from the two totals
      - s7
-   * - 8
+   * - 6
      - ``M = 2 max + min``
      - u6
-   * - 9, 10
+   * - 7, 8
      - Largest ``M`` of each slot over the branches, with the first and the
        last branch that reach it
      - u6
 
 The counting follows from ``j^t (1 + j)``, which is ``(1 - 2 (t[1] ^ t[0]))
-+ j (1 - 2 t[1])``, so ``C`` needs no adder wider than five bits. The pilot sum adds
-``z (1 - j)`` turned back by the scrambling phase. Both slots enter one sum,
-and a negated term enters as its inverted word with a carry, so the sum is a
-single four-input adder per part.
++ j (1 - 2 t[1])``, so ``C`` needs no adder wider than five bits. The pilot sum
+adds ``z (1 - j)`` turned back by the scrambling phase. Both slots enter one
+sum, and a negated term enters as its inverted word with a carry, so the sum
+is a single four-input adder per part. The 36 terms of a block are at most 256
+each, so the sum fits s15.
 
 Each branch has its own clock gate (``clock_gate``, test enable on
-``scan_en``). The rest of the correlator is not gated.
+``scan_en``). In the rest of the correlator the live buffer and the stage 0
+registers are gated by their load conditions.
 
 Header decision
 ^^^^^^^^^^^^^^^
@@ -629,14 +634,16 @@ first symbol whose largest ``M`` reaches ``SOF_CANDIDATE`` opens a comparison
 with the next symbol. Hard decisions give the same ``M`` over a range of
 phases around the best one, so the candidate's peak is the middle between the
 first and the last branch position that reach the largest ``M`` of the
-compared symbols. The peak less ``25 T`` is the candidate header position.
+compared symbols. The peak less ``25 T`` is the candidate header position. It
+is formed in three cycles relative to the position of the first symbol of the
+plateau, so only the last addition is as wide as a position.
 
 The trial position then moves back to the candidate position less the offset
 of the centre branch (``TRIAL_PHASES / 2``), so that the centre branch
 interpolates exactly at the header, and ``pls_decoder`` starts. The centre
 branch's 90 symbols go to the decoder. Its pairs of symbols 26 to 89 form
 ``M_P`` as counts, in the same way as ``C``. Three cycles after symbol 89
-leaves stage 4, the header is found (``header_found``) if ``M + M_P`` reaches
+leaves stage 2, the header is found (``header_found``) if ``M + M_P`` reaches
 ``SOF_HEADER``. Otherwise the candidate is dropped and the search goes on from
 the current trial position with a new count of 25 symbols. A header that
 begins within the 90 symbols of a dropped candidate is therefore found one
@@ -654,21 +661,23 @@ offset less the centre branch offset.
 
 The branch clocks run while the trial position is on the header (symbols 0
 to 91), on symbols ``L - 4`` to ``L + 28``, and on each pilot block from four
-symbols before to 38 symbols after its start, and for 10 cycles after each of
+symbols before to 38 symbols after its start, and for 8 cycles after each of
 these so that the pipeline empties. They also run while the frame's length is
 not yet known, and always when ``BRANCH_GATING`` is low or outside track.
 
 Decoder schedule
 ^^^^^^^^^^^^^^^^
 
-The decoder sums ``R`` over the SOF (s15). It shifts ``R`` right by ``r``,
+The decoder sums ``R`` over the SOF (s14). It shifts ``R`` right by ``r``,
 the position of the leading one of ``max(|Re R|, |Im R|) + min(|Re R|, |Im
 R|) / 2`` less 3 (0 at least), which leaves the components within s5, and
-forms ``W = (1 + j) (R >>> r)``. For an even header symbol ``u = Re(z
-conj(W))``, for an odd one ``u = Im(z conj(W))``, which equals ``Re(z
-conj(h'_i) conj(R))`` up to the scale. Each ``u`` is shifted right by ``r - 1``
-(0 at least), saturated to -31 to 31 and descrambled. A clean symbol gives
-``|u|`` of about 4 to 20, depending on where the level falls within an octave.
+forms ``W = (1 + j) (R >>> r)``. The products take the six-bit sample ``x =
+z >>> 2``, so each symbol needs four 6 by 6 multipliers. For an even header
+symbol ``u = Re(x conj(W))``, for an odd one ``u = Im(x conj(W))``, which
+equals ``Re(z conj(h'_i) conj(R))`` up to the scale. Each ``u`` is shifted
+right by ``r - 3`` (0 at least), saturated to -31 to 31 and descrambled. A
+clean symbol gives ``|u|`` of about 4 to 20, depending on where the level
+falls within an octave.
 
 The 64 values are stored in four shift registers of 16, one for each value of
 ``n mod 4``, behind two clock gates. The 256 metrics come from four 32-point
@@ -689,17 +698,17 @@ code.
    * - Step
      - Cycles
    * - Last PLS symbol at the decoder input to the stored ``u``
-     - 4
+     - 2
    * - Four variants of 16 steps
      - 64
    * - Pipeline drain and the last comparison
      - 19
    * - Total after the last PLS symbol
-     - 87
+     - 85
 
 Note that the header is confirmed when its last symbol reaches the
-correlator, and decoded 87 cycles (232 samples) later. Together with the
-table read, a frame is ready about 520 samples after its header began on the
+correlator, and decoded 85 cycles (227 samples) later. Together with the
+table read, a frame is ready about 515 samples after its header began on the
 live stream. A ``LAG_MIN`` below that lets the accumulator reach a header
 before its frame is released, and it then waits for ``frame_go``.
 
@@ -942,15 +951,44 @@ settles and how well it holds. ``--reset`` uses the reset register values
 instead of the recommended ones.
 
 Where this specification leaves a detail open, the model saturates the loop
-filter's correction to s26 and the period to u26, holds the integrator at zero
-while ``LOOP_ENABLE`` is low, and saturates branch symbols to s8. The halving
-in the correlator magnitudes is a right shift, and a frame with ``S = 0`` is a
-header alone. The RTL follows the model in each of these.
+filter's correction to s26 and the period to u26 and holds the integrator at
+zero while ``LOOP_ENABLE`` is low. The halving in the pilot magnitude is a
+right shift, and a frame with ``S = 0`` is a header alone. The RTL follows the
+model in each of these. The branch symbols need no saturation, because the
+linear interpolation of six-bit samples always lies between -128 and 124.
+
+The model's branch symbol, SOF magnitude and pilot magnitude follow the trial
+correlator section bit for bit. The SOF magnitude is built from hard decisions,
+so a clean SOF gives 50 at any level and any carrier phase, and random symbols
+stay below 36. ``python3 model/simulate.py --thresholds`` prints the peaks
+against the largest values away from the header and the pilot block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RMS radius at the input
+     - SOF peak
+     - SOF elsewhere, at most
+     - Pilot peak
+     - Pilot elsewhere, at most
+   * - 64 LSB (recommended)
+     - 50
+     - 35
+     - 3,102 to 3,201
+     - 1,734
+   * - 96 LSB (reset ``HEADER_RADIUS``)
+     - 50
+     - 35
+     - 4,629 to 4,765
+     - 2,565
 
 The recommended settings are an RMS symbol radius of 64 LSB at the input,
-``HEADER_RADIUS`` 0x100, ``LOOP_GAIN`` 0x00040C04, ``SOF_THRESHOLD`` 0x2800
-and ``PILOT_THRESHOLD`` 0x0900. At the reset ``HEADER_RADIUS`` of 0x180 the
-matching input level clips 3% to 9% of the samples.
+``HEADER_RADIUS`` 0x100, ``LOOP_GAIN`` 0x00040C04, ``SOF_THRESHOLD`` 0x5026
+and ``PILOT_THRESHOLD`` 0x0900. The candidate threshold of 38 keeps the
+search clear of the data, and the pilot threshold lies between the largest
+misaligned sum and about 70% of the peak. At the reset ``HEADER_RADIUS`` of
+0x180 the matching input level clips 3% to 9% of the samples, and you should
+raise ``PILOT_THRESHOLD`` to about 0x0D00 there.
 
 Resets
 ------

@@ -210,6 +210,18 @@ place_group $names south $start $south_pin_pitch
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# keep cells out of each macro's halo during global placement too
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    create_blockage -region [list \
+      [expr {max($core_left, double([$box xMin]) / $dbu - $macro_halo)}] \
+      [expr {max($core_bottom, double([$box yMin]) / $dbu - $macro_halo)}] \
+      [expr {min($core_right, double([$box xMax]) / $dbu + $macro_halo)}] \
+      [expr {min($core_top, double([$box yMax]) / $dbu + $macro_halo)}]]
+  }
+}
+
 # keep logic out of the channels between macros, but let buffers in
 foreach {index inst} [lrange $banks 0 end-2] {
   set box [$inst getBBox]

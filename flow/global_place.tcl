@@ -108,29 +108,39 @@ dict for {port chain_list} $scan_domains {
   }
 }
 
-# find the flop that a synchronizer first stage feeds, directly or through one inverter or buffer
+# find the flop that a synchronizer first stage feeds, through at most two gates
+# Synthesis merges the synchronous reset into a gate between the stages.
 proc next_stage {inst} {
-  set nets [list [[$inst findITerm QN] getNet]]
-  foreach net $nets {
+  set nets [list [[$inst findITerm QN] getNet] 0]
+  for {set index 0} {$index < [llength $nets]} {incr index 2} {
+    lassign [lrange $nets $index [expr {$index + 1}]] net depth
     foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} {
+        continue
+      }
       set load [$term getInst]
-      set master [[$load getMaster] getName]
-      if {[string match SDF* $master] && [[$term getMTerm] getName] eq "D"} {
+      set master [$load getMaster]
+      if {[string match SDF* [$master getName]] && [[$term getMTerm] getName] eq "D"} {
         return $load
       }
-      if {[regexp {^(INV|BUF)} $master] && [lsearch $nets [[$load findITerm Y] getNet]] < 0} {
-        lappend nets [[$load findITerm Y] getNet]
+      if {$depth < 2 && ![$master isBlock] && ![regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet] [expr {$depth + 1}]
+          }
+        }
       }
     }
   }
   return ""
 }
 
-# Negative-edge flops lead each chain, so every stage shifts on its own edge and
-# no lockup latch is needed: a falling-edge stage hands its bit to the rising-edge
-# stage after it half a cycle later. A synchronizer first stage is moved in front
-# of the stage it feeds, so its output reaches nothing but that flop and no chain
-# ends on it.
+# A chain starts and ends on rising-edge flops, because the shift budget at the
+# scan ports leaves a falling-edge stage no time there. The falling-edge flops
+# follow the first rising-edge one behind a lockup latch, which is transparent
+# while the clock is low and so passes on the bit from before the rising edge.
+# A synchronizer first stage is moved in front of the stage it feeds, so its
+# output reaches nothing but that flop and no chain ends on it.
 set orders [dict create]
 dict for {chain flops} $chains {
   set falling {}
@@ -142,29 +152,51 @@ dict for {chain flops} $chains {
       lappend rising [lindex $flop 0]
     }
   }
-  set order [concat $falling $rising]
-  foreach inst $order {
+  set fed {}
+  foreach inst $rising {
+    if {[regexp $scan_first_stage [$inst getName]]} {
+      lappend fed [next_stage $inst]
+    }
+  }
+  set head ""
+  if {[llength $falling] > 0} {
+    foreach inst $rising {
+      if {![regexp $scan_first_stage [$inst getName]] && [lsearch -exact $fed $inst] < 0} {
+        set head $inst
+        break
+      }
+    }
+    if {$head eq "" || [llength $rising] < 2} {
+      error "global_place: chain $chain has no rising-edge flops to start and end on"
+    }
+    set rising [lsearch -all -inline -not -exact $rising $head]
+  }
+  foreach inst $rising {
     if {![regexp $scan_first_stage [$inst getName]]} {
       continue
     }
     set next [next_stage $inst]
-    set order [lsearch -all -inline -not -exact $order $inst]
-    set position [lsearch -exact $order $next]
+    set rising [lsearch -all -inline -not -exact $rising $inst]
+    set position [lsearch -exact $rising $next]
     if {$next eq "" || $position < 0} {
       set position 0
     }
-    set order [linsert $order $position $inst]
+    set rising [linsert $rising $position $inst]
   }
-  if {[regexp $scan_first_stage [[lindex $order end] getName]]} {
+  if {[regexp $scan_first_stage [[lindex $rising end] getName]]} {
     error "global_place: chain $chain ends on a synchronizer first stage"
   }
-  dict set orders $chain $order
+  if {$head eq ""} {
+    dict set orders $chain $rising
+  } else {
+    dict set orders $chain [concat [list $head lockup] $falling $rising]
+  }
 }
 
 # stitch: scan_in, each flop's SI from the one before, the last flop to scan_out
 set chain_file [open $out_dir/scan_chains.txt w]
 puts $chain_file "# scan chains of $design_top, from scan_in to scan_out, written by flow/global_place.tcl"
-puts $chain_file "# Every stage passes QN to the next SI, so each stage inverts the shifted bit."
+puts $chain_file "# Each flop passes QN to the next SI and so inverts the shifted bit. A lockup latch passes D to Q."
 foreach chain [lsort -integer [dict keys $orders]] {
   set order [dict get $orders $chain]
   set port_in [$block findBTerm "scan_in\[$chain\]"]
@@ -174,8 +206,21 @@ foreach chain [lsort -integer [dict keys $orders]] {
     $port_in connect $previous
   }
   set clock [lindex [clock_source [[lindex $order 0] findITerm CLK]] 0]
-  puts $chain_file "chain $chain $clock [llength $order]"
+  puts $chain_file "chain $chain $clock [llength $order] stages"
+  set clock_net [[[lindex $order 0] findITerm CLK] getNet]
   foreach inst $order {
+    if {$inst eq "lockup"} {
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] "scan_lockup_$chain"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $clock_net
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $previous
+      lassign [[lindex $order 2] getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      puts $chain_file "scan_lockup_$chain $lockup_cell latch"
+      continue
+    }
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     set previous [$output getNet]
@@ -183,8 +228,10 @@ foreach chain [lsort -integer [dict keys $orders]] {
       set previous [odb::dbNet_create $block "[$inst getName]_scan"]
       $output connect $previous
     }
-    puts $chain_file "[$inst getName] [[$inst getMaster] getName]"
+    set edge [expr {[lindex [clock_source [$inst findITerm CLK]] 1] != [string match SDFL* [[$inst getMaster] getName]] ? "fall" : "rise"}]
+    puts $chain_file "[$inst getName] [[$inst getMaster] getName] $edge"
   }
+  global_connect
 
   # move scan_out from its tie cell to the chain end
   set port_out [$block findBTerm "scan_out\[$chain\]"]

@@ -66,7 +66,7 @@ module acquisition
   logic                   decode_start;
   logic                   decode_valid;
   logic [6:0]             decode_index;
-  logic [1:0][17:0]       decode_symbol;
+  logic [1:0][15:0]       decode_symbol;
   logic                   decode_done;
   logic [7:0]             decode_code;
 

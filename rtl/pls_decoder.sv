@@ -6,7 +6,7 @@ module pls_decoder (
   input  logic             start,
   input  logic             in_valid,
   input  logic [6:0]       in_index,
-  input  logic [1:0][17:0] in_symbol,
+  input  logic [1:0][15:0] in_symbol,
   output logic             done,
   output logic [7:0]       code
 );
@@ -14,63 +14,46 @@ module pls_decoder (
   localparam logic [25:0] SOF_BITS = 26'h18D2E82;
   localparam logic [63:0] PLS_SCRAMBLE = 64'h719D83C953422DFA;
 
-  // input register
-  logic                         symbol_valid;
-  logic [6:0]                   symbol_index;
-  logic signed [8:0]            symbol [2][2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      symbol_valid <= 1'b0;
-    end else begin
-      symbol_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      symbol_index <= in_index;
-      for (int slot = 0; slot < 2; slot++) begin
-        symbol[slot][0] <= in_symbol[slot][8:0];
-        symbol[slot][1] <= in_symbol[slot][17:9];
-      end
-    end
-  end
-
   // phase reference R over the SOF: z (1 - j) for even symbols, z (-1 - j) for odd ones
-  logic signed [14:0] reference_i;
-  logic signed [14:0] reference_q;
+  logic signed [13:0] reference_i;
+  logic signed [13:0] reference_q;
+  logic signed [7:0]  symbol [2][2];
+
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_input
+    assign symbol[slot][0] = in_symbol[slot][7:0];
+    assign symbol[slot][1] = in_symbol[slot][15:8];
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       reference_i <= '0;
       reference_q <= '0;
-    end else if (symbol_valid && symbol_index < 7'd26) begin
-      logic signed [14:0] sum_i;
-      logic signed [14:0] sum_q;
-      logic signed [9:0]  even_i;
-      logic signed [9:0]  even_q;
-      logic signed [9:0]  odd_i;
-      logic signed [9:0]  odd_q;
-      even_i = 10'(symbol[0][0]) + 10'(symbol[0][1]);
-      even_q = 10'(symbol[0][1]) - 10'(symbol[0][0]);
-      odd_i = 10'(symbol[1][1]) - 10'(symbol[1][0]);
-      odd_q = -10'(symbol[1][0]) - 10'(symbol[1][1]);
+    end else if (in_valid && in_index < 7'd26) begin
+      logic signed [13:0] sum_i;
+      logic signed [13:0] sum_q;
+      logic signed [8:0]  even_i;
+      logic signed [8:0]  even_q;
+      logic signed [8:0]  odd_i;
+      logic signed [8:0]  odd_q;
+      even_i = 9'(symbol[0][0]) + 9'(symbol[0][1]);
+      even_q = 9'(symbol[0][1]) - 9'(symbol[0][0]);
+      odd_i = 9'(symbol[1][1]) - 9'(symbol[1][0]);
+      odd_q = -9'(symbol[1][0]) - 9'(symbol[1][1]);
       sum_i = reference_i;
       sum_q = reference_q;
-      if (SOF_BITS[25 - int'(symbol_index)]) begin
-        sum_i = sum_i - 15'(even_i);
-        sum_q = sum_q - 15'(even_q);
+      if (SOF_BITS[25 - int'(in_index)]) begin
+        sum_i = sum_i - 14'(even_i);
+        sum_q = sum_q - 14'(even_q);
       end else begin
-        sum_i = sum_i + 15'(even_i);
-        sum_q = sum_q + 15'(even_q);
+        sum_i = sum_i + 14'(even_i);
+        sum_q = sum_q + 14'(even_q);
       end
-      if (SOF_BITS[24 - int'(symbol_index)]) begin
-        sum_i = sum_i - 15'(odd_i);
-        sum_q = sum_q - 15'(odd_q);
+      if (SOF_BITS[24 - int'(in_index)]) begin
+        sum_i = sum_i - 14'(odd_i);
+        sum_q = sum_q - 14'(odd_q);
       end else begin
-        sum_i = sum_i + 15'(odd_i);
-        sum_q = sum_q + 15'(odd_q);
+        sum_i = sum_i + 14'(odd_i);
+        sum_q = sum_q + 14'(odd_q);
       end
       reference_i <= sum_i;
       reference_q <= sum_q;
@@ -78,19 +61,19 @@ module pls_decoder (
   end
 
   // scale R by the leading one of max + min / 2, so that it lies between 8 and 16
-  logic [13:0] size_i;
-  logic [13:0] size_q;
-  logic [14:0] size;
+  logic [12:0] size_i;
+  logic [12:0] size_q;
+  logic [13:0] size;
   logic [3:0]  top;
   logic [3:0]  reference_shift;
 
-  assign size_i = 14'(reference_i < 0 ? -reference_i : reference_i);
-  assign size_q = 14'(reference_q < 0 ? -reference_q : reference_q);
-  assign size = (size_i > size_q) ? 15'(size_i) + 15'(size_q >> 1) : 15'(size_q) + 15'(size_i >> 1);
+  assign size_i = 13'(reference_i < 0 ? -reference_i : reference_i);
+  assign size_q = 13'(reference_q < 0 ? -reference_q : reference_q);
+  assign size = (size_i > size_q) ? 14'(size_i) + 14'(size_q >> 1) : 14'(size_q) + 14'(size_i >> 1);
 
   always_comb begin
     top = '0;
-    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+    for (int bit_index = 0; bit_index < 14; bit_index++) begin
       if (size[bit_index]) begin
         top = 4'(bit_index);
       end
@@ -99,43 +82,48 @@ module pls_decoder (
 
   assign reference_shift = (top > 4'd3) ? top - 4'd3 : 4'd0;
 
-  // weight W = (1 + j) R, registered once per cycle; u is shifted by one less than R
+  // Weight W = (1 + j) R, registered once per cycle. The products take the
+  // six-bit sample z >>> 2, so u is shifted by three less than R.
   logic signed [5:0] weight_i;
   logic signed [5:0] weight_q;
   logic [3:0]        value_shift;
 
   always_ff @(posedge clk) begin
-    logic signed [14:0] scaled_i;
-    logic signed [14:0] scaled_q;
+    logic signed [13:0] scaled_i;
+    logic signed [13:0] scaled_q;
     scaled_i = reference_i >>> reference_shift;
     scaled_q = reference_q >>> reference_shift;
     weight_i <= 6'(scaled_i - scaled_q);
     weight_q <= 6'(scaled_i + scaled_q);
-    value_shift <= (reference_shift > 4'd0) ? reference_shift - 4'd1 : 4'd0;
+    value_shift <= (reference_shift > 4'd3) ? reference_shift - 4'd3 : 4'd0;
   end
 
   // PLS symbols wait one cycle for the weight of the complete SOF
-  logic                        wait_valid;
-  logic [5:0]                  wait_index;
-  logic signed [8:0]           wait_symbol [2][2];
+  logic              wait_valid;
+  logic [5:0]        wait_index;
+  logic signed [5:0] wait_symbol [2][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       wait_valid <= 1'b0;
     end else begin
-      wait_valid <= symbol_valid && symbol_index >= 7'd26 && symbol_index < 7'd90;
+      wait_valid <= in_valid && in_index >= 7'd26 && in_index < 7'd90;
     end
   end
 
   always_ff @(posedge clk) begin
-    wait_index <= 6'(symbol_index - 7'd26);
-    wait_symbol <= symbol;
+    wait_index <= 6'(in_index - 7'd26);
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int part = 0; part < 2; part++) begin
+        wait_symbol[slot][part] <= symbol[slot][part][7:2];
+      end
+    end
   end
 
   // u = Re(z conj(W)) for even symbols and Im(z conj(W)) for odd ones
-  logic                    product_valid;
-  logic [5:0]              product_index;
-  logic signed [15:0]      product [2];
+  logic               product_valid;
+  logic [5:0]         product_index;
+  logic signed [12:0] product [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -147,37 +135,26 @@ module pls_decoder (
 
   always_ff @(posedge clk) begin
     product_index <= wait_index;
-    product[0] <= 16'(wait_symbol[0][0]) * 16'(weight_i) + 16'(wait_symbol[0][1]) * 16'(weight_q);
-    product[1] <= 16'(wait_symbol[1][1]) * 16'(weight_i) - 16'(wait_symbol[1][0]) * 16'(weight_q);
+    product[0] <= 13'(wait_symbol[0][0]) * 13'(weight_i) + 13'(wait_symbol[0][1]) * 13'(weight_q);
+    product[1] <= 13'(wait_symbol[1][1]) * 13'(weight_i) - 13'(wait_symbol[1][0]) * 13'(weight_q);
   end
 
-  // shift, saturate to s6 and descramble
-  logic                  value_valid;
-  logic [5:0]            value_index;
-  logic [5:0]            value [2];
+  // shift, saturate to s6 and descramble on the way into the store
+  logic [5:0] value [2];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      value_valid <= 1'b0;
-    end else begin
-      value_valid <= product_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    value_index <= product_index;
+  always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      logic signed [15:0] shifted;
+      logic signed [12:0] shifted;
       logic signed [5:0]  limited;
       shifted = product[slot] >>> value_shift;
-      if (shifted > 16'sd31) begin
+      if (shifted > 13'sd31) begin
         limited = 6'sd31;
-      end else if (shifted < -16'sd31) begin
+      end else if (shifted < -13'sd31) begin
         limited = -6'sd31;
       end else begin
         limited = 6'(shifted);
       end
-      value[slot] <= PLS_SCRAMBLE[63 - (int'(product_index) + slot)] ? -limited : limited;
+      value[slot] = PLS_SCRAMBLE[63 - (int'(product_index) + slot)] ? -limited : limited;
     end
   end
 
@@ -188,8 +165,8 @@ module pls_decoder (
   logic [1:0]      store_clk;
   logic [3:0][5:0] head;
 
-  assign store_load[0] = value_valid && !value_index[1];
-  assign store_load[1] = value_valid && value_index[1];
+  assign store_load[0] = product_valid && !product_index[1];
+  assign store_load[1] = product_valid && product_index[1];
   assign store_enable = store_load | {2{rotate}};
 
   for (genvar half = 0; half < 2; half++) begin : gen_store
@@ -226,7 +203,7 @@ module pls_decoder (
       busy <= 1'b0;
       step <= '0;
     end else if (!busy) begin
-      if (value_valid && value_index == 6'd62) begin
+      if (product_valid && product_index == 6'd62) begin
         busy <= 1'b1;
         step <= '0;
       end

@@ -1,7 +1,8 @@
 // Trial correlator branch
 module trial_branch (
   input  logic                 clk,
-  input  logic [9:0][11:0]     window,
+  input  logic [6:0][11:0]     window,
+  input  logic [6:0][13:0]     slope,
   input  logic [11:0]          fraction,
   input  logic [14:0]          second,
   input  logic [13:0]          offset,
@@ -9,9 +10,9 @@ module trial_branch (
   input  logic                 pilot_clear,
   input  logic [1:0]           pilot_enable,
   input  logic [1:0][1:0]      pilot_phase,
-  output logic [1:0][17:0]     symbol,
+  output logic [1:0][15:0]     symbol,
   output logic [1:0][5:0]      sof_magnitude,
-  output logic [1:0][15:0]     pilot_sum
+  output logic [1:0][14:0]     pilot_sum
 );
 
   localparam logic [25:0] SOF_BITS = 26'h18D2E82;
@@ -26,15 +27,13 @@ module trial_branch (
     return later - earlier;
   endfunction
 
-  logic [1:0][1:0][8:0] z;
+  logic [1:0][1:0][7:0] z;
 
   for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
-    // stage 1: tap choice and Farrow coefficients
+    // stage 1: tap choice, first sample, slope and fraction
     logic [14:0] position;
-    logic [2:0]  first_tap;
-    logic [5:0]  mu1;
-    logic [5:0]  mu2;
-    logic [5:0]  mu3;
+    logic [2:0]  tap;
+    logic [5:0]  mu;
 
     if (slot == 0) begin : gen_first
       assign position = 15'(fraction) + 15'(offset);
@@ -42,84 +41,58 @@ module trial_branch (
       assign position = second + 15'(offset);
     end
 
-    assign first_tap = position[14:12];
+    assign tap = position[14:12];
 
     always_ff @(posedge clk) begin
-      mu1 <= position[11:6];
-      mu2 <= mu1;
-      mu3 <= mu2;
+      mu <= position[11:6];
     end
 
     for (genvar part = 0; part < 2; part++) begin : gen_part
-      logic signed [5:0] tap_a;
-      logic signed [5:0] tap_b;
-      logic signed [5:0] tap_c;
-      logic signed [5:0] tap_d;
+      logic signed [5:0] tap_sample;
+      logic signed [6:0] tap_slope;
+      logic signed [5:0] first;
+      logic signed [6:0] difference;
 
       // slot 0 starts at tap 3 at most, slot 1 at tap 6
       always_comb begin
-        tap_a = '0;
-        tap_b = '0;
-        tap_c = '0;
-        tap_d = '0;
+        tap_sample = '0;
+        tap_slope = '0;
         for (int index = 0; index < (slot == 0 ? 4 : 7); index++) begin
-          if (first_tap == 3'(index)) begin
-            tap_a = window[index][part*6 +: 6];
-            tap_b = window[index+1][part*6 +: 6];
-            tap_c = window[index+2][part*6 +: 6];
-            tap_d = window[index+3][part*6 +: 6];
+          if (tap == 3'(index)) begin
+            tap_sample = window[index][part*6 +: 6];
+            tap_slope = slope[index][part*7 +: 7];
           end
         end
       end
 
-      // every width below holds its exact range over all inputs
-      logic signed [8:0] v3;
-      logic signed [9:0] v2;
-      logic signed [9:0] v1;
-      logic signed [5:0] b1;
-      logic signed [9:0] v1_stage2;
-      logic signed [5:0] b2;
-      logic signed [5:0] b3;
-
       always_ff @(posedge clk) begin
-        v3 <= 9'(-tap_a + 3 * tap_b - 3 * tap_c + tap_d);
-        v2 <= 10'(3 * tap_a - 6 * tap_b + 3 * tap_c);
-        v1 <= 10'(-2 * tap_a - 3 * tap_b + 6 * tap_c - tap_d);
-        b1 <= tap_b;
+        first <= tap_sample;
+        difference <= tap_slope;
       end
 
-      // stages 2 to 4: Horner steps on a six-bit fraction
-      logic signed [14:0] product3;
-      logic signed [15:0] product2;
-      logic signed [15:0] product1;
-      logic signed [9:0]  sum2;
-      logic signed [9:0]  sum1;
+      // stage 2: z = 4a + (((b - a) m) >>> 4), which always fits s8
+      logic signed [12:0] product;
+      logic signed [9:0]  sum;
 
-      assign product3 = v3 * $signed({1'b0, mu1});
-      assign product2 = sum2 * $signed({1'b0, mu2});
-      assign product1 = sum1 * $signed({1'b0, mu3});
+      assign product = difference * $signed({1'b0, mu});
+      assign sum = 10'({first, 2'b00}) + 10'(product >>> 4);
 
       always_ff @(posedge clk) begin
-        sum2 <= 10'((product3 >>> 6) + v2);
-        v1_stage2 <= v1;
-        b2 <= b1;
-        sum1 <= 10'((product2 >>> 6) + v1_stage2);
-        b3 <= b2;
-        z[slot][part] <= 9'((product1 >>> 6) + 6 * b3);
+        z[slot][part] <= sum[7:0];
       end
     end
 
     assign symbol[slot] = {z[slot][1], z[slot][0]};
   end
 
-  // stage 5: quadrant differentials, newest first
+  // stage 3: quadrant differentials, newest first
   logic [1:0]            quadrant0;
   logic [1:0]            quadrant1;
   logic [1:0]            quadrant_last;
   logic [TERMS:0][1:0]   step;
 
-  assign quadrant0 = {z[0][1][8], z[0][0][8] ^ z[0][1][8]};
-  assign quadrant1 = {z[1][1][8], z[1][0][8] ^ z[1][1][8]};
+  assign quadrant0 = {z[0][1][7], z[0][0][7] ^ z[0][1][7]};
+  assign quadrant1 = {z[1][1][7], z[1][0][7] ^ z[1][1][7]};
 
   always_ff @(posedge clk) begin
     if (symbol_valid) begin
@@ -128,7 +101,7 @@ module trial_branch (
     end
   end
 
-  // stage 6: each term j^t counted as t[1] and t[1] ^ t[0], in groups of up to seven
+  // stage 4: each term j^t counted as t[1] and t[1] ^ t[0], in groups of up to seven
   localparam int GROUPS = 4;
 
   logic [1:0][1:0][GROUPS-1:0][2:0] partial;
@@ -162,7 +135,7 @@ module trial_branch (
     end
   end
 
-  // stage 7: Re C = 25 - A - B and Im C = B - A; stage 8: 2 max + min
+  // stage 5: Re C = 25 - A - B and Im C = B - A; stage 6: 2 max + min
   for (genvar slot = 0; slot < 2; slot++) begin : gen_magnitude
     logic [4:0]        count_half;
     logic [4:0]        count_quarter;
@@ -197,16 +170,16 @@ module trial_branch (
     end
   end
 
-  // stage 5 in parallel: pilot match, z (1 - j) turned back by the scrambling phase
-  logic [1:0][1:0][9:0] pilot_term;
+  // stage 3 in parallel: pilot match, z (1 - j) turned back by the scrambling phase
+  logic [1:0][1:0][8:0] pilot_term;
   logic [1:0][1:0]      pilot_negate;
 
   for (genvar slot = 0; slot < 2; slot++) begin : gen_pilot
-    logic signed [9:0] sum;
-    logic signed [9:0] difference;
+    logic signed [8:0] sum;
+    logic signed [8:0] difference;
 
-    assign sum = 10'($signed(z[slot][0])) + 10'($signed(z[slot][1]));
-    assign difference = 10'($signed(z[slot][1])) - 10'($signed(z[slot][0]));
+    assign sum = 9'($signed(z[slot][0])) + 9'($signed(z[slot][1]));
+    assign difference = 9'($signed(z[slot][1])) - 9'($signed(z[slot][0]));
 
     always_comb begin
       case (pilot_phase[slot])
@@ -238,20 +211,19 @@ module trial_branch (
     end
   end
 
-  // Negated terms enter as inverted words with a carry of one each.
+  // Negated terms enter as inverted words with a carry of one each. The sum of
+  // 36 terms of at most 256 fits s15. A slot that is not enabled adds zero.
   for (genvar part = 0; part < 2; part++) begin : gen_pilot_sum
-    logic signed [15:0] start;
-    logic signed [15:0] term0;
-    logic signed [15:0] term1;
+    logic signed [14:0] start;
+    logic signed [14:0] term0;
+    logic signed [14:0] term1;
 
     assign start = pilot_clear ? '0 : $signed(pilot_sum[part]);
-    assign term0 = 16'($signed(pilot_term[0][part] ^ {10{pilot_negate[0][part]}}));
-    assign term1 = 16'($signed(pilot_term[1][part] ^ {10{pilot_negate[1][part]}}));
+    assign term0 = 15'($signed(pilot_term[0][part] ^ {9{pilot_negate[0][part]}}));
+    assign term1 = 15'($signed(pilot_term[1][part] ^ {9{pilot_negate[1][part]}}));
 
     always_ff @(posedge clk) begin
-      if (pilot_enable != 2'b00) begin
-        pilot_sum[part] <= start + term0 + term1 + 16'(pilot_negate[0][part]) + 16'(pilot_negate[1][part]);
-      end
+      pilot_sum[part] <= start + term0 + term1 + 15'(pilot_negate[0][part]) + 15'(pilot_negate[1][part]);
     end
   end
 

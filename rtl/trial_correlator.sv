@@ -44,7 +44,7 @@ module trial_correlator
   output logic                   decode_start,
   output logic                   decode_valid,
   output logic [6:0]             decode_index,
-  output logic [1:0][17:0]       decode_symbol
+  output logic [1:0][15:0]       decode_symbol
 );
 
   localparam int BRANCHES = TRIAL_PHASES;
@@ -53,7 +53,7 @@ module trial_correlator
   localparam int GROUPS = 20;
   localparam int GROUP_BITS = INDEX_BITS - 3;
   localparam int SYMBOL_BITS = 17;
-  localparam int DEPTH = 10;
+  localparam int DEPTH = 8;
   localparam int QUADS = (TRIAL_PHASES + 3) / 4;
 
   localparam logic [1:0] MODE_STOP = 2'd0;
@@ -137,9 +137,9 @@ module trial_correlator
     end
   end
 
-  // live buffer: the last 20 groups of eight samples at six bits
-  logic [GROUPS-1:0][7:0][11:0] store;
-  logic [4:0]                   write_slot;
+  // live buffer: the last 20 groups of eight samples at six bits, newest first
+  logic                         live_clk;
+  logic [GROUPS-1:0][7:0][11:0] live;
   logic [GROUP_BITS-1:0]        newest_group;
   logic [4:0]                   fill;
   logic [7:0][11:0]             reduced;
@@ -151,19 +151,23 @@ module trial_correlator
 
   assign arriving_group = live_index[INDEX_BITS-1:3];
 
-  always_ff @(posedge clk) begin
-    if (live_valid) begin
-      store[write_slot] <= reduced;
-    end
+  clock_gate u_live_gate (
+    .clk         (clk),
+    .enable      (live_valid),
+    .test_enable (scan_en),
+    .gclk        (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
+    live <= {live[GROUPS-2:0], reduced};
   end
 
+  // count the groups that follow on without a gap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= '0;
       newest_group <= '0;
       fill <= '0;
     end else if (live_valid) begin
-      write_slot <= (write_slot == 5'(GROUPS - 1)) ? '0 : write_slot + 5'd1;
       newest_group <= arriving_group;
       if (arriving_group != newest_group + GROUP_BITS'(1)) begin
         fill <= 5'd1;
@@ -173,62 +177,69 @@ module trial_correlator
     end
   end
 
-  // window assembly: four consecutive groups from the buffer
+  // window hold: three consecutive groups from the buffer
   logic [1:0]             mode;
   logic [POS_BITS-1:0]    position;
   logic [SYMBOL_BITS-1:0] symbol;
   logic [1:0]             epoch;
 
-  logic [3:0][7:0][11:0]  hold;
-  logic [3:0]             hold_valid;
+  logic [2:0][7:0][11:0]  hold;
+  logic [2:0]             hold_valid;
   logic [GROUP_BITS-1:0]  hold_group;
-  logic [4:0]             hold_slot;
 
   logic                   reload;
   logic                   reload_frame;
   logic [POS_BITS-1:0]    reload_position;
 
-  // oldest empty hold entry and the group that belongs there
-  logic [2:0]             fetch_entry;
-  logic [GROUP_BITS-1:0]  fetch_group;
+  // oldest empty hold entry and the age of the group that belongs there
+  logic [1:0]             fetch_entry;
   logic [GROUP_BITS-1:0]  fetch_age;
-  logic [5:0]             fetch_sum;
-  logic [4:0]             fetch_slot;
   logic                   fetch_ready;
   logic                   fetch_lost;
+  logic [7:0][11:0]       fetched;
 
   always_comb begin
-    fetch_entry = 3'd4;
-    for (int entry = 3; entry >= 0; entry--) begin
+    fetch_entry = 2'd3;
+    for (int entry = 2; entry >= 0; entry--) begin
       if (!hold_valid[entry]) begin
-        fetch_entry = 3'(entry);
+        fetch_entry = 2'(entry);
       end
     end
   end
 
-  assign fetch_group = hold_group + GROUP_BITS'(fetch_entry);
-  assign fetch_age = newest_group - fetch_group;
-  assign fetch_sum = 6'(hold_slot) + 6'(fetch_entry);
-  assign fetch_slot = (fetch_sum >= 6'(GROUPS)) ? 5'(fetch_sum - 6'(GROUPS)) : 5'(fetch_sum);
-  assign fetch_ready = !fetch_entry[2] && (fetch_age < GROUP_BITS'(fill));
-  assign fetch_lost = !fetch_entry[2] && !reload && !fetch_age[GROUP_BITS-1]
+  assign fetch_age = newest_group - hold_group - GROUP_BITS'(fetch_entry);
+  assign fetch_ready = (fetch_entry != 2'd3) && (fetch_age < GROUP_BITS'(fill));
+  assign fetch_lost = (fetch_entry != 2'd3) && !reload && !fetch_age[GROUP_BITS-1]
                       && (fetch_age >= GROUP_BITS'(fill)) && (mode != MODE_STOP);
 
-  // window of ten samples from sample floor(position) - 1
+  // read the buffer through a one-hot AND-OR mux, which maps far smaller than a binary tree
+  always_comb begin
+    fetched = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (fetch_age[4:0] == 5'(group)) begin
+        fetched = fetched | live[group];
+      end
+    end
+  end
+
+  // window of eight samples from sample floor(position)
   logic [INDEX_BITS-1:0]  base;
   logic [2:0]             base_offset;
   logic                   window_ready;
-  logic [31:0][11:0]      joined;
-  logic [9:0][11:0]       window_next;
+  logic [15:0][11:0]      joined;
+  logic [7:0][11:0]       window_next;
 
-  assign base = position[POS_BITS-1:FRAC_BITS] - INDEX_BITS'(1);
+  assign base = position[POS_BITS-1:FRAC_BITS];
   assign base_offset = base[2:0];
-  assign window_ready = hold_valid[0] && hold_valid[1] && (base_offset != 3'd7 || hold_valid[2]);
-  assign joined = hold;
+  assign window_ready = hold_valid[0] && (base_offset == 3'd0 || hold_valid[1]);
+  assign joined = {hold[1], hold[0]};
 
   always_comb begin
-    for (int sample = 0; sample < 10; sample++) begin
-      window_next[sample] = joined[5'(base_offset) + 5'(sample)];
+    window_next = '0;
+    for (int shift = 0; shift < 8; shift++) begin
+      if (base_offset == 3'(shift)) begin
+        window_next = window_next | joined[shift +: 8];
+      end
     end
   end
 
@@ -247,7 +258,7 @@ module trial_correlator
   logic                   shift_hold;
   assign emit = (mode != MODE_STOP) && window_ready && !reload && !recentre;
   assign position_next = position + POS_BITS'({step_period, 1'b0});
-  assign base_next = position_next[POS_BITS-1:FRAC_BITS] - INDEX_BITS'(1);
+  assign base_next = position_next[POS_BITS-1:FRAC_BITS];
   assign shift_hold = emit && (base_next[INDEX_BITS-1:3] != hold_group);
 
   // track-mode frame format and prediction
@@ -310,8 +321,7 @@ module trial_correlator
         symbol <= '0;
         epoch <= epoch + 2'd1;
         reload <= 1'b1;
-        reload_position <= jump ? {jump_index + INDEX_BITS'(1), FRAC_BITS'(0)}
-                                : {newest_group, 3'd1, FRAC_BITS'(0)};
+        reload_position <= jump ? {jump_index, FRAC_BITS'(0)} : {newest_group, 3'd0, FRAC_BITS'(0)};
         format_valid <= 1'b0;
       end else if (rewind) begin
         mode <= MODE_TRACK;
@@ -357,58 +367,42 @@ module trial_correlator
     end
   end
 
-  // buffer slot of the first group after a reload
-  logic [INDEX_BITS-1:0]  reload_base;
-  logic [GROUP_BITS-1:0]  reload_base_group;
-  logic [GROUP_BITS-1:0]  reload_age;
-  logic signed [6:0]      reload_difference;
-  logic [4:0]             reload_slot;
-
-  assign reload_base = reload_position[POS_BITS-1:FRAC_BITS] - INDEX_BITS'(1);
-  assign reload_base_group = reload_base[INDEX_BITS-1:3];
-  assign reload_age = newest_group - reload_base_group;
-  assign reload_difference = 7'(write_slot) - 7'sd1 - 7'($signed(reload_age[5:0]));
-  assign reload_slot = (reload_difference < 0) ? 5'(reload_difference + 7'(GROUPS))
-                     : (reload_difference >= 7'(GROUPS)) ? 5'(reload_difference - 7'(GROUPS))
-                     : 5'(reload_difference);
-
   // hold entries follow the position
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_valid <= '0;
       hold_group <= '0;
-      hold_slot <= '0;
     end else if (reload) begin
       hold_valid <= '0;
-      hold_group <= reload_base_group;
-      hold_slot <= reload_slot;
+      hold_group <= reload_position[POS_BITS-1:FRAC_BITS+3];
     end else begin
       if (shift_hold) begin
-        hold_valid <= {1'b0, hold_valid[3:1]};
+        hold_valid <= {1'b0, hold_valid[2:1]};
         hold_group <= hold_group + GROUP_BITS'(1);
-        hold_slot <= (hold_slot == 5'(GROUPS - 1)) ? '0 : hold_slot + 5'd1;
         if (fetch_ready) begin
-          hold_valid[fetch_entry[1:0] - 2'd1] <= 1'b1;
+          hold_valid[fetch_entry - 2'd1] <= 1'b1;
         end
       end else if (fetch_ready) begin
-        hold_valid[fetch_entry[1:0]] <= 1'b1;
+        hold_valid[fetch_entry] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (shift_hold) begin
-      hold <= {hold[3], hold[3:1]};
+      hold <= {hold[2], hold[2:1]};
       if (fetch_ready) begin
-        hold[fetch_entry[1:0] - 2'd1] <= store[fetch_slot];
+        hold[fetch_entry - 2'd1] <= fetched;
       end
     end else if (fetch_ready) begin
-      hold[fetch_entry[1:0]] <= store[fetch_slot];
+      hold[fetch_entry] <= fetched;
     end
   end
 
   // stage 0: window and tags
-  logic [9:0][11:0]       window;
+  logic                   emit_clk;
+  logic [7:0][11:0]       window;
+  logic [6:0][13:0]       slope;
   logic [11:0]            fraction;
   logic [14:0]            second;
 
@@ -428,13 +422,26 @@ module trial_correlator
 
   tag_t       tag [DEPTH+1];
   logic       tag_valid [DEPTH+1];
-  pilot_tag_t pilot_tag [6];
+  pilot_tag_t pilot_tag [4];
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      window <= window_next;
-      fraction <= position[FRAC_BITS-1:12];
-      second <= 15'(position[FRAC_BITS-1:12]) + 15'(step_period[PERIOD_BITS-1:12]);
+  clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gclk        (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    window <= window_next;
+    fraction <= position[FRAC_BITS-1:12];
+    second <= 15'(position[FRAC_BITS-1:12]) + 15'(step_period[PERIOD_BITS-1:12]);
+  end
+
+  // slopes between neighbouring samples, shared by every branch
+  for (genvar sample = 0; sample < 7; sample++) begin : gen_slope
+    for (genvar part = 0; part < 2; part++) begin : gen_part
+      assign slope[sample][part*7 +: 7] = 7'($signed(window[sample+1][part*6 +: 6]))
+                                          - 7'($signed(window[sample][part*6 +: 6]));
     end
   end
 
@@ -460,7 +467,7 @@ module trial_correlator
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 6; stage++) begin
+      for (int stage = 0; stage < 4; stage++) begin
         pilot_tag[stage] <= '0;
       end
     end else begin
@@ -468,7 +475,7 @@ module trial_correlator
       pilot_tag[0].last <= emit && pilot_last;
       pilot_tag[0].slots <= emit ? pilot_slots : 2'b00;
       pilot_tag[0].phase <= scramble_phase;
-      for (int stage = 1; stage < 6; stage++) begin
+      for (int stage = 1; stage < 4; stage++) begin
         pilot_tag[stage] <= pilot_tag[stage-1];
       end
     end
@@ -511,12 +518,12 @@ module trial_correlator
   end
 
   // branches
-  logic [BRANCHES-1:0][1:0][17:0] branch_symbol;
+  logic [BRANCHES-1:0][1:0][15:0] branch_symbol;
   logic [BRANCHES-1:0][1:0][5:0]  branch_magnitude;
-  logic [BRANCHES-1:0][1:0][15:0] branch_pilot;
+  logic [BRANCHES-1:0][1:0][14:0] branch_pilot;
   logic                           pilot_current;
 
-  assign pilot_current = (pilot_tag[4].slots != 2'b00) && (tag[4].epoch == epoch);
+  assign pilot_current = (pilot_tag[2].slots != 2'b00) && (tag[2].epoch == epoch);
 
   for (genvar branch = 0; branch < BRANCHES; branch++) begin : gen_branch
     logic branch_clk;
@@ -530,14 +537,15 @@ module trial_correlator
 
     trial_branch u_branch (
       .clk           (branch_clk),
-      .window        (window),
+      .window        (window[6:0]),
+      .slope         (slope),
       .fraction      (fraction),
       .second        (second),
       .offset        (offset[branch]),
-      .symbol_valid  (tag_valid[4]),
-      .pilot_clear   (pilot_tag[4].first),
-      .pilot_enable  (pilot_current ? pilot_tag[4].slots : 2'b00),
-      .pilot_phase   (pilot_tag[4].phase),
+      .symbol_valid  (tag_valid[2]),
+      .pilot_clear   (pilot_tag[2].first),
+      .pilot_enable  (pilot_current ? pilot_tag[2].slots : 2'b00),
+      .pilot_phase   (pilot_tag[2].phase),
       .symbol        (branch_symbol[branch]),
       .sof_magnitude (branch_magnitude[branch]),
       .pilot_sum     (branch_pilot[branch])
@@ -545,12 +553,12 @@ module trial_correlator
   end
 
   // header symbols of the centre branch, which sits on the found header
-  assign decode_valid = tag_valid[4] && tag[4].track && (tag[4].epoch == epoch)
-                        && (tag[4].symbol < SYMBOL_BITS'(90));
-  assign decode_index = tag[4].symbol[6:0];
+  assign decode_valid = tag_valid[2] && tag[2].track && (tag[2].epoch == epoch)
+                        && (tag[2].symbol < SYMBOL_BITS'(90));
+  assign decode_index = tag[2].symbol[6:0];
   assign decode_symbol = branch_symbol[CENTRE];
 
-  // stages 9 and 10: largest M of each symbol and the first and last branch that
+  // stages 7 and 8: largest M of each symbol and the first and last branch that
   // reach it, because hard decisions give a plateau of equal M around the best phase
   typedef struct packed {
     logic [5:0]             magnitude;
@@ -607,10 +615,10 @@ module trial_correlator
     logic [5:0]             magnitude;
     logic [BRANCH_BITS-1:0] first_branch;
     logic                   first_slot;
+    logic [2:0]             first_symbol;
     logic [POS_BITS-1:12]   first_position;
     logic [BRANCH_BITS-1:0] last_branch;
-    logic                   last_slot;
-    logic [POS_BITS-1:12]   last_position;
+    logic [2:0]             last_symbol;
   } candidate_t;
 
   candidate_t candidate;
@@ -649,12 +657,12 @@ module trial_correlator
           candidate_next.magnitude = best_peak[slot].magnitude;
           candidate_next.first_branch = best_peak[slot].first;
           candidate_next.first_slot = slot[0];
+          candidate_next.first_symbol = at[2:0];
           candidate_next.first_position = tag[DEPTH].position;
         end
         if (start || (candidate_next.open && !decided && best_peak[slot].magnitude >= candidate_next.magnitude)) begin
           candidate_next.last_branch = best_peak[slot].last;
-          candidate_next.last_slot = slot[0];
-          candidate_next.last_position = tag[DEPTH].position;
+          candidate_next.last_symbol = at[2:0];
         end
         if (start) begin
           candidate_next.open = 1'b1;
@@ -698,44 +706,55 @@ module trial_correlator
     end
   end
 
-  // header position: the middle of the plateau, which lies on the SOF's last symbol
-  logic [POS_BITS-1:0] peak_first;
-  logic [POS_BITS-1:0] peak_last;
-  logic [POS_BITS:0]   peak_sum;
-  logic [POS_BITS-1:0] peak_position;
-  logic [POS_BITS-1:0] centre_span;
-  logic                found_ready;
+  // Header position: the middle of the plateau, less 25 symbols. The plateau
+  // spans at most two symbols, so it is formed relative to its first symbol and
+  // only the last step is as wide as a position.
+  localparam int SPAN_BITS = PERIOD_BITS + 3;
+  localparam int DELTA_BITS = PERIOD_BITS + 6;
 
-  always_ff @(posedge clk) begin
-    centre_span <= POS_BITS'(header_span) + POS_BITS'({offset[CENTRE], 12'd0});
-  end
+  logic [2:0]                   plateau_symbols;
+  logic [PERIOD_BITS:0]         plateau_steps;
+  logic [SPAN_BITS-1:0]         span;
+  logic signed [DELTA_BITS-1:0] delta;
+  logic [POS_BITS-1:12]         base_position;
+  logic                         base_slot;
+  logic                         span_valid;
+  logic                         delta_valid;
+  logic                         found_ready;
+
+  assign plateau_symbols = candidate.last_symbol - candidate.first_symbol;
+  assign plateau_steps = plateau_symbols[1] ? {step_period, 1'b0}
+                       : plateau_symbols[0] ? (PERIOD_BITS+1)'(step_period) : '0;
 
   always_ff @(posedge clk) begin
     if (found_pending) begin
-      peak_first <= {candidate.first_position, 12'd0} + POS_BITS'({offset[candidate.first_branch], 12'd0})
-                    + (candidate.first_slot ? POS_BITS'(step_period) : '0);
-      peak_last <= {candidate.last_position, 12'd0} + POS_BITS'({offset[candidate.last_branch], 12'd0})
-                   + (candidate.last_slot ? POS_BITS'(step_period) : '0);
+      span <= SPAN_BITS'(plateau_steps) + SPAN_BITS'({offset[candidate.first_branch], 12'd0})
+              + SPAN_BITS'({offset[candidate.last_branch], 12'd0});
+      base_position <= candidate.first_position;
+      base_slot <= candidate.first_slot;
+    end
+    if (span_valid) begin
+      delta <= DELTA_BITS'(span >> 1) + (base_slot ? DELTA_BITS'(step_period) : '0) - DELTA_BITS'(header_span);
+    end
+    if (delta_valid) begin
+      header_pos <= {base_position, 12'd0} + POS_BITS'(delta);
+    end
+    if (found_ready) begin
+      rewind_position <= header_pos - POS_BITS'({offset[CENTRE], 12'd0});
     end
   end
-
-  assign peak_sum = (POS_BITS+1)'(peak_first) + (POS_BITS+1)'(peak_last);
-  assign peak_position = peak_sum[POS_BITS:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop || jump || search || fetch_lost) begin
+      span_valid <= 1'b0;
+      delta_valid <= 1'b0;
       found_ready <= 1'b0;
       rewind <= 1'b0;
     end else begin
-      found_ready <= found_pending;
+      span_valid <= found_pending;
+      delta_valid <= span_valid;
+      found_ready <= delta_valid;
       rewind <= found_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (found_ready) begin
-      header_pos <= peak_position - POS_BITS'(header_span);
-      rewind_position <= peak_position - centre_span;
     end
   end
 
@@ -751,15 +770,15 @@ module trial_correlator
   logic       confirm_pass;
   logic       confirm_fail;
 
-  assign pair_now = confirming && tag_valid[4] && tag[4].track && (tag[4].epoch == epoch)
-                    && (tag[4].symbol >= SYMBOL_BITS'(26)) && (tag[4].symbol < SYMBOL_BITS'(90));
-  assign pair_index = 5'((tag[4].symbol - SYMBOL_BITS'(26)) >> 1);
+  assign pair_now = confirming && tag_valid[2] && tag[2].track && (tag[2].epoch == epoch)
+                    && (tag[2].symbol >= SYMBOL_BITS'(26)) && (tag[2].symbol < SYMBOL_BITS'(90));
+  assign pair_index = 5'((tag[2].symbol - SYMBOL_BITS'(26)) >> 1);
 
   always_comb begin
     logic [1:0] quadrant0;
     logic [1:0] quadrant1;
-    quadrant0 = {branch_symbol[CENTRE][0][17], branch_symbol[CENTRE][0][8] ^ branch_symbol[CENTRE][0][17]};
-    quadrant1 = {branch_symbol[CENTRE][1][17], branch_symbol[CENTRE][1][8] ^ branch_symbol[CENTRE][1][17]};
+    quadrant0 = {branch_symbol[CENTRE][0][15], branch_symbol[CENTRE][0][7] ^ branch_symbol[CENTRE][0][15]};
+    quadrant1 = {branch_symbol[CENTRE][1][15], branch_symbol[CENTRE][1][7] ^ branch_symbol[CENTRE][1][15]};
     pair_turn = quadrant1 - quadrant0 - {PAIR_FLIPS[pair_index], 1'b1};
   end
 
@@ -777,7 +796,7 @@ module trial_correlator
       if (pair_now) begin
         pair_half <= pair_half + 6'(pair_turn[1]);
         pair_quarter <= pair_quarter + 6'(pair_turn[1] ^ pair_turn[0]);
-        if (tag[4].symbol == SYMBOL_BITS'(88)) begin
+        if (tag[2].symbol == SYMBOL_BITS'(88)) begin
           confirming <= 1'b0;
           pair_done <= 1'b1;
         end
@@ -786,7 +805,7 @@ module trial_correlator
   end
 
   always_ff @(posedge clk) begin
-    if (found_ready) begin
+    if (found_pending) begin
       confirm_sof <= candidate.magnitude;
     end
   end
@@ -846,19 +865,19 @@ module trial_correlator
   logic                   scan_done;
   logic                   scan_start;
 
-  assign scan_start = pilot_tag[4].last && (tag[4].epoch == epoch) && tag_valid[4];
+  assign scan_start = pilot_tag[2].last && (tag[2].epoch == epoch) && tag_valid[2];
 
   always_comb begin
-    logic signed [15:0] part_i;
-    logic signed [15:0] part_q;
-    logic [14:0]        size_i;
-    logic [14:0]        size_q;
+    logic signed [14:0] part_i;
+    logic signed [14:0] part_q;
+    logic [13:0]        size_i;
+    logic [13:0]        size_q;
     logic [15:0]        larger;
-    logic [14:0]        smaller;
+    logic [13:0]        smaller;
     part_i = branch_pilot[scan_branch[BRANCH_BITS-1:0]][0];
     part_q = branch_pilot[scan_branch[BRANCH_BITS-1:0]][1];
-    size_i = 15'(part_i < 0 ? -part_i : part_i);
-    size_q = 15'(part_q < 0 ? -part_q : part_q);
+    size_i = 14'(part_i < 0 ? -part_i : part_i);
+    size_q = 14'(part_q < 0 ? -part_q : part_q);
     larger = 16'((size_i > size_q) ? size_i : size_q);
     smaller = (size_i > size_q) ? size_q : size_i;
     scan_magnitude = larger + 16'(smaller >> 1);

@@ -2,7 +2,7 @@
 package vychegda_pkg;
 
   // sizing
-  parameter int TRIAL_PHASES = 8;
+  parameter int TRIAL_PHASES = 4;
   parameter int LANES = 4;
   parameter int SCAN_CHAINS = 13;
 

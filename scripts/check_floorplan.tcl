@@ -278,13 +278,14 @@ foreach inst [$block getInsts] {
 }
 result [expr {$plain == 0}] "scan flops" "$plain flip-flops without scan"
 
-# follow a net through buffers and inverters to the pins that it reaches
+# follow a net through buffers and inverters to the pins that it reaches, each with its kind
 proc reached {net} {
   set pins {}
   set nets [list $net]
-  foreach net $nets {
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
     foreach bterm [$net getBTerms] {
-      lappend pins $bterm
+      lappend pins port $bterm
     }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
@@ -298,7 +299,7 @@ proc reached {net} {
           }
         }
       } else {
-        lappend pins $iterm
+        lappend pins pin $iterm
       }
     }
   }
@@ -338,8 +339,8 @@ proc clock_port {iterm} {
 
 # scan enable reaches every SE pin
 set enabled 0
-foreach pin [reached [[$block findBTerm scan_en] getNet]] {
-  if {[$pin isa dbITerm] && [[$pin getMTerm] getName] eq "SE" && [string match SDF* [[[$pin getInst] getMaster] getName]]} {
+foreach {kind pin} [reached [[$block findBTerm scan_en] getNet]] {
+  if {$kind eq "pin" && [[$pin getMTerm] getName] eq "SE" && [string match SDF* [[[$pin getInst] getMaster] getName]]} {
     incr enabled
   }
 }
@@ -362,12 +363,20 @@ dict for {port chains} $scan_domains {
     set problem ""
     while {$net ne "NULL" && [llength $order] <= $scan_total} {
       set next ""
-      foreach pin [reached $net] {
-        if {[$pin isa dbBTerm] && [$pin getName] eq "scan_out\[$chain\]"} {
+      set latch ""
+      foreach {kind pin} [reached $net] {
+        if {$kind eq "port" && [$pin getName] eq "scan_out\[$chain\]"} {
           set ended 1
-        } elseif {[$pin isa dbITerm] && [[$pin getMTerm] getName] eq "SI"} {
+        } elseif {$kind eq "pin" && [[$pin getMTerm] getName] eq "SI"} {
           set next [$pin getInst]
+        } elseif {$kind eq "pin" && [[$pin getMTerm] getName] eq "D" && [string match DLL* [[[$pin getInst] getMaster] getName]]} {
+          set latch [$pin getInst]
         }
+      }
+      if {$latch ne "" && $next eq ""} {
+        lappend order $latch
+        set net [[$latch findITerm Q] getNet]
+        continue
       }
       if {$ended || $next eq ""} {
         break
@@ -375,29 +384,35 @@ dict for {port chains} $scan_domains {
       lappend order $next
       set net [[$next findITerm QN] getNet]
     }
-    set rising_seen 0
+
+    # edges: rising at both ends, falling stages only right behind a lockup latch
+    set edges {}
+    set flops 0
     foreach inst $order {
-      dict incr visited [$inst getName]
       lassign [clock_port [$inst findITerm CLK]] source inverted
-      set negative [expr {[string match SDFL* [[$inst getMaster] getName]] != $inverted}]
       if {$source ne $port} {
         set problem "[$inst getName] on $source"
       }
-      if {$negative && $rising_seen} {
-        set problem "falling-edge [$inst getName] after a rising-edge stage"
+      if {[string match DLL* [[$inst getMaster] getName]]} {
+        lappend edges latch
+        continue
       }
-      if {!$negative} {
-        set rising_seen 1
-      }
+      incr flops
+      dict incr visited [$inst getName]
+      lappend edges [expr {[string match SDFL* [[$inst getMaster] getName]] != $inverted ? "fall" : "rise"}]
+    }
+    set pattern [regsub -all {(rise ?)+} [regsub -all {(fall ?)+} $edges "F "] "R "]
+    if {[string trim $pattern] ni {"R" "R latch F R"}} {
+      set problem "edge order [string trim $pattern]"
     }
     if {!$ended} {
       set problem "does not reach scan_out\[$chain\]"
     } elseif {[llength $order] > 0 && [regexp $scan_first_stage [[lindex $order end] getName]]} {
       set problem "ends on the synchronizer stage [[lindex $order end] getName]"
     }
-    dict set lengths $chain [llength $order]
-    result [expr {$problem eq "" && [llength $order] > 0}] "scan chain $chain" \
-      "[llength $order] flops on $port[expr {$problem eq "" ? "" : ", $problem"}]"
+    dict set lengths $chain $flops
+    result [expr {$problem eq "" && $flops > 0}] "scan chain $chain" \
+      "$flops flops on $port[expr {$problem eq "" ? "" : ", $problem"}]"
   }
 }
 set twice 0

@@ -36,18 +36,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The layout flow swaps the flip-flops for scan flip-flops and stitches the chains, so the synthesized netlist and the RTL have neither."
 
+# Synthesis names a register after one of the nets that it drives, which may be
+# the net beyond a module port, so each source below is matched by a pattern
+# that fits either name and each entry is pinned to its synchronizer by "to".
+
 # lane FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_lane*.u_fifo.wr_gray*"]
+from = ["gen_lane*.u_fifo.*wr_*"]
 to = ["gen_lane*.u_fifo.u_wr_gray_sync.stage1*"]
-reason = "The write pointer is a Gray count, so at most one bit changes between two core clock edges."
+reason = "The write pointer is a Gray count, so at most one bit changes between two core clock edges. Its top bit may carry the binary count's name, which is equal."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_lane*.u_fifo.rd_gray*", "gen_lane*.u_fifo.rd_bin[5]"]
+from = ["gen_lane*.u_fifo.*rd_*"]
 to = ["gen_lane*.u_fifo.u_rd_gray_sync.stage1*"]
-reason = "The read pointer is a Gray count, so at most one bit changes between two lane clock edges. Synthesis merges its top bit with that of the binary count, which is equal."
+reason = "The read pointer is a Gray count, so at most one bit changes between two lane clock edges. Its top bit may carry the binary count's name, which is equal."
 
 # The FIFO words cross inside the fakeregfile_32x46 macros, written at the lane
 # clock and read at core_clk only at addresses that the synchronized write
@@ -56,7 +60,7 @@ reason = "The read pointer is a Gray count, so at most one bit changes between t
 # lane status levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["gen_lane*.u_fifo.overflow_toggle*"]
+from = ["gen_lane*.u_fifo.*overflow*"]
 to = ["gen_lane*.u_fifo.u_overflow_sync.stage1*"]
 reason = "The overflow toggle changes once per dropped word, and the core detects each change as an edge."
 
@@ -69,24 +73,24 @@ reason = "The lane ready level is the released lane reset, a level that holds fo
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.port_req*"]
+from = ["*port_req*"]
 to = ["u_reg_bank.u_req_sync.stage1*"]
 reason = "The request is a level of a four-phase handshake and stays high until the acknowledge returns."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bank.port_ack*"]
+from = ["*port_ack*"]
 to = ["u_reg_port.u_ack_sync.stage1*"]
 reason = "The acknowledge is a level of a four-phase handshake and stays high until the request falls."
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.port_we*", "u_reg_port.port_addr*", "u_reg_port.port_wdata*"]
+from = ["*port_we*", "*port_addr*", "*port_wdata*"]
 reason = "The access is loaded a cfg_clk cycle before the request rises and held until the acknowledge returns, and the core takes it only after the synchronized request."
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bank.port_rdata*"]
+from = ["*port_rdata*"]
 reason = "The read data is loaded before the acknowledge rises and held until the request falls, and reg_port takes it only after the synchronized acknowledge."
 
 # resets

@@ -6,7 +6,7 @@ module vychegda_str_tb;
 
   // signal scale and limits
   localparam real PI = 3.14159265358979323846;
-  localparam real UNIT = 48.0;
+  localparam real UNIT = 64.0;
   localparam real OUT_UNIT = 4.0 * UNIT;
   localparam real PULSE_SPAN = 8.0;
   localparam int LEAD_BEFORE = 10;
@@ -20,10 +20,12 @@ module vychegda_str_tb;
   localparam real NEIGHBOR_DRIFT_ERROR = 1.02;
   localparam real STEADY_WINDOW_US = 10.0;
 
-  // Forward latency from the accumulator register to the east pins, counted from
-  // the edge that loads the accumulator to the edge at which the neighbor
-  // captures the first symbol interpolated at the new position.
-  localparam int ACCUMULATOR_TO_CAPTURE = 0;
+  // Edges from an accumulator update to the neighbor's capture of the first
+  // symbol that it moves. The update at the end of cycle c acts on the symbols
+  // decided in cycle c + 1, which reach the interpolator output register after
+  // the accumulator output register and five interpolator stages, the east
+  // output register one edge later and the neighbor one edge after that.
+  localparam int ACCUMULATOR_TO_CAPTURE = 8;
 
   // register addresses
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -50,11 +52,13 @@ module vychegda_str_tb;
   localparam logic [31:0] RESET_ID = 32'h56535452;
   localparam logic [31:0] RESET_CONTROL = 32'h0000000E;
   localparam logic [31:0] RESET_PERIOD_NOMINAL = 32'h020CCCCD;
-  localparam logic [31:0] RESET_LOOP_GAIN = 32'h00020C05;
-  localparam logic [31:0] RESET_SOF_THRESHOLD = 32'h00001000;
-  localparam logic [31:0] RESET_PILOT_THRESHOLD = 32'h00000600;
-  localparam logic [31:0] RESET_HEADER_RADIUS = 32'h00000180;
-  localparam logic [31:0] RESET_LAG_MIN = 32'h00000180;
+  localparam logic [31:0] RESET_LOOP_GAIN = 32'h00040C04;
+  localparam logic [31:0] RESET_SOF_THRESHOLD = 32'h00005024;
+  localparam logic [31:0] RESET_PILOT_THRESHOLD = 32'h00000780;
+  localparam logic [31:0] RESET_SCRAMBLE_XS = 32'h00001008;
+  localparam logic [31:0] RESET_SCRAMBLE_YS = 32'h0002FAA8;
+  localparam logic [31:0] RESET_HEADER_RADIUS = 32'h00000100;
+  localparam logic [31:0] RESET_LAG_MIN = 32'h00000260;
 
   // STATUS fields
   localparam logic [31:0] STATUS_STATE = 32'h00000003;
@@ -809,8 +813,11 @@ module vychegda_str_tb;
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    reg_access(1'b1, address, data, unused);
+    logic [31:0] value;
+    reg_access(1'b1, address, data, value);
+    if (value !== 32'd0) begin
+      fail($sformatf("reg_rdata 0x%08h after a write to 0x%02h", value, address));
+    end
   endtask
 
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
@@ -845,14 +852,16 @@ module vychegda_str_tb;
 
   // configuration of the runs
   real run_sps = 2.05;
-  int run_kp_shift = 5;
+  int run_kp_shift = 4;
 
   task automatic program_config();
     logic [31:0] period = longint'(run_sps * 16777216.0 + 0.5);
     reg_write(ADDR_PERIOD_NOMINAL, period);
-    reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd2, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
-    reg_write(ADDR_SOF_THRESHOLD, int'(0.5 * 6.25 * UNIT * UNIT / 2.0));
-    reg_write(ADDR_PILOT_THRESHOLD, int'(0.5 * 72.0 * UNIT / $sqrt(2.0)));
+    reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd4, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
+
+    // SOF candidate at 36 of 50 and header at 80 of 114, pilot at 70% of 72 A
+    reg_write(ADDR_SOF_THRESHOLD, 32'h00005024);
+    reg_write(ADDR_PILOT_THRESHOLD, int'(0.7 * 72.0 * UNIT / $sqrt(2.0)));
     reg_write(ADDR_SCRAMBLE_X, scramble_state(1'b0, SCRAMBLE_CODE));
     reg_write(ADDR_SCRAMBLE_XS, scramble_state(1'b0, SCRAMBLE_CODE + 131072));
     reg_write(ADDR_SCRAMBLE_YS, scramble_state(1'b1, 131072));
@@ -879,6 +888,7 @@ module vychegda_str_tb;
   int position = 0;
   bit can_continue = 1'b0;
   int reached [$];
+  int trace_symbols = 0;
   int checked_values = 0;
   int output_symbols = 0;
   int symbols_since_reset = 0;
@@ -948,6 +958,12 @@ module vychegda_str_tb;
     int index;
     symbol_t symbol;
     bit continues = 1'b0;
+
+    // print the first symbols
+    if (output_symbols + error_count < trace_symbols) begin
+      note($sformatf("symbol on lane %0d: (%0d, %0d) slot %0d pilot %0d code 0x%02h", lane, value_i,
+                     value_q, slot, pilot, code));
+    end
 
     // continue the current dwell, or start a new one
     if (current >= 0 && can_continue && position < dwells[current].out_count) begin
@@ -1285,21 +1301,23 @@ module vychegda_str_tb;
 
   task automatic build_phase();
     int twin_groups;
+    int quiet_groups = 120;
     longint unsigned twin_seed;
+    void'($value$plusargs("quiet=%d", quiet_groups));
     plan_frame(CODE_8PSK_SHORT, 1'b0);
     plan_frame(CODE_16APSK, 1'b0);
     plan_frame(CODE_8PSK_SHORT, 1'b0);
     add_dwell(0, 2.05, 0.25, 0.44, 0.0, 0.2, 1.0e-4, 24, 1'b1);
 
     // twin dwells with the same timing against every clock
-    add_quiet(540 - dwells[0].stop % 30);
+    add_quiet(quiet_groups - dwells[0].stop % 30);
     twin_seed = random_state;
     plan_frame(CODE_QPSK, 1'b0);
     plan_frame(CODE_QPSK_SHORT, 1'b0);
     twin_groups = 450;
     add_dwell(twin_groups, 2.05, 0.25, 0.71, 0.0, 0.35, 1.0e-4, 20, 1'b1);
     twin_reference = dwells.size() - 1;
-    add_quiet(540);
+    add_quiet(quiet_groups);
     random_state = twin_seed;
     plan_frame(CODE_QPSK, 1'b0);
     plan_frame(CODE_QPSK_SHORT, 1'b0);
@@ -1519,18 +1537,18 @@ module vychegda_str_tb;
   task automatic expect_reset_values(string what);
     logic [31:0] value;
     reg_expect(ADDR_ID, RESET_ID, 32'hFFFFFFFF, {what, ": ID"});
-    reg_expect(ADDR_CONTROL, RESET_CONTROL, 32'h0000000F, {what, ": CONTROL"});
-    reg_expect(ADDR_PERIOD_NOMINAL, RESET_PERIOD_NOMINAL, 32'h03FFFFFF, {what, ": PERIOD_NOMINAL"});
-    reg_expect(ADDR_LOOP_GAIN, RESET_LOOP_GAIN, 32'h000F1F1F, {what, ": LOOP_GAIN"});
-    reg_expect(ADDR_SOF_THRESHOLD, RESET_SOF_THRESHOLD, 32'h0000FFFF, {what, ": SOF_THRESHOLD"});
-    reg_expect(ADDR_PILOT_THRESHOLD, RESET_PILOT_THRESHOLD, 32'h0000FFFF, {what, ": PILOT_THRESHOLD"});
-    reg_expect(ADDR_SCRAMBLE_X, scramble_state(1'b0, 0), 32'h0003FFFF, {what, ": SCRAMBLE_X"});
-    reg_expect(ADDR_SCRAMBLE_XS, scramble_state(1'b0, 131072), 32'h0003FFFF, {what, ": SCRAMBLE_XS"});
-    reg_expect(ADDR_SCRAMBLE_YS, scramble_state(1'b1, 131072), 32'h0003FFFF, {what, ": SCRAMBLE_YS"});
-    reg_expect(ADDR_HEADER_RADIUS, RESET_HEADER_RADIUS, 32'h000003FF, {what, ": HEADER_RADIUS"});
-    reg_expect(ADDR_LAG_MIN, RESET_LAG_MIN, 32'h00000FFF, {what, ": LAG_MIN"});
-    reg_expect(ADDR_STATUS, 32'd0, 32'h000007F7, {what, ": STATUS"});
-    reg_expect(ADDR_PLS_CODE, 32'd0, 32'h000001FF, {what, ": PLS_CODE"});
+    reg_expect(ADDR_CONTROL, RESET_CONTROL, 32'hFFFFFFFF, {what, ": CONTROL"});
+    reg_expect(ADDR_PERIOD_NOMINAL, RESET_PERIOD_NOMINAL, 32'hFFFFFFFF, {what, ": PERIOD_NOMINAL"});
+    reg_expect(ADDR_LOOP_GAIN, RESET_LOOP_GAIN, 32'hFFFFFFFF, {what, ": LOOP_GAIN"});
+    reg_expect(ADDR_SOF_THRESHOLD, RESET_SOF_THRESHOLD, 32'hFFFFFFFF, {what, ": SOF_THRESHOLD"});
+    reg_expect(ADDR_PILOT_THRESHOLD, RESET_PILOT_THRESHOLD, 32'hFFFFFFFF, {what, ": PILOT_THRESHOLD"});
+    reg_expect(ADDR_SCRAMBLE_X, scramble_state(1'b0, 0), 32'hFFFFFFFF, {what, ": SCRAMBLE_X"});
+    reg_expect(ADDR_SCRAMBLE_XS, RESET_SCRAMBLE_XS, 32'hFFFFFFFF, {what, ": SCRAMBLE_XS"});
+    reg_expect(ADDR_SCRAMBLE_YS, RESET_SCRAMBLE_YS, 32'hFFFFFFFF, {what, ": SCRAMBLE_YS"});
+    reg_expect(ADDR_HEADER_RADIUS, RESET_HEADER_RADIUS, 32'hFFFFFFFF, {what, ": HEADER_RADIUS"});
+    reg_expect(ADDR_LAG_MIN, RESET_LAG_MIN, 32'hFFFFFFFF, {what, ": LAG_MIN"});
+    reg_expect(ADDR_STATUS, 32'd0, 32'hFFFFFFFB, {what, ": STATUS"});
+    reg_expect(ADDR_PLS_CODE, 32'd0, 32'hFFFFFFFF, {what, ": PLS_CODE"});
     reg_expect(ADDR_FRAME_COUNT, 32'd0, 32'hFFFFFFFF, {what, ": FRAME_COUNT"});
     reg_expect(ADDR_SYMBOL_COUNT, 32'd0, 32'hFFFFFFFF, {what, ": SYMBOL_COUNT"});
 
@@ -1563,12 +1581,12 @@ module vychegda_str_tb;
     address = '{ADDR_CONTROL, ADDR_PERIOD_NOMINAL, ADDR_LOOP_GAIN, ADDR_SOF_THRESHOLD,
                 ADDR_PILOT_THRESHOLD, ADDR_SCRAMBLE_X, ADDR_SCRAMBLE_XS, ADDR_SCRAMBLE_YS,
                 ADDR_HEADER_RADIUS, ADDR_LAG_MIN, ADDR_TABLE_DATA0, ADDR_TABLE_DATA0 + 3};
-    mask = '{32'h0000000E, 32'h03FFFFFF, 32'h000F1F1F, 32'h0000FFFF, 32'h0000FFFF, 32'h0003FFFF,
+    mask = '{32'h0000000F, 32'h03FFFFFF, 32'h000F1F1F, 32'h0000FFFF, 32'h0000FFFF, 32'h0003FFFF,
              32'h0003FFFF, 32'h0003FFFF, 32'h000003FF, 32'h00000FFF, 32'hFFFFFFFF, 32'hFFFFFFFF};
     for (int p = 0; p < 2; p++) begin
       for (int r = 0; r < 12; r++) begin
-        reg_write(address[r], pattern[p] & mask[r]);
-        reg_expect(address[r], pattern[p], mask[r], $sformatf("read back of 0x%02h", address[r]));
+        reg_write(address[r], pattern[p]);
+        reg_expect(address[r], pattern[p] & mask[r], 32'hFFFFFFFF, $sformatf("read back of 0x%02h", address[r]));
       end
     end
     reg_write(ADDR_LAG_MIN, RESET_LAG_MIN);
@@ -1592,8 +1610,8 @@ module vychegda_str_tb;
       reg_write(unmapped[u], 32'hFFFFFFFF);
       reg_expect(unmapped[u], 32'd0, 32'hFFFFFFFF, $sformatf("unmapped 0x%02h", unmapped[u]));
     end
-    reg_expect(ADDR_CONTROL, 32'hA5A5A5A5, 32'h0000000E, "CONTROL after unmapped writes");
-    reg_expect(ADDR_PERIOD_NOMINAL, 32'hA5A5A5A5, 32'h03FFFFFF, "PERIOD_NOMINAL after unmapped writes");
+    reg_expect(ADDR_CONTROL, 32'h00000005, 32'hFFFFFFFF, "CONTROL after unmapped writes");
+    reg_expect(ADDR_PERIOD_NOMINAL, 32'h01A5A5A5, 32'hFFFFFFFF, "PERIOD_NOMINAL after unmapped writes");
 
     // table entries in both tables
     saved_state = random_state;
@@ -1785,6 +1803,8 @@ module vychegda_str_tb;
     int codes [4];
     real sps [2];
     int distance_min = 64;
+    int phases_1234 [20];
+    int phases_0 [8];
     codes = '{CODE_QPSK, CODE_8PSK_SHORT, CODE_16APSK, CODE_32APSK};
     sps = '{2.05, 2.6};
 
@@ -1860,6 +1880,22 @@ module vychegda_str_tb;
         fail($sformatf("%0d samples saturated", saturated));
       end
     end
+    // scrambling phases of code numbers 1234 and 0, as the reference model gives them
+    phases_1234 = '{1, 3, 1, 2, 2, 2, 0, 3, 1, 1, 0, 1, 2, 0, 2, 1, 1, 0, 0, 0};
+    phases_0 = '{0, 1, 1, 1, 1, 3, 1, 3};
+    foreach (phases_1234[i]) begin
+      if (scramble_phase(1234, i) != phases_1234[i]) begin
+        fail($sformatf("scrambling phase %0d of code number 1234", i));
+      end
+    end
+    foreach (phases_0[i]) begin
+      if (scramble_phase(0, i) != phases_0[i]) begin
+        fail($sformatf("scrambling phase %0d of code number 0", i));
+      end
+    end
+    if (scramble_state(1'b0, 131072) != RESET_SCRAMBLE_XS || scramble_state(1'b1, 131072) != RESET_SCRAMBLE_YS) begin
+      fail("scrambling states of code number 0 differ from the reset values");
+    end
     $display("self-test: SCRAMBLE_X 0x%05h XS 0x%05h YS 0x%05h for code %0d",
              scramble_state(1'b0, SCRAMBLE_CODE), scramble_state(1'b0, SCRAMBLE_CODE + 131072),
              scramble_state(1'b1, 131072), SCRAMBLE_CODE);
@@ -1881,6 +1917,7 @@ module vychegda_str_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("trace=%d", trace_symbols));
     core_fs = longint'(period_ns * 1.0e6 + 0.5);
     fe_fs = 3 * core_fs;
     lane_phase_fs = '{210000, 930000, 1640000, 2370000};
@@ -1927,11 +1964,12 @@ module vychegda_str_tb;
       drive_lane(2);
       drive_lane(3);
     join_none
-    deadline = longint'((total_groups * 3.0 * period_ns + 12000.0) * 1000.0);
+    deadline = longint'((total_groups * 3.0 * period_ns + 30000.0) * 1000.0);
     fork
       begin
         wait_ps(deadline);
-        fail($sformatf("watchdog: run still going at %0d ns", deadline / 1000));
+        fail($sformatf("watchdog: run still going at %0d ns, dwell %0d at symbol %0d, last output at cycle %0d",
+                       deadline / 1000, current, position, last_output_cycle));
         finish_run();
       end
     join_none
@@ -1951,9 +1989,6 @@ module vychegda_str_tb;
     if (test_name == "regs") begin
       run_regs_before();
     end
-    if (test_name == "phase") begin
-      run_kp_shift = 5;
-    end
     program_config();
     program_tables();
     note($sformatf("registers programmed, %0d accesses", access_count));
@@ -1964,9 +1999,9 @@ module vychegda_str_tb;
       "codes": run_codes();
       "corrupt": run_corrupt();
       "phase": begin
-        wait_group(dwells[twin_reference].start - 300);
-        run_kp_shift = 3;
-        reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd2, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
+        wait_group(dwells[twin_reference].start - 90);
+        run_kp_shift = 2;
+        reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd4, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
         check_schedule(twin_reference, "loop gain change");
         run_phase();
       end

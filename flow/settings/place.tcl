@@ -16,7 +16,8 @@ set scan_domains {
   core_clk {5 6 7 8 9 10 11 12}
 }
 set scan_band 10.0
-set scan_first_stage {\.stage1(\\?\[[0-9]+\\?\])?$}
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_first_stage {\.stage1(\\?\[[0-9]+\\?\])?(\$_\w+_)?$}
 
 # repair
 set port_buffer BUFx4_ASAP7_75t_L

@@ -50,14 +50,19 @@ def interpolate(samples_i, samples_q, mu):
 
 
 def branch_interpolate(samples_i, samples_q, mu):
-    """Reduced-precision branch symbol of the trial correlator, on the input scale.
+    """Branch symbol of the trial correlator, four times the six-bit sample.
 
-    The model saturates the result to s8.
+    Takes samples n-1 to n+2 like the symbol lanes and interpolates linearly
+    between n and n+1. The result always fits s8.
     """
-    coarse_mu = mu >> 4
-    z_i = farrow(*[x >> 2 for x in samples_i], coarse_mu, mu_bits=6)
-    z_q = farrow(*[x >> 2 for x in samples_q], coarse_mu, mu_bits=6)
-    return saturate(z_i, 8), saturate(z_q, 8)
+    fraction = mu >> 4
+
+    def linear(samples):
+        first = samples[1] >> 2
+        second = samples[2] >> 2
+        return 4 * first + (((second - first) * fraction) >> 4)
+
+    return linear(samples_i), linear(samples_q)
 
 
 # APSK slicer
@@ -212,12 +217,20 @@ def _conjugate(a):
     return a[0], -a[1]
 
 
-def sof_differential_reference():
-    sof = frame.header_symbols_unit(0)[:frame.SOF_LENGTH]
-    return [_multiply(sof[k], _conjugate(sof[k - 1])) for k in range(1, frame.SOF_LENGTH)]
+def quadrant(value):
+    """0 to 3, one step for each quarter turn, from the signs of both parts."""
+    negative_i = value[0] < 0
+    negative_q = value[1] < 0
+    return 2 * negative_q + (negative_i ^ negative_q)
 
 
-SOF_REFERENCE = sof_differential_reference()
+def header_quadrants():
+    """Quadrant g_m of each header symbol of code 0."""
+    return [quadrant(symbol) for symbol in frame.header_symbols_unit(0)]
+
+
+SOF_STEPS = [(header_quadrants()[k] - header_quadrants()[k - 1]) % 4
+             for k in range(1, frame.SOF_LENGTH)]
 
 
 def approximate_magnitude(value):
@@ -226,16 +239,21 @@ def approximate_magnitude(value):
     return high + (low >> 1)
 
 
+def quarter_sum(turns):
+    """Sum of j^t over the given quarter turns, as (real, imaginary)."""
+    unit = [(1, 0), (0, 1), (-1, 0), (0, -1)]
+    return (sum(unit[t % 4][0] for t in turns), sum(unit[t % 4][1] for t in turns))
+
+
 def sof_magnitude(symbols):
-    """M over the last 26 branch symbols (oldest first), u16."""
-    total_i = 0
-    total_q = 0
-    for k in range(1, frame.SOF_LENGTH):
-        product = _multiply(symbols[k], _conjugate(symbols[k - 1]))
-        term = _multiply(product, _conjugate(SOF_REFERENCE[k - 1]))
-        total_i += term[0]
-        total_q += term[1]
-    return min(approximate_magnitude((total_i, total_q)) >> 4, 0xFFFF)
+    """Hard-decision SOF magnitude M over the last 26 branch symbols (oldest first), 0 to 50."""
+    quadrants = [quadrant(symbol) for symbol in symbols]
+    turns = [(quadrants[k] - quadrants[k - 1] - SOF_STEPS[k - 1]) % 4
+             for k in range(1, frame.SOF_LENGTH)]
+    real, imaginary = quarter_sum(turns)
+    high = max(abs(real), abs(imaginary))
+    low = min(abs(real), abs(imaginary))
+    return 2 * high + low
 
 
 def rotate_quarters(value, quarters):

@@ -251,14 +251,25 @@ def accumulator():
 
 @test
 def correlator_magnitudes():
+    generator = np.random.default_rng(17)
     for amplitude in (20, 45, 64):
         header = [(amplitude * i, amplitude * q) for i, q in frame.header_symbols_unit(0)]
-        magnitude = units.sof_magnitude(header[:26])
-        print(f"    SOF magnitude at A = {amplitude}: {magnitude} (6.25 A^2 = {6.25 * amplitude**2:.0f})")
-        check(abs(magnitude - 6.25 * amplitude**2) <= 2, "SOF magnitude")
+        for turns in range(4):
+            turned = [units.rotate_quarters(symbol, turns) for symbol in header[:26]]
+            check(units.sof_magnitude(turned) == 50, "SOF magnitude of a clean SOF")
         phases = frame.scrambling_phases(36, frame.scramble_states(77))
         pilots = [units.rotate_quarters((amplitude, amplitude), int(r)) for r in phases]
         check(units.pilot_magnitude(pilots, phases) == 72 * amplitude, "pilot magnitude")
+    largest = 0
+    for _ in range(2000):
+        symbols = [tuple(int(v) for v in generator.choice((-40, 40), 2)) for _ in range(26)]
+        largest = max(largest, units.sof_magnitude(symbols))
+    print(f"    SOF magnitude of random QPSK: at most {largest} of 50 in 2000 windows")
+    check(largest < 36, "random symbols reach the reset SOF_CANDIDATE")
+    extremes = [units.branch_interpolate([0, a, b, 0], [0, a, b, 0], mu)[0]
+                for a in (-128, -124, 124, 127) for b in (-128, -124, 124, 127)
+                for mu in range(0, 1024, 16)]
+    check(min(extremes) >= -128 and max(extremes) <= 127, "branch symbol fits s8")
 
 
 @test
@@ -269,9 +280,12 @@ def correlator_on_samples():
     first = int(round((30.2 - 2 * 2.3) * 2**24))
     profile = search.sof_profile(samples_i, samples_q, first, period, 200)
     branch, end = np.unravel_index(np.argmax(profile), profile.shape)
-    print(f"    SOF peak {profile.max()} at branch {branch}, window {end}")
+    away = np.delete(profile, [1, 2, 3], axis=1).max()
+    print(f"    SOF peak {profile.max()} at branch {branch}, window {end}; "
+          f"at most {away} elsewhere")
     check(end == 2 and branch in (0, 7), "SOF peak position")
-    check(profile.max() > 0.9 * 6.25 * (64 / math.sqrt(2)) ** 2, "SOF peak height")
+    check(profile.max() == 50, "SOF peak height")
+    check(away < 36, "SOF magnitude away from the header reaches SOF_CANDIDATE")
 
 
 @test

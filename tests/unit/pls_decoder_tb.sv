@@ -6,15 +6,15 @@ module pls_decoder_tb;
   localparam realtime CLOCK_HALF = 0.4445;
   localparam logic [25:0] SOF_BITS = 26'h18D2E82;
   localparam logic [63:0] PLS_SCRAMBLE = 64'h719D83C953422DFA;
-  // branch symbols are six times the six-bit sample, so 1.5 times the input amplitude
-  localparam real AMPLITUDE = 60.0;
+  // branch symbols are four times the six-bit sample, so on the input scale
+  localparam real AMPLITUDE = 40.0;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
   logic             start = 1'b0;
   logic             in_valid = 1'b0;
   logic [6:0]       in_index = '0;
-  logic [1:0][17:0] in_symbol = '0;
+  logic [1:0][15:0] in_symbol = '0;
   logic             done;
   logic [7:0]       code;
 
@@ -56,12 +56,12 @@ module pls_decoder_tb;
     return bits;
   endfunction
 
-  function automatic logic [8:0] quantize(input real value);
+  function automatic logic [7:0] quantize(input real value);
     int rounded;
     rounded = int'(value);
-    if (rounded > 233) rounded = 233;
-    if (rounded < -240) rounded = -240;
-    return 9'(rounded);
+    if (rounded > 124) rounded = 124;
+    if (rounded < -128) rounded = -128;
+    return 8'(rounded);
   endfunction
 
   // one header at a carrier phase, with some PLS symbols inverted

@@ -29,7 +29,7 @@ module trial_correlator_tb;
   logic                   decode_start;
   logic                   decode_valid;
   logic [6:0]             decode_index;
-  logic [1:0][17:0]       decode_symbol;
+  logic [1:0][15:0]       decode_symbol;
   logic                   decode_done;
   logic [7:0]             decode_code;
 
@@ -96,18 +96,20 @@ module trial_correlator_tb;
   int           decode_cycles = 0;
   int           cycle = 0;
 
-  // one group every three cycles, as the lanes deliver at 3.0 GS/s
+  // One group every three cycles, as the lanes deliver at 3.0 GS/s. Inputs
+  // change on the falling edge, because the live buffer's clock gate would
+  // otherwise race with the testbench in simulation.
   task automatic feed();
     for (int group = 0; group < groups; group++) begin
-      @(posedge clk);
+      @(negedge clk);
       live_valid <= 1'b1;
       live_index <= INDEX_BITS'(8 * group);
       live_data <= stream[group+1];
       jump <= (group == 0);
-      @(posedge clk);
+      @(negedge clk);
       live_valid <= 1'b0;
       jump <= 1'b0;
-      @(posedge clk);
+      @(negedge clk);
     end
   endtask
 
