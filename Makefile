@@ -10,6 +10,7 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
+OPENROAD_VERSION := openroad -version
 
 RTL := rtl/vychegda_pkg.sv $(filter-out rtl/vychegda_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/func.sdc
@@ -64,21 +65,21 @@ $(OUT)/1_synth.v: $(OUT)/1_synth.hash | $(LIB_COPIES)
 
 # floorplan, pins, taps and power grid
 $(OUT)/2_floorplan.hash: $(OUT)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl $(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl,$(OPENROAD) -version)
+	$(call stamp,$< flow/floorplan.tcl $(SETTINGS)/common.tcl $(SETTINGS)/floorplan.tcl,$(OPENROAD_VERSION))
 
 $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.hash
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 # global placement and scan chains
 $(OUT)/3_global_place.hash: $(OUT)/2_floorplan.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/global_place.tcl $(SETTINGS)/common.tcl $(SETTINGS)/place.tcl,$(OPENROAD) -version)
+	$(call stamp,$< $(SDC_FILE) flow/global_place.tcl $(SETTINGS)/common.tcl $(SETTINGS)/place.tcl,$(OPENROAD_VERSION))
 
 $(OUT)/3_global_place.odb: $(OUT)/3_global_place.hash
 	$(call run_stage,3_global_place,$(OPENROAD) flow/global_place.tcl)
 
 # repair and detailed placement
 $(OUT)/4_detail_place.hash: $(OUT)/3_global_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/detail_place.tcl $(SETTINGS)/common.tcl $(SETTINGS)/place.tcl,$(OPENROAD) -version)
+	$(call stamp,$< $(SDC_FILE) flow/detail_place.tcl $(SETTINGS)/common.tcl $(SETTINGS)/place.tcl,$(OPENROAD_VERSION))
 
 $(OUT)/4_detail_place.odb: $(OUT)/4_detail_place.hash
 	$(call run_stage,4_detail_place,$(OPENROAD) flow/detail_place.tcl)

@@ -231,8 +231,9 @@ reset values.
    * - 0x12
      - ``PERIOD_ESTIMATE``
      - RO
-     - 0
-     - [25:0] the loop's period estimate ``T``
+     - 0x020CCCCD
+     - [25:0] the loop's period estimate ``T``, equal to ``PERIOD_NOMINAL``
+       while the integrator is clear
    * - 0x13
      - ``FRAME_COUNT``
      - RO

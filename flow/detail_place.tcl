@@ -16,9 +16,19 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 estimate_parasitics -placement
 
-# buffer every switching port, then repair slew, capacitance and fanout
+# give every tie pin its own tie cell, buffer every switching port, then repair
+# slew, capacitance and fanout
+# Case analysis holds the test ports, so buffer_ports and repair_design would skip
+# their nets, which switch in test all the same. The SDC is read again after.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout $library/$cell/$port
+}
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+read_sdc $::env(SDC_FILE)
 
 # repair setup before legalizing
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -32,7 +42,7 @@ check_placement -verbose
 # report timing at the slow corner
 estimate_parasitics -placement
 file mkdir $out_dir/reports
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} \
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $out_dir/reports/place_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out_dir/reports/place_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/place_electrical.txt

@@ -18,12 +18,14 @@ set seq_lib [lindex [lsearch -all -inline $libs *SEQ_[lindex $vt_list 0]VT*] 0]
 foreach lib $libs {
   read_liberty -lib $lib
 }
-read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top $design_top {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top $design_top {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design_top
 
-# generic synthesis, flat, without the adder map
-synth -flatten -noabc -top $design_top -extra-map +/choices/kogge-stone.v
+# generic synthesis, without the adder map
+# Each module is mapped on its own and the netlist is flattened after ABC. On the
+# whole flat design ABC alone ran for 17 minutes.
+synth -noabc -top $design_top -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 opt -purge
@@ -52,6 +54,10 @@ foreach lib $libs {
   lappend lib_args -liberty $lib
 }
 abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraints -D $clock_period_ps
+
+# count cells by module, then flatten
+tee -o $out_dir/reports/synth_stat_modules.txt stat {*}$lib_args
+flatten
 
 # clean up, tie constants, buffer feed-throughs
 splitnets

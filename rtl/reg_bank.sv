@@ -109,16 +109,16 @@ module reg_bank
       cfg.pilot_correct <= 1'b1;
       cfg.branch_gating <= 1'b1;
       cfg.period_nominal <= 26'h20C_CCCD;
-      cfg.kp_shift <= 5'd5;
+      cfg.kp_shift <= 5'd4;
       cfg.ki_shift <= 5'd12;
-      cfg.pilot_shift <= 4'd2;
-      cfg.sof_threshold <= 16'h1000;
-      cfg.pilot_threshold <= 16'h0600;
+      cfg.pilot_shift <= 4'd4;
+      cfg.sof_threshold <= 16'h5024;
+      cfg.pilot_threshold <= 16'h0780;
       cfg.scramble_x <= SCRAMBLE_X_RESET;
       cfg.scramble_xs <= SCRAMBLE_XS_RESET;
       cfg.scramble_ys <= SCRAMBLE_YS_RESET;
-      cfg.header_radius <= 10'h180;
-      cfg.lag_min <= 12'h180;
+      cfg.header_radius <= 10'h100;
+      cfg.lag_min <= 12'h260;
     end else if (write) begin
       case (port_addr)
         ADDR_CONTROL: begin

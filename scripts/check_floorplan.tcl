@@ -146,7 +146,7 @@ foreach first $macros {
     }
   }
 }
-result [expr {$narrowest >= $min_channel - 1e-6}] "macro channels" [format "narrowest %.3f um (%s)" $narrowest $pair]
+result [expr {$narrowest >= $min_channel - 1e-6}] "macro channels, no overlap" [format "narrowest %.3f um (%s)" $narrowest $pair]
 
 # keep-outs: no standard cell within the halo of a macro
 set halo [expr {round($macro_halo * $dbu)}]

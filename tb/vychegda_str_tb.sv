@@ -1303,7 +1303,6 @@ module vychegda_str_tb;
     int twin_groups;
     int quiet_groups = 120;
     longint unsigned twin_seed;
-    void'($value$plusargs("quiet=%d", quiet_groups));
     plan_frame(CODE_8PSK_SHORT, 1'b0);
     plan_frame(CODE_16APSK, 1'b0);
     plan_frame(CODE_8PSK_SHORT, 1'b0);

@@ -4,7 +4,7 @@
 set design_top vychegda_str
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set thread_count 6
-set out_dir $::env(FLOW_OUT)
+set out_dir [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 
 # libraries at the slow corner
 set vt_list {L R SL}

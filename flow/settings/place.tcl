@@ -20,6 +20,8 @@ set lockup_cell DLLx1_ASAP7_75t_L
 set scan_first_stage {\.stage1(\\?\[[0-9]+\\?\])?(\$_\w+_)?$}
 
 # repair
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer BUFx4_ASAP7_75t_L
 set slew_margin 10
 set cap_margin 10

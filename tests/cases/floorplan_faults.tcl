@@ -24,13 +24,13 @@ $bank setLocation $x $y
 $bank setPlacementStatus FIRM
 puts "floorplan_faults: [$bank getName] turned to R0"
 
-# move a parameter table off the manufacturing grid and away from the north edge
+# slide a parameter table west onto its neighbour
 set table [first_of fakeram_256x128]
 $table setPlacementStatus PLACED
 lassign [$table getLocation] x y
-$table setLocation [expr {$x + 1}] [expr {$y - 2000}]
+$table setLocation [expr {$x - 10 * [$block getDbUnitsPerMicron]}] $y
 $table setPlacementStatus FIRM
-puts "floorplan_faults: [$table getName] moved off the grid"
+puts "floorplan_faults: [$table getName] moved 10 um west"
 
 # move a lane pin to the east edge
 set bterm [$block findBTerm "fe_lane2_i\[3\]"]

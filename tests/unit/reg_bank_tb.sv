@@ -27,8 +27,8 @@ module reg_bank_tb;
     8'h08, 8'h09, 8'h0A, 8'h20, 8'h21, 8'h22, 8'h23
   };
   logic [31:0] rw_reset [RW_COUNT] = '{
-    32'h0000_000E, 32'h020C_CCCD, 32'h0002_0C05, 32'h0000_1000, 32'h0000_0600,
-    32'h0000_0001, 32'h0000_1008, 32'h0002_FAA8, 32'h0000_0180, 32'h0000_0180,
+    32'h0000_000E, 32'h020C_CCCD, 32'h0004_0C04, 32'h0000_5024, 32'h0000_0780,
+    32'h0000_0001, 32'h0000_1008, 32'h0002_FAA8, 32'h0000_0100, 32'h0000_0260,
     32'h0, 32'h0, 32'h0, 32'h0
   };
   logic [31:0] rw_mask [RW_COUNT] = '{
@@ -486,7 +486,7 @@ module reg_bank_tb;
         core_reset(1'b1);
       end
     join
-    if (data !== 32'h0000_0180) fail($sformatf("pending read after the core reset gave %h", data));
+    if (data !== 32'h0000_0260) fail($sformatf("pending read after the core reset gave %h", data));
     current = rw_reset;
     core_reset(1'b0);
     fork
@@ -512,7 +512,7 @@ module reg_bank_tb;
         core_rst_n = 1'b1;
       end
     join
-    if (data !== 32'h0000_0180) fail($sformatf("read released with the core reset gave %h", data));
+    if (data !== 32'h0000_0260) fail($sformatf("read released with the core reset gave %h", data));
     current = rw_reset;
 
     $display("reg_bank: core reset in mid-access");
@@ -532,7 +532,7 @@ module reg_bank_tb;
       expect_read(ADDR_TABLE_DATA0 + 8'd1, 32'd0, "after a core reset in mid-access");
     end
     accesses_before = core_accesses;
-    expect_read(ADDR_LAG_MIN, 32'h0000_0180, "after the core resets");
+    expect_read(ADDR_LAG_MIN, 32'h0000_0260, "after the core resets");
     if (core_accesses != accesses_before + 1) fail("one read performed more than once");
 
     $display("reg_bank: cfg reset in mid-access");
