@@ -30,6 +30,8 @@ LIB_COPIES := $(patsubst $(LIB_DIR)/%.gz,$(OUT)/lib/%,$(LIB_GZ))
 
 all: place check-floorplan
 
+FORCE:
+
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 place: $(OUT)/4_detail_place.odb

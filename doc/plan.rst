@@ -496,14 +496,33 @@ interpolation is enough here, because the branches only need the quadrant of
 each symbol and the pilot sums, and it costs one multiplier for each part of a
 symbol where a cubic costs three. The branches correlate hard decisions, so that no
 multiplier is needed beyond the interpolators and the result does not depend
-on the signal level. The quadrant of ``z`` is ``q = 0`` for ``Re z >= 0, Im z
->= 0``, 1 for ``Re z < 0, Im z >= 0``, 2 for both negative and 3 for ``Re z >=
-0, Im z < 0``, so that ``q`` grows by one for each quarter turn. The
-differential ``d_k = (q_k - q_k-1) mod 4`` is compared with the SOF's own:
-header symbol ``m`` lies in quadrant ``g_m = (m mod 2) + 2 v_m`` for its bit
-``v_m``, and ``e_k = (g_k - g_k-1) mod 4``. The SOF correlation at a symbol is
-the sum of ``j^((d_k - e_k) mod 4)`` over the 25 differentials of the SOF
-that ends there, and its magnitude is ``M = 2 max(|Re C|, |Im C|) + min(|Re
+on the signal level. The quadrant of a value ``w`` is ``q = 0`` for ``Re w >=
+0, Im w >= 0``, 1 for ``Re w < 0, Im w >= 0``, 2 for both negative and 3 for
+``Re w >= 0, Im w < 0``, so that ``q`` grows by one for each quarter turn.
+
+Each symbol can be decided in one of two sets. The straight set takes the
+quadrant of ``w = z``, and the diagonal set that of ``w = z (1 + j) = (Re z -
+Im z) + j (Re z + Im z)``, whose axes lie halfway between the straight ones. A
+symbol is near an axis when ``5 s < 2 l``, that is, within 21.8 degrees of a
+straight axis. Here ``l`` and ``s`` are the sizes of the larger and the
+smaller part of ``z`` in ones' complement (a negative part has its bits
+inverted, so -5 counts as 4), and ``Re z`` counts as the larger part when ``Re
+z - Im z`` and ``Re z + Im z`` have the same sign. The differential ``d_k =
+(q_k - q_k-1) mod 4`` takes both symbols in the diagonal set when both are near
+an axis, and in the straight set otherwise. All header symbols lie at the same
+angle to the axes, so every one of them is decided at least 21.8 degrees from
+the axes of its set, at any carrier phase. With the straight set alone, a
+carrier phase that puts the header within a few degrees of the axes turns the
+decisions into noise and the header is lost. A single symbol near an axis does
+not switch the set, so that the correlation at the branches beside the best
+timing phase, and with it the position of the header, stays as it is with one
+set.
+
+The differential is compared with the SOF's own: header symbol ``m`` lies in
+quadrant ``g_m = (m mod 2) + 2 v_m`` of the straight set for its bit ``v_m``,
+and ``e_k = (g_k - g_k-1) mod 4``, the same in either set. The SOF correlation
+at a symbol is the sum of ``j^((d_k - e_k) mod 4)`` over the 25 differentials
+of the SOF that ends there, and its magnitude is ``M = 2 max(|Re C|, |Im C|) + min(|Re
 C|, |Im C|)``, at most 50. In search, the first branch whose ``M`` reaches
 ``SOF_CANDIDATE`` (``SOF_THRESHOLD`` bits 7:0) starts a comparison over that
 symbol and the next; the branch and symbol with the largest ``M`` give a
@@ -516,8 +535,9 @@ of PLS pair ``i`` (header symbols ``26 + 2i`` and ``27 + 2i``) differ by
 scrambling sequence, and ``p1 = 1`` adds a half turn to every pair. The pair
 correlation ``C_P`` is the sum of ``j^((d - f_i) mod 4)`` over the 32 pairs,
 with ``d`` the measured differential within the pair, and ``M_P = 2 max(|Re
-C_P|, |Im C_P|) + min(|Re C_P|, |Im C_P|)``, at most 64. The header is found if
-``M + M_P`` reaches ``SOF_HEADER`` (``SOF_THRESHOLD`` bits 15:8); else the
+C_P|, |Im C_P|) + min(|Re C_P|, |Im C_P|)``, at most 64. ``C_P`` is formed in
+both sets, and ``M_P`` is the larger of the two magnitudes. The header is found
+if ``M + M_P`` reaches ``SOF_HEADER`` (``SOF_THRESHOLD`` bits 15:8); else the
 candidate is dropped and the search goes on.
 
 ``pls_decoder`` takes the 90 soft header symbols of the candidate branch. It
@@ -598,7 +618,8 @@ nothing saturates.
      - ``z = 4 a + (((b - a) m) >>> 4)``
      - s8
    * - 3
-     - Quadrant differentials ``d`` of the last 26 symbols; pilot sums
+     - Decision set and quadrant differentials ``d`` of the last 26 symbols;
+       pilot sums
      - 2 bits each; s15
    * - 4
      - For each slot, the counts of ``t[1]`` and of ``t[1] ^ t[0]`` over the 25
@@ -642,9 +663,9 @@ The trial position then moves back to the candidate position less the offset
 of the centre branch (``TRIAL_PHASES / 2``), so that the centre branch
 interpolates exactly at the header, and ``pls_decoder`` starts. The centre
 branch's 90 symbols go to the decoder. Its pairs of symbols 26 to 89 form
-``M_P`` as counts, in the same way as ``C``. Three cycles after symbol 89
-leaves stage 2, the header is found (``header_found``) if ``M + M_P`` reaches
-``SOF_HEADER``. Otherwise the candidate is dropped and the search goes on from
+``M_P`` as counts in both sets, in the same way as ``C``. Four cycles after
+symbol 89 leaves stage 2, the header is found (``header_found``) if ``M +
+M_P`` reaches ``SOF_HEADER``. Otherwise the candidate is dropped and the search goes on from
 the current trial position with a new count of 25 symbols. A header that
 begins within the 90 symbols of a dropped candidate is therefore found one
 frame later.
@@ -740,7 +761,10 @@ A dwell start in any state ends the current dwell: the accumulator finishes
 the frame it is in, up to the last symbol whose samples lie before the dwell
 start, and then restarts from the new dwell's first header once search has
 found it. A dwell start during a restart (a rewind that has not reached its
-header yet) replaces the pending header: the newer dwell wins.
+header yet) replaces the pending header: the newer dwell wins. A header that
+the dwell start cuts short is never confirmed, because its PLS field is not
+whole, so its frame is not output and the old dwell's output ends with the
+frame before it.
 
 Decoded frames wait in a queue of two for the accumulator. The table is read
 for the oldest waiting frame only, because a read overwrites the slicer's
@@ -748,8 +772,13 @@ second set, and the frame is released with ``frame_go`` once the accumulator
 has no frame. The first frame after a dwell start, a missed header or lost
 samples carries ``frame_restart``, ``frame_pos`` and ``loop_clear``. A restart
 whose header lies 4,032 samples or more behind the write pointer is no longer
-in the history: it is dropped, ``HEADER_MISS`` is set and the search goes on.
-A third decoded frame is dropped the same way.
+in the history: it is dropped together with the frame queued behind it,
+``HEADER_MISS`` is set and the search goes on. A third decoded frame is dropped
+the same way. A frame is released without ``frame_restart`` only when it
+follows directly on the frame before it. Every frame decoded after a dropped
+frame, a missed header or lost samples carries ``frame_restart``, so the
+accumulator never runs on into a frame with the previous frame's code, length
+or position.
 
 At a dwell start, ``dwell_end_index`` is set to the new dwell's first sample
 and stays until the new dwell's first frame is released. If an older dwell
@@ -1221,3 +1250,168 @@ flip-flops load the scan input while shifting and the falling-edge half of
 them could not meet a 5 ns delay. For the same reason each lane chain must
 begin and end on a rising-edge flip-flop, because a falling-edge flip-flop next
 to a scan port leaves no time inside the 5 ns budget.
+
+Floorplan and power grid
+------------------------
+
+The block is a rectangle 1.3 times as tall as wide. Its core is sized so that
+the standard cells (fill and decap excluded) and the macros cover 54% of it
+once the clock trees and repair are in. The floorplan stage computes the core
+from the synthesized netlist after the scan swap:
+
+.. code-block:: text
+
+   A_core = ((A_cells + A_taps) * (1 + g) + A_macros) / 0.54
+
+``g`` is the growth assumed for the clock trees, port buffers and repair, 15%.
+``A_taps`` is estimated from the row count and the 25 um tap distance, and the
+ten macros take 6,026.5 um2. The die is the core plus a margin of 1.08 um (four
+rows, twenty sites) on every side, and it is the die that is 1.3 times as tall
+as wide. The core is therefore recomputed whenever the cell area changes; the
+floorplan check fails when the placed design, grown by ``g``, leaves 54% by
+more than one point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Current netlist
+   * - Standard cells after the scan swap
+     - 14,852 um2 (112,718 cells, 12,121 of them scan flip-flops)
+   * - Taps, estimated
+     - 238 um2
+   * - Core
+     - 182.250 x 237.600 um
+   * - Die
+     - 184.410 x 239.760 um
+   * - Utilization at placement, and with 15% growth
+     - 48.6%, 53.8%
+
+Macros
+~~~~~~
+
+Every macro is found by its master and the index in its instance path, and is
+placed on the manufacturing grid and fixed. Each keeps a 2 um halo, which holds no
+rows and is blocked during global placement. The channels between the history
+banks carry a soft blockage, so that only buffers are placed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - History banks 0 to 3
+     - in a row along the south edge from the west corner, flush with the
+       core, 8 um apart
+     - ``MY``, pins east
+   * - Parameter tables
+     - in the north-east corner, flush with the north and east edges, table 0
+       in the corner, 8 um apart
+     - ``R0``, pins west
+   * - Lane FIFOs
+     - 10.8 um from the west edge of the core, each centred on its lane's pin
+       group
+     - ``MY``, pins east
+
+The 10.8 um strip between the west pins and the FIFOs is left for the capture
+flip-flops. The FIFO pins face east, so the write data runs round the macro to
+its pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Arrangement
+   * - West, on M4
+     - ``fe_clk0`` to ``fe_clk3``, ``fe_lane*``
+     - the edge above the banks in four equal spans, lane 0 lowest; each group
+       of 18 pins at 0.576 um, from the south ``i[0]`` to ``i[7]``, the lane
+       clock, the frame flag, ``q[0]`` to ``q[7]``
+   * - East, on M4
+     - ``cr_*``
+     - centred on a quarter of the height, 0.96 um apart, symbols, tags, code,
+       then ``cr_phase``
+   * - North, on M5
+     - ``reg_*``
+     - centred between the west edge and the tables, 0.768 um apart
+   * - South, on M5
+     - ``core_clk``, ``cfg_clk``, ``rst_*``, ``scan_*``
+     - centred between the banks and the east edge, 0.96 um apart, clocks
+       first
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width, pitch (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018, 0.54
+     - rails on the rows
+   * - M5
+     - vertical
+     - 0.12, 5.4
+     - straps, also over the macros, where they land on the M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288, 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544, 10.8
+     - straps that join M6 to M8
+   * - M8
+     - horizontal
+     - 1.6, 10.8
+     - mesh
+   * - M9
+     - vertical
+     - 1.6, 10.8
+     - mesh, the block's supply pins
+
+The pitch is that of a VDD and VSS pair. M6 and M8 both run horizontally, so
+vias alone cannot join them, and the M7 straps take about 10% of the M7
+tracks. The vias above M6 are placed at a cut pitch of 0.078 um (V6 and V7)
+and 0.114 um (V8), since the default arrays break the cut spacing rules.
+Signals use M2 to M7.
+
+Scan chains
+~~~~~~~~~~~
+
+The floorplan stage swaps every flip-flop but those of the reset
+synchronizers for its scan twin, with its scan enable on ``scan_en``. After
+global placement the flow stitches 13 chains by location, each within one
+clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+   * - 0 to 3
+     - ``fe_clk0`` to ``fe_clk3``
+   * - 4
+     - ``cfg_clk``
+   * - 5 to 12
+     - ``core_clk``, split into eight chains of equal length
+
+The flip-flops of a domain are ordered in 10 um bands from south to north,
+alternately west to east and east to west, and a domain with several chains is
+cut along that order. A synchronizer's first stage is put right in front of
+its second stage, so it feeds nothing else and no chain ends on it. A lane
+chain begins and ends on rising-edge flip-flops; its falling-edge flip-flops
+follow the first one behind a lockup latch (``DLLx1``), which is transparent
+while the clock is low, so every stage shifts exactly one bit a cycle. Every
+flip-flop passes its inverted output to the next, so the chain inverts at each
+flip-flop but not at the latch. The order is written to
+``build/flow/scan_chains.txt`` for the scan shift simulation.

@@ -14,7 +14,6 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-estimate_parasitics -placement
 
 # give every tie pin its own tie cell, buffer every switching port, then repair
 # slew, capacitance and fanout
@@ -27,6 +26,7 @@ foreach tie [list $tie_high $tie_low] {
   repair_tie_fanout $library/$cell/$port
 }
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_sdc $::env(SDC_FILE)
 

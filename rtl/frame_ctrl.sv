@@ -127,8 +127,10 @@ module frame_ctrl
 
   logic decode_accept;
   logic format_now;
+  logic restart_now;
 
   assign decode_accept = decode_done && decode_pending && !dwell_start && !halt;
+  assign restart_now = restart_next || (release_frame && release_stale);
   assign format_now = table_load_done && entry_valid[0] && !entry_valid[1] && !decode_pending
                       && !dwell_start && !halt;
 
@@ -146,8 +148,11 @@ module frame_ctrl
         entry[0].pilots <= table_pilots;
       end
 
-      // release or drop the oldest frame
-      if (release_frame) begin
+      // Release the oldest frame. A stale one is dropped with the frame
+      // behind it, which would otherwise continue from the previous frame.
+      if (release_frame && release_stale) begin
+        valid = 2'b00;
+      end else if (release_frame) begin
         entry[0] <= entry[1];
         valid = {1'b0, valid[1]};
       end
@@ -155,11 +160,11 @@ module frame_ctrl
       // append a decoded frame; a third one is dropped
       if (decode_accept) begin
         if (!valid[0]) begin
-          entry[0] <= '{restart: restart_next, loaded: 1'b0, position: header_pos, code: decode_code,
+          entry[0] <= '{restart: restart_now, loaded: 1'b0, position: header_pos, code: decode_code,
                         symbols: '0, pilots: 1'b0};
           valid[0] = 1'b1;
         end else if (!valid[1]) begin
-          entry[1] <= '{restart: restart_next, loaded: 1'b0, position: header_pos, code: decode_code,
+          entry[1] <= '{restart: restart_now, loaded: 1'b0, position: header_pos, code: decode_code,
                         symbols: '0, pilots: 1'b0};
           valid[1] = 1'b1;
         end
@@ -232,6 +237,10 @@ module frame_ctrl
   end
 
   // search and decode bookkeeping
+  logic overflow;
+
+  assign overflow = decode_accept && entry_valid[0] && entry_valid[1] && !release_frame;
+
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
       decode_pending <= 1'b0;
@@ -244,7 +253,7 @@ module frame_ctrl
       end else if (decode_done) begin
         decode_pending <= 1'b0;
       end
-      if (dwell_start || header_missed || corr_lost || (release_frame && release_stale)) begin
+      if (dwell_start || header_missed || corr_lost || (release_frame && release_stale) || overflow) begin
         restart_next <= 1'b1;
       end else if (decode_accept) begin
         restart_next <= 1'b0;
@@ -253,10 +262,6 @@ module frame_ctrl
   end
 
   // correlator commands
-  logic overflow;
-
-  assign overflow = decode_accept && entry_valid[0] && entry_valid[1] && !release_frame;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corr_stop <= 1'b1;

@@ -85,19 +85,61 @@ module trial_branch (
     assign symbol[slot] = {z[slot][1], z[slot][0]};
   end
 
-  // stage 3: quadrant differentials, newest first
-  logic [1:0]            quadrant0;
-  logic [1:0]            quadrant1;
-  logic [1:0]            quadrant_last;
-  logic [TERMS:0][1:0]   step;
+  // Stage 3: quadrant differentials, newest first. A differential whose two
+  // symbols both lie within 21.8 degrees of a straight axis is taken in the
+  // diagonal set, z (1 + j), so that the header is never decided close to
+  // the axes, whatever the carrier phase.
+  function automatic logic [1:0] quadrant(logic signed [7:0] real_part, logic signed [7:0] imag_part,
+                                          logic turned);
+    logic signed [8:0] turned_real;
+    logic signed [8:0] turned_imag;
+    turned_real = turned ? 9'(real_part) - 9'(imag_part) : 9'(real_part);
+    turned_imag = turned ? 9'(real_part) + 9'(imag_part) : 9'(imag_part);
+    return {turned_imag[8], turned_real[8] ^ turned_imag[8]};
+  endfunction
 
-  assign quadrant0 = {z[0][1][7], z[0][0][7] ^ z[0][1][7]};
-  assign quadrant1 = {z[1][1][7], z[1][0][7] ^ z[1][1][7]};
+  // Re - Im and Re + Im have equal signs when |Re| >= |Im|. The sizes are
+  // taken in ones' complement, which saves the negation and moves the bound
+  // by one LSB at most.
+  function automatic logic near_axis(logic signed [7:0] real_part, logic signed [7:0] imag_part,
+                                     logic [1:0] diagonal_quadrant);
+    logic       real_larger;
+    logic [6:0] size_real;
+    logic [6:0] size_imag;
+    logic [6:0] larger;
+    logic [6:0] smaller;
+    real_larger = !diagonal_quadrant[0];
+    size_real = real_part[6:0] ^ {7{real_part[7]}};
+    size_imag = imag_part[6:0] ^ {7{imag_part[7]}};
+    larger = real_larger ? size_real : size_imag;
+    smaller = real_larger ? size_imag : size_real;
+    return {2'b00, smaller, 2'b00} + 11'(smaller) < {3'b000, larger, 1'b0};
+  endfunction
+
+  logic [1:0][1:0]     quadrant_straight;
+  logic [1:0][1:0]     quadrant_diagonal;
+  logic [1:0]          near;
+  logic [1:0][1:0]     quadrant_last;
+  logic                near_last;
+  logic [1:0][1:0]     step_new;
+  logic [TERMS:0][1:0] step;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_quadrant
+    assign quadrant_straight[slot] = quadrant(z[slot][0], z[slot][1], 1'b0);
+    assign quadrant_diagonal[slot] = quadrant(z[slot][0], z[slot][1], 1'b1);
+    assign near[slot] = near_axis(z[slot][0], z[slot][1], quadrant_diagonal[slot]);
+  end
+
+  assign step_new[0] = (near[0] && near_last) ? quadrant_diagonal[0] - quadrant_last[1]
+                                              : quadrant_straight[0] - quadrant_last[0];
+  assign step_new[1] = (near[1] && near[0]) ? quadrant_diagonal[1] - quadrant_diagonal[0]
+                                            : quadrant_straight[1] - quadrant_straight[0];
 
   always_ff @(posedge clk) begin
     if (symbol_valid) begin
-      quadrant_last <= quadrant1;
-      step <= {step[TERMS-2:0], quadrant0 - quadrant_last, quadrant1 - quadrant0};
+      quadrant_last <= {quadrant_diagonal[1], quadrant_straight[1]};
+      near_last <= near[1];
+      step <= {step[TERMS-2:0], step_new[0], step_new[1]};
     end
   end
 

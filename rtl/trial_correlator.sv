@@ -74,6 +74,15 @@ module trial_correlator
 
   localparam logic [31:0] PAIR_FLIPS = pair_flips();
 
+  // quadrant of a branch symbol {Q, I}, of z or, in the diagonal set, of z (1 + j)
+  function automatic logic [1:0] symbol_quadrant(logic [15:0] value, logic diagonal);
+    logic signed [8:0] turned_real;
+    logic signed [8:0] turned_imag;
+    turned_real = diagonal ? 9'($signed(value[7:0])) - 9'($signed(value[15:8])) : 9'($signed(value[7:0]));
+    turned_imag = diagonal ? 9'($signed(value[7:0])) + 9'($signed(value[15:8])) : 9'($signed(value[15:8]));
+    return {turned_imag[8], turned_real[8] ^ turned_imag[8]};
+  endfunction
+
   // the two SOF thresholds
   logic [7:0] sof_candidate;
   logic [7:0] sof_header;
@@ -758,44 +767,52 @@ module trial_correlator
     end
   end
 
-  // confirmation over the 32 PLS pairs of the centre branch
-  logic       confirming;
-  logic [5:0] confirm_sof;
-  logic [5:0] pair_half;
-  logic [5:0] pair_quarter;
-  logic       pair_now;
-  logic       pair_done;
-  logic [4:0] pair_index;
-  logic [1:0] pair_turn;
-  logic       confirm_pass;
-  logic       confirm_fail;
+  // confirmation over the 32 PLS pairs of the centre branch, in both decision sets
+  logic            confirming;
+  logic [5:0]      confirm_sof;
+  logic [1:0][5:0] pair_half;
+  logic [1:0][5:0] pair_quarter;
+  logic            pair_now;
+  logic            pair_done;
+  logic            pair_ready;
+  logic [4:0]      pair_index;
+  logic [1:0][1:0] pair_turn;
+  logic            confirm_pass;
+  logic            confirm_fail;
 
   assign pair_now = confirming && tag_valid[2] && tag[2].track && (tag[2].epoch == epoch)
                     && (tag[2].symbol >= SYMBOL_BITS'(26)) && (tag[2].symbol < SYMBOL_BITS'(90));
   assign pair_index = 5'((tag[2].symbol - SYMBOL_BITS'(26)) >> 1);
 
   always_comb begin
-    logic [1:0] quadrant0;
-    logic [1:0] quadrant1;
-    quadrant0 = {branch_symbol[CENTRE][0][15], branch_symbol[CENTRE][0][7] ^ branch_symbol[CENTRE][0][15]};
-    quadrant1 = {branch_symbol[CENTRE][1][15], branch_symbol[CENTRE][1][7] ^ branch_symbol[CENTRE][1][15]};
-    pair_turn = quadrant1 - quadrant0 - {PAIR_FLIPS[pair_index], 1'b1};
+    for (int set = 0; set < 2; set++) begin
+      logic [1:0] quadrant0;
+      logic [1:0] quadrant1;
+      quadrant0 = symbol_quadrant(branch_symbol[CENTRE][0], set[0]);
+      quadrant1 = symbol_quadrant(branch_symbol[CENTRE][1], set[0]);
+      pair_turn[set] = quadrant1 - quadrant0 - {PAIR_FLIPS[pair_index], 1'b1};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop || jump || search || fetch_lost) begin
       confirming <= 1'b0;
       pair_done <= 1'b0;
+      pair_ready <= 1'b0;
     end else if (rewind) begin
       confirming <= 1'b1;
       pair_done <= 1'b0;
+      pair_ready <= 1'b0;
       pair_half <= '0;
       pair_quarter <= '0;
     end else begin
       pair_done <= 1'b0;
+      pair_ready <= pair_done;
       if (pair_now) begin
-        pair_half <= pair_half + 6'(pair_turn[1]);
-        pair_quarter <= pair_quarter + 6'(pair_turn[1] ^ pair_turn[0]);
+        for (int set = 0; set < 2; set++) begin
+          pair_half[set] <= pair_half[set] + 6'(pair_turn[set][1]);
+          pair_quarter[set] <= pair_quarter[set] + 6'(pair_turn[set][1] ^ pair_turn[set][0]);
+        end
         if (tag[2].symbol == SYMBOL_BITS'(88)) begin
           confirming <= 1'b0;
           pair_done <= 1'b1;
@@ -810,20 +827,33 @@ module trial_correlator
     end
   end
 
-  // M_P = 2 max + min of Re C_P = 32 - A - B and Im C_P = B - A
-  logic signed [7:0] pair_real;
-  logic signed [7:0] pair_imag;
-  logic [5:0]        pair_size_real;
-  logic [5:0]        pair_size_imag;
-  logic [6:0]        pair_magnitude;
-  logic [7:0]        header_total;
+  // M_P = 2 max + min of Re C_P = 32 - A - B and Im C_P = B - A, the larger of the two sets
+  logic [1:0][6:0] set_pair_magnitude;
+  logic [6:0]      pair_magnitude;
+  logic [7:0]      header_total;
 
-  assign pair_real = 8'sd32 - 8'(pair_half) - 8'(pair_quarter);
-  assign pair_imag = 8'(pair_quarter) - 8'(pair_half);
-  assign pair_size_real = 6'(pair_real < 0 ? -pair_real : pair_real);
-  assign pair_size_imag = 6'(pair_imag < 0 ? -pair_imag : pair_imag);
-  assign pair_magnitude = (pair_size_real > pair_size_imag) ? {pair_size_real, 1'b0} + 7'(pair_size_imag)
-                                                            : {pair_size_imag, 1'b0} + 7'(pair_size_real);
+  for (genvar set = 0; set < 2; set++) begin : gen_pair_set
+    logic signed [7:0] pair_real;
+    logic signed [7:0] pair_imag;
+    logic [5:0]        pair_size_real;
+    logic [5:0]        pair_size_imag;
+
+    assign pair_real = 8'sd32 - 8'(pair_half[set]) - 8'(pair_quarter[set]);
+    assign pair_imag = 8'(pair_quarter[set]) - 8'(pair_half[set]);
+    assign pair_size_real = 6'(pair_real < 0 ? -pair_real : pair_real);
+    assign pair_size_imag = 6'(pair_imag < 0 ? -pair_imag : pair_imag);
+    assign set_pair_magnitude[set] = (pair_size_real > pair_size_imag)
+                                     ? {pair_size_real, 1'b0} + 7'(pair_size_imag)
+                                     : {pair_size_imag, 1'b0} + 7'(pair_size_real);
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_done) begin
+      pair_magnitude <= (set_pair_magnitude[1] > set_pair_magnitude[0]) ? set_pair_magnitude[1]
+                                                                        : set_pair_magnitude[0];
+    end
+  end
+
   assign header_total = 8'(confirm_sof) + 8'(pair_magnitude);
 
   always_ff @(posedge clk) begin
@@ -831,8 +861,8 @@ module trial_correlator
       confirm_pass <= 1'b0;
       confirm_fail <= 1'b0;
     end else begin
-      confirm_pass <= pair_done && (header_total >= sof_header);
-      confirm_fail <= pair_done && (header_total < sof_header);
+      confirm_pass <= pair_ready && (header_total >= sof_header);
+      confirm_fail <= pair_ready && (header_total < sof_header);
     end
   end
 

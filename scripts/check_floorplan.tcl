@@ -148,23 +148,48 @@ foreach first $macros {
 }
 result [expr {$narrowest >= $min_channel - 1e-6}] "macro channels, no overlap" [format "narrowest %.3f um (%s)" $narrowest $pair]
 
-# keep-outs: no standard cell within the halo of a macro
+# keep-outs: no row within the halo of a macro, and once legalized no cell either
 set halo [expr {round($macro_halo * $dbu)}]
-set intruders 0
+proc in_halo {box macro_box} {
+  global halo
+  return [expr {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo &&
+                [$box yMax] > [$macro_box yMin] - $halo && [$box yMin] < [$macro_box yMax] + $halo}]
+}
+set rows_inside 0
 foreach inst $macros {
-  set box [$inst getBBox]
-  foreach cell $cells {
-    set cbox [$cell getBBox]
-    if {[$cbox xMax] > [$box xMin] - $halo && [$cbox xMin] < [$box xMax] + $halo &&
-        [$cbox yMax] > [$box yMin] - $halo && [$cbox yMin] < [$box yMax] + $halo} {
-      incr intruders
-      if {$intruders <= 5} {
-        puts "  [$cell getName] within the halo of [$inst getName]"
-      }
+  foreach row [$block getRows] {
+    if {[in_halo [$row getBBox] [$inst getBBox]]} {
+      incr rows_inside
     }
   }
 }
-result [expr {$intruders == 0}] "macro keep-outs" "$intruders cells within $macro_halo um of a macro"
+result [expr {$rows_inside == 0}] "macro keep-outs, rows" "$rows_inside rows within $macro_halo um of a macro"
+set row_bottom [[lindex [$block getRows] 0] getOrigin]
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set legal 1
+foreach cell $cells {
+  lassign [$cell getLocation] x y
+  if {($x - [lindex $row_bottom 0]) % $site_dbu != 0} {
+    set legal 0
+    break
+  }
+}
+if {$legal} {
+  set intruders 0
+  foreach inst $macros {
+    foreach cell $cells {
+      if {[in_halo [$cell getBBox] [$inst getBBox]]} {
+        incr intruders
+        if {$intruders <= 5} {
+          puts "  [$cell getName] within the halo of [$inst getName]"
+        }
+      }
+    }
+  }
+  result [expr {$intruders == 0}] "macro keep-outs, cells" "$intruders cells within $macro_halo um of a macro"
+} else {
+  puts "check_floorplan: note: cells are not legalized yet, so only the rows are held to the keep-outs"
+}
 
 # pins: side by interface, layers, lane order
 proc pin_side {bterm} {
@@ -226,7 +251,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set rank [lsearch -index 1 $positions fe_clk$lane]
   set middle [expr {([llength $positions] - 1) / 2.0}]
   result [expr {abs($rank - $middle) <= 1}] "lane $lane clock pin in the middle" "position $rank of [llength $positions]"
-  result [expr {[lindex $positions 0 0] > $previous_top}] "lane $lane above lane [expr {$lane - 1}]" ""
+  if {$lane > 0} {
+    result [expr {[lindex $positions 0 0] > $previous_top}] "lane $lane pins above lane [expr {$lane - 1}]" \
+      "lowest at [um [lindex $positions 0 0]] um"
+  }
   set previous_top [lindex $positions end 0]
 }
 

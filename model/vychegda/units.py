@@ -217,11 +217,32 @@ def _conjugate(a):
     return a[0], -a[1]
 
 
-def quadrant(value):
-    """0 to 3, one step for each quarter turn, from the signs of both parts."""
+def quadrant(value, diagonal=False):
+    """0 to 3, one step for each quarter turn, from the signs of both parts.
+
+    The diagonal set decides value (1 + j), whose axes lie halfway between
+    those of the straight set.
+    """
+    if diagonal:
+        value = (value[0] - value[1], value[0] + value[1])
     negative_i = value[0] < 0
     negative_q = value[1] < 0
     return 2 * negative_q + (negative_i ^ negative_q)
+
+
+def near_axis(value):
+    """True for a symbol within 21.8 degrees of a straight axis: 5 s < 2 l.
+
+    l and s are the larger and the smaller part in ones' complement size, and
+    the real part counts as the larger when Re - Im and Re + Im have equal signs.
+    """
+    size_i = value[0] ^ -1 if value[0] < 0 else value[0]
+    size_q = value[1] ^ -1 if value[1] < 0 else value[1]
+    if ((value[0] - value[1]) < 0) == ((value[0] + value[1]) < 0):
+        larger, smaller = size_i, size_q
+    else:
+        larger, smaller = size_q, size_i
+    return 5 * smaller < 2 * larger
 
 
 def header_quadrants():
@@ -245,15 +266,42 @@ def quarter_sum(turns):
     return (sum(unit[t % 4][0] for t in turns), sum(unit[t % 4][1] for t in turns))
 
 
-def sof_magnitude(symbols):
-    """Hard-decision SOF magnitude M over the last 26 branch symbols (oldest first), 0 to 50."""
-    quadrants = [quadrant(symbol) for symbol in symbols]
-    turns = [(quadrants[k] - quadrants[k - 1] - SOF_STEPS[k - 1]) % 4
-             for k in range(1, frame.SOF_LENGTH)]
+def quarter_magnitude(turns):
     real, imaginary = quarter_sum(turns)
     high = max(abs(real), abs(imaginary))
     low = min(abs(real), abs(imaginary))
     return 2 * high + low
+
+
+def differential(earlier, later):
+    """Quadrant step between two symbols, in the diagonal set when both are near an axis."""
+    diagonal = near_axis(earlier) and near_axis(later)
+    return (quadrant(later, diagonal) - quadrant(earlier, diagonal)) % 4
+
+
+def sof_magnitude(symbols):
+    """Hard-decision SOF magnitude M over the last 26 branch symbols (oldest first), 0 to 50."""
+    turns = [(differential(symbols[k - 1], symbols[k]) - SOF_STEPS[k - 1]) % 4
+             for k in range(1, frame.SOF_LENGTH)]
+    return quarter_magnitude(turns)
+
+
+def pair_magnitude(symbols):
+    """Hard-decision PLS pair magnitude M_P over header symbols 26 to 89, 0 to 64.
+
+    The larger of the magnitudes in the straight and the diagonal set.
+    """
+    scramble = frame.pls_scramble_bits()
+    magnitudes = []
+    for diagonal in (False, True):
+        turns = []
+        for pair in range(frame.PLS_LENGTH // 2):
+            flip = scramble[2 * pair] ^ scramble[2 * pair + 1]
+            first = quadrant(symbols[2 * pair], diagonal)
+            second = quadrant(symbols[2 * pair + 1], diagonal)
+            turns.append((second - first - 1 - 2 * flip) % 4)
+        magnitudes.append(quarter_magnitude(turns))
+    return max(magnitudes)
 
 
 def rotate_quarters(value, quarters):

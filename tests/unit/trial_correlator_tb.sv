@@ -150,7 +150,7 @@ module trial_correlator_tb;
     end
   end
 
-  // one stream from reset; a header is expected only in the first case
+  // one stream from reset; the false case has no header
   task automatic run_case(input string path, input bit expect_header);
     for (int group = 0; group <= MAX_GROUPS; group++) begin
       stream[group] = 'x;
@@ -207,6 +207,7 @@ module trial_correlator_tb;
 
   initial begin
     run_case("tests/cases/trial_correlator_stream.hex", 1'b1);
+    run_case("tests/cases/trial_correlator_turned.hex", 1'b1);
     run_case("tests/cases/trial_correlator_false.hex", 1'b0);
     if (errors == 0) begin
       $display("UNIT PASS");
