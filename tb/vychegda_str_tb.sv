@@ -11,6 +11,9 @@ module vychegda_str_tb;
   localparam real PULSE_SPAN = 8.0;
   localparam int LEAD_BEFORE = 10;
   localparam int SETTLE_SYMBOLS = 180;
+  localparam real ENTRY_MARGIN = 24.0;
+  localparam real FRAME_READY = 515.0;
+  localparam real REACH_MARGIN = 160.0;
   localparam real ERROR_LIMIT = 0.2;
   localparam real RMS_LIMIT = 0.08;
   localparam int ERROR_STOP = 20;
@@ -20,12 +23,10 @@ module vychegda_str_tb;
   localparam real NEIGHBOR_DRIFT_ERROR = 1.02;
   localparam real STEADY_WINDOW_US = 10.0;
 
-  // Edges from an accumulator update to the neighbor's capture of the first
-  // symbol that it moves. The update at the end of cycle c acts on the symbols
-  // decided in cycle c + 1, which reach the interpolator output register after
-  // the accumulator output register and five interpolator stages, the east
-  // output register one edge later and the neighbor one edge after that.
+  // loop response
   localparam int ACCUMULATOR_TO_CAPTURE = 8;
+  localparam int PHASE_TO_INTERPOLATOR = 4;
+  localparam int LOOP_LATENCY_LIMIT = 24;
 
   // register addresses
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -540,6 +541,9 @@ module vychegda_str_tb;
                                     real phase, real drift, int lead, bit must);
     dwell_t dwell;
     real limit;
+    real header_last;
+    real reach;
+    bit frame_optional;
     int last;
     dwell.start = dwells.size() > 0 ? dwells[dwells.size() - 1].stop : 0;
     dwell.quiet = 1'b0;
@@ -584,9 +588,49 @@ module vychegda_str_tb;
     dwell.out_required = 0;
     dwell.out_count = 0;
     dwell.header_end = 0;
+    frame_optional = 1'b0;
     for (int s = dwell.symbol_first; s < dwell.symbol_first + dwell.symbol_count; s++) begin
       if (symbols[s].frame < 0) begin
         continue;
+      end
+
+      // A header that the dwell end cuts short is never confirmed, so the
+      // stream ends with the frame before it. The correlator needs samples n
+      // and n + 1 of the header's last symbol on branches up to a symbol
+      // apart, so a header that ends that close to the dwell end may go
+      // either way.
+      if (symbols[s].first) begin
+        header_last = symbols[s + 89].position;
+        if (header_last >= limit - 1.0) begin
+          break;
+        end
+        if (header_last >= limit - 2.5 - dwell.step) begin
+          frame_optional = 1'b1;
+        end
+
+        // The accumulator finishes the frame that it is in at the dwell end,
+        // LAG_MIN samples behind it, and drops the frames queued behind.
+        if (dwell.out_count > 0) begin
+          if (symbols[s].position >= limit - RESET_LAG_MIN + ENTRY_MARGIN) begin
+            break;
+          end
+          if (symbols[s].position >= limit - RESET_LAG_MIN - ENTRY_MARGIN) begin
+            frame_optional = 1'b1;
+          end
+        end
+
+        // The first frame is dropped if the dwell ends before the rewind
+        // reaches its header, once it is decoded and the previous dwell is
+        // finished.
+        if (dwell.out_count == 0) begin
+          reach = symbols[s].position + FRAME_READY;
+          if (reach < dwell.start * 8 + RESET_LAG_MIN) begin
+            reach = dwell.start * 8 + RESET_LAG_MIN;
+          end
+          if (limit < reach + REACH_MARGIN) begin
+            frame_optional = 1'b1;
+          end
+        end
       end
       if (symbols[s].position >= limit - 1.5) begin
         break;
@@ -596,7 +640,7 @@ module vychegda_str_tb;
       end
       expected.push_back(s);
       dwell.out_count++;
-      if (symbols[s].position < limit - 2.5) begin
+      if (!frame_optional && symbols[s].position < limit - 2.5) begin
         dwell.out_required++;
       end
     end
@@ -854,6 +898,11 @@ module vychegda_str_tb;
   real run_sps = 2.05;
   int run_kp_shift = 4;
 
+  // The twin dwells run at twice the reset proportional gain, so that a phase
+  // step of one cycle moves the next symbol by a few output steps. KP_SHIFT 2
+  // would be too fast for the loop delay of 22 emitted cycles.
+  localparam int PHASE_KP_SHIFT = 3;
+
   task automatic program_config();
     logic [31:0] period = longint'(run_sps * 16777216.0 + 0.5);
     reg_write(ADDR_PERIOD_NOMINAL, period);
@@ -898,6 +947,12 @@ module vychegda_str_tb;
   real error_peak = 0.0;
   int frame_open = -1;
   int frame_open_code = 0;
+  logic [7:0] frame_port_code = 8'd0;
+  bit code_slip = 1'b0;
+  logic [7:0] slip_code = 8'd0;
+  int lane_starts_checked = 0;
+  int code_frames_whole = 0;
+  int code_frames_cut = 0;
   longint first_output_cycle = -1;
   longint last_output_cycle = -1;
   int cumulative [$];
@@ -913,6 +968,7 @@ module vychegda_str_tb;
   int flip_symbol_position = -1;
   longint response_cycle = -1;
   int response_position = -1;
+  int response_step = 0;
   int twin_mismatch = 0;
 
   // neighbor model
@@ -923,6 +979,10 @@ module vychegda_str_tb;
   real neighbor_position [$];
   real neighbor_phase [$];
   int neighbor_dwell [$];
+
+  function automatic int magnitude(int value);
+    return value < 0 ? -value : value;
+  endfunction
 
   function automatic int signed_value(logic [9:0] value);
     return int'($signed(value));
@@ -1005,9 +1065,27 @@ module vychegda_str_tb;
       fail($sformatf("dwell %0d symbol %0d: cr_pls_code 0x%02h, expected 0x%02h", current, position,
                      code, symbol.code));
     end
-    if (symbol.first && lane != 0) begin
-      fail($sformatf("dwell %0d symbol %0d: frame starts on lane 1", current, position));
+
+    // every frame starts on lane 0
+    if (symbol.first) begin
+      lane_starts_checked++;
+      if (lane != 0) begin
+        fail($sformatf("dwell %0d symbol %0d: frame %0d starts on lane 1", current, position, symbol.frame));
+      end
     end
+
+    // cr_pls_code held within the frame, idle cycles included
+    if (!symbol.first && symbol.frame == frame_open) begin
+      if (code_slip) begin
+        fail($sformatf("cr_pls_code was 0x%02h between symbols of frame %0d (code 0x%02h)", slip_code,
+                       frame_open, frame_port_code));
+      end
+      if (code !== frame_port_code) begin
+        fail($sformatf("cr_pls_code changed from 0x%02h to 0x%02h within frame %0d", frame_port_code,
+                       code, frame_open));
+      end
+    end
+    code_slip = 1'b0;
 
     // value
     if (position >= SETTLE_SYMBOLS) begin
@@ -1026,17 +1104,28 @@ module vychegda_str_tb;
         end else if (response_cycle < 0) begin
           response_cycle = core_cycle;
           response_position = position;
+          response_step = magnitude(value_i - twin_i[position]);
+          if (magnitude(value_q - twin_q[position]) > response_step) begin
+            response_step = magnitude(value_q - twin_q[position]);
+          end
         end
       end
     end
 
     // frame bookkeeping
     if (symbol.first) begin
+      if (frame_open >= 0) begin
+        code_frames_cut++;
+      end
       frames_started++;
       frame_open = symbol.frame;
       frame_open_code = symbol.code;
+      frame_port_code = 8'(code);
     end
     if (symbol.last) begin
+      if (symbol.frame == frame_open) begin
+        code_frames_whole++;
+      end
       frames_completed++;
       frame_open = -1;
     end
@@ -1121,7 +1210,11 @@ module vychegda_str_tb;
       end
       core_reset_before = 1'b1;
       can_continue = 1'b0;
+      if (frame_open >= 0) begin
+        code_frames_cut++;
+      end
       frame_open = -1;
+      code_slip = 1'b0;
       symbols_since_reset = 0;
       frames_started = 0;
       frames_completed = 0;
@@ -1176,10 +1269,11 @@ module vychegda_str_tb;
       last_output_cycle = core_cycle;
     end
 
-    // code held within a frame
-    if (count == 0 && frame_open >= 0 && current >= 0 && position < dwells[current].out_required
-        && cr_pls_code !== 8'(frame_open_code)) begin
-      fail($sformatf("cr_pls_code changed to 0x%02h within frame %0d", cr_pls_code, frame_open));
+    // Keep a code change in an idle cycle until the next symbol shows whether
+    // the frame went on, because a dwell end can close a frame at any symbol.
+    if (count == 0 && frame_open >= 0 && !code_slip && cr_pls_code !== frame_port_code) begin
+      code_slip = 1'b1;
+      slip_code = cr_pls_code;
     end
 
     // idle neighbor between dwells
@@ -1313,7 +1407,7 @@ module vychegda_str_tb;
     twin_seed = random_state;
     plan_frame(CODE_QPSK, 1'b0);
     plan_frame(CODE_QPSK_SHORT, 1'b0);
-    twin_groups = 450;
+    twin_groups = 540;
     add_dwell(twin_groups, 2.05, 0.25, 0.71, 0.0, 0.35, 1.0e-4, 20, 1'b1);
     twin_reference = dwells.size() - 1;
     add_quiet(quiet_groups);
@@ -1722,6 +1816,17 @@ module vychegda_str_tb;
     reg_read(ADDR_STATUS, value);
     note($sformatf("STATUS 0x%08h at the end", value));
 
+    // frame boundaries on a cycle boundary
+    if (frame_open >= 0) begin
+      code_frames_cut++;
+    end
+    $display("frame starts on lane 0: %0d frames checked", lane_starts_checked);
+    $display("cr_pls_code held within a frame: %0d whole frames and %0d cut short checked",
+             code_frames_whole, code_frames_cut);
+    if (lane_starts_checked == 0 || code_frames_whole == 0) begin
+      fail("the frame boundary checks saw no whole frame");
+    end
+
     // error vector
     rms = checked_values > 0 ? $sqrt(error_energy / checked_values) : 0.0;
     if (checked_values == 0) begin
@@ -1771,15 +1876,27 @@ module vychegda_str_tb;
       return;
     end
 
-    // The phase sampled at edge s belongs to symbols that left the interpolator
-    // output register at edge s - 4. The loop latency is therefore the response
-    // less the forward path from the accumulator to the neighbor's capture edge,
-    // plus those four edges.
-    latency = int'(response_cycle - flip_sample_cycle) - ACCUMULATOR_TO_CAPTURE + 4;
-    $display("loop response: phase sampled at cycle %0d, first moved symbol %0d captured at cycle %0d",
-             flip_sample_cycle, response_position, response_cycle);
+    // Derive the loop latency L from the response R. A symbol leaves the
+    // interpolator output register at edge e and the block samples its
+    // cr_phase at edge e + 4, so the stepped phase sampled at edge s acts on
+    // the accumulator at edge s - 4 + L. The forward path from that update is
+    // fixed: the accumulator output register, five interpolator stages, the
+    // east output register and the neighbor's capture, eight edges in all.
+    // The first moved symbol is therefore captured at s + L + 4, and L = R - 4.
+    // A moved symbol whose interpolated value happens to round to the same
+    // output shows the response one emitted cycle later, so L can only be
+    // overstated.
+    latency = int'(response_cycle - flip_sample_cycle) - ACCUMULATOR_TO_CAPTURE + PHASE_TO_INTERPOLATOR;
+    $display("loop response: phase sampled at cycle %0d, first moved symbol %0d captured at cycle %0d, moved by %0d",
+             flip_sample_cycle, response_position, response_cycle, response_step);
     $display("FIGURE loop_response_cycles %0d", response_cycle - flip_sample_cycle);
     $display("FIGURE loop_latency_cycles %0d", latency);
+    if (latency < 1) begin
+      fail($sformatf("loop response: symbol %0d moved before the phase step could reach the accumulator",
+                     response_position));
+    end else if (latency > LOOP_LATENCY_LIMIT) begin
+      fail($sformatf("loop latency %0d cycles over the limit of %0d", latency, LOOP_LATENCY_LIMIT));
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1999,7 +2116,7 @@ module vychegda_str_tb;
       "corrupt": run_corrupt();
       "phase": begin
         wait_group(dwells[twin_reference].start - 90);
-        run_kp_shift = 2;
+        run_kp_shift = PHASE_KP_SHIFT;
         reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd4, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
         check_schedule(twin_reference, "loop gain change");
         run_phase();

@@ -1,6 +1,4 @@
 # Floorplan with known faults
-# Each edit below breaks one rule of the floorplan check, on a copy of the placed
-# design. The check must reject the copy and name every fault.
 
 read_db $::env(FAULTS_IN)
 set block [ord::get_db_block]
