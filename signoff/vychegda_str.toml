@@ -98,3 +98,9 @@ reason = "The read data is loaded before the acknowledge rises and held until th
 scheme = "reset"
 from = ["rst_core_n", "rst_fe*_n", "rst_cfg_n"]
 reason = "Every reset pin asserts asynchronously and is released through a two-stage reset synchronizer in each domain that it clears."
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Each lane chain passes from its first rising-edge flip-flop to the falling-edge capture flip-flops through a DLLx1 lockup latch, so that every stage shifts once per lane clock cycle."

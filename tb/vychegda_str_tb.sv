@@ -608,8 +608,9 @@ module vychegda_str_tb;
           frame_optional = 1'b1;
         end
 
-        // The accumulator finishes the frame that it is in at the dwell end,
-        // LAG_MIN samples behind it, and drops the frames queued behind.
+        // When the dwell end reaches frame_ctrl, the accumulator is about
+        // LAG_MIN samples behind it. It finishes the frame that it is in, and
+        // the frames queued behind that one are dropped.
         if (dwell.out_count > 0) begin
           if (symbols[s].position >= limit - RESET_LAG_MIN + ENTRY_MARGIN) begin
             break;
@@ -619,9 +620,9 @@ module vychegda_str_tb;
           end
         end
 
-        // The first frame is dropped if the dwell ends before the rewind
-        // reaches its header, once it is decoded and the previous dwell is
-        // finished.
+        // The rewind reaches the first header once it is decoded and the
+        // previous dwell is finished. A dwell that ends before then loses its
+        // pending header to the next one.
         if (dwell.out_count == 0) begin
           reach = symbols[s].position + FRAME_READY;
           if (reach < dwell.start * 8 + RESET_LAG_MIN) begin
@@ -899,8 +900,9 @@ module vychegda_str_tb;
   int run_kp_shift = 4;
 
   // The twin dwells run at twice the reset proportional gain, so that a phase
-  // step of one cycle moves the next symbol by a few output steps. KP_SHIFT 2
-  // would be too fast for the loop delay of 22 emitted cycles.
+  // step of one cycle moves the next symbol by several output steps. At
+  // KP_SHIFT 2 the loop is too fast for its delay of 22 cycles and does not
+  // settle.
   localparam int PHASE_KP_SHIFT = 3;
 
   task automatic program_config();
@@ -1066,7 +1068,7 @@ module vychegda_str_tb;
                      code, symbol.code));
     end
 
-    // every frame starts on lane 0
+    // check that every frame starts on lane 0
     if (symbol.first) begin
       lane_starts_checked++;
       if (lane != 0) begin
@@ -1074,7 +1076,7 @@ module vychegda_str_tb;
       end
     end
 
-    // cr_pls_code held within the frame, idle cycles included
+    // check that cr_pls_code holds within the frame, idle cycles included
     if (!symbol.first && symbol.frame == frame_open) begin
       if (code_slip) begin
         fail($sformatf("cr_pls_code was 0x%02h between symbols of frame %0d (code 0x%02h)", slip_code,
@@ -1816,7 +1818,7 @@ module vychegda_str_tb;
     reg_read(ADDR_STATUS, value);
     note($sformatf("STATUS 0x%08h at the end", value));
 
-    // frame boundaries on a cycle boundary
+    // report the frame boundary checks
     if (frame_open >= 0) begin
       code_frames_cut++;
     end
@@ -2040,9 +2042,12 @@ module vychegda_str_tb;
     define_signals();
     note($sformatf("run %s, core period %.4f ns", test_name, period_ns));
 
+    // Stop here after a self-test or an unknown run, as $finish takes effect
+    // only at the end of the time step.
     if ($test$plusargs("selftest")) begin
       self_test();
       finish_run();
+      wait (1'b0);
     end
 
     // stimulus
@@ -2064,6 +2069,7 @@ module vychegda_str_tb;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
+        wait (1'b0);
       end
     endcase
     render();

@@ -1,0 +1,134 @@
+# Clock tree synthesis
+set flow [file dirname [info script]]
+source $flow/settings/common.tcl
+source $flow/settings/corners.tcl
+source $flow/settings/cts.tcl
+source $flow/settings/route.tcl
+source $flow/report.tcl
+set_thread_count $thread_count
+
+# read the placed design and both corners
+source $platform_dir/liberty_suppressions.tcl
+read_db $out_dir/4_detail_place.odb
+define_corners $slow_corner $fast_corner
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty -corner $slow_corner $lib
+}
+foreach lib [concat $fast_cell_libs $macro_libs] {
+  read_liberty -corner $fast_corner $lib
+}
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# The platform's clock wire estimate is the M1 to M7 average. The trunks run
+# on M5, which has less than half that resistance.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# take the memory clock pins off their clocks
+# The tree builder would give the memories a tree of their own, clocked well
+# before the flip-flops. They are hung on the register tree once it is built.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch -exact $clock_ports [$net getName]] >= 0} {
+      lappend macro_clocks $iterm [$net getName]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [expr {[llength $macro_clocks] / 2}] memory clock pins taken off"
+
+# build the trees
+# Gated branches are found from the clock roots, so no net list is given.
+# No non-default rule is applied, because repair_timing stops on one
+# (ODB-0445), and no dummy loads, whose cell the builder fails to find (CTS-0118).
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# hang each memory clock pin on the nearest leaf net of its own tree
+# A leaf net is one that drives flip-flops, reached from the port through the
+# tree's buffers only, so gated branches are left out.
+set leaves [dict create]
+foreach clock $clock_ports {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    set drives_flops 0
+    foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$term getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF|DLL)} [[$load getMaster] getName]]} {
+        set drives_flops 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$drives_flops && $driver ne "NULL"} {
+      dict lappend leaves $clock [$driver getInst]
+    }
+  }
+}
+foreach {iterm clock} $macro_clocks {
+  set box [$iterm getBBox]
+  set pin_x [$box xCenter]
+  set pin_y [$box yCenter]
+  set nearest ""
+  set nearest_distance 1e30
+  foreach leaf [dict get $leaves $clock] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set net [[$nearest findITerm Y] getNet]
+  $iterm connect $net
+  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$net getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# report the trees before repair
+estimate_parasitics -placement
+file mkdir $out_dir/reports
+report_clock_latency -include_internal_latency -scenes $slow_corner -digits 1 > $out_dir/reports/cts_latency_slow.txt
+report_clock_latency -include_internal_latency -scenes $fast_corner -digits 1 > $out_dir/reports/cts_latency_fast.txt
+report_clock_skew -setup -scenes $slow_corner -digits 1 > $out_dir/reports/cts_skew_slow.txt
+report_stage 5_1_cts_tree
+
+# The port budgets count from the mean clock arrival at the registers, so the
+# constraints are read again now that the trees exist.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_connect
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# report and write
+estimate_parasitics -placement
+report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $out_dir/reports/cts_setup_paths.txt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $out_dir/reports/cts_hold_paths.txt
+report_clock_latency -include_internal_latency -scenes $slow_corner -digits 1 > $out_dir/reports/cts_latency_slow_final.txt
+report_stage 5_1_cts
+write_db $out_dir/5_1_cts.odb

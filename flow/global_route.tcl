@@ -1,0 +1,69 @@
+# Global routing
+set flow [file dirname [info script]]
+source $flow/settings/common.tcl
+source $flow/settings/corners.tcl
+source $flow/settings/cts.tcl
+source $flow/settings/route.tcl
+source $flow/report.tcl
+set_thread_count $thread_count
+
+# read the clocked design and both corners
+source $platform_dir/liberty_suppressions.tcl
+read_db $out_dir/5_1_cts.odb
+define_corners $slow_corner $fast_corner
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty -corner $slow_corner $lib
+}
+foreach lib [concat $fast_cell_libs $macro_libs] {
+  read_liberty -corner $fast_corner $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# layers and capacity
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route
+# global_route fails when overflow is left after the congestion iterations.
+file mkdir $out_dir/reports
+pin_access
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $out_dir/reports/congestion_global_route.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_2_global_route_initial
+
+# repair slew and capacitance on the routed wires
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_design.rpt
+
+# repair setup, then hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+# antennas
+# The technology LEF has no antenna rules, so this check only proves that none apply.
+check_antennas -report_file $out_dir/reports/antennas_global_route.txt
+
+# report and write
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $out_dir/reports/global_route_setup_paths.txt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $out_dir/reports/global_route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/global_route_electrical.txt
+report_stage 5_2_global_route
+write_guides $out_dir/5_2_global_route.guide
+write_db $out_dir/5_2_global_route.odb

@@ -1,0 +1,48 @@
+# Stage report
+
+# Write setup at the slow corner, hold at the fast corner, area, threshold
+# voltage shares and clock insertion to reports/STAGE.txt, and print it.
+proc report_stage {stage {extra {}}} {
+  global out_dir slow_corner fast_corner clock_ports
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lines {}
+
+  # timing
+  lappend lines [format "setup WNS %s %.1f ps" $slow_corner [sta::worst_slack -corner $slow_corner -max]]
+  lappend lines [format "setup TNS %s %.1f ps" $slow_corner [sta::total_negative_slack -corner $slow_corner -max]]
+  lappend lines [format "hold WNS %s %.1f ps" $fast_corner [sta::worst_slack -corner $fast_corner -min]]
+  lappend lines [format "hold TNS %s %.1f ps" $fast_corner [sta::total_negative_slack -corner $fast_corner -min]]
+  lappend lines [format "hold WNS %s %.1f ps" $slow_corner [sta::worst_slack -corner $slow_corner -min]]
+
+  # area and threshold voltages
+  set counts [dict create L 0 R 0 SL 0]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      incr cells
+    }
+  }
+  lappend lines [format "cells %d, cell area %.0f um2 (no fill, decap or taps)" $cells $area]
+  dict for {vt count} $counts {
+    lappend lines [format "%-4s %6d cells, %4.1f%%" ${vt}VT $count [expr {100.0 * $count / max($cells, 1)}]]
+  }
+  foreach line $extra {
+    lappend lines $line
+  }
+
+  file mkdir $out_dir/reports
+  set file [open $out_dir/reports/$stage.txt w]
+  foreach line $lines {
+    puts $file $line
+    puts "$stage: $line"
+  }
+  close $file
+}

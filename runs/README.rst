@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one run of the flow. A run that decided something has a record
+of its own in this folder. Figures are at the slow corner (SS, 0.63 V, 100 C)
+with 5% on-chip variation and the SDC's uncertainty, from the flow's own
+reports unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Std. cell area (um2)
+   * - place-01
+     - RTL of bf7108c, flow of 004f3b6
+     - detailed placement
+     - -105.0
+     - -40.0
+     - not repaired
+     - not routed
+     - not routed
+     - 112,718 (synthesis)
+     - 13,772 (synthesis)
+
+Records
+-------
+
+* ``place-01.rst``: first full-size synthesis and placement; cell count and
+  the worst paths that the RTL then had to fix.
