@@ -119,8 +119,10 @@ Symbols leave in stream order: lane 0 before lane 1 in a cycle, and a cycle
 before the next. A cycle carries zero, one or two symbols. Every frame's first
 symbol is on lane 0, and ``cr_pls_code`` never changes within a frame. The
 outputs begin, after each dwell start, with the first header that the search
-finds in that dwell, and a dwell's symbols end with the last symbol whose
-samples lie before the next dwell start.
+finds in that dwell. When the next dwell starts, the frame being output ends
+with its last symbol whose samples lie before the dwell start, and frames of
+the old dwell that the accumulator has not reached yet are not output. A
+header cut short by the dwell start is never output.
 
 ``cr_phase`` sampled at the rising edge ``t`` of ``core_clk`` applies to the
 symbols that the neighbor captured at edge ``t - 2``. It must be the

@@ -900,9 +900,9 @@ module vychegda_str_tb;
   int run_kp_shift = 4;
 
   // The twin dwells run at twice the reset proportional gain, so that a phase
-  // step of one cycle moves the next symbol by several output steps. At
-  // KP_SHIFT 2 the loop is too fast for its delay of 22 cycles and does not
-  // settle.
+  // step of one cycle moves the next symbol by several output steps. KP_SHIFT
+  // 3 still holds the loop at the latency limit, while at KP_SHIFT 2 it does
+  // not settle.
   localparam int PHASE_KP_SHIFT = 3;
 
   task automatic program_config();
@@ -1630,7 +1630,6 @@ module vychegda_str_tb;
   endtask
 
   task automatic expect_reset_values(string what);
-    logic [31:0] value;
     reg_expect(ADDR_ID, RESET_ID, 32'hFFFFFFFF, {what, ": ID"});
     reg_expect(ADDR_CONTROL, RESET_CONTROL, 32'hFFFFFFFF, {what, ": CONTROL"});
     reg_expect(ADDR_PERIOD_NOMINAL, RESET_PERIOD_NOMINAL, 32'hFFFFFFFF, {what, ": PERIOD_NOMINAL"});
@@ -1646,13 +1645,7 @@ module vychegda_str_tb;
     reg_expect(ADDR_PLS_CODE, 32'd0, 32'hFFFFFFFF, {what, ": PLS_CODE"});
     reg_expect(ADDR_FRAME_COUNT, 32'd0, 32'hFFFFFFFF, {what, ": FRAME_COUNT"});
     reg_expect(ADDR_SYMBOL_COUNT, 32'd0, 32'hFFFFFFFF, {what, ": SYMBOL_COUNT"});
-
-    // PERIOD_ESTIMATE resets to 0, while T = PERIOD_NOMINAL + integ reads the nominal period
-    reg_read(ADDR_PERIOD_ESTIMATE, value);
-    read_checked++;
-    if (value[25:0] !== 26'd0 && value[25:0] !== RESET_PERIOD_NOMINAL[25:0]) begin
-      fail($sformatf("%s: PERIOD_ESTIMATE 0x%08h", what, value));
-    end
+    reg_expect(ADDR_PERIOD_ESTIMATE, RESET_PERIOD_NOMINAL, 32'hFFFFFFFF, {what, ": PERIOD_ESTIMATE"});
   endtask
 
   task automatic run_regs_before();
@@ -1885,9 +1878,8 @@ module vychegda_str_tb;
     // fixed: the accumulator output register, five interpolator stages, the
     // east output register and the neighbor's capture, eight edges in all.
     // The first moved symbol is therefore captured at s + L + 4, and L = R - 4.
-    // A moved symbol whose interpolated value happens to round to the same
-    // output shows the response one emitted cycle later, so L can only be
-    // overstated.
+    // An idle cycle after the update, or a moved symbol that rounds to the
+    // same output, shows the response later, so L can only be overstated.
     latency = int'(response_cycle - flip_sample_cycle) - ACCUMULATOR_TO_CAPTURE + PHASE_TO_INTERPOLATOR;
     $display("loop response: phase sampled at cycle %0d, first moved symbol %0d captured at cycle %0d, moved by %0d",
              flip_sample_cycle, response_position, response_cycle, response_step);
@@ -2042,12 +2034,12 @@ module vychegda_str_tb;
     define_signals();
     note($sformatf("run %s, core period %.4f ns", test_name, period_ns));
 
-    // Stop here after a self-test or an unknown run, as $finish takes effect
-    // only at the end of the time step.
+    // Wait after a self-test or an unknown run, because $finish takes effect
+    // only at the end of the time step and the stimulus would still be built.
     if ($test$plusargs("selftest")) begin
       self_test();
       finish_run();
-      wait (1'b0);
+      #1;
     end
 
     // stimulus
@@ -2069,7 +2061,7 @@ module vychegda_str_tb;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
-        wait (1'b0);
+        #1;
       end
     endcase
     render();
