@@ -329,8 +329,8 @@ edge where the accumulator registers are loaded.
    * - Update
      - ``P`` becomes ``P + k T + corr``, where ``k`` is the number of symbols
        emitted in cycle ``c``, ``T`` is the period estimate of cycle ``c - 1``
-       and ``corr`` the sum of the loop and pilot corrections presented in
-       cycle ``c``
+       and ``corr`` the sum of the loop correction presented in cycle
+       ``c - 1`` and the pilot correction of cycle ``c``
    * - Window
      - The symbol at ``n`` fits when ``1 <= n - 4 win_word <= 9``.
        ``win_advance`` is raised in cycle ``c + 1`` when the symbol at hand
@@ -355,8 +355,9 @@ edge where the accumulator registers are loaded.
      - ``frame_done`` rises in the cycle after the frame's last symbol or after
        the cycle in which the dwell end was found
    * - Corrections after a restart
-     - A correction presented in the 20 cycles after a restart comes from
-       the previous dwell and is dropped
+     - A loop correction presented in the cycle of a restart or in the 24
+       cycles after it comes from the previous dwell and is dropped, and so
+       is a pilot correction added in those 24 cycles
    * - Pilot correction
      - For the symbol emitted in cycle ``c`` with index ``pilot_symbol``, the
        difference ``P_pilot - P`` is registered at the end of cycle ``c``, the
@@ -433,14 +434,19 @@ radius ``HEADER_RADIUS``. The frame's ring set takes effect when the frame's
 first data symbol reaches step 3, and each symbol carries its own ring fields
 from there on.
 
-The slicer's latency is ten cycles, given stage by stage in the table of the
-decision loop. ``COS`` and ``SIN`` are read from one quarter-wave table of 257
+The slicer's latency is twelve cycles, given stage by stage in the table of
+the decision loop. The first stage forms iteration 0 directly from ``I + Q``,
+``I - Q`` and their negatives, which gives the same values as the rotation of
+the left half plane followed by the iteration. Ring selection registers the
+ring number, and the next stage reads its fields. A negative cosine or sine
+negates the radius instead of the table value, which gives the same product. ``COS`` and ``SIN`` are read from one quarter-wave table of 257
 entries. The table gives exactly the values defined above, because ``2047
 cos(2 pi i / 1024)`` is never half an integer. The phase ``phi`` of a symbol is
 sampled at phase removal and travels with the symbol to step 5. The slicer
-raises ``params_swap`` while the frame's first symbol is in its fourth stage,
-so ``param_table`` switches sets at the edge before that symbol reaches ring
-selection.
+raises ``params_swap`` while the frame's first symbol is at ring selection, so
+``param_table`` switches sets at the edge after which that symbol reads its
+ring fields. The symbol ahead of it has then read its fields from the old set,
+and the first symbol itself, a header symbol, uses neither set.
 
 Mueller-Muller detector
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,10 +464,18 @@ symbol of a dwell has no predecessor and gives no error. The two errors of a
 cycle are summed, and ``e_out = (e_a + e_b) >>> 10`` saturated to s16 is passed
 on with a valid flag. Sampling late gives a negative error on average.
 
-The detector takes three cycles: the eight products, the error of each pair,
-and the sum with its shift and saturation. Only a reset makes it forget the
-previous symbol. A dwell's first symbol starts a new chain whatever came
-before it.
+Both pairs share the lane 0 symbol, so their sum needs only four products:
+
+.. code-block:: text
+
+   e_a + e_b = yI0 (dIL - dI1) + yQ0 (dQL - dQ1) + dI0 (yI1 - yIL) + dQ0 (yQ1 - yQL)
+
+Here ``L`` is the previous cycle's last symbol, and a missing pair leaves its
+symbol out of the differences. The detector takes five cycles: the
+differences, each product in two halves of its lane 0 factor (the low six bits
+unsigned, the high six signed), the whole products, two partial sums, and the
+total with its shift and saturation. Only a reset makes it forget the previous
+symbol. A dwell's first symbol starts a new chain whatever came before it.
 
 Loop filter
 ~~~~~~~~~~~
@@ -473,7 +487,10 @@ integrator is cleared when a dwell starts. With ``LOOP_ENABLE`` low the
 detector's errors are ignored and ``T = PERIOD_NOMINAL``.
 
 The integrator is updated in the cycle after the error arrives, and the
-correction and ``T`` are registered together one cycle later. The correction
+correction and ``T`` are registered together one cycle later. The filter keeps
+its own copy of ``KP_SHIFT`` and ``KI_SHIFT``, because the register bank lies
+across the block, so a new gain applies to the errors from the cycle after it
+is written. The correction
 is saturated to s26, because ``KP_SHIFT`` below 6 can exceed it, and ``T`` is
 saturated to 0 to ``2^26 - 1``. While ``LOOP_ENABLE`` is low the integrator is
 held at zero, so the loop starts from ``PERIOD_NOMINAL`` when you enable it.
@@ -663,8 +680,9 @@ The trial position then moves back to the candidate position less the offset
 of the centre branch (``TRIAL_PHASES / 2``), so that the centre branch
 interpolates exactly at the header, and ``pls_decoder`` starts. The centre
 branch's 90 symbols go to the decoder. Its pairs of symbols 26 to 89 form
-``M_P`` as counts in both sets, in the same way as ``C``. Four cycles after
-symbol 89 leaves stage 2, the header is found (``header_found``) if ``M +
+``M_P`` as counts in both sets, in the same way as ``C``. The turns of each
+pair are registered before they are counted. Five cycles after symbol 89
+leaves stage 2, the header is found (``header_found``) if ``M +
 M_P`` reaches ``SOF_HEADER``. Otherwise the candidate is dropped and the search goes on from
 the current trial position with a new count of 25 symbols. A header that
 begins within the 90 symbols of a dropped candidate is therefore found one
@@ -676,9 +694,12 @@ the largest ``M`` reaches ``SOF_CANDIDATE``, the header is confirmed on its
 PLS pairs as in search, else it is missed. A candidate that fails the
 confirmation in track is missed as well. Pilot block ``j`` (from 1) starts on
 symbol ``1476 j + 54`` and is matched on all branches. After the block the
-branches are scanned one a cycle, and a block whose largest magnitude reaches
-``PILOT_THRESHOLD`` is matched. A matched block moves ``Q`` by the best branch
-offset less the centre branch offset.
+branches are scanned one a cycle through three registered steps: the branch's
+sums are selected and their sizes taken, the magnitude is formed, and it is
+compared with the best so far. A block whose largest magnitude reaches
+``PILOT_THRESHOLD`` is matched two cycles after the last branch is selected.
+A matched block moves ``Q`` by the best branch offset less the centre branch
+offset.
 
 The branch clocks run while the trial position is on the header (symbols 0
 to 91), on symbols ``L - 4`` to ``L + 28``, and on each pilot block from four
@@ -719,17 +740,20 @@ code.
    * - Step
      - Cycles
    * - Last PLS symbol at the decoder input to the stored ``u``
-     - 2
+     - 3
    * - Four variants of 16 steps
      - 64
    * - Pipeline drain and the last comparison
      - 19
    * - Total after the last PLS symbol
-     - 85
+     - 86
+
+The first of the three cycles is an input register. The centre branch sits
+far from the decoder, and the SOF sum would otherwise end a long path.
 
 Note that the header is confirmed when its last symbol reaches the
-correlator, and decoded 85 cycles (227 samples) later. Together with the
-table read, a frame is ready about 515 samples after its header began on the
+correlator, and decoded 86 cycles (229 samples) later. Together with the
+table read, a frame is ready about 520 samples after its header began on the
 live stream. A ``LAG_MIN`` below that lets the accumulator reach a header
 before its frame is released, and it then waits for ``frame_go``.
 
@@ -793,6 +817,14 @@ and cleared when one is missed and when track is left. A pilot measurement is
 passed to the accumulator once its frame has been released, and only while
 the accumulator has not reached the block's first sample. It is dropped when
 a later frame is released first.
+
+The aligner decides a pop late in the cycle, so ``frame_ctrl`` registers the
+dwell flag and the group index before it acts on them. A dwell start
+therefore takes effect one cycle after its group is popped, and a lane error
+reported for that group in the same cycle wins. The age check of a waiting
+restart is registered as well and sees the write pointer of the cycle before,
+which can lag by eight samples. The 64 samples between 4,032 and the
+history's 4,096 cover that.
 
 Parameter table
 ~~~~~~~~~~~~~~~
@@ -930,18 +962,26 @@ phase input register included.
      - 5
    * - Phase removal, ring selection
      - 1
+   * - Ring fields
+     - 1
    * - Point decision
      - 2
-   * - Decision angle plus phase, cosine and sine, radius product
-     - 2
-   * - Mueller-Muller products and the two-symbol sum
-     - 3
+   * - Decision angle plus phase
+     - 1
+   * - Cosine and sine
+     - 1
+   * - Radius product
+     - 1
+   * - Mueller-Muller differences, products and sums
+     - 5
    * - Loop filter
      - 2
+   * - Correction register in the accumulator
+     - 1
    * - Accumulator register
      - 1
    * - Total, against a limit of 24
-     - 16
+     - 21
 
 The carrier phase enters through the phase input register at the east pins and
 one retiming register, and reaches the phase removal stage with its symbol.
@@ -955,11 +995,20 @@ applies to the symbols captured by the neighbor at edge ``t - 2``. A neighbor
 whose own estimate is older must extrapolate it by its frequency estimate.
 
 Each row of the table is the number of registers of that stage in the RTL.
-The period estimate is registered together with the correction, so it first
-applies to the steps of the cycle after the correction is added. Counted from
-the accumulator's decision, the accumulator output register and the five
-interpolator stages come first, so a symbol emitted in cycle ``c`` moves ``P``
-at the end of cycle ``c + 21``.
+The stages were added where the placed design missed the clock period: the
+ring fields, the phase addition and the detector's multiplier each have a cycle
+of their own. The loop correction is registered in the accumulator before it
+joins the update, which keeps the loop filter out of the accumulator's
+one-cycle loop. The period estimate is not delayed there, so it first applies
+to the steps of the cycle in which the correction is added.
+
+Counted from the accumulator's decision, the accumulator output register and
+the five interpolator stages come first, so a symbol emitted in cycle ``c``
+moves ``P`` at the end of cycle ``c + 26``. The forward path from an update of
+``P`` to the east pins is fixed at eight edges: the accumulator output
+register, the five interpolator stages, the east output register and the
+neighbor's capture. A testbench derives the loop latency from a port
+measurement with this figure.
 
 Reference model
 ---------------
@@ -975,7 +1024,7 @@ magnitudes and the PLS decoder's decision. You run its self-tests with
 
 ``python3 model/simulate.py`` runs the whole loop cycle by cycle on
 raised-cosine samples at roll-off 0.2 and 0.35 and 2.05 and 2.6 samples per
-symbol, with a correction delay of 16 cycles, and prints how fast the loop
+symbol, with a correction delay of 21 cycles, and prints how fast the loop
 settles and how well it holds. ``--reset`` uses the reset register values
 instead of the recommended ones.
 
@@ -1181,6 +1230,51 @@ Power
 The static IR drop must stay within 2% on each rail at the slow corner (12.6
 mV of 0.63 V), with the macros taken at 3.0 mW for each history bank, 4.0 mW
 for each parameter table and 1.5 mW for each lane FIFO.
+
+How the budgets are measured
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off does not judge the SLVT share, the outline, the clock trees, the lane
+offsets or the loop latency, so the project's own checks measure them. You run
+them with the targets in ``scripts/checks.mk``, and each one prints its figures
+and fails on a miss. The figures are defined as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Measured as
+   * - SLVT share
+     - SLVT cells over all standard cells, with fill, decap and taps left out
+   * - Aspect
+     - height over width of the die and of the core, each within 1% of 1.3
+   * - Utilization
+     - standard cells with taps, without fill and decap, plus the macros, over
+       the core area, within one point of 54%. A database from before the
+       clock tree is judged with the growth ``g`` added to its cells.
+   * - Insertion delay
+     - latest arrival of the active edge at any register, latch or macro clock
+       pin, counted from the clock port, at the slow corner with the late
+       derate. Falling-edge flip-flops and lockup latches count from the
+       falling edge.
+   * - Skew
+     - spread of those arrivals over all pins of one clock
+   * - Clock minus data
+     - clock arrival at a capture flip-flop, counted from the lane clock pin,
+       less the data arrival at its D pin, counted from the lane data pin. The
+       setup path (earliest clock, latest data) and the hold path (latest
+       clock, earliest data) give the two ends of a range, and both ends must
+       lie within 60 ps at both corners.
+   * - Loop latency
+     - edges from the first changed value in the interpolator output register
+       to the first changed accumulator register, between two copies of the
+       loop that differ in one input sample. A step of ``cr_phase`` is counted
+       from the phase input register, plus the four edges by which a symbol's
+       phase follows it, and the larger of the two counts is the latency.
+
+A clock that reaches its registers through no buffer has no tree, and the
+clock check then fails without timing it. Until the tree is built, the lane
+table rests on parasitics estimated from placement and says so.
 
 Timing constraints
 ------------------

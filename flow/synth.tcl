@@ -53,7 +53,7 @@ set lib_args {}
 foreach lib $libs {
   lappend lib_args -liberty $lib
 }
-abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraints -D $clock_period_ps
+abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraints -D $abc_delay_ps
 
 # count cells by module, then flatten
 tee -o $out_dir/reports/synth_stat_modules.txt stat {*}$lib_args

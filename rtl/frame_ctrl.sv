@@ -89,7 +89,23 @@ module frame_ctrl
   logic       go_wait;
   logic [INDEX_BITS-1:0] live_next;
 
-  assign dwell_start = live_dwell && enable && !lane_error;
+  // Register the dwell start. The aligner decides its pop late in the cycle,
+  // so the flag would otherwise steer the frame queue from a long path.
+  logic                  dwell_seen;
+  logic [INDEX_BITS-1:0] dwell_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dwell_seen <= 1'b0;
+    end else begin
+      dwell_seen <= live_dwell;
+    end
+    if (live_dwell) begin
+      dwell_index <= live_index;
+    end
+  end
+
+  assign dwell_start = dwell_seen && enable && !lane_error;
   assign halt = lane_error || !enable;
 
   // frame length from the table: header, data slots and pilot blocks
@@ -99,13 +115,19 @@ module frame_ctrl
   assign pilot_blocks = (table_pilots && table_slots != '0) ? 6'((table_slots - 10'd1) >> 4) : 6'd0;
   assign length = 17'd90 + 17'(table_slots) * 17'd90 + 17'(pilot_blocks) * 17'd36;
 
-  // release of the oldest frame
+  // Release of the oldest frame. The age check is registered, so it sees the
+  // write pointer of the cycle before. A new oldest frame is not loaded yet
+  // and cannot be released in its first cycle.
   logic                  release_frame;
   logic                  release_stale;
   logic [INDEX_BITS-1:0] header_age;
 
   assign header_age = write_pointer - entry[0].position[POS_BITS-1:FRAC_BITS];
-  assign release_stale = entry[0].restart && (header_age >= HISTORY_REACH);
+
+  always_ff @(posedge clk) begin
+    release_stale <= entry[0].restart && (header_age >= HISTORY_REACH);
+  end
+
   assign release_frame = frame_done && !go_wait && entry_valid[0] && entry[0].loaded && !halt && !dwell_start;
 
   // a dwell start drops every frame of a dwell that has not begun
@@ -229,7 +251,7 @@ module frame_ctrl
       dwell_end_valid <= 1'b0;
     end else if (!dwell_end_valid && dwell_start) begin
       dwell_end_valid <= 1'b1;
-      dwell_end_index <= live_index;
+      dwell_end_index <= dwell_index;
     end else if (!dwell_end_valid && halt && status_state != STATE_IDLE) begin
       dwell_end_valid <= 1'b1;
       dwell_end_index <= live_next;
@@ -278,7 +300,7 @@ module frame_ctrl
 
   always_ff @(posedge clk) begin
     if (dwell_start) begin
-      corr_jump_index <= live_index;
+      corr_jump_index <= dwell_index;
     end
     if (format_now) begin
       corr_format_symbols <= length[15:0];

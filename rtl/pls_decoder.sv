@@ -14,49 +14,71 @@ module pls_decoder (
   localparam logic [25:0] SOF_BITS = 26'h18D2E82;
   localparam logic [63:0] PLS_SCRAMBLE = 64'h719D83C953422DFA;
 
-  // phase reference R over the SOF: z (1 - j) for even symbols, z (-1 - j) for odd ones
+  // SOF bits of each pair of symbols, the even symbol's in bit 0
+  function automatic logic [15:0][1:0] sof_pairs();
+    logic [15:0][1:0] pairs;
+    pairs = '0;
+    for (int pair = 0; pair < 13; pair++) begin
+      pairs[pair] = {SOF_BITS[24-2*pair], SOF_BITS[25-2*pair]};
+    end
+    return pairs;
+  endfunction
+
+  localparam logic [15:0][1:0] SOF_PAIRS = sof_pairs();
+
+  // Register the input pairs next to the decoder. They come from the centre
+  // branch, and the phase reference would otherwise sum them at the end of a
+  // long path.
+  logic              symbol_valid;
+  logic [6:0]        symbol_index;
+  logic              sof_now;
+  logic [1:0]        sof_bit;
+  logic signed [7:0] symbol [2][2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      symbol_valid <= 1'b0;
+      sof_now <= 1'b0;
+    end else begin
+      symbol_valid <= in_valid;
+      sof_now <= in_valid && in_index < 7'd26;
+    end
+    symbol_index <= in_index;
+    sof_bit <= SOF_PAIRS[in_index[4:1]];
+    for (int slot = 0; slot < 2; slot++) begin
+      symbol[slot][0] <= in_symbol[slot][7:0];
+      symbol[slot][1] <= in_symbol[slot][15:8];
+    end
+  end
+
+  // Phase reference R over the SOF: z (1 - j) for even symbols, z (-1 - j) for
+  // odd ones. Each pair adds four signed parts to each component. A part that
+  // is subtracted enters inverted, and its carry is added once for all four,
+  // so the update is a single multi-operand sum.
   logic signed [13:0] reference_i;
   logic signed [13:0] reference_q;
-  logic signed [7:0]  symbol [2][2];
+  logic [3:0]         negate_i;
+  logic [3:0]         negate_q;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : gen_input
-    assign symbol[slot][0] = in_symbol[slot][7:0];
-    assign symbol[slot][1] = in_symbol[slot][15:8];
-  end
+  // parts in the order I0, Q0, I1, Q1
+  assign negate_i = {sof_bit[1], ~sof_bit[1], sof_bit[0], sof_bit[0]};
+  assign negate_q = {~sof_bit[1], ~sof_bit[1], sof_bit[0], ~sof_bit[0]};
 
   always_ff @(posedge clk) begin
     if (start) begin
       reference_i <= '0;
       reference_q <= '0;
-    end else if (in_valid && in_index < 7'd26) begin
-      logic signed [13:0] sum_i;
-      logic signed [13:0] sum_q;
-      logic signed [8:0]  even_i;
-      logic signed [8:0]  even_q;
-      logic signed [8:0]  odd_i;
-      logic signed [8:0]  odd_q;
-      even_i = 9'(symbol[0][0]) + 9'(symbol[0][1]);
-      even_q = 9'(symbol[0][1]) - 9'(symbol[0][0]);
-      odd_i = 9'(symbol[1][1]) - 9'(symbol[1][0]);
-      odd_q = -9'(symbol[1][0]) - 9'(symbol[1][1]);
-      sum_i = reference_i;
-      sum_q = reference_q;
-      if (SOF_BITS[25 - int'(in_index)]) begin
-        sum_i = sum_i - 14'(even_i);
-        sum_q = sum_q - 14'(even_q);
-      end else begin
-        sum_i = sum_i + 14'(even_i);
-        sum_q = sum_q + 14'(even_q);
+    end else if (sof_now) begin
+      logic [3:0][13:0] part_i;
+      logic [3:0][13:0] part_q;
+      for (int part = 0; part < 4; part++) begin
+        part_i[part] = 14'(symbol[part / 2][part % 2]) ^ {14{negate_i[part]}};
+        part_q[part] = 14'(symbol[part / 2][part % 2]) ^ {14{negate_q[part]}};
       end
-      if (SOF_BITS[24 - int'(in_index)]) begin
-        sum_i = sum_i - 14'(odd_i);
-        sum_q = sum_q - 14'(odd_q);
-      end else begin
-        sum_i = sum_i + 14'(odd_i);
-        sum_q = sum_q + 14'(odd_q);
-      end
-      reference_i <= sum_i;
-      reference_q <= sum_q;
+      reference_i <= reference_i + part_i[0] + part_i[1] + part_i[2] + part_i[3]
+                     + 14'($countones(negate_i));
+      reference_q <= reference_q + part_q[0] + part_q[1] + part_q[2] + part_q[3]
+                     + 14'($countones(negate_q));
     end
   end
 
@@ -107,12 +129,12 @@ module pls_decoder (
     if (!rst_n || start) begin
       wait_valid <= 1'b0;
     end else begin
-      wait_valid <= in_valid && in_index >= 7'd26 && in_index < 7'd90;
+      wait_valid <= symbol_valid && symbol_index >= 7'd26 && symbol_index < 7'd90;
     end
   end
 
   always_ff @(posedge clk) begin
-    wait_index <= 6'(in_index - 7'd26);
+    wait_index <= 6'(symbol_index - 7'd26);
     for (int slot = 0; slot < 2; slot++) begin
       for (int part = 0; part < 2; part++) begin
         wait_symbol[slot][part] <= symbol[slot][part][7:2];
@@ -229,13 +251,39 @@ module pls_decoder (
   logic signed [6:0] pair_odd;
   logic signed [7:0] lane_in [2];
 
-  assign variant = step[5:4];
-  assign pair = step[3:0];
-  assign flip = variant[0] && ((pair[3] & pair[2]) ^ (pair[1] & pair[0]));
-  assign pair_even = variant[1] ? 7'($signed(head[0])) - 7'($signed(head[1]))
-                                : 7'($signed(head[0])) + 7'($signed(head[1]));
-  assign pair_odd = variant[1] ? 7'($signed(head[2])) - 7'($signed(head[3]))
-                               : 7'($signed(head[2])) + 7'($signed(head[3]));
+  // Register the signs of the next step, to keep the step counter's decode off
+  // the adders.
+  logic [6:0] step_next;
+  logic       subtract;
+
+  always_comb begin
+    step_next = step;
+    if (!busy) begin
+      if (product_valid && product_index == 6'd62) begin
+        step_next = '0;
+      end
+    end else if (step != 7'(LAST)) begin
+      step_next = step + 7'd1;
+    end
+  end
+
+  assign variant = step_next[5:4];
+  assign pair = step_next[3:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      flip <= 1'b0;
+      subtract <= 1'b0;
+    end else begin
+      flip <= variant[0] && ((pair[3] & pair[2]) ^ (pair[1] & pair[0]));
+      subtract <= variant[1];
+    end
+  end
+
+  assign pair_even = subtract ? 7'($signed(head[0])) - 7'($signed(head[1]))
+                              : 7'($signed(head[0])) + 7'($signed(head[1]));
+  assign pair_odd = subtract ? 7'($signed(head[2])) - 7'($signed(head[3]))
+                             : 7'($signed(head[2])) + 7'($signed(head[3]));
 
   always_ff @(posedge transform_clk) begin
     lane_in[0] <= flip ? -(8'(pair_even) + 8'(pair_odd)) : 8'(pair_even) + 8'(pair_odd);

@@ -94,11 +94,16 @@ module trial_correlator
 
   // period and branch offsets
   logic [PERIOD_BITS-1:0] step_period;
+  logic [PERIOD_BITS-1:0] span_period;
+  logic [PERIOD_BITS+4:0] span_partial;
   logic [PERIOD_BITS+4:0] header_span;
 
+  // form 25 T in two steps, 24 T and then T
   always_ff @(posedge clk) begin
     step_period <= period;
-    header_span <= (PERIOD_BITS+5)'(step_period) * 31'd25;
+    span_period <= step_period;
+    span_partial <= {1'b0, step_period, 4'd0} + {2'b00, step_period, 3'd0};
+    header_span <= span_partial + (PERIOD_BITS+5)'(span_period);
   end
 
   // divide the period by the branch count, one quotient bit a cycle
@@ -190,7 +195,6 @@ module trial_correlator
   logic [1:0]             mode;
   logic [POS_BITS-1:0]    position;
   logic [SYMBOL_BITS-1:0] symbol;
-  logic [1:0]             epoch;
 
   logic [2:0][7:0][11:0]  hold;
   logic [2:0]             hold_valid;
@@ -270,27 +274,33 @@ module trial_correlator
   assign base_next = position_next[POS_BITS-1:FRAC_BITS];
   assign shift_hold = emit && (base_next[INDEX_BITS-1:3] != hold_group);
 
-  // track-mode frame format and prediction
+  // Track-mode frame format and prediction. The window bounds are registers,
+  // so that each test is one comparison with the symbol count. Symbol counts
+  // are always even, so the count of slot 1 is the count with its low bit set.
   logic                   format_valid;
-  logic [SYMBOL_BITS-1:0] header_window;
+  logic [SYMBOL_BITS-1:0] header_open;
+  logic [SYMBOL_BITS-1:0] header_decide;
+  logic [SYMBOL_BITS-1:0] header_late;
+  logic [SYMBOL_BITS-1:0] header_close;
   logic [5:0]             pilots_left;
   logic [SYMBOL_BITS-1:0] next_pilot;
+  logic [SYMBOL_BITS-1:0] pilot_open;
+  logic [SYMBOL_BITS-1:0] pilot_end;
+  logic [SYMBOL_BITS-1:0] pilot_close;
+  logic [SYMBOL_BITS-1:0] symbol_odd;
   logic                   pilot_now;
   logic                   pilot_first;
   logic [1:0]             pilot_slots;
   logic                   pilot_last;
 
-  logic [15:0]            format_symbols_held;
-
-  assign header_window = SYMBOL_BITS'(format_symbols_held);
+  assign symbol_odd = {symbol[SYMBOL_BITS-1:1], 1'b1};
 
   assign pilot_now = (mode == MODE_TRACK) && format_valid && (pilots_left != '0)
-                     && (symbol + SYMBOL_BITS'(1) >= next_pilot)
-                     && (symbol <= next_pilot + SYMBOL_BITS'(35));
+                     && (symbol_odd >= next_pilot) && (symbol <= pilot_end);
   assign pilot_first = pilot_now && (symbol == next_pilot);
-  assign pilot_last = pilot_now && (symbol + SYMBOL_BITS'(1) >= next_pilot + SYMBOL_BITS'(35));
+  assign pilot_last = pilot_now && (symbol_odd >= pilot_end);
   assign pilot_slots[0] = pilot_now && (symbol >= next_pilot);
-  assign pilot_slots[1] = pilot_now && (symbol + SYMBOL_BITS'(1) <= next_pilot + SYMBOL_BITS'(35));
+  assign pilot_slots[1] = pilot_now && (symbol_odd <= pilot_end);
 
   // scrambling phase of the two symbols, counted from the end of the header
   logic [1:0][1:0] scramble_phase;
@@ -312,12 +322,14 @@ module trial_correlator
       mode <= MODE_STOP;
       position <= '0;
       symbol <= '0;
-      epoch <= '0;
       reload <= 1'b0;
       reload_frame <= 1'b0;
       format_valid <= 1'b0;
       pilots_left <= '0;
       next_pilot <= FIRST_PILOT;
+      pilot_open <= FIRST_PILOT - SYMBOL_BITS'(4);
+      pilot_end <= FIRST_PILOT + SYMBOL_BITS'(35);
+      pilot_close <= FIRST_PILOT + SYMBOL_BITS'(38);
     end else begin
       reload <= 1'b0;
       reload_frame <= 1'b0;
@@ -328,20 +340,21 @@ module trial_correlator
       end else if (jump || fetch_lost) begin
         mode <= MODE_SEARCH;
         symbol <= '0;
-        epoch <= epoch + 2'd1;
         reload <= 1'b1;
         reload_position <= jump ? {jump_index, FRAC_BITS'(0)} : {newest_group, 3'd0, FRAC_BITS'(0)};
         format_valid <= 1'b0;
       end else if (rewind) begin
         mode <= MODE_TRACK;
         symbol <= '0;
-        epoch <= epoch + 2'd1;
         reload <= 1'b1;
         reload_frame <= 1'b1;
         reload_position <= rewind_position;
         format_valid <= 1'b0;
         pilots_left <= '0;
         next_pilot <= FIRST_PILOT;
+        pilot_open <= FIRST_PILOT - SYMBOL_BITS'(4);
+        pilot_end <= FIRST_PILOT + SYMBOL_BITS'(35);
+        pilot_close <= FIRST_PILOT + SYMBOL_BITS'(38);
       end else if (search || missed_now || dropped) begin
         mode <= MODE_SEARCH;
         symbol <= '0;
@@ -354,7 +367,10 @@ module trial_correlator
         end
         if (format_load && mode == MODE_TRACK) begin
           format_valid <= 1'b1;
-          format_symbols_held <= format_symbols;
+          header_open <= (format_symbols < 16'd4) ? '0 : SYMBOL_BITS'(format_symbols) - SYMBOL_BITS'(4);
+          header_decide <= SYMBOL_BITS'(format_symbols) + SYMBOL_BITS'(24);
+          header_late <= SYMBOL_BITS'(format_symbols) + SYMBOL_BITS'(26);
+          header_close <= SYMBOL_BITS'(format_symbols) + SYMBOL_BITS'(28);
           pilots_left <= format_pilot_blocks;
         end
         if (emit) begin
@@ -363,6 +379,9 @@ module trial_correlator
           end
           if (pilot_last) begin
             next_pilot <= next_pilot + PILOT_PITCH;
+            pilot_open <= pilot_open + PILOT_PITCH;
+            pilot_end <= pilot_end + PILOT_PITCH;
+            pilot_close <= pilot_close + PILOT_PITCH;
             pilots_left <= pilots_left - 6'd1;
           end
         end
@@ -417,7 +436,6 @@ module trial_correlator
 
   typedef struct packed {
     logic                   track;
-    logic [1:0]             epoch;
     logic [SYMBOL_BITS-1:0] symbol;
     logic [POS_BITS-1:12]   position;
   } tag_t;
@@ -431,6 +449,7 @@ module trial_correlator
 
   tag_t       tag [DEPTH+1];
   logic       tag_valid [DEPTH+1];
+  logic       tag_live [DEPTH+1];
   pilot_tag_t pilot_tag [4];
 
   clock_gate u_emit_gate (
@@ -454,21 +473,30 @@ module trial_correlator
     end
   end
 
+  // A jump, a lost window or a rewind discards the symbols in flight. A live
+  // symbol is one emitted since the last of them.
+  logic flush;
+
+  assign flush = !stop && (jump || fetch_lost || rewind);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int stage = 0; stage <= DEPTH; stage++) begin
         tag_valid[stage] <= 1'b0;
+        tag_live[stage] <= 1'b0;
       end
     end else begin
       tag_valid[0] <= emit;
+      tag_live[0] <= emit && !flush;
       for (int stage = 1; stage <= DEPTH; stage++) begin
         tag_valid[stage] <= tag_valid[stage-1];
+        tag_live[stage] <= tag_live[stage-1] && !flush;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    tag[0] <= '{track: (mode == MODE_TRACK), epoch: epoch, symbol: symbol, position: position[POS_BITS-1:12]};
+    tag[0] <= '{track: (mode == MODE_TRACK), symbol: symbol, position: position[POS_BITS-1:12]};
     for (int stage = 1; stage <= DEPTH; stage++) begin
       tag[stage] <= tag[stage-1];
     end
@@ -508,9 +536,8 @@ module trial_correlator
 
   assign gate_wanted = !branch_gating || (mode != MODE_TRACK) || !format_valid
                        || (symbol < SYMBOL_BITS'(92))
-                       || ((symbol + SYMBOL_BITS'(4) >= header_window) && (symbol <= header_window + SYMBOL_BITS'(28)))
-                       || ((pilots_left != '0) && (symbol + SYMBOL_BITS'(4) >= next_pilot)
-                           && (symbol <= next_pilot + SYMBOL_BITS'(38)));
+                       || ((symbol >= header_open) && (symbol <= header_close))
+                       || ((pilots_left != '0) && (symbol >= pilot_open) && (symbol <= pilot_close));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -532,7 +559,7 @@ module trial_correlator
   logic [BRANCHES-1:0][1:0][14:0] branch_pilot;
   logic                           pilot_current;
 
-  assign pilot_current = (pilot_tag[2].slots != 2'b00) && (tag[2].epoch == epoch);
+  assign pilot_current = (pilot_tag[2].slots != 2'b00) && tag_live[2];
 
   for (genvar branch = 0; branch < BRANCHES; branch++) begin : gen_branch
     logic branch_clk;
@@ -562,7 +589,7 @@ module trial_correlator
   end
 
   // header symbols of the centre branch, which sits on the found header
-  assign decode_valid = tag_valid[2] && tag[2].track && (tag[2].epoch == epoch)
+  assign decode_valid = tag_live[2] && tag[2].track
                         && (tag[2].symbol < SYMBOL_BITS'(90));
   assign decode_index = tag[2].symbol[6:0];
   assign decode_symbol = branch_symbol[CENTRE];
@@ -586,21 +613,32 @@ module trial_correlator
     return merged;
   endfunction
 
-  peak_t quad_peak [QUADS][2];
-  peak_t best_peak [2];
+  peak_t      quad_peak [QUADS][2];
+  peak_t      best_peak [2];
+  logic [1:0] best_reach;
 
+  function automatic peak_t single(input int branch, input int slot);
+    return '{branch_magnitude[branch][slot], BRANCH_BITS'(branch), BRANCH_BITS'(branch)};
+  endfunction
+
+  // merge each quad as a tree of two pairs
   always_ff @(posedge clk) begin
     for (int quad = 0; quad < QUADS; quad++) begin
       for (int slot = 0; slot < 2; slot++) begin
-        peak_t peak;
-        peak = '{branch_magnitude[4*quad][slot], BRANCH_BITS'(4 * quad), BRANCH_BITS'(4 * quad)};
-        for (int member = 1; member < 4; member++) begin
-          if (4 * quad + member < BRANCHES) begin
-            peak = merge(peak, '{branch_magnitude[4*quad+member][slot], BRANCH_BITS'(4 * quad + member),
-                                 BRANCH_BITS'(4 * quad + member)});
-          end
+        peak_t lower;
+        peak_t upper;
+        lower = single(4 * quad, slot);
+        if (4 * quad + 1 < BRANCHES) begin
+          lower = merge(lower, single(4 * quad + 1, slot));
         end
-        quad_peak[quad][slot] <= peak;
+        if (4 * quad + 2 < BRANCHES) begin
+          upper = single(4 * quad + 2, slot);
+          if (4 * quad + 3 < BRANCHES) begin
+            upper = merge(upper, single(4 * quad + 3, slot));
+          end
+          lower = merge(lower, upper);
+        end
+        quad_peak[quad][slot] <= lower;
       end
     end
   end
@@ -613,6 +651,7 @@ module trial_correlator
         peak = merge(peak, quad_peak[quad][slot]);
       end
       best_peak[slot] <= peak;
+      best_reach[slot] <= 8'(peak.magnitude) >= sof_candidate;
     end
   end
 
@@ -639,11 +678,34 @@ module trial_correlator
   logic       current;
   logic       late;
 
-  assign current = tag_valid[DEPTH] && (tag[DEPTH].epoch == epoch) && (mode != MODE_STOP);
+  assign current = tag_live[DEPTH] && (mode != MODE_STOP);
+
+  // Every comparison of magnitudes is made on registers, in parallel. The
+  // magnitude held after slot 0 is either the candidate's or slot 0's, and
+  // the decision picks the matching result.
+  logic [1:0] above_candidate;
+  logic [1:0] level_candidate;
+  logic       above_first;
+  logic       level_first;
+  logic       candidate_reach;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : gen_against
+    assign above_candidate[slot] = best_peak[slot].magnitude > candidate.magnitude;
+    assign level_candidate[slot] = best_peak[slot].magnitude >= candidate.magnitude;
+  end
+
+  assign above_first = best_peak[1].magnitude > best_peak[0].magnitude;
+  assign level_first = best_peak[1].magnitude >= best_peak[0].magnitude;
+  assign candidate_reach = 8'(candidate.magnitude) >= sof_candidate;
 
   logic [SYMBOL_BITS-1:0] at;
   logic                   start;
   logic                   searching;
+  logic                   tracking;
+  logic                   held_first;
+  logic                   held_reach;
+  logic                   above;
+  logic                   level;
 
   always_comb begin
     candidate_next = candidate;
@@ -653,23 +715,30 @@ module trial_correlator
     late = 1'b0;
     at = '0;
     start = 1'b0;
-    searching = 1'b0;
+    searching = !tag[DEPTH].track && (mode == MODE_SEARCH);
+    tracking = tag[DEPTH].track && (mode == MODE_TRACK);
+    held_first = 1'b0;
+    held_reach = candidate_reach;
+    above = 1'b0;
+    level = 1'b0;
     if (current) begin
       for (int slot = 0; slot < 2; slot++) begin
-        at = tag[DEPTH].symbol + SYMBOL_BITS'(slot);
-        searching = !tag[DEPTH].track && (mode == MODE_SEARCH);
+        at = {tag[DEPTH].symbol[SYMBOL_BITS-1:1], slot[0]};
+        above = held_first ? above_first : above_candidate[slot];
+        level = held_first ? level_first : level_candidate[slot];
         start = !candidate_next.open && !decided
-                && ((searching && at >= SYMBOL_BITS'(25) && best_peak[slot].magnitude >= sof_candidate)
-                    || (tag[DEPTH].track && (mode == MODE_TRACK) && format_valid && !window_done_next
-                        && at == header_window + SYMBOL_BITS'(24)));
-        if (start || (candidate_next.open && !decided && best_peak[slot].magnitude > candidate_next.magnitude)) begin
+                && ((searching && at >= SYMBOL_BITS'(25) && best_reach[slot])
+                    || (tracking && format_valid && !window_done_next && at == header_decide));
+        if (start || (candidate_next.open && !decided && above)) begin
+          held_first = 1'b1;
+          held_reach = best_reach[slot];
           candidate_next.magnitude = best_peak[slot].magnitude;
           candidate_next.first_branch = best_peak[slot].first;
           candidate_next.first_slot = slot[0];
           candidate_next.first_symbol = at[2:0];
           candidate_next.first_position = tag[DEPTH].position;
         end
-        if (start || (candidate_next.open && !decided && best_peak[slot].magnitude >= candidate_next.magnitude)) begin
+        if (start || (candidate_next.open && !decided && level)) begin
           candidate_next.last_branch = best_peak[slot].last;
           candidate_next.last_symbol = at[2:0];
         end
@@ -681,12 +750,12 @@ module trial_correlator
           candidate_next.remaining = candidate_next.remaining - 2'd1;
           if (candidate_next.remaining == 2'd0) begin
             decided = 1'b1;
-            decided_found = candidate_next.magnitude >= sof_candidate;
+            decided_found = held_reach;
             candidate_next.open = 1'b0;
           end
         end
-        if (tag[DEPTH].track && (mode == MODE_TRACK) && !window_done_next
-            && (!format_valid ? (at == SYMBOL_LIMIT) : (at > header_window + SYMBOL_BITS'(26)))) begin
+        if (tracking && !window_done_next
+            && (!format_valid ? (at == SYMBOL_LIMIT) : (at > header_late))) begin
           late = 1'b1;
           window_done_next = 1'b1;
         end
@@ -724,9 +793,9 @@ module trial_correlator
   logic [2:0]                   plateau_symbols;
   logic [PERIOD_BITS:0]         plateau_steps;
   logic [SPAN_BITS-1:0]         span;
+  logic signed [DELTA_BITS-1:0] span_adjust;
   logic signed [DELTA_BITS-1:0] delta;
   logic [POS_BITS-1:12]         base_position;
-  logic                         base_slot;
   logic                         span_valid;
   logic                         delta_valid;
   logic                         found_ready;
@@ -739,11 +808,11 @@ module trial_correlator
     if (found_pending) begin
       span <= SPAN_BITS'(plateau_steps) + SPAN_BITS'({offset[candidate.first_branch], 12'd0})
               + SPAN_BITS'({offset[candidate.last_branch], 12'd0});
+      span_adjust <= (candidate.first_slot ? DELTA_BITS'(step_period) : '0) - DELTA_BITS'(header_span);
       base_position <= candidate.first_position;
-      base_slot <= candidate.first_slot;
     end
     if (span_valid) begin
-      delta <= DELTA_BITS'(span >> 1) + (base_slot ? DELTA_BITS'(step_period) : '0) - DELTA_BITS'(header_span);
+      delta <= DELTA_BITS'(span >> 1) + span_adjust;
     end
     if (delta_valid) begin
       header_pos <= {base_position, 12'd0} + POS_BITS'(delta);
@@ -777,10 +846,13 @@ module trial_correlator
   logic            pair_ready;
   logic [4:0]      pair_index;
   logic [1:0][1:0] pair_turn;
+  logic            count_now;
+  logic            count_last;
+  logic [1:0][1:0] count_turn;
   logic            confirm_pass;
   logic            confirm_fail;
 
-  assign pair_now = confirming && tag_valid[2] && tag[2].track && (tag[2].epoch == epoch)
+  assign pair_now = confirming && tag_live[2] && tag[2].track
                     && (tag[2].symbol >= SYMBOL_BITS'(26)) && (tag[2].symbol < SYMBOL_BITS'(90));
   assign pair_index = 5'((tag[2].symbol - SYMBOL_BITS'(26)) >> 1);
 
@@ -794,29 +866,35 @@ module trial_correlator
     end
   end
 
+  // the turns of a pair are registered before they are counted
   always_ff @(posedge clk) begin
+    count_turn <= pair_turn;
+    count_last <= (tag[2].symbol == SYMBOL_BITS'(88));
     if (!rst_n || stop || jump || search || fetch_lost) begin
       confirming <= 1'b0;
+      count_now <= 1'b0;
       pair_done <= 1'b0;
       pair_ready <= 1'b0;
     end else if (rewind) begin
       confirming <= 1'b1;
+      count_now <= 1'b0;
       pair_done <= 1'b0;
       pair_ready <= 1'b0;
       pair_half <= '0;
       pair_quarter <= '0;
     end else begin
+      count_now <= pair_now;
       pair_done <= 1'b0;
       pair_ready <= pair_done;
-      if (pair_now) begin
+      if (pair_now && tag[2].symbol == SYMBOL_BITS'(88)) begin
+        confirming <= 1'b0;
+      end
+      if (count_now) begin
         for (int set = 0; set < 2; set++) begin
-          pair_half[set] <= pair_half[set] + 6'(pair_turn[set][1]);
-          pair_quarter[set] <= pair_quarter[set] + 6'(pair_turn[set][1] ^ pair_turn[set][0]);
+          pair_half[set] <= pair_half[set] + 6'(count_turn[set][1]);
+          pair_quarter[set] <= pair_quarter[set] + 6'(count_turn[set][1] ^ count_turn[set][0]);
         end
-        if (tag[2].symbol == SYMBOL_BITS'(88)) begin
-          confirming <= 1'b0;
-          pair_done <= 1'b1;
-        end
+        pair_done <= count_last;
       end
     end
   end
@@ -829,6 +907,7 @@ module trial_correlator
 
   // M_P = 2 max + min of Re C_P = 32 - A - B and Im C_P = B - A, the larger of the two sets
   logic [1:0][6:0] set_pair_magnitude;
+  logic [1:0][6:0] set_magnitude;
   logic [6:0]      pair_magnitude;
   logic [7:0]      header_total;
 
@@ -849,10 +928,11 @@ module trial_correlator
 
   always_ff @(posedge clk) begin
     if (pair_done) begin
-      pair_magnitude <= (set_pair_magnitude[1] > set_pair_magnitude[0]) ? set_pair_magnitude[1]
-                                                                        : set_pair_magnitude[0];
+      set_magnitude <= set_pair_magnitude;
     end
   end
+
+  assign pair_magnitude = (set_magnitude[1] > set_magnitude[0]) ? set_magnitude[1] : set_magnitude[0];
 
   assign header_total = 8'(confirm_sof) + 8'(pair_magnitude);
 
@@ -886,56 +966,95 @@ module trial_correlator
 
   assign header_predicted = predicted;
 
-  // pilot block: scan the branches for the largest match once the block ends
+  // Pilot block: scan the branches for the largest match once the block ends.
+  // The scan is a pipeline of three steps, one branch a cycle: the branch's
+  // sums are selected and their sizes taken, the magnitude is formed, and it
+  // is compared with the best so far.
+  typedef struct packed {
+    logic        first;
+    logic        last;
+    logic [13:0] offset;
+  } scan_tag_t;
+
   logic                   scan_active;
   logic [BRANCH_BITS:0]   scan_branch;
-  logic [15:0]            scan_best;
-  logic [BRANCH_BITS-1:0] scan_best_branch;
-  logic [15:0]            scan_magnitude;
-  logic                   scan_done;
   logic                   scan_start;
+  logic                   scan_clear;
+  logic                   size_valid;
+  scan_tag_t              size_tag;
+  logic [1:0][13:0]       scan_size;
+  logic                   magnitude_valid;
+  scan_tag_t              magnitude_tag;
+  logic [15:0]            scan_magnitude;
+  logic [15:0]            scan_best;
+  logic [13:0]            scan_best_offset;
+  logic                   scan_done;
 
-  assign scan_start = pilot_tag[2].last && (tag[2].epoch == epoch) && tag_valid[2];
+  assign scan_start = pilot_tag[2].last && tag_live[2];
+  assign scan_clear = !rst_n || stop || jump || rewind || search || missed_now || fetch_lost;
 
-  always_comb begin
-    logic signed [14:0] part_i;
-    logic signed [14:0] part_q;
-    logic [13:0]        size_i;
-    logic [13:0]        size_q;
-    logic [15:0]        larger;
-    logic [13:0]        smaller;
-    part_i = branch_pilot[scan_branch[BRANCH_BITS-1:0]][0];
-    part_q = branch_pilot[scan_branch[BRANCH_BITS-1:0]][1];
-    size_i = 14'(part_i < 0 ? -part_i : part_i);
-    size_q = 14'(part_q < 0 ? -part_q : part_q);
-    larger = 16'((size_i > size_q) ? size_i : size_q);
-    smaller = (size_i > size_q) ? size_q : size_i;
-    scan_magnitude = larger + 16'(smaller >> 1);
+  always_ff @(posedge clk) begin
+    if (scan_clear) begin
+      scan_active <= 1'b0;
+    end else if (scan_start) begin
+      scan_active <= 1'b1;
+      scan_branch <= '0;
+    end else if (scan_active) begin
+      if (scan_branch == (BRANCH_BITS+1)'(BRANCHES - 1)) begin
+        scan_active <= 1'b0;
+      end else begin
+        scan_branch <= scan_branch + (BRANCH_BITS+1)'(1);
+      end
+    end
+  end
+
+  // select the branch and take the sizes of its two sums
+  always_ff @(posedge clk) begin
+    if (scan_clear) begin
+      size_valid <= 1'b0;
+    end else begin
+      size_valid <= scan_active && !scan_start;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || stop || jump || rewind || search || missed_now || fetch_lost) begin
-      scan_active <= 1'b0;
+    for (int part = 0; part < 2; part++) begin
+      logic signed [14:0] sum;
+      sum = branch_pilot[scan_branch[BRANCH_BITS-1:0]][part];
+      scan_size[part] <= 14'(sum < 0 ? -sum : sum);
+    end
+    size_tag <= '{first: (scan_branch == '0), last: (scan_branch == (BRANCH_BITS+1)'(BRANCHES - 1)),
+                  offset: offset[scan_branch[BRANCH_BITS-1:0]]};
+  end
+
+  // magnitude max + min / 2
+  always_ff @(posedge clk) begin
+    if (scan_clear) begin
+      magnitude_valid <= 1'b0;
+    end else begin
+      magnitude_valid <= size_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_size[0] > scan_size[1]) begin
+      scan_magnitude <= 16'(scan_size[0]) + 16'(scan_size[1] >> 1);
+    end else begin
+      scan_magnitude <= 16'(scan_size[1]) + 16'(scan_size[0] >> 1);
+    end
+    magnitude_tag <= size_tag;
+  end
+
+  // keep the largest, the first branch on a tie
+  always_ff @(posedge clk) begin
+    if (scan_clear) begin
       scan_done <= 1'b0;
     end else begin
-      scan_done <= 1'b0;
-      if (scan_start) begin
-        scan_active <= 1'b1;
-        scan_branch <= '0;
-        scan_best <= '0;
-        scan_best_branch <= '0;
-      end else if (scan_active) begin
-        if (scan_branch == '0 || scan_magnitude > scan_best) begin
-          scan_best <= scan_magnitude;
-          scan_best_branch <= scan_branch[BRANCH_BITS-1:0];
-        end
-        if (scan_branch == (BRANCH_BITS+1)'(BRANCHES - 1)) begin
-          scan_active <= 1'b0;
-          scan_done <= 1'b1;
-        end else begin
-          scan_branch <= scan_branch + (BRANCH_BITS+1)'(1);
-        end
-      end
+      scan_done <= magnitude_valid && magnitude_tag.last;
+    end
+    if (magnitude_valid && (magnitude_tag.first || scan_magnitude > scan_best)) begin
+      scan_best <= scan_magnitude;
+      scan_best_offset <= magnitude_tag.offset;
     end
   end
 
@@ -958,9 +1077,9 @@ module trial_correlator
 
   always_ff @(posedge clk) begin
     if (pilot_match) begin
-      pilot_pos <= pilot_base + POS_BITS'({offset[scan_best_branch], 12'd0});
+      pilot_pos <= pilot_base + POS_BITS'({scan_best_offset, 12'd0});
       pilot_symbol <= pilot_base_symbol;
-      recentre_amount <= POS_BITS'({offset[scan_best_branch], 12'd0}) - POS_BITS'({offset[CENTRE], 12'd0});
+      recentre_amount <= POS_BITS'({scan_best_offset, 12'd0}) - POS_BITS'({offset[CENTRE], 12'd0});
     end
   end
 
