@@ -246,6 +246,12 @@ reset values.
      - RO
      - 0
      - Symbols output since reset
+   * - 0x15
+     - ``PILOT_COUNT``
+     - RO
+     - 0
+     - Pilot blocks matched in track and passed to the accumulator before
+       it reached them, since reset
    * - 0x20 .. 0x23
      - ``TABLE_DATA0`` .. ``TABLE_DATA3``
      - RW

@@ -28,6 +28,7 @@ module reg_bank
   input  logic [PERIOD_BITS-1:0] period,
   input  logic                   out_frame,
   input  logic [1:0]             out_symbols,
+  input  logic                   pilot_found,
 
   // parameter table access
   output logic                   tbl_wr_req,
@@ -59,6 +60,7 @@ module reg_bank
   localparam logic [7:0] ADDR_PERIOD_ESTIMATE = 8'h12;
   localparam logic [7:0] ADDR_FRAME_COUNT = 8'h13;
   localparam logic [7:0] ADDR_SYMBOL_COUNT = 8'h14;
+  localparam logic [7:0] ADDR_PILOT_COUNT = 8'h15;
   localparam logic [7:0] ADDR_TABLE_DATA0 = 8'h20;
   localparam logic [7:0] ADDR_TABLE_DATA1 = 8'h21;
   localparam logic [7:0] ADDR_TABLE_DATA2 = 8'h22;
@@ -193,17 +195,20 @@ module reg_bank
     end
   end
 
-  // count frames and symbols
+  // count frames, symbols and pilot measurements
   logic [31:0] frame_count;
   logic [31:0] symbol_count;
+  logic [31:0] pilot_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_count <= '0;
       symbol_count <= '0;
+      pilot_count <= '0;
     end else begin
       frame_count <= frame_count + {31'd0, out_frame};
       symbol_count <= symbol_count + {30'd0, out_symbols};
+      pilot_count <= pilot_count + {31'd0, pilot_found};
     end
   end
 
@@ -233,6 +238,7 @@ module reg_bank
       ADDR_PERIOD_ESTIMATE: read_value[PERIOD_BITS-1:0] = period;
       ADDR_FRAME_COUNT: read_value = frame_count;
       ADDR_SYMBOL_COUNT: read_value = symbol_count;
+      ADDR_PILOT_COUNT: read_value = pilot_count;
       ADDR_TABLE_DATA0: read_value = table_data[0];
       ADDR_TABLE_DATA1: read_value = table_data[1];
       ADDR_TABLE_DATA2: read_value = table_data[2];

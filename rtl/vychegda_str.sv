@@ -490,6 +490,7 @@ module vychegda_str
     .period          (period),
     .out_frame       (out_frame),
     .out_symbols     (out_symbols),
+    .pilot_found     (pilot_valid),
     .tbl_wr_req      (tbl_wr_req),
     .tbl_wr_table    (tbl_wr_table),
     .tbl_wr_code     (tbl_wr_code),

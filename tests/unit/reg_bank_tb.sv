@@ -70,6 +70,7 @@ module reg_bank_tb;
   logic [PERIOD_BITS-1:0] period = '0;
   logic                   out_frame = 1'b0;
   logic [1:0]             out_symbols = '0;
+  logic                   pilot_found = 1'b0;
   logic                   load_req = 1'b0;
   logic [7:0]             load_code = '0;
   logic                   params_swap = 1'b0;
@@ -136,6 +137,7 @@ module reg_bank_tb;
     .period          (period),
     .out_frame       (out_frame),
     .out_symbols     (out_symbols),
+    .pilot_found     (pilot_found),
     .tbl_wr_req      (tbl_wr_req),
     .tbl_wr_table    (tbl_wr_table),
     .tbl_wr_code     (tbl_wr_code),
