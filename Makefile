@@ -26,7 +26,7 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_GZ := $(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib.gz))
 LIB_COPIES := $(patsubst $(LIB_DIR)/%.gz,$(OUT)/lib/%,$(LIB_GZ))
 
-.PHONY: all synth floorplan place ci ci-flow check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth floorplan place cts route final views eco ci ci-flow check-floorplan check-floorplan-fails FORCE
 
 all: place check-floorplan
 
@@ -35,6 +35,11 @@ FORCE:
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 place: $(OUT)/4_detail_place.odb
+cts: $(OUT)/5_1_cts.odb
+route: $(OUT)/5_3_detail_route.odb
+final: $(OUT)/6_final.odb $(OUT)/6_final.gds
+views: $(OUT)/6_final_slow.lib $(OUT)/6_final_fast.lib
+eco: $(OUT)/eco/6_final.odb $(OUT)/eco/6_final.gds
 
 # Each stage is stamped with a hash of what it reads, so it is redone when that
 # content changes, whatever the file dates say. The stamp is rewritten only when
@@ -86,6 +91,65 @@ $(OUT)/4_detail_place.hash: $(OUT)/3_global_place.odb FORCE
 $(OUT)/4_detail_place.odb: $(OUT)/4_detail_place.hash
 	$(call run_stage,4_detail_place,$(OPENROAD) flow/detail_place.tcl)
 
+# settings and report that every stage from the clock tree on reads
+BACK_END := flow/report.tcl $(SETTINGS)/common.tcl $(SETTINGS)/corners.tcl $(SETTINGS)/cts.tcl $(SETTINGS)/route.tcl
+
+# clock trees and repair at both corners
+$(OUT)/5_1_cts.hash: $(OUT)/4_detail_place.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/cts.tcl $(BACK_END),$(OPENROAD_VERSION))
+
+$(OUT)/5_1_cts.odb: $(OUT)/5_1_cts.hash
+	$(call run_stage,5_1_cts,$(OPENROAD) flow/cts.tcl)
+
+# global routing and repair on its wires
+$(OUT)/5_2_global_route.hash: $(OUT)/5_1_cts.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/global_route.tcl $(BACK_END),$(OPENROAD_VERSION))
+
+$(OUT)/5_2_global_route.odb: $(OUT)/5_2_global_route.hash
+	$(call run_stage,5_2_global_route,$(OPENROAD) flow/global_route.tcl)
+
+# detailed routing and extraction
+$(OUT)/5_3_detail_route.hash: $(OUT)/5_2_global_route.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/detail_route.tcl $(BACK_END),$(OPENROAD_VERSION))
+
+$(OUT)/5_3_detail_route.odb: $(OUT)/5_3_detail_route.hash
+	$(call run_stage,5_3_detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# fill, final database, DEF, netlist and abstract
+$(OUT)/6_final.hash: $(OUT)/5_3_detail_route.odb FORCE
+	$(call stamp,$< $(SDC_FILE) flow/finish.tcl $(SETTINGS)/finish.tcl $(BACK_END),$(OPENROAD_VERSION))
+
+$(OUT)/6_final.odb: $(OUT)/6_final.hash
+	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
+
+# timing model and SPEF, one session a corner
+$(OUT)/6_final_%.lib: $(OUT)/6_final.odb
+	$(call run_stage,6_final_$*_view,VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl)
+
+# GDS from the platform's KLayout technology
+# The technology's LEF paths count from the DEF's folder, so the file is
+# written for this build folder. The memories have no layout of their own.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(GDS_LEFS) --reference-dir $(@D)
+
+%/6_final.gds: %/6_final.odb %/klayout.lyt
+	@mkdir -p $(LOGS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=vychegda_str -rd in_def=$*/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$*/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/$(subst /,_,$*)_gds.log
+
+# scripted timing ECO on the final database, written beside it in eco/
+$(OUT)/eco/6_final.odb: $(OUT)/6_final.odb $(OUT)/6_final_slow.lib flow/eco.tcl $(SETTINGS)/eco.tcl
+	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
+
 # floorplan and scan targets on the placed design
 check-floorplan: $(OUT)/3_global_place.odb
 	CHECK_ODB=$(OUT)/3_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -106,6 +170,31 @@ check-floorplan-fails: $(OUT)/3_global_place.odb
 # continuous integration: flow through global placement with its checks
 ci-flow: $(OUT)/3_global_place.odb check-floorplan check-floorplan-fails
 
-ci: ci-flow
-	signoff run signoff/vychegda_str.toml --only lock,design,bench
-	signoff run signoff/vychegda_str.toml --early $(OUT)/3_global_place.odb
+# continuous integration: the function checks and the layout checks side by side
+.PHONY: ci-function ci-layout
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-function:
+	python3 tests/model/run.py
+	tests/unit/run_all.sh
+	$(MAKE) --no-print-directory checks-function
+	signoff run signoff/vychegda_str.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+
+ci-layout: ci-flow
+	signoff run signoff/vychegda_str.toml --early $(OUT)/3_global_place.odb -j 2 --out build/signoff/early
+	$(MAKE) --no-print-directory checks-layout
+
+# the project's own checks of the targets that sign-off does not measure
+include scripts/checks.mk
+
+# own checks in CI: the simulations beside the function checks, the layout
+# figures on the globally placed database
+.PHONY: checks-function checks-layout
+checks-function:
+	$(MAKE) --no-print-directory reset-check reset-check-fails loop-latency-fails
+
+checks-layout:
+	$(MAKE) --no-print-directory check-slvt check-slvt-fails CHECK_ODB=$(OUT)/3_global_place.odb
+	$(MAKE) --no-print-directory check-outline check-outline-fails CHECK_ODB=$(OUT)/3_global_place.odb CHECK_GROWTH=settings

@@ -258,11 +258,13 @@ the word is still in the write buffer, from the buffer.
    * - Event in cycle ``c``
      - Window
    * - ``win_restart`` with ``win_restart_word``
-     - invalid in ``c + 1``, when the window moves; valid from ``c + 7`` if
-       the words are written
+     - ``win_word`` is the new word from ``c + 1``, but the window is invalid
+       in ``c + 1`` and valid from ``c + 7`` if the words are written
    * - ``win_advance`` while ``win_valid``
      - starts at ``win_word + 1`` in ``c + 1``, and is valid if the new last
        word has been written
+   * - ``win_advance`` while ``win_valid`` is low
+     - ignored
    * - writer more than 4,096 samples ahead of ``win_word``
      - ``overrun`` pulses once, and the window stays invalid until the next
        restart
@@ -334,7 +336,10 @@ edge where the accumulator registers are loaded.
    * - Window
      - The symbol at ``n`` fits when ``1 <= n - 4 win_word <= 9``.
        ``win_advance`` is raised in cycle ``c + 1`` when the symbol at hand
-       after the update has ``5 <= n - 4 win_word <= 16``.
+       after the update has ``5 <= n - 4 win_word <= 16`` and the window is
+       valid. While the window is invalid the advance waits, because the
+       history would ignore it and ``P`` would then be counted from a word
+       that the window never reached.
    * - Rewind
      - When a correction leaves the symbol at hand behind the window
        (``n - 4 win_word < 1``) or far ahead of it (``n - 4 win_word > 16``),

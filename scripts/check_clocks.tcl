@@ -47,9 +47,9 @@ proc walk {port} {
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         incr buffers
-        set parity [expr {[string match INV* $master] ? !$inverted : $inverted}]
+        set parity [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]
       } elseif {[string match ICG* $master]} {
         if {[get_property $pin lib_pin_name] ne "CLK"} {
           lappend others [get_full_name $pin]

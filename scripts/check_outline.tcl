@@ -7,6 +7,11 @@ set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/
 set growth [expr {[info exists ::env(CHECK_GROWTH)] ? $::env(CHECK_GROWTH) : 0.0}]
 set failures 0
 
+# take the growth that the floorplan assumed, for a database before the tree
+if {$growth eq "settings"} {
+  source [file dirname [info script]]/../flow/settings/floorplan.tcl
+}
+
 proc fail {message} {
   puts "check_outline: FAIL $message"
   exit 1
@@ -23,7 +28,7 @@ proc result {ok figures} {
 }
 
 if {![string is double -strict $growth] || $growth < 0.0} {
-  fail "CHECK_GROWTH must be a fraction, not '$growth'"
+  fail "CHECK_GROWTH must be a fraction or 'settings', not '$growth'"
 }
 if {![file readable $odb_file]} {
   fail "no database $odb_file"

@@ -1,0 +1,4 @@
+# Netlist of the stitched database
+
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)
