@@ -1009,7 +1009,9 @@ to the steps of the cycle in which the correction is added.
 
 Counted from the accumulator's decision, the accumulator output register and
 the five interpolator stages come first, so a symbol emitted in cycle ``c``
-moves ``P`` at the end of cycle ``c + 26``. The forward path from an update of
+moves ``P`` at the end of cycle ``c + 26``. The first symbol that it moves is
+emitted in cycle ``c + 27``, which is the loop delay of the reference model.
+The forward path from an update of
 ``P`` to the east pins is fixed at eight edges: the accumulator output
 register, the five interpolator stages, the east output register and the
 neighbor's capture. A testbench derives the loop latency from a port
@@ -1029,7 +1031,7 @@ magnitudes and the PLS decoder's decision. You run its self-tests with
 
 ``python3 model/simulate.py`` runs the whole loop cycle by cycle on
 raised-cosine samples at roll-off 0.2 and 0.35 and 2.05 and 2.6 samples per
-symbol, with a correction delay of 21 cycles, and prints how fast the loop
+symbol, with a correction delay of 27 cycles, and prints how fast the loop
 settles and how well it holds. ``--reset`` uses the reset register values
 instead of the recommended ones.
 

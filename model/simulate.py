@@ -87,7 +87,7 @@ def main():
                         help="start error in symbols")
     parser.add_argument("--ppm", type=float, default=50.0, help="symbol rate offset")
     parser.add_argument("--snr", type=float, default=None, help="Es/N0 in dB")
-    parser.add_argument("--delay", type=int, default=16, help="loop delay in cycles")
+    parser.add_argument("--delay", type=int, default=27, help="loop delay in cycles")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--thresholds", action="store_true",
                         help="also print correlator peaks and data maxima")

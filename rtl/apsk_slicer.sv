@@ -22,7 +22,7 @@ module apsk_slicer
   output logic                  out_dwell_first
 );
 
-  localparam int STAGES = 10;
+  localparam int STAGES = 12;
   localparam int CORDIC_STAGES = 5;
   localparam int RING_STAGE = 6;
   localparam int MAX_RINGS = 8;
@@ -37,7 +37,7 @@ module apsk_slicer
   logic [STAGES:1][SYM_BITS-1:0]  y_i_pipe;
   logic [STAGES:1][SYM_BITS-1:0]  y_q_pipe;
   logic [STAGES:1]                dwell_pipe;
-  logic [CORDIC_STAGES:1]         header_pipe;
+  logic [RING_STAGE:1]            header_pipe;
   logic [CORDIC_STAGES:1]         first_pipe;
 
   always_ff @(posedge clk) begin
@@ -52,29 +52,60 @@ module apsk_slicer
     y_i_pipe <= {y_i_pipe[STAGES-1:1], in_i};
     y_q_pipe <= {y_q_pipe[STAGES-1:1], in_q};
     dwell_pipe <= {dwell_pipe[STAGES-1:1], in_dwell_first};
-    header_pipe <= {header_pipe[CORDIC_STAGES-1:1], in_header};
+    header_pipe <= {header_pipe[RING_STAGE-1:1], in_header};
     first_pipe <= {first_pipe[CORDIC_STAGES-1:1], in_first};
   end
 
-  // The parameter table switches sets at the edge that this is high, so the
-  // frame's first symbol meets the new set at ring selection.
-  assign params_swap = valid_pipe[RING_STAGE-2] & first_pipe[RING_STAGE-2];
+  // The parameter table switches sets at the edge that this is high. The
+  // frame's first symbol is then at ring selection, and the symbol ahead of it
+  // has read its ring fields from the old set. The first symbol is a header
+  // symbol, which uses neither set.
+  assign params_swap = valid_pipe[RING_STAGE-1] & first_pipe[RING_STAGE-1];
 
   // stages 1 to 5: vectoring CORDIC, two iterations a cycle
-  logic signed [14:0] cordic_x [CORDIC_STAGES+1];
-  logic signed [14:0] cordic_z [CORDIC_STAGES+1];
-  logic [15:0]        cordic_angle [CORDIC_STAGES+1];
+  logic signed [14:0] cordic_x [1:CORDIC_STAGES];
+  logic signed [14:0] cordic_z [1:CORDIC_STAGES];
+  logic [15:0]        cordic_angle [1:CORDIC_STAGES];
 
-  // rotate the left half plane by a half turn
+  // The half-turn rotation of the left half plane and iteration 0 give one
+  // of the sums S = I + Q and D = I - Q or their negatives, so the first stage
+  // picks one of four sums instead of negating before it adds.
+  logic signed [14:0] sum_plus;
+  logic signed [14:0] sum_minus;
+  logic signed [14:0] sum_plus_negated;
+  logic signed [14:0] sum_minus_negated;
+  logic               left_half;
+  logic               q_positive;
+  logic               q_negative;
+  logic signed [14:0] first_x;
+  logic signed [14:0] first_z;
+  logic [15:0]        first_angle;
+
+  assign sum_plus = 15'($signed(in_i)) + 15'($signed(in_q));
+  assign sum_minus = 15'($signed(in_i)) - 15'($signed(in_q));
+  assign sum_plus_negated = -15'($signed(in_i)) - 15'($signed(in_q));
+  assign sum_minus_negated = 15'($signed(in_q)) - 15'($signed(in_i));
+  assign left_half = in_i[SYM_BITS-1];
+  assign q_negative = in_q[SYM_BITS-1];
+  assign q_positive = !q_negative && in_q != '0;
+
   always_comb begin
-    if (in_i[SYM_BITS-1]) begin
-      cordic_x[0] = -15'($signed(in_i));
-      cordic_z[0] = -15'($signed(in_q));
-      cordic_angle[0] = 16'h8000;
+    if (!left_half && !q_negative) begin
+      first_x = sum_plus;
+      first_z = sum_minus_negated;
+      first_angle = ATAN[0];
+    end else if (!left_half) begin
+      first_x = sum_minus;
+      first_z = sum_plus;
+      first_angle = -ATAN[0];
+    end else if (!q_positive) begin
+      first_x = sum_plus_negated;
+      first_z = sum_minus;
+      first_angle = 16'h8000 + ATAN[0];
     end else begin
-      cordic_x[0] = 15'($signed(in_i));
-      cordic_z[0] = 15'($signed(in_q));
-      cordic_angle[0] = 16'h0000;
+      first_x = sum_minus_negated;
+      first_z = sum_plus_negated;
+      first_angle = 16'h8000 - ATAN[0];
     end
   end
 
@@ -88,16 +119,22 @@ module apsk_slicer
     logic signed [14:0] next_z;
     logic [15:0]        next_angle;
 
-    // first iteration of the stage
-    always_comb begin
-      if (!cordic_z[stage-1][14]) begin
-        mid_x = cordic_x[stage-1] + (cordic_z[stage-1] >>> FIRST);
-        mid_z = cordic_z[stage-1] - (cordic_x[stage-1] >>> FIRST);
-        mid_angle = cordic_angle[stage-1] + ATAN[FIRST];
-      end else begin
-        mid_x = cordic_x[stage-1] - (cordic_z[stage-1] >>> FIRST);
-        mid_z = cordic_z[stage-1] + (cordic_x[stage-1] >>> FIRST);
-        mid_angle = cordic_angle[stage-1] - ATAN[FIRST];
+    // first iteration of the stage, iteration 0 from the sums
+    if (stage == 1) begin : gen_sums
+      assign mid_x = first_x;
+      assign mid_z = first_z;
+      assign mid_angle = first_angle;
+    end else begin : gen_iteration
+      always_comb begin
+        if (!cordic_z[stage-1][14]) begin
+          mid_x = cordic_x[stage-1] + (cordic_z[stage-1] >>> FIRST);
+          mid_z = cordic_z[stage-1] - (cordic_x[stage-1] >>> FIRST);
+          mid_angle = cordic_angle[stage-1] + ATAN[FIRST];
+        end else begin
+          mid_x = cordic_x[stage-1] - (cordic_z[stage-1] >>> FIRST);
+          mid_z = cordic_z[stage-1] + (cordic_x[stage-1] >>> FIRST);
+          mid_angle = cordic_angle[stage-1] - ATAN[FIRST];
+        end
       end
     end
 
@@ -152,16 +189,28 @@ module apsk_slicer
     end
   end
 
+  logic [2:0] ring_chosen;
+  logic       ring_header;
+
   always_ff @(posedge clk) begin
     theta <= cordic_angle[CORDIC_STAGES] - {phase, 4'b0000};
-    if (header_pipe[CORDIC_STAGES]) begin
+    ring_chosen <= ring;
+    ring_header <= header_pipe[CORDIC_STAGES];
+  end
+
+  // stage 7: fields of the chosen ring
+  logic [15:0] theta_ring;
+
+  always_ff @(posedge clk) begin
+    theta_ring <= theta;
+    if (ring_header) begin
       ring_radius <= header_radius;
       ring_points_less_one <= 6'd3;
       ring_offset <= 2'd2;
     end else begin
-      ring_radius <= ring_field[ring][9:0];
-      ring_points_less_one <= ring_field[ring][25:20];
-      ring_offset <= ring_field[ring][27:26];
+      ring_radius <= ring_field[ring_chosen][9:0];
+      ring_points_less_one <= ring_field[ring_chosen][25:20];
+      ring_offset <= ring_field[ring_chosen][27:26];
     end
   end
 
@@ -169,14 +218,16 @@ module apsk_slicer
   logic [PHASE_BITS-1:0] phase_stage6;
   logic [PHASE_BITS-1:0] phase_stage7;
   logic [PHASE_BITS-1:0] phase_stage8;
+  logic [PHASE_BITS-1:0] phase_stage9;
 
   always_ff @(posedge clk) begin
     phase_stage6 <= phase;
     phase_stage7 <= phase_stage6;
     phase_stage8 <= phase_stage7;
+    phase_stage9 <= phase_stage8;
   end
 
-  // stage 7: nearest point index
+  // stage 8: nearest point index
   logic [6:0]  points;
   logic [22:0] theta_times_points;
   logic [24:0] point_sum;
@@ -188,7 +239,7 @@ module apsk_slicer
   logic [9:0]  point_radius;
 
   assign points = {1'b0, ring_points_less_one} + 7'd1;
-  assign theta_times_points = theta * points;
+  assign theta_times_points = theta_ring * points;
   assign point_sum = {2'b00, theta_times_points} + 25'd32768 - {9'd0, ring_offset, 14'd0};
   assign quotient = point_sum[22:16];
 
@@ -211,7 +262,7 @@ module apsk_slicer
     point_radius <= ring_radius;
   end
 
-  // stage 8: decision angle
+  // stage 9: decision angle
   logic [24:0] angle_product;
   logic [15:0] theta_decision;
   logic [9:0]  decision_radius;
@@ -223,23 +274,31 @@ module apsk_slicer
     decision_radius <= point_radius;
   end
 
-  // stage 9: back to the interpolator frame, cosine and sine
-  logic [15:0] theta_out;
+  // stage 10: back to the interpolator frame, table indices
+  logic [15:0] theta_sum;
   logic [1:0]  quadrant;
-  logic [7:0]  step;
   logic [8:0]  near_index;
   logic [8:0]  far_index;
+  logic [10:0] radius_plus;
+  logic [10:0] radius_minus;
+
+  assign theta_sum = theta_decision + {phase_stage9, 4'b0000};
+
+  always_ff @(posedge clk) begin
+    quadrant <= theta_sum[15:14];
+    near_index <= {1'b0, theta_sum[13:6]};
+    far_index <= 9'd256 - {1'b0, theta_sum[13:6]};
+    radius_plus <= {1'b0, decision_radius};
+    radius_minus <= -{1'b0, decision_radius};
+  end
+
+  // stage 11: cosine and sine
   logic [10:0] near_value;
   logic [10:0] far_value;
-  logic signed [11:0] cosine;
-  logic signed [11:0] sine;
-  logic [9:0]  output_radius;
-
-  assign theta_out = theta_decision + {phase_stage8, 4'b0000};
-  assign quadrant = theta_out[15:14];
-  assign step = theta_out[13:6];
-  assign near_index = {1'b0, step};
-  assign far_index = 9'd256 - {1'b0, step};
+  logic [10:0] cosine_size;
+  logic [10:0] sine_size;
+  logic signed [10:0] cosine_radius;
+  logic signed [10:0] sine_radius;
 
   quarter_cos_rom u_near (
     .index (near_index),
@@ -251,35 +310,22 @@ module apsk_slicer
     .value (far_value)
   );
 
-  // fold the quarter-wave table into all four quadrants
+  // Fold the quarter-wave table into all four quadrants. A negative cosine
+  // or sine negates the radius instead, which was formed a stage earlier, so
+  // no negation follows the table.
   always_ff @(posedge clk) begin
-    case (quadrant)
-      2'd0: begin
-        cosine <= $signed({1'b0, near_value});
-        sine <= $signed({1'b0, far_value});
-      end
-      2'd1: begin
-        cosine <= -$signed({1'b0, far_value});
-        sine <= $signed({1'b0, near_value});
-      end
-      2'd2: begin
-        cosine <= -$signed({1'b0, near_value});
-        sine <= -$signed({1'b0, far_value});
-      end
-      default: begin
-        cosine <= $signed({1'b0, far_value});
-        sine <= -$signed({1'b0, near_value});
-      end
-    endcase
-    output_radius <= decision_radius;
+    cosine_size <= quadrant[0] ? far_value : near_value;
+    sine_size <= quadrant[0] ? near_value : far_value;
+    cosine_radius <= (quadrant == 2'd1 || quadrant == 2'd2) ? radius_minus : radius_plus;
+    sine_radius <= quadrant[1] ? radius_minus : radius_plus;
   end
 
-  // stage 10: radius product
+  // stage 12: radius product
   logic signed [22:0] product_i;
   logic signed [22:0] product_q;
 
-  assign product_i = $signed({1'b0, output_radius}) * cosine + 23'sd1024;
-  assign product_q = $signed({1'b0, output_radius}) * sine + 23'sd1024;
+  assign product_i = cosine_radius * $signed({1'b0, cosine_size}) + 23'sd1024;
+  assign product_q = sine_radius * $signed({1'b0, sine_size}) + 23'sd1024;
 
   always_ff @(posedge clk) begin
     out_d_i <= SYM_BITS'(product_i >>> 11);

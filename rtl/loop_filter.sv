@@ -20,14 +20,24 @@ module loop_filter
   localparam logic signed [WIDE_BITS:0] LARGEST = (WIDE_BITS+1)'(2 ** (PERIOD_BITS - 1) - 1);
   localparam logic signed [WIDE_BITS:0] SMALLEST = -(WIDE_BITS+1)'(2 ** (PERIOD_BITS - 1));
 
+  // The shift amounts come from the register bank across the block, so a
+  // local copy drives the shifters. A new gain takes effect one cycle later.
+  logic [4:0] kp_held;
+  logic [4:0] ki_held;
+
+  always_ff @(posedge clk) begin
+    kp_held <= kp_shift;
+    ki_held <= ki_shift;
+  end
+
   // shift the error into position fractions
   logic signed [WIDE_BITS-1:0] error_wide;
   logic signed [WIDE_BITS-1:0] integral_step;
   logic signed [WIDE_BITS-1:0] proportional;
 
   assign error_wide = {err, 16'd0};
-  assign integral_step = error_wide >>> ki_shift;
-  assign proportional = error_wide >>> kp_shift;
+  assign integral_step = error_wide >>> ki_held;
+  assign proportional = error_wide >>> kp_held;
 
   // stage 1: integrator and proportional term, both saturated to s26
   logic signed [PERIOD_BITS-1:0] integral;

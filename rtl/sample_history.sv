@@ -52,11 +52,32 @@ module sample_history
     end
   end
 
+  // The aligner's pop arrives late in the cycle and would have to enable all
+  // 128 buffer bits. Take the pins in every cycle instead, and let a
+  // registered flag choose between the new group and the kept one.
+  logic [1:0][63:0] incoming_data;
+  logic             incoming_new;
+  logic [1:0][63:0] kept_data;
+
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      buffer_data <= wr_data;
+    incoming_data <= wr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      incoming_new <= 1'b0;
+    end else begin
+      incoming_new <= wr_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (incoming_new) begin
+      kept_data <= incoming_data;
+    end
+  end
+
+  assign buffer_data = incoming_new ? incoming_data : kept_data;
 
   assign wr_ready = ~(|buffer_pending);
   assign write_pointer = {write_word, 2'b00};
@@ -292,7 +313,10 @@ module sample_history
   end
 
   assign win_valid = active & ~lost & ~restart & (filled == 2'd3);
-  assign win_word = base;
+
+  // show the new word from the cycle after the request, as the accumulator
+  // counts P from it while the window is still invalid
+  assign win_word = restart ? restart_word : base;
   assign win_data = window;
 
 endmodule

@@ -46,8 +46,8 @@ module timing_nco
 );
 
   // Cycles from the emit decision to the loop filter's correction: output
-  // register 1, interpolator 5, slicer 10, detector 3, loop filter 2.
-  localparam int LOOP_DELAY = 1 + 5 + 10 + 3 + 2;
+  // register 1, interpolator 5, slicer 12, detector 5, loop filter 2.
+  localparam int LOOP_DELAY = 1 + 5 + 12 + 5 + 2;
 
   localparam int SLOT_SYMBOLS = 90;
   localparam int PILOT_SYMBOLS = 36;
@@ -182,11 +182,14 @@ module timing_nco
   // restart the window at a new dwell, or move it when P left its reach
   logic [INDEX_BITS-1:0]      restart_sample;
   logic [INDEX_BITS-1:0]      move;
-  logic [WORD_INDEX_BITS-1:0] window_next;
   logic                       advance_now;
 
   assign restart_sample = frame_pos[POS_BITS-1:FRAC_BITS] - 16'd1;
-  assign advance_now = advance_held & !rewind;
+
+  // The history ignores an advance while its window is invalid, during the
+  // refill after a restart or a stall. Hold the advance until the window is
+  // valid, or P would move four samples against the window.
+  assign advance_now = advance_held & win_valid & !rewind;
   assign win_restart = restart | rewind;
   assign win_advance = advance_now & !restart;
 
@@ -201,18 +204,68 @@ module timing_nco
   end
 
   assign win_restart_word = restart ? restart_sample[INDEX_BITS-1:2] : win_word + move[INDEX_BITS-1:2];
-  assign window_next = win_restart_word;
+
+  // The limits are kept relative to the window of the next cycle. Each way
+  // the window can move gets its own difference, and the move only selects
+  // one, so no adder waits for the restart or the rewind.
+  typedef enum logic [1:0] {
+    MOVE_STAY,
+    MOVE_ADVANCE,
+    MOVE_REWIND,
+    MOVE_RESTART
+  } move_t;
+
+  move_t move_kind;
+
+  always_comb begin
+    if (restart) begin
+      move_kind = MOVE_RESTART;
+    end else if (rewind) begin
+      move_kind = MOVE_REWIND;
+    end else if (advance_now) begin
+      move_kind = MOVE_ADVANCE;
+    end else begin
+      move_kind = MOVE_STAY;
+    end
+  end
+
+  // limit less the first sample of the next window, 4 w + 1
+  function automatic logic [3:0][INDEX_BITS-1:0] window_distance(
+      logic [INDEX_BITS-1:0] limit,
+      logic [WORD_INDEX_BITS-1:0] word,
+      logic [INDEX_BITS-1:0] offset,
+      logic [INDEX_BITS-1:0] restart_at);
+    logic [3:0][INDEX_BITS-1:0] distance;
+
+    distance[MOVE_STAY] = limit - {word, 2'b00} - 16'd1;
+    distance[MOVE_ADVANCE] = limit - {word, 2'b00} - 16'd5;
+    distance[MOVE_REWIND] = limit - {word, 2'b00} - {offset[INDEX_BITS-1:2], 2'b00} - 16'd1;
+    distance[MOVE_RESTART] = limit - {restart_at[INDEX_BITS-1:2], 2'b00} - 16'd1;
+    return distance;
+  endfunction
 
   // drop corrections from symbols of the previous dwell
-  logic [4:0]          blank_count;
-  logic [POS_BITS-1:0] pilot_adjust;
-  logic                pilot_adjust_valid;
-  logic [POS_BITS-1:0] loop_term;
-  logic [POS_BITS-1:0] pilot_term;
-  logic [POS_BITS-1:0] window_term;
+  logic [4:0]             blank_count;
+  logic                   blank_open;
+  logic [POS_BITS-1:0]    pilot_adjust;
+  logic                   pilot_adjust_valid;
+  logic [PERIOD_BITS-1:0] loop_held;
+  logic [POS_BITS-1:0]    loop_term;
+  logic [POS_BITS-1:0]    pilot_term;
+  logic [POS_BITS-1:0]    window_term;
 
-  assign loop_term = (corr_valid && blank_count == '0) ? POS_BITS'($signed(corr)) : '0;
-  assign pilot_term = (pilot_adjust_valid && blank_count == '0) ? pilot_adjust : '0;
+  // Register the loop correction before it joins the update, which keeps the
+  // far loop filter out of the accumulator's one-cycle loop.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart || !corr_valid || !blank_open) begin
+      loop_held <= '0;
+    end else begin
+      loop_held <= corr;
+    end
+  end
+
+  assign loop_term = POS_BITS'($signed(loop_held));
+  assign pilot_term = (pilot_adjust_valid && blank_open) ? pilot_adjust : '0;
   assign window_term = {{14{advance_now}}, 26'd0};
 
   // carry-save sum of three terms
@@ -292,15 +345,17 @@ module timing_nco
   end
 
   // limits, two cycles behind their inputs
-  logic [INDEX_BITS-1:0] window_first;
+  logic [3:0][INDEX_BITS-1:0] lag_distance;
+  logic [3:0][INDEX_BITS-1:0] end_distance;
 
-  assign window_first = {window_next, 2'b00} + 16'd1;
+  assign lag_distance = window_distance(lag_limit, win_word, offset_full[0], restart_sample);
+  assign end_distance = window_distance(end_limit, win_word, offset_full[0], restart_sample);
 
   always_ff @(posedge clk) begin
     lag_limit <= write_pointer - INDEX_BITS'(lag_min) - 16'd2;
-    lag_room <= room(lag_limit - window_first);
+    lag_room <= room(lag_distance[move_kind]);
     if (end_pending) begin
-      end_room <= room(end_limit - window_first);
+      end_room <= room(end_distance[move_kind]);
     end else begin
       end_room <= 5'h0f;
     end
@@ -320,13 +375,19 @@ module timing_nco
     end
   end
 
+  // blank_open is blank_count == 0, registered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blank_count <= '0;
+      blank_open <= 1'b1;
     end else if (restart) begin
       blank_count <= 5'(LOOP_DELAY - 1);
-    end else if (blank_count != '0) begin
-      blank_count <= blank_count - 5'd1;
+      blank_open <= 1'b0;
+    end else begin
+      if (blank_count != '0) begin
+        blank_count <= blank_count - 5'd1;
+      end
+      blank_open <= blank_count <= 5'd1;
     end
   end
 
@@ -396,8 +457,13 @@ module timing_nco
   end
 
   // keep the measured position relative to the window of the next cycle
+  logic [3:0][INDEX_BITS-1:0] pilot_distance;
+
+  assign pilot_distance = window_distance(pilot_measured[POS_BITS-1:FRAC_BITS], win_word,
+                                          offset_full[0], restart_sample);
+
   always_ff @(posedge clk) begin
-    pilot_relative <= pilot_measured - {window_first, 24'd0};
+    pilot_relative <= {pilot_distance[move_kind], pilot_measured[FRAC_BITS-1:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -410,11 +476,17 @@ module timing_nco
     end
   end
 
+  logic [POS_BITS-1:0] pilot_from_first;
+  logic [POS_BITS-1:0] pilot_from_second;
+
+  assign pilot_from_first = pilot_relative - relative;
+  assign pilot_from_second = pilot_relative - relative_next;
+
   always_ff @(posedge clk) begin
     if (pilot_hit[1]) begin
-      pilot_difference <= pilot_relative - relative_next;
+      pilot_difference <= pilot_from_second;
     end else begin
-      pilot_difference <= pilot_relative - relative;
+      pilot_difference <= pilot_from_first;
     end
     pilot_adjust <= $signed(pilot_difference) >>> pilot_shift;
   end

@@ -147,7 +147,7 @@ class LoopSettings:
     timing_offset: float = 0.0
     carrier_offset: float = 0.0
     snr_db: float = None
-    delay: int = 16
+    delay: int = 27
     lag_min: int = 384
     codes: tuple = (0x02,)
     slots: int = None

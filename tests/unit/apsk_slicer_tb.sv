@@ -6,9 +6,9 @@ module apsk_slicer_tb;
 
   `include "tests/unit/apsk_slicer_vectors.svh"
 
-  localparam int LATENCY = 10;
+  localparam int LATENCY = 12;
   localparam int PHASE_DELAY = 5;
-  localparam int SWAP_DELAY = 4;
+  localparam int SWAP_DELAY = 5;
 
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b0;
@@ -154,19 +154,22 @@ module apsk_slicer_tb;
     $display("apsk_slicer_tb: %0d vectors from the model", count);
     model_start = cycle + 1;
     model_running = 1'b1;
-    for (int index = 0; index < count + LATENCY + 2; index++) begin
-      in_valid <= index < count;
+    // Every vector has its own parameter set, which must hold from ring
+    // selection through the ring fields, so the vectors go in every second
+    // cycle.
+    for (int slot = 0; slot < 2 * count + LATENCY + 2; slot++) begin
+      in_valid <= slot % 2 == 0 && slot / 2 < count;
       in_first <= 1'b0;
       in_dwell_first <= 1'b0;
-      if (index < count) begin
-        in_i <= model_y_i[index];
-        in_q <= model_y_q[index];
-        in_header <= model_header[index];
+      if (slot % 2 == 0 && slot / 2 < count) begin
+        in_i <= model_y_i[slot/2];
+        in_q <= model_y_q[slot/2];
+        in_header <= model_header[slot/2];
       end
-      if (index >= PHASE_DELAY && index - PHASE_DELAY < count) begin
-        phase <= model_phase[index-PHASE_DELAY];
-        params <= model_params[index-PHASE_DELAY];
-        header_radius <= model_radius[index-PHASE_DELAY];
+      if (slot >= PHASE_DELAY && (slot - PHASE_DELAY) / 2 < count) begin
+        phase <= model_phase[(slot-PHASE_DELAY)/2];
+        params <= model_params[(slot-PHASE_DELAY)/2];
+        header_radius <= model_radius[(slot-PHASE_DELAY)/2];
       end
       @(negedge clk);
     end

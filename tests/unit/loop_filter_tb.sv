@@ -74,6 +74,13 @@ module loop_filter_tb;
     logic [15:0] err_in;
     logic [4:0] kp_in, ki_in;
     logic [25:0] nominal_in, corr_out, period_out;
+    logic take_valid [$];
+    logic [15:0] take_err [$];
+    logic take_enable [$];
+    logic take_clear [$];
+    logic [4:0] take_kp [$];
+    logic [4:0] take_ki [$];
+    logic [25:0] take_nominal [$];
     logic [25:0] want_corr [$];
     logic [25:0] want_period [$];
     logic        want_valid [$];
@@ -99,26 +106,43 @@ module loop_filter_tb;
                   kp_in, ki_in, nominal_in, valid_out, corr_out, period_out) != 10) begin
         continue;
       end
-      err_valid = valid_in;
-      err = err_in;
-      loop_enable = enable_in;
-      clear = clear_in;
-      kp_shift = kp_in;
-      ki_shift = ki_in;
-      period_nominal = nominal_in;
+      take_valid.push_back(valid_in);
+      take_err.push_back(err_in);
+      take_enable.push_back(enable_in);
+      take_clear.push_back(clear_in);
+      take_kp.push_back(kp_in);
+      take_ki.push_back(ki_in);
+      take_nominal.push_back(nominal_in);
       want_valid.push_back(valid_out);
       want_corr.push_back(corr_out);
       want_period.push_back(period_out);
+      count++;
+    end
+
+    // The filter registers the shift amounts, so each line's shifts are
+    // presented one cycle ahead of its error.
+    kp_shift = take_kp[0];
+    ki_shift = take_ki[0];
+    @(negedge clk);
+    for (int index = 0; index < count; index++) begin
+      err_valid = take_valid[index];
+      err = take_err[index];
+      loop_enable = take_enable[index];
+      clear = take_clear[index];
+      period_nominal = take_nominal[index];
+      if (index + 1 < count) begin
+        kp_shift = take_kp[index+1];
+        ki_shift = take_ki[index+1];
+      end
       @(negedge clk);
-      if (count >= 1) begin
-        if (corr_valid !== want_valid[count-1] || (corr_valid && corr !== want_corr[count-1])
-            || period !== want_period[count-1]) begin
-          $display("loop_filter_tb: model line %0d gives %0b %h %h, expected %0b %h %h", count - 1,
-                   corr_valid, corr, period, want_valid[count-1], want_corr[count-1], want_period[count-1]);
+      if (index >= 1) begin
+        if (corr_valid !== want_valid[index-1] || (corr_valid && corr !== want_corr[index-1])
+            || period !== want_period[index-1]) begin
+          $display("loop_filter_tb: model line %0d gives %0b %h %h, expected %0b %h %h", index - 1,
+                   corr_valid, corr, period, want_valid[index-1], want_corr[index-1], want_period[index-1]);
           errors++;
         end
       end
-      count++;
     end
     $fclose(file);
     $display("loop_filter_tb: %0d cycles of model vectors", count);

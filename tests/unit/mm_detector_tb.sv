@@ -4,7 +4,7 @@
 module mm_detector_tb;
   import vychegda_pkg::*;
 
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 5;
 
   logic                     clk = 1'b0;
   logic                     rst_n = 1'b0;

@@ -132,6 +132,10 @@ module sample_history_tb;
     if (expect_valid && !win_valid) begin
       late++;
     end
+    if (cycle == restart_cycle + 1 && (win_valid || win_word != model_base)) begin
+      fail($sformatf("window at word %0d, valid %0d in the cycle after a restart to %0d",
+                     win_word, win_valid, model_base));
+    end
     if (!win_valid) begin
       return;
     end

@@ -6,8 +6,8 @@ module timing_nco_tb;
 
   localparam logic [PERIOD_BITS-1:0] PERIOD_205 = 26'h20ccccd;
   localparam logic [PERIOD_BITS-1:0] PERIOD_260 = 26'h2999999;
-  localparam int RESTART_DELAY = 2;
-  localparam int BLANK_CYCLES = 20;
+  localparam int RESTART_DELAY = 6;
+  localparam int BLANK_CYCLES = 24;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -103,18 +103,28 @@ module timing_nco_tb;
 
   assign win_valid = refill == 0 && !stall_now;
 
+  int cycle = 0;
   int rewinds = 0;
+  int rewind_cycle = -100;
+  int errors = 0;
 
+  // Like the history, ignore an advance while the window is invalid, and
+  // refill for six cycles after a restart.
   always @(posedge clk) begin
     stall_now <= stalls && ($urandom_range(9) == 0);
     if (win_restart && !(frame_go && frame_done)) begin
       rewinds++;
+      rewind_cycle = cycle;
+    end
+    if (win_advance && !win_valid && rst_n) begin
+      $display("timing_nco_tb: cycle %0d advance while the window is invalid", cycle);
+      errors++;
     end
     if (win_restart) begin
       win_word <= win_restart_word;
       refill <= RESTART_DELAY;
     end else begin
-      if (win_advance) begin
+      if (win_advance && win_valid) begin
         win_word <= win_word + 1'b1;
       end
       if (refill != 0) begin
@@ -170,9 +180,7 @@ module timing_nco_tb;
   logic [POS_BITS-1:0]    expected_pos;
   logic [PERIOD_BITS-1:0] step_now;
   logic [POS_BITS-1:0]    adjust_at [int];
-  int  cycle = 0;
   int  restart_cycle = -100;
-  int  errors = 0;
   int  symbols = 0;
   int  pairs = 0;
   int  index_in_frame = 0;
@@ -181,6 +189,7 @@ module timing_nco_tb;
   bit  frame_dwell_flag = 1'b0;
   int  end_limit = -1;
   int  pilot_target = -1;
+  int  pilot_hits = 0;
   int  lane1_last_seen = 0;
   bit  last_symbol_alone = 1'b0;
   logic [POS_BITS-1:0] emitted_pos [int];
@@ -196,13 +205,26 @@ module timing_nco_tb;
     go_seen[cycle] = frame_go && frame_done;
     restart_seen[cycle] = frame_restart;
     pos_seen[cycle] = frame_pos;
-    if (corr_valid && !(cycle > restart_cycle && cycle <= restart_cycle + BLANK_CYCLES)) begin
-      adjust_at[cycle] = POS_BITS'($signed(corr)) + (adjust_at.exists(cycle) ? adjust_at[cycle] : '0);
+    // a loop correction is registered first and moves P one cycle later
+    if (corr_valid && !(frame_go && frame_done && frame_restart)
+        && !(cycle > restart_cycle && cycle <= restart_cycle + BLANK_CYCLES)) begin
+      adjust_at[cycle+1] = POS_BITS'($signed(corr))
+                         + (adjust_at.exists(cycle + 1) ? adjust_at[cycle+1] : '0);
     end
     if (frame_go && frame_done && frame_restart) begin
       restart_cycle = cycle;
     end
     cycle <= cycle + 1;
+  end
+
+  // small loop corrections in random cycles
+  bit loop_noise = 1'b0;
+
+  always @(negedge clk) begin
+    if (loop_noise) begin
+      corr_valid = $urandom_range(1) == 1;
+      corr = PERIOD_BITS'($signed($urandom_range(32'h0010_0000)) - 32'sh0008_0000);
+    end
   end
 
   // check the symbols that the decision of cycle c put out, then step the reference
@@ -241,7 +263,9 @@ module timing_nco_tb;
     end
     emitted_pos[index_in_frame] = position;
     if (index_in_frame == pilot_target) begin
-      adjust_at[cycle + 1] = POS_BITS'($signed(pilot_pos - position) >>> pilot_shift);
+      adjust_at[cycle + 1] = POS_BITS'($signed(pilot_pos - position) >>> pilot_shift)
+                           + (adjust_at.exists(cycle + 1) ? adjust_at[cycle+1] : '0);
+      pilot_hits++;
     end
     index_in_frame++;
     symbols++;
@@ -423,6 +447,25 @@ module timing_nco_tb;
     pilot_valid = 1'b0;
     wait_done();
     expect_symbols("forward frame", 300);
+
+    $display("timing_nco_tb: loop corrections during the refill after a rewind");
+    start_cycle = cycle;
+    start_frame(1'b1, {16'd5000, 24'h200000}, 300, 1'b0, 8'h37);
+    pilot_valid = 1'b1;
+    pilot_symbol = 16'd100;
+    pilot_pos = {16'd5000, 24'h200000} + 40'(100) * 40'(PERIOD_205) - {16'd20, 24'h000000};
+    @(negedge clk);
+    pilot_valid = 1'b0;
+
+    // push the symbol at hand a word ahead while the window is still invalid
+    wait (rewind_cycle > start_cycle);
+    @(negedge clk);
+    corr_valid = 1'b1;
+    corr = 26'h1e00000;
+    repeat (3) @(negedge clk);
+    corr_valid = 1'b0;
+    wait_done();
+    expect_symbols("refill frame", 300);
     pilot_target = -1;
     writer_on = 1'b1;
 
@@ -445,6 +488,38 @@ module timing_nco_tb;
     start_frame(1'b1, {16'd8010, 24'h000000}, 90, 1'b0, 8'h42);
     wait_done();
     expect_symbols("new dwell", 90);
+
+    $display("timing_nco_tb: two pilot blocks while loop corrections arrive, window stalls");
+    pilot_shift = 4'd2;
+    stalls = 1'b1;
+    write_pointer = 16'd10700;
+    pilot_target = 1530;
+    pilot_hits = 0;
+    loop_noise = 1'b1;
+    start_frame(1'b1, {16'd10000, 24'h000000}, 90 + 33 * 90 + 72, 1'b1, 8'h51);
+    pilot_valid = 1'b1;
+    pilot_symbol = 16'd1530;
+    pilot_pos = {16'd10000, 24'h0} + 40'(1530) * 40'(PERIOD_205) + 40'h0000c00000;
+    @(negedge clk);
+    pilot_valid = 1'b0;
+    wait (index_in_frame > 1530);
+    @(negedge clk);
+    pilot_target = 3006;
+    pilot_valid = 1'b1;
+    pilot_symbol = 16'd3006;
+    pilot_pos = {16'd10000, 24'h0} + 40'(3006) * 40'(PERIOD_205) - 40'h0000900000;
+    @(negedge clk);
+    pilot_valid = 1'b0;
+    wait_done();
+    loop_noise = 1'b0;
+    corr_valid = 1'b0;
+    expect_symbols("two-pilot frame", 90 + 33 * 90 + 72);
+    if (pilot_hits != 2) begin
+      $display("timing_nco_tb: %0d pilot corrections checked, expected 2", pilot_hits);
+      errors++;
+    end
+    pilot_target = -1;
+    stalls = 1'b0;
 
     $display("timing_nco_tb: %0d window moves outside restarts", rewinds);
     if (rewinds < 2) begin
