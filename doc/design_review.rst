@@ -105,9 +105,10 @@ row whose test has not been run yet says so.
      - high
      - The project's own scripts measure each of these targets, fail on a
        miss, run in ``make signoff``, and report in the README's table.
-     - The insertion and skew, SLVT share, per-lane table and loop latency
-       scripts, each seen to fail on a bad input (not written yet: first full
-       pass).
+     - The scripts ``check_clocks.tcl``, ``check_slvt.tcl``,
+       ``lane_table.tcl`` and ``loop_latency.py``, each seen to fail on a bad
+       input. The SLVT share and loop latency run in CI; the clock and lane
+       figures wait for the routed database of the first full pass.
 
 Second review
 -------------
@@ -146,5 +147,6 @@ two cases below.
      - The correlator stores the block's absolute sample position and
        fraction, and the accumulator corrects by the difference between that
        position and its own at the block's first symbol.
-     - Unit test of ``timing_nco``: a pilot correction applied after the
-       loop has already moved the accumulator (not written yet).
+     - Unit test ``timing_nco_tb``: a frame with two pilot blocks while loop
+       corrections and stalls arrive, each correction checked against
+       ``P += (P_pilot - P) >>> PILOT_SHIFT`` at the block's first symbol.

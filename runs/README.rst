@@ -29,9 +29,21 @@ reports unless the row says otherwise.
      - not routed
      - 112,718 (synthesis)
      - 13,772 (synthesis)
+   * - place-02
+     - RTL of e54162f less its accumulator fix, flow of e54162f
+     - detailed placement
+     - -8.2
+     - -0.104
+     - not repaired
+     - not routed
+     - not routed
+     - 113,465 (synthesis)
+     - 21,527 placed, with the macros
 
 Records
 -------
 
 * ``place-01.rst``: first full-size synthesis and placement; cell count and
   the worst paths that the RTL then had to fix.
+* ``place-02.rst``: the RTL pipelined and ABC's delay target lowered; placed
+  timing within 9 ps of the period.
