@@ -33,24 +33,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "fe_clk0", "period_ns": 2.6667, "target_ns": 2.6667},
-    {"port": "fe_clk1", "period_ns": 2.6667, "target_ns": 2.6667},
-    {"port": "fe_clk2", "period_ns": 2.6667, "target_ns": 2.6667},
-    {"port": "fe_clk3", "period_ns": 2.6667, "target_ns": 2.6667},
-    {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "fe_clk0",
+      "period_ns": 2.6667,
+      "target_ns": 2.6667
+    },
+    {
+      "port": "fe_clk1",
+      "period_ns": 2.6667,
+      "target_ns": 2.6667
+    },
+    {
+      "port": "fe_clk2",
+      "period_ns": 2.6667,
+      "target_ns": 2.6667
+    },
+    {
+      "port": "fe_clk3",
+      "period_ns": 2.6667,
+      "target_ns": 2.6667
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fe0_n", "active": "low", "sync": false},
-    {"port": "rst_fe1_n", "active": "low", "sync": false},
-    {"port": "rst_fe2_n", "active": "low", "sync": false},
-    {"port": "rst_fe3_n", "active": "low", "sync": false},
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_fe0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fe1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fe2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_fe3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vychegda_str_tb",
-    "files": ["tb/vychegda_str_tb.sv"],
+    "files": [
+      "tb/vychegda_str_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -66,14 +116,30 @@
       "+test=rst_lane",
       "+test=rst_cfg",
       "+test=regs",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=exact"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/vychegda",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_out_mbaud", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_out_mbaud",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

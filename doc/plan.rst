@@ -103,6 +103,11 @@ therefore has ``90 + 90 S + 36 floor((S - 1) / 16)`` symbols with pilots, and
 indexed by the frame's PLS code, so any frame of up to 704 slots (65,535 symbols) can be
 programmed.
 
+A frame with ``S = 0`` (a header alone) is accepted only as the last frame of
+a dwell. At 2.05 samples per symbol the next header ends about 69 cycles
+after such a header, while the decoder needs up to 100 cycles, so a frame
+that follows a header-alone frame is lost.
+
 The header is the 26-symbol start-of-frame field (SOF) followed by the 64
 symbols of the PLS field, all pi/2-BPSK. Header symbol ``m`` (0 to 89) carries
 bit ``v`` as ``(1 - 2v)(1 + j)/sqrt(2)`` for even ``m`` and ``(1 - 2v)(-1 +

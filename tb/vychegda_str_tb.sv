@@ -22,6 +22,8 @@ module vychegda_str_tb;
   localparam int NEIGHBOR_AGE = 32;
   localparam real NEIGHBOR_DRIFT_ERROR = 1.02;
   localparam real STEADY_WINDOW_US = 10.0;
+  localparam real PILOT_END_MARGIN = 160.0;
+  localparam int PILOT_TO_UPDATE = 3;
 
   // loop response
   localparam int ACCUMULATOR_TO_CAPTURE = 8;
@@ -45,6 +47,7 @@ module vychegda_str_tb;
   localparam logic [7:0] ADDR_PERIOD_ESTIMATE = 8'h12;
   localparam logic [7:0] ADDR_FRAME_COUNT = 8'h13;
   localparam logic [7:0] ADDR_SYMBOL_COUNT = 8'h14;
+  localparam logic [7:0] ADDR_PILOT_COUNT = 8'h15;
   localparam logic [7:0] ADDR_TABLE_DATA0 = 8'h20;
   localparam logic [7:0] ADDR_TABLE_WRITE = 8'h24;
   localparam logic [7:0] ADDR_TABLE_READ = 8'h25;
@@ -63,6 +66,8 @@ module vychegda_str_tb;
 
   // STATUS fields
   localparam logic [31:0] STATUS_STATE = 32'h00000003;
+  localparam logic [31:0] STATUS_LOCKED = 32'h00000004;
+  localparam logic [31:0] STATE_TRACK = 32'h00000002;
   localparam logic [31:0] STATUS_OVERFLOW = 32'h000000F0;
   localparam logic [31:0] STATUS_LANE_ERROR = 32'h00000100;
   localparam logic [31:0] STATUS_HEADER_MISS = 32'h00000400;
@@ -77,6 +82,8 @@ module vychegda_str_tb;
   localparam int CODE_16APSK_LONG = 8'h9D;
   localparam int CODE_32APSK = 8'hD3;
   localparam int CODE_SPARE = 8'hEE;
+  localparam int CODE_HEADER_ONLY = 8'h61;
+  localparam int CODE_QPSK_16 = 8'h16;
 
   // decision sets
   localparam int SET_HEADER = 0;
@@ -308,6 +315,8 @@ module vychegda_str_tb;
     define_code(CODE_16APSK_LONG, SET_16APSK, 33, 1'b1);
     define_code(CODE_32APSK, SET_32APSK, 17, 1'b1);
     define_code(CODE_SPARE, SET_8PSK, 9, 1'b0);
+    define_code(CODE_HEADER_ONLY, SET_QPSK, 0, 1'b1);
+    define_code(CODE_QPSK_16, SET_QPSK, 16, 1'b1);
 
     // DVB-S2 Gold sequences, x(0) = 1 and y(0..17) = 1
     x_sequence = new[LFSR_PERIOD];
@@ -432,6 +441,8 @@ module vychegda_str_tb;
     int out_count;
     int header_end;
     int first_code;
+    int pilot_required;
+    int pilot_optional;
   } dwell_t;
 
   symbol_t symbols [$];
@@ -440,6 +451,7 @@ module vychegda_str_tb;
   int plan_codes [$];
   bit plan_corrupt [$];
   int frame_total = 0;
+  bit pilot_counted [int];
   logic [7:0] sample_i [];
   logic [7:0] sample_q [];
   bit group_flag [];
@@ -491,7 +503,7 @@ module vychegda_str_tb;
     for (int m = 0; m < 90; m++) begin
       real sign = bits[89 - m] ? -1.0 : 1.0;
       real re = (m % 2 == 0) ? sign * scale : -sign * scale;
-      push_symbol(dwell, re, sign * scale, SET_HEADER, code, frame, m == 0, 0, m == 0, 0);
+      push_symbol(dwell, re, sign * scale, SET_HEADER, code, frame, m == 0, 0, m == 0, slots == 0 && m == 89);
     end
 
     // data slots and pilot blocks, scrambled
@@ -544,6 +556,7 @@ module vychegda_str_tb;
     real header_last;
     real reach;
     bit frame_optional;
+    bit output_optional [int];
     int last;
     dwell.start = dwells.size() > 0 ? dwells[dwells.size() - 1].stop : 0;
     dwell.quiet = 1'b0;
@@ -644,6 +657,30 @@ module vychegda_str_tb;
       if (!frame_optional && symbols[s].position < limit - 2.5) begin
         dwell.out_required++;
       end
+      if (symbols[s].first) begin
+        output_optional[symbols[s].frame] = frame_optional;
+      end
+    end
+
+    // Pilot blocks of the frames output. A block is matched on the live
+    // stream about 25 cycles after its last symbol, so one that ends within
+    // PILOT_END_MARGIN samples of the dwell end may be lost to the dwell start.
+    dwell.pilot_required = 0;
+    dwell.pilot_optional = 0;
+    for (int s = dwell.symbol_first + 1; s < dwell.symbol_first + dwell.symbol_count; s++) begin
+      if (!symbols[s].pilot || symbols[s - 1].pilot || !output_optional.exists(symbols[s].frame)) begin
+        continue;
+      end
+      if (symbols[s].position >= limit) begin
+        continue;
+      end
+      if (!output_optional[symbols[s].frame] && symbols[s + 35].position < limit - PILOT_END_MARGIN) begin
+        dwell.pilot_required++;
+        pilot_counted[s] = 1'b1;
+      end else begin
+        dwell.pilot_optional++;
+        pilot_counted[s] = 1'b0;
+      end
     end
     dwells.push_back(dwell);
   endfunction
@@ -667,6 +704,8 @@ module vychegda_str_tb;
     dwell.out_count = 0;
     dwell.header_end = 0;
     dwell.first_code = -1;
+    dwell.pilot_required = 0;
+    dwell.pilot_optional = 0;
     dwells.push_back(dwell);
   endfunction
 
@@ -973,6 +1012,13 @@ module vychegda_str_tb;
   int response_step = 0;
   int twin_mismatch = 0;
 
+  // twin without the pilot correction
+  int twin_pilot = -1;
+  longint pilot_update_cycle = -1;
+  int pilot_block_position = -1;
+  int pilot_moved_position = -1;
+  int pilot_early = 0;
+
   // neighbor model
   real phase_prediction = 0.0;
   logic [11:0] phase_drive = 12'd0;
@@ -981,6 +1027,214 @@ module vychegda_str_tb;
   real neighbor_position [$];
   real neighbor_phase [$];
   int neighbor_dwell [$];
+
+  // ------------------------------------------------------------------
+  // position tracker
+  // ------------------------------------------------------------------
+
+  // With the loop off, P moves by exactly PERIOD_NOMINAL a symbol, so every
+  // output must equal the cubic interpolation of the driven samples at one
+  // position. The tracker keeps the intervals of P (2^-24 sample) that agree
+  // with every symbol so far, and each new symbol narrows them. A pilot
+  // correction moves P once, and the tracker then finds it afresh.
+  localparam longint MU_STEP = 64'd1 << 14;
+  localparam longint SAMPLE_STEP = 64'd1 << 24;
+  localparam real ACQUIRE_RANGE = 2.0;
+  localparam real JUMP_RANGE = 0.25;
+  localparam int SETTLE_COUNT = 48;
+
+  // The best branch lies within one branch spacing (T/8) of the pilot block,
+  // and the linear branch interpolation can favor a neighbor by up to half a
+  // spacing more, at 2.05 samples per symbol.
+  localparam real PILOT_POSITION_LIMIT = 1.5 * 2.05 / 8.0;
+
+  bit track_on = 1'b0;
+  bit track_armed = 1'b0;
+  bit tracking = 1'b0;
+  longint track_from_cycle = 0;
+  longint track_period = 0;
+  longint candidate_low [$];
+  longint candidate_high [$];
+  int track_symbols = 0;
+  int track_misses = 0;
+  int track_starts = 0;
+  int dwell_ends_checked = 0;
+  int pilot_shift = 4;
+  longint jump_cycle = -1;
+  int jump_symbol = -1;
+  int settle_left = -1;
+  real before_estimate = 0.0;
+  int pilots_measured = 0;
+  real pilot_error_peak = 0.0;
+
+  function automatic int saturate10(int value);
+    return value > 511 ? 511 : value < -512 ? -512 : value;
+  endfunction
+
+  function automatic void interpolate(longint place, output int value_i, output int value_q);
+    longint n = place >>> 24;
+    int mu = int'((place >> 14) & 64'd1023);
+    if (n < 1 || n + 2 >= sample_i.size()) begin
+      value_i = 4096;
+      value_q = 4096;
+      return;
+    end
+    value_i = saturate10(farrow($signed(sample_i[n - 1]), $signed(sample_i[n]), $signed(sample_i[n + 1]),
+                                $signed(sample_i[n + 2]), mu));
+    value_q = saturate10(farrow($signed(sample_q[n - 1]), $signed(sample_q[n]), $signed(sample_q[n + 1]),
+                                $signed(sample_q[n + 2]), mu));
+  endfunction
+
+  // keep the parts of the intervals whose interpolation gives the symbol
+  function automatic void narrow(int value_i, int value_q);
+    longint low_kept [$];
+    longint high_kept [$];
+    foreach (candidate_low[c]) begin
+      longint part = candidate_low[c];
+      while (part <= candidate_high[c]) begin
+        longint part_end = (part / MU_STEP + 1) * MU_STEP - 1;
+        int guess_i;
+        int guess_q;
+        if (part_end > candidate_high[c]) begin
+          part_end = candidate_high[c];
+        end
+        interpolate(part, guess_i, guess_q);
+        if (guess_i == value_i && guess_q == value_q) begin
+          if (high_kept.size() > 0 && high_kept[high_kept.size() - 1] == part - 1) begin
+            high_kept[high_kept.size() - 1] = part_end;
+          end else begin
+            low_kept.push_back(part);
+            high_kept.push_back(part_end);
+          end
+        end
+        part = part_end + 1;
+      end
+    end
+    candidate_low = low_kept;
+    candidate_high = high_kept;
+  endfunction
+
+  function automatic void advance(ref longint low [$], ref longint high [$]);
+    foreach (low[c]) begin
+      low[c] += track_period;
+      high[c] += track_period;
+    end
+  endfunction
+
+  function automatic void acquire(real center, real range, int value_i, int value_q);
+    candidate_low.delete();
+    candidate_high.delete();
+    candidate_low.push_back(longint'((center - range) * SAMPLE_STEP));
+    candidate_high.push_back(longint'((center + range) * SAMPLE_STEP));
+    narrow(value_i, value_q);
+  endfunction
+
+  function automatic real estimate();
+    if (candidate_low.size() == 0) begin
+      return 0.0;
+    end
+    return (candidate_low[0] + candidate_high[candidate_high.size() - 1]) / 2.0 / SAMPLE_STEP;
+  endfunction
+
+  function automatic void track_symbol(int lane, int value_i, int value_q, int index, bit first);
+    if (first) begin
+      tracking = 1'b0;
+    end
+
+    // first position, once the loop is off
+    if (!tracking) begin
+      if (track_armed && core_cycle >= track_from_cycle) begin
+        track_armed = 1'b0;
+        tracking = 1'b1;
+        track_starts++;
+        jump_cycle = -1;
+        settle_left = -1;
+        acquire(symbols[index].position, ACQUIRE_RANGE, value_i, value_q);
+        if (candidate_low.size() == 0) begin
+          fail($sformatf("dwell %0d symbol %0d: (%0d, %0d) is no interpolation within %.1f samples of its place",
+                         current, position, value_i, value_q, ACQUIRE_RANGE));
+          tracking = 1'b0;
+        end
+      end
+      return;
+    end
+
+    // next position, found afresh where the pilot correction acts
+    track_symbols++;
+    advance(candidate_low, candidate_high);
+    before_estimate += track_period * 1.0 / SAMPLE_STEP;
+    if (jump_cycle >= 0 && core_cycle >= jump_cycle) begin
+      jump_cycle = -1;
+      before_estimate = estimate();
+      settle_left = SETTLE_COUNT;
+      acquire(before_estimate, JUMP_RANGE, value_i, value_q);
+    end else begin
+      narrow(value_i, value_q);
+    end
+    if (candidate_low.size() == 0) begin
+      track_misses++;
+      fail($sformatf("dwell %0d symbol %0d on lane %0d: (%0d, %0d) is no cubic interpolation one period after the positions that fit so far",
+                     current, position, lane, value_i, value_q));
+      acquire(symbols[index].position, ACQUIRE_RANGE, value_i, value_q);
+      settle_left = -1;
+    end
+
+    // The correction is (P_pilot - P) >>> PILOT_SHIFT, so the step gives the
+    // measured block position back to within 2^PILOT_SHIFT units.
+    if (settle_left > 0) begin
+      settle_left--;
+    end else if (settle_left == 0) begin
+      real step = estimate() - before_estimate;
+      real block_place = before_estimate - (index - jump_symbol) * (track_period * 1.0 / SAMPLE_STEP);
+      real error = block_place + step * (1 << pilot_shift) - symbols[jump_symbol].position;
+      settle_left = -1;
+      pilots_measured++;
+      note($sformatf("dwell %0d: pilot correction %.5f samples, block measured %.4f samples from its symbol",
+                     current, step, error));
+      if ((error < 0.0 ? -error : error) > pilot_error_peak) begin
+        pilot_error_peak = error < 0.0 ? -error : error;
+      end
+      if (error > PILOT_POSITION_LIMIT || error < -PILOT_POSITION_LIMIT) begin
+        fail($sformatf("dwell %0d: pilot block measured %.4f samples from its first symbol", current, error));
+      end
+    end
+
+    // A matched block moves P in the update two cycles after its first
+    // symbol, so the symbols of the third cycle on use the new position.
+    if (symbols[index].pilot && !symbols[index - 1].pilot && pilot_counted.exists(index) && pilot_counted[index]) begin
+      jump_cycle = core_cycle + PILOT_TO_UPDATE;
+      jump_symbol = index;
+    end
+  endfunction
+
+  // The output of a dwell cut in mid-frame ends with the last symbol whose
+  // samples n - 1 to n + 2 all lie before the dwell end.
+  function automatic void check_dwell_end();
+    longint end_sample;
+    longint next_low;
+    longint next_high;
+    int last_index;
+    if (!tracking || current < 0 || position == 0 || candidate_low.size() == 0) begin
+      return;
+    end
+    last_index = expected[dwells[current].out_first + position - 1];
+    if (symbols[last_index].last) begin
+      return;
+    end
+    end_sample = dwells[current].stop * 8;
+    if ((candidate_high[candidate_high.size() - 1] >>> 24) + 2 >= end_sample) begin
+      fail($sformatf("dwell %0d: last symbol uses samples at or past the dwell end %0d", current, end_sample));
+    end
+    next_low = candidate_low[0] + track_period;
+    next_high = candidate_high[candidate_high.size() - 1] + track_period;
+    if ((next_low >>> 24) == (next_high >>> 24)) begin
+      dwell_ends_checked++;
+      if ((next_low >>> 24) + 2 < end_sample) begin
+        fail($sformatf("dwell %0d ended after symbol %0d, but the next one at sample %0d fits before the dwell end %0d",
+                       current, position, next_low >>> 24, end_sample));
+      end
+    end
+  endfunction
 
   function automatic int magnitude(int value);
     return value < 0 ? -value : value;
@@ -1013,6 +1267,7 @@ module vychegda_str_tb;
       fail($sformatf("dwell %0d ended after %0d of %0d symbols", current, position,
                      dwells[current].out_required));
     end
+    check_dwell_end();
   endfunction
 
   function automatic void take_symbol(int lane, int value_i, int value_q, bit slot, bit pilot, int code);
@@ -1093,6 +1348,9 @@ module vychegda_str_tb;
     if (position >= SETTLE_SYMBOLS) begin
       check_value(symbol, value_i, value_q);
     end
+    if (track_on) begin
+      track_symbol(lane, value_i, value_q, index, position == 0);
+    end
 
     // twin dwells
     if (current == twin_reference) begin
@@ -1111,6 +1369,22 @@ module vychegda_str_tb;
             response_step = magnitude(value_q - twin_q[position]);
           end
         end
+      end
+    end
+
+    // The twin without the pilot correction follows the reference up to the
+    // update two cycles after the pilot block's first symbol.
+    if (current == twin_pilot && position < twin_i.size()) begin
+      if (value_i != twin_i[position] || value_q != twin_q[position]) begin
+        if (pilot_update_cycle < 0 || core_cycle < pilot_update_cycle) begin
+          pilot_early++;
+        end else if (pilot_moved_position < 0) begin
+          pilot_moved_position = position;
+        end
+      end
+      if (pilot && pilot_block_position < 0) begin
+        pilot_block_position = position;
+        pilot_update_cycle = core_cycle + PILOT_TO_UPDATE;
       end
     end
 
@@ -1199,6 +1473,8 @@ module vychegda_str_tb;
   endfunction
 
   bit reset_seen = 1'b0;
+  longint core_reset_group = -(64'd1 << 40);
+  bit header_miss_allowed = 1'b0;
   logic [1:0] valid_before = 2'b00;
   bit core_reset_before = 1'b0;
 
@@ -1211,6 +1487,7 @@ module vychegda_str_tb;
         fail($sformatf("cr_valid = %b while rst_core_n is low", cr_valid));
       end
       core_reset_before = 1'b1;
+      core_reset_group = now_group();
       can_continue = 1'b0;
       if (frame_open >= 0) begin
         code_frames_cut++;
@@ -1381,6 +1658,7 @@ module vychegda_str_tb;
     plan_frame(CODE_QPSK, 1'b0);
     plan_frame(CODE_16APSK, 1'b0);
     plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_QPSK_16, 1'b0);
     plan_frame(CODE_32APSK, 1'b0);
     add_dwell(0, 2.05, 0.25, 0.55, 10.0, 0.0, 0.0, 26, 1'b1);
     add_quiet(64);
@@ -1418,6 +1696,68 @@ module vychegda_str_tb;
     plan_frame(CODE_QPSK_SHORT, 1'b0);
     add_dwell(twin_groups, 2.05, 0.25, 0.71, 0.0, 0.35, 1.0e-4, 20, 1'b1);
     twin_probe = dwells.size() - 1;
+
+    // third twin, without the pilot correction
+    add_quiet(quiet_groups);
+    random_state = twin_seed;
+    plan_frame(CODE_QPSK, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(twin_groups, 2.05, 0.25, 0.71, 0.0, 0.35, 1.0e-4, 20, 1'b1);
+    twin_pilot = dwells.size() - 1;
+    add_quiet(64);
+  endtask
+
+  // Place the dwell's symbols so that one lies half a sample inside the
+  // last sample n that a symbol ending at n + 2 = stop * 8 - miss may use.
+  function automatic real end_offset(int groups, real sps, real ppm, int miss);
+    real start = dwells.size() > 0 ? dwells[dwells.size() - 1].stop * 8.0 : 0.0;
+    real step = sps / (1.0 + ppm * 1.0e-6);
+    real span = (start + groups * 8.0 - miss - 1.5) - start;
+    return span - $floor(span / step) * step;
+  endfunction
+
+  // Dwells tracked exactly once the loop has settled and is turned off, with
+  // the pilot correction on. The second starts above sample 32,768 and the
+  // third runs across the wrap at 65,536 and ends with a header alone, whose
+  // successor is missed. The others are cut in mid-frame, with a symbol just
+  // past the end or just inside it. The quiet gaps leave time to turn the
+  // loop on again before a header is output.
+  task automatic build_exact();
+    for (int f = 0; f < 5; f++) begin
+      plan_frame(CODE_8PSK, 1'b0);
+    end
+    plan_frame(CODE_QPSK, 1'b0);
+    add_dwell(4200, 2.05, 0.25, end_offset(4200, 2.05, 0.5, 0), 0.5, 0.04, 0.0, 24, 1'b1);
+    add_quiet(200);
+    for (int f = 0; f < 4; f++) begin
+      plan_frame(CODE_8PSK, 1'b0);
+    end
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    plan_frame(CODE_QPSK, 1'b0);
+    add_dwell(3600, 2.05, 0.25, end_offset(3600, 2.05, -0.5, 1), -0.5, 0.13, 0.0, 20, 1'b1);
+    add_quiet(150);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_HEADER_ONLY, 1'b0);
+    add_dwell(611, 2.05, 0.25, 0.62, 0.3, 0.09, 0.0, 26, 1'b1);
+    add_quiet(150);
+    plan_frame(CODE_QPSK, 1'b0);
+    add_dwell(240, 2.05, 0.25, end_offset(240, 2.05, 0.0, 0), 0.0, 0.21, 0.0, 22, 1'b1);
+    add_quiet(150);
+    plan_frame(CODE_QPSK, 1'b0);
+    add_dwell(240, 2.05, 0.25, end_offset(240, 2.05, 0.0, 1), 0.0, 0.17, 0.0, 22, 1'b1);
+    add_quiet(64);
+  endtask
+
+  task automatic build_rst_core();
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    plan_frame(CODE_16APSK, 1'b0);
+    add_dwell(1500, 2.05, 0.25, 0.3, 0.0, 0.0, 0.0, 20, 1'b1);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_16APSK, 1'b0);
+    add_dwell(420, 2.05, 0.25, 0.47, 0.0, 0.0, 0.0, 21, 1'b1);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.66, 0.0, 0.0, 0.0, 24, 1'b1);
     add_quiet(64);
   endtask
 
@@ -1499,6 +1839,61 @@ module vychegda_str_tb;
     reg_expect(ADDR_STATUS, 32'd0, STATUS_HEADER_MISS, "HEADER_MISS cleared");
   endtask
 
+  task automatic configure_exact();
+    reg_write(ADDR_CONTROL, 32'h0000000F);
+
+    // Both thresholds at their largest value accept only a header without a
+    // single wrong differential, which every header of this run is.
+    reg_write(ADDR_SOF_THRESHOLD, 32'h00007232);
+    track_period = longint'(run_sps * 16777216.0 + 0.5);
+    track_on = 1'b1;
+  endtask
+
+  // Turn the loop off in the middle of a dwell and track it from a little
+  // later, when no correction is in flight.
+  task automatic track_dwell(int d, int from);
+    wait_output(d, from);
+    reg_write(ADDR_CONTROL, 32'h0000000D);
+    track_from_cycle = core_cycle + 64;
+    track_armed = 1'b1;
+    reg_expect(ADDR_PERIOD_ESTIMATE, track_period, 32'hFFFFFFFF, "PERIOD_ESTIMATE with the loop off");
+  endtask
+
+  task automatic run_exact();
+    int block = -1;
+    symbol_t header = symbols[expected[dwells[0].out_first]];
+    for (int s = dwells[0].symbol_first; s < dwells[0].symbol_first + dwells[0].symbol_count; s++) begin
+      if (symbols[s].pilot) begin
+        block = s;
+        break;
+      end
+    end
+
+    // in track, not yet locked, between the first header and the first pilot block
+    wait_group(int'($floor((header.position + 1200.0) / 8.0)));
+    reg_expect(ADDR_STATUS, STATE_TRACK, STATUS_STATE | STATUS_LOCKED, "track before the first pilot block");
+    reg_expect(ADDR_PILOT_COUNT, 32'd0, 32'hFFFFFFFF, "PILOT_COUNT before the first pilot block");
+
+    // locked once the first pilot block is matched
+    wait_group(int'($floor((symbols[block + 35].position + PILOT_END_MARGIN) / 8.0)));
+    reg_expect(ADDR_STATUS, STATE_TRACK | STATUS_LOCKED, STATUS_STATE | STATUS_LOCKED,
+               "track and LOCKED after the first pilot block");
+    reg_expect(ADDR_PILOT_COUNT, 32'd1, 32'hFFFFFFFF, "PILOT_COUNT after the first pilot block");
+
+    // each dwell tracked with the loop off, the loop back on in the gap after it
+    for (int d = 0; d < 9; d += 2) begin
+      track_dwell(d, d < 4 ? 1500 : 300);
+      if (d == 4) begin
+        reg_expect(ADDR_STATUS, 32'd0, STATUS_HEADER_MISS, "HEADER_MISS before the header alone");
+      end
+      if (d < 8) begin
+        wait_group(dwells[d + 1].start + 100);
+        reg_write(ADDR_CONTROL, 32'h0000000F);
+        check_schedule(d + 2, "loop on again");
+      end
+    end
+  endtask
+
   task automatic run_phase();
     wait_output(twin_probe, 0);
     flip_position = 700;
@@ -1508,6 +1903,7 @@ module vychegda_str_tb;
   task automatic run_rst_core();
     logic [31:0] value;
     logic [127:0] entry;
+    symbol_t header;
 
     // reset with a request held over it
     wait_output(0, 700);
@@ -1550,6 +1946,18 @@ module vychegda_str_tb;
     expect_table(CODE_16APSK, 0, entry, "table kept over rst_core_n");
     program_config();
     check_schedule(1, "reprogramming after rst_core_n");
+
+    // reset while the search confirms the next dwell's first header on its PLS field
+    header = symbols[expected[dwells[1].out_first]];
+    wait_group(int'($floor((header.position + 70.0 * dwells[1].step) / 8.0)));
+    disrupt(0);
+    rst_core_n = 1'b0;
+    note("rst_core_n asserted while a header is confirmed");
+    #40;
+    rst_core_n = 1'b1;
+    disrupt(16);
+    program_config();
+    check_schedule(2, "reprogramming after the reset in a header");
   endtask
 
   task automatic run_rst_lane();
@@ -1586,6 +1994,7 @@ module vychegda_str_tb;
   task automatic run_rst_cfg();
     logic [31:0] value;
     logic [31:0] old_value;
+    int cycles;
 
     // reset while idle
     wait_output(0, 600);
@@ -1627,6 +2036,32 @@ module vychegda_str_tb;
     end
     note($sformatf("the write cut by rst_cfg_n %s", value === old_value ? "was dropped" : "completed"));
     reg_expect(ADDR_ID, RESET_ID, 32'hFFFFFFFF, "ID after rst_cfg_n");
+
+    // The reset is asserted asynchronously, so a pulse that holds no cfg_clk
+    // edge must still return the port to idle at the next edge.
+    @(negedge cfg_clk);
+    reg_addr = ADDR_ID;
+    reg_we = 1'b0;
+    reg_req = 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge cfg_clk);
+      cycles++;
+    end while (!reg_ack && cycles < 4000);
+    @(negedge cfg_clk);
+    #1.5;
+    rst_cfg_n = 1'b0;
+    note("rst_cfg_n pulsed for 3 ns while reg_ack is high");
+    #3;
+    rst_cfg_n = 1'b1;
+    @(negedge cfg_clk);
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack still high one cfg_clk edge after a short rst_cfg_n pulse");
+    end
+    reg_req = 1'b0;
+    access_count++;
+    @(posedge cfg_clk);
+    reg_expect(ADDR_ID, RESET_ID, 32'hFFFFFFFF, "ID after a short rst_cfg_n pulse");
   endtask
 
   task automatic expect_reset_values(string what);
@@ -1645,6 +2080,7 @@ module vychegda_str_tb;
     reg_expect(ADDR_PLS_CODE, 32'd0, 32'hFFFFFFFF, {what, ": PLS_CODE"});
     reg_expect(ADDR_FRAME_COUNT, 32'd0, 32'hFFFFFFFF, {what, ": FRAME_COUNT"});
     reg_expect(ADDR_SYMBOL_COUNT, 32'd0, 32'hFFFFFFFF, {what, ": SYMBOL_COUNT"});
+    reg_expect(ADDR_PILOT_COUNT, 32'd0, 32'hFFFFFFFF, {what, ": PILOT_COUNT"});
     reg_expect(ADDR_PERIOD_ESTIMATE, RESET_PERIOD_NOMINAL, 32'hFFFFFFFF, {what, ": PERIOD_ESTIMATE"});
   endtask
 
@@ -1687,13 +2123,15 @@ module vychegda_str_tb;
     reg_expect(ADDR_SYMBOL_COUNT, 32'd0, 32'hFFFFFFFF, "SYMBOL_COUNT after a write");
     reg_write(ADDR_FRAME_COUNT, 32'h12345678);
     reg_expect(ADDR_FRAME_COUNT, 32'd0, 32'hFFFFFFFF, "FRAME_COUNT after a write");
+    reg_write(ADDR_PILOT_COUNT, 32'h12345678);
+    reg_expect(ADDR_PILOT_COUNT, 32'd0, 32'hFFFFFFFF, "PILOT_COUNT after a write");
     reg_write(ADDR_PLS_CODE, 32'h1FF);
     reg_expect(ADDR_PLS_CODE, 32'd0, 32'h1FF, "PLS_CODE after a write");
     reg_write(ADDR_STATUS, 32'hFFFFFFFF);
     reg_expect(ADDR_STATUS, 32'd0, 32'h000007F7, "STATUS after writing ones");
 
     // unmapped addresses
-    unmapped = '{8'h0B, 8'h0F, 8'h15, 8'h1F, 8'h26, 8'h81, 8'hFF};
+    unmapped = '{8'h0B, 8'h0F, 8'h16, 8'h1F, 8'h26, 8'h81, 8'hFF};
     foreach (unmapped[u]) begin
       reg_write(unmapped[u], 32'hFFFFFFFF);
       reg_expect(unmapped[u], 32'd0, 32'hFFFFFFFF, $sformatf("unmapped 0x%02h", unmapped[u]));
@@ -1791,6 +2229,8 @@ module vychegda_str_tb;
   task automatic final_checks();
     logic [31:0] value;
     real rms;
+    int pilot_least;
+    int pilot_most;
 
     // every dwell that had to be output, output whole
     close_dwell();
@@ -1810,6 +2250,28 @@ module vychegda_str_tb;
     end
     reg_read(ADDR_STATUS, value);
     note($sformatf("STATUS 0x%08h at the end", value));
+    if (!header_miss_allowed && (value & STATUS_HEADER_MISS) != 0) begin
+      fail("HEADER_MISS set in a run whose headers are all whole");
+    end
+
+    // pilot blocks since the last core reset, a dwell cut short counting as optional
+    pilot_least = 0;
+    pilot_most = 0;
+    for (int d = 0; d < dwells.size(); d++) begin
+      if (dwells[d].start <= core_reset_group) begin
+        continue;
+      end
+      if (!dwells[d].cut) begin
+        pilot_least += dwells[d].pilot_required;
+      end
+      pilot_most += dwells[d].pilot_required + dwells[d].pilot_optional;
+    end
+    reg_read(ADDR_PILOT_COUNT, value);
+    read_checked++;
+    $display("PILOT_COUNT %0d, %0d to %0d pilot blocks expected", value, pilot_least, pilot_most);
+    if (value < pilot_least || value > pilot_most) begin
+      fail($sformatf("PILOT_COUNT %0d outside %0d to %0d", value, pilot_least, pilot_most));
+    end
 
     // report the frame boundary checks
     if (frame_open >= 0) begin
@@ -1855,6 +2317,16 @@ module vychegda_str_tb;
     end
   endtask
 
+  task automatic report_tracking();
+    $display("tracker: %0d symbols in %0d stretches, %0d misses, %0d dwell ends checked",
+             track_symbols, track_starts, track_misses, dwell_ends_checked);
+    $display("tracker: %0d pilot corrections measured, block position error at most %.4f samples",
+             pilots_measured, pilot_error_peak);
+    if (track_symbols == 0 || dwell_ends_checked == 0 || pilots_measured == 0) begin
+      fail("the tracker saw no symbol, no dwell end or no pilot correction");
+    end
+  endtask
+
   task automatic report_loop();
     int latency;
     if (flip_sample_cycle < 0) begin
@@ -1890,6 +2362,18 @@ module vychegda_str_tb;
                      response_position));
     end else if (latency > LOOP_LATENCY_LIMIT) begin
       fail($sformatf("loop latency %0d cycles over the limit of %0d", latency, LOOP_LATENCY_LIMIT));
+    end
+
+    // pilot correction against its twin
+    $display("pilot correction: block at symbol %0d, first symbol that differs %0d", pilot_block_position,
+             pilot_moved_position);
+    if (pilot_early > 0) begin
+      fail($sformatf("pilot correction: %0d symbols differ from the reference before it could act", pilot_early));
+    end
+    if (pilot_block_position < 0 || pilot_moved_position < 0) begin
+      fail("pilot correction: no symbol moved, the dwell without it matches the reference");
+    end else if (pilot_moved_position > pilot_block_position + 36) begin
+      fail($sformatf("pilot correction: first moved symbol %0d is past the pilot block", pilot_moved_position));
     end
   endtask
 
@@ -2051,13 +2535,29 @@ module vychegda_str_tb;
       end
       "hop": build_hop();
       "codes": build_codes();
-      "corrupt": build_corrupt();
+      "corrupt": begin
+        header_miss_allowed = 1'b1;
+        build_corrupt();
+      end
       "phase": build_phase();
-      "rst_core": build_resets(1, 1500);
-      "rst_lane": build_resets(4, 400);
+      "rst_core": begin
+        header_miss_allowed = 1'b1;
+        build_rst_core();
+      end
+      "rst_lane": begin
+        header_miss_allowed = 1'b1;
+        build_resets(4, 400);
+      end
       "rst_cfg": build_rst_cfg();
       "regs": build_regs();
-      "overflow": build_overflow();
+      "overflow": begin
+        header_miss_allowed = 1'b1;
+        build_overflow();
+      end
+      "exact": begin
+        header_miss_allowed = 1'b1;
+        build_exact();
+      end
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -2105,6 +2605,9 @@ module vychegda_str_tb;
     end
     program_config();
     program_tables();
+    if (test_name == "exact") begin
+      configure_exact();
+    end
     note($sformatf("registers programmed, %0d accesses", access_count));
     start_traffic();
 
@@ -2118,12 +2621,16 @@ module vychegda_str_tb;
         reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd4, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
         check_schedule(twin_reference, "loop gain change");
         run_phase();
+        wait_group(dwells[twin_probe].stop + 60);
+        reg_write(ADDR_CONTROL, 32'h0000000B);
+        check_schedule(twin_pilot, "pilot correction off");
       end
       "rst_core": run_rst_core();
       "rst_lane": run_rst_lane();
       "rst_cfg": run_rst_cfg();
       "regs": run_regs_traffic();
       "overflow": run_overflow();
+      "exact": run_exact();
       default: ;
     endcase
 
@@ -2142,6 +2649,9 @@ module vychegda_str_tb;
     end
     if (test_name == "phase") begin
       report_loop();
+    end
+    if (track_on) begin
+      report_tracking();
     end
     finish_run();
   end
