@@ -135,6 +135,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
 
+.PRECIOUS: %/klayout.lyt
 %/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -147,7 +148,11 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  -rd tech_file=$*/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/$(subst /,_,$*)_gds.log
 
 # scripted timing ECO on the final database, written beside it in eco/
-$(OUT)/eco/6_final.odb: $(OUT)/6_final.odb $(OUT)/6_final_slow.lib flow/eco.tcl $(SETTINGS)/eco.tcl
+# The slow view's session writes the SPEF that the ECO starts from.
+$(OUT)/eco/6_final.hash: $(OUT)/6_final.odb $(OUT)/6_final_slow.lib FORCE
+	$(call stamp,$< $(SDC_FILE) flow/eco.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/finish.tcl $(BACK_END),$(OPENROAD_VERSION))
+
+$(OUT)/eco/6_final.odb: $(OUT)/eco/6_final.hash
 	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
 
 # floorplan and scan targets on the placed design

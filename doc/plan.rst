@@ -1521,3 +1521,118 @@ while the clock is low, so every stage shifts exactly one bit a cycle. Every
 flip-flop passes its inverted output to the next, so the chain inverts at each
 flip-flop but not at the latch. The order is written to
 ``build/flow/scan_chains.txt`` for the scan shift simulation.
+
+Clock trees and routing
+-----------------------
+
+The trees are built on the legalized placement, and routing follows on M2 to
+M7 for signals and M4 to M7 for clocks. Every stage from the tree on loads the
+slow and the fast Liberty, so that hold is repaired at both corners, and
+writes its figures to ``build/flow/reports/STAGE.txt``.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` is one tree from its pin on the south edge, with a ``BUFx24``
+root and ``BUFx12f`` buffers, both SLVT, and leaf clusters of at most 24
+sinks within 20 um. Its wires are estimated with the resistance of M5, on
+which the trunk runs, in place of the platform's average. The memory clock
+pins are taken off the clock before the tree is built, because the tree
+builder would give them a shallow tree of their own. Once the register tree
+exists, each is connected to the leaf net nearest its pin (3 to 26 um away),
+so that a memory is clocked with the flip-flops around it. The nine clock
+gates hang on the trunk, and each gated branch gets its own tree behind its
+gate, so a gate is clocked about 150 ps ahead of the flip-flops and its enable
+path loses that time.
+
+Each lane clock drives a small tree at the west edge that holds the lane's
+capture flip-flops, the write side of its FIFO and the FIFO's ``wclk``.
+``cfg_clk`` enters on the south edge and its registers lie along the north
+edge, so its tree is mostly a trunk across the die.
+
+After the tree the constraints are read again, because the port budgets count
+from the mean clock arrival at the registers. Setup is then repaired on the
+worst fifth of the failing endpoints, hold at both corners with 10 ps of
+margin, and the cells are legalized again.
+
+The table gives the trees at the slow corner after that repair, from the
+placement and the clock check (``scripts/check_clocks.tcl``), which estimates
+the wires with the platform's values. The figures from extracted wires will
+replace them once the block routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Insertion (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - 11,591
+     - 642
+     - 401.2
+     - 70.4
+   * - ``fe_clk0`` .. ``fe_clk3``
+     - 122 each
+     - 17 to 25
+     - 81.5 to 107.2
+     - 16.6 to 22.2
+   * - ``cfg_clk``
+     - 80
+     - 14
+     - 247.5
+     - 22.1
+
+With the clock wires on M5, the same tree reads 248 to 331 ps of insertion for
+``core_clk`` (the earliest early arrival against the latest late one). The
+``core_clk`` insertion therefore lies between 331 and 401 ps and may exceed
+the 350 ps target. The lane trees are not yet matched to the data paths from
+the pins.
+
+Routing
+~~~~~~~
+
+Global routing keeps back 50% of M2, 35% of M3 and 20% of M4 to M7, so that
+pin access has room on the lower layers. It is run once, then again after
+each repair, and fails if any overflow is left. The ASAP7 technology LEF has
+no antenna rules, so the antenna check has nothing to find. Detailed routing
+stops after 30 iterations, and a run that still has violations then writes
+``5_3_detail_route_failed.odb`` and fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, SS (ps)
+     - Setup TNS, SS (ns)
+     - Hold WNS, FF (ps)
+     - Overflow
+     - Cells
+     - Time (s)
+   * - Clock trees and repair
+     - -88.7
+     - -28.2
+     - 5.6
+     -
+     - 118,812
+     - 1,003
+   * - Global routing and repair
+     - -127.0
+     - -61.7
+     - 10.0
+     - 0
+     - 119,112
+     - 1,097
+
+The global route is 777 mm long and uses 41% of M2 and 45% of M3. Setup is
+read from placement estimates after the tree and from the global routes after
+routing, which accounts for most of the loss between the two rows.
+
+The first detailed routing stopped after 976 s, 60% into its first iteration,
+on 23 nets (DRT-0255) whose pins on the west edge of the two parameter tables
+had no path out. At ``u_table1`` a VDD strap on M5 lies over the pin column
+and a VSS strap beside it, and at ``u_table0`` a strap's stack of vias down to
+the rails stands 3 um in front of the pins. The power grid must keep its M5
+straps and their via stacks clear of each macro's pin edge before the block
+can route.

@@ -51,7 +51,7 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] memory clock pins taken off"
 # (ODB-0445), and no dummy loads, whose cell the builder fails to find (CTS-0118).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # hang each memory clock pin on the nearest leaf net of its own tree
 # A leaf net is one that drives flip-flops, reached from the port through the
@@ -114,8 +114,9 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # repair setup, then hold at both corners
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $setup_iterations \
+  -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
 global_connect
 
 # legalize

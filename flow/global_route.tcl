@@ -45,8 +45,11 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/congestio
 
 # repair setup, then hold at both corners
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {$route_repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+    -max_iterations $route_setup_iterations -skip_pin_swap -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_timing.rpt
@@ -64,6 +67,6 @@ report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoin
 report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -digits 1 > $out_dir/reports/global_route_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/global_route_electrical.txt
-report_stage 5_2_global_route
+report_stage 5_2_global_route [list "overflow 0, since global_route stops on any that is left"]
 write_guides $out_dir/5_2_global_route.guide
 write_db $out_dir/5_2_global_route.odb

@@ -19,18 +19,26 @@ proc report_stage {stage {extra {}}} {
   set counts [dict create L 0 R 0 SL 0]
   set cells 0
   set area 0.0
+  set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set used [expr {$used + $cell_area}]
+    }
     if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
       continue
     }
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set area [expr {$area + $cell_area}]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
       dict incr counts $vt
       incr cells
     }
   }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   lappend lines [format "cells %d, cell area %.0f um2 (no fill, decap or taps)" $cells $area]
+  lappend lines [format "utilization %.1f%% (cells, taps and macros over the core)" [expr {100.0 * $used / $core_area}]]
   dict for {vt count} $counts {
     lappend lines [format "%-4s %6d cells, %4.1f%%" ${vt}VT $count [expr {100.0 * $count / max($cells, 1)}]]
   }

@@ -39,6 +39,16 @@ reports unless the row says otherwise.
      - not routed
      - 113,465 (synthesis)
      - 21,527 placed, with the macros
+   * - route-01
+     - RTL of bf7108c (place-01's database)
+     - global route; detailed route failed
+     - -127.0 at global route
+     - -61.7
+     - +10.0 ps at FF
+     - 0
+     - failed (DRT-0255)
+     - 119,112
+     - not reported
 
 Records
 -------
@@ -47,3 +57,5 @@ Records
   the worst paths that the RTL then had to fix.
 * ``place-02.rst``: the RTL pipelined and ABC's delay target lowered; placed
   timing within 9 ps of the period.
+* ``route-01.rst``: clock trees and global routing on place-01; detailed
+  routing blocked at the parameter tables' pins by power straps.

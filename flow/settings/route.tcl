@@ -13,5 +13,10 @@ set congestion_iterations 50
 set droute_end_iter 30
 
 # repair on routed wires
+# Setup repair here is off while the RTL misses the period. On the first
+# routed run it worked 20 minutes on the worst fifth of the endpoints and the
+# worst slack went from -121 to -126 ps.
 set slew_margin 10
 set cap_margin 10
+set route_repair_setup 0
+set route_setup_iterations 300

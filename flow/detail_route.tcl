@@ -1,0 +1,64 @@
+# Detailed routing
+set flow [file dirname [info script]]
+source $flow/settings/common.tcl
+source $flow/settings/corners.tcl
+source $flow/settings/cts.tcl
+source $flow/settings/route.tcl
+source $flow/report.tcl
+set_thread_count $thread_count
+
+# read the globally routed design and both corners
+source $platform_dir/liberty_suppressions.tcl
+read_db $out_dir/5_2_global_route.odb
+define_corners $slow_corner $fast_corner
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty -corner $slow_corner $lib
+}
+foreach lib [concat $fast_cell_libs $macro_libs] {
+  read_liberty -corner $fast_corner $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+if {![grt::have_routes]} {
+  error "detail_route: the database holds no global routes"
+}
+
+# route
+# The iteration limit stops a run that does not converge. Its violations are
+# then left in the report and the database is still written for inspection.
+file mkdir $out_dir/reports
+detailed_route -droute_end_iter $droute_end_iter -output_drc $out_dir/reports/detail_route_drc.rpt \
+  -drc_report_iter_step 5 -save_guide_updates -verbose 1
+
+# count what is left
+set violations 0
+if {[file exists $out_dir/reports/detail_route_drc.rpt]} {
+  set file [open $out_dir/reports/detail_route_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+  close $file
+}
+check_antennas -report_file $out_dir/reports/antennas_detail_route.txt
+
+# time on extracted wires
+# The SPEF is read back for each corner, since one extraction annotates only
+# the first corner's view of some nets.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_3_detail_route.spef
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $out_dir/5_3_detail_route.spef
+}
+report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $out_dir/reports/detail_route_setup_paths.txt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $out_dir/reports/detail_route_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/detail_route_electrical.txt
+report_clock_latency -include_internal_latency -scenes $slow_corner -digits 1 > $out_dir/reports/detail_route_latency_slow.txt
+report_stage 5_3_detail_route [list "router violations $violations"]
+if {$violations > 0} {
+  write_db $out_dir/5_3_detail_route_failed.odb
+  error "detail_route: $violations violations left after $droute_end_iter iterations"
+}
+write_db $out_dir/5_3_detail_route.odb

@@ -1,0 +1,135 @@
+# Timing ECO on the final database
+set flow [file dirname [info script]]
+source $flow/settings/common.tcl
+source $flow/settings/corners.tcl
+source $flow/settings/cts.tcl
+source $flow/settings/route.tcl
+source $flow/settings/finish.tcl
+source $flow/settings/eco.tcl
+source $flow/report.tcl
+set_thread_count $thread_count
+
+# read the final design, both corners and its extracted wires
+source $platform_dir/liberty_suppressions.tcl
+read_db $out_dir/6_final.odb
+define_corners $slow_corner $fast_corner
+foreach lib [concat $cell_libs $macro_libs] {
+  read_liberty -corner $slow_corner $lib
+}
+foreach lib [concat $fast_cell_libs $macro_libs] {
+  read_liberty -corner $fast_corner $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
+file mkdir $eco_dir
+report_stage eco_start
+tee -file $out_dir/reports/eco_start_electrical.txt -variable electrical \
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# stop here when nothing is left to repair
+set setup_slack [sta::worst_slack -corner $slow_corner -max]
+set hold_slack [sta::worst_slack -min]
+set electrical_violations [regexp -all {VIOLATED} $electrical]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_violations == 0} {
+  puts "eco: nothing to repair"
+  foreach suffix {odb def v spef} {
+    file copy -force $out_dir/6_final.$suffix $eco_dir/6_final.$suffix
+  }
+  exit
+}
+
+# take the fill out, then note every cell and the pin count of every net
+remove_fillers
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# repair slew, setup and hold on the extracted wires
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_tns_percent \
+  -max_iterations $eco_setup_iterations -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+# take the wires off every net whose cells were added, resized or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    if {![$net isSpecial]} {
+      dict set touched $name $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# route the changes
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
+detailed_route -droute_end_iter $droute_end_iter -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $out_dir/reports/eco_drc.rpt]} {
+  set file [open $out_dir/reports/eco_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+  close $file
+}
+
+# fill again and time the result
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/6_final.spef
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $eco_dir/6_final.spef
+}
+report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $out_dir/reports/eco_setup_paths.txt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $out_dir/reports/eco_hold_paths.txt
+report_stage eco_final [list "nets routed again [dict size $touched]" "router violations $violations"]
+
+# write the repaired database
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+write_verilog -remove_cells $physical_only_cells $eco_dir/6_final.v
+if {$violations > 0} {
+  error "eco: $violations router violations left"
+}

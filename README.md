@@ -15,22 +15,27 @@ Yosys and OpenROAD Tcl flow driven by make.
 ## Status
 
 The design is **not signed off**. The RTL is complete and passes its
-testbench; the flow runs through placement. Clock trees, routing, GDS and the
-full sign-off run have not been done yet.
+testbench (twelve runs); the flow runs through detailed placement, where
+timing at the slow corner is within 9 ps of the 888.9 ps period. Clock trees,
+routing, GDS and the full sign-off run have not been completed yet. The block
+has 113,465 cells against the 50,000 that the plan estimated; the decision
+loop's arithmetic is the main cause (runs/place-01.rst).
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload` |
-| Decision loop latency | at most 24 cycles | see runs/ | bench `test=phase` |
-| Core clock at SS, 5% OCV, 3% uncertainty | 888.9 ps | see runs/ | placement |
-| SLVT share of cells | at most 35% | not measured yet | |
+| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, 7dfb484 |
+| Decision loop latency | at most 24 cycles | 21 cycles | bench `test=phase` and `scripts/loop_latency.py`, 7dfb484 |
+| Core clock, SS, 5% OCV, 3% uncertainty, placed | 888.9 ps | worst slack -8.2 ps | place-02 |
+| SLVT share of cells | at most 35% | 26.5% | place-02 |
+| Outline | 1.3 tall to wide | core 183.4 x 239.0 um (1.303), die 185.6 x 241.1 um | place-02 |
+| Utilization | 54% | 49% placed, before the clock tree and repair growth | place-02 |
 | Insertion delay and skew, every clock | 350 ps, 80 ps | no clock tree yet | |
 | Lane clock minus data | within 60 ps | no clock tree yet | |
-| Outline and utilization | 1.3 aspect, 54% | see runs/ | floorplan |
 | Static IR drop per rail | 2% | not run yet | |
+| Cells | about 50,000 | 113,465 | place-02 |
 
-Each figure names the run that made it; runs/README.rst has the table of runs
-and the commit of each.
+Each figure names the run or commit that made it; runs/README.rst has the
+table of runs. What is open stands in signoff/pending.
 
 ## Layout of the repository
 
