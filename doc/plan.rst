@@ -509,8 +509,11 @@ A clear also drops the error that is in flight.
 Trial correlator and PLS decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The correlator has ``TRIAL_PHASES`` branches (8 planned, 4 to 12 accepted,
-set once in the package). A trial position ``Q`` steps through the live stream
+The correlator has ``TRIAL_PHASES`` branches (4 to 12 accepted, set once in
+the package). The block uses 4, the least accepted: the other units alone
+came to about 60,000 cells at the first synthesis, so four branches bring the
+block nearest its planned size, and the throughput does not depend on the
+count. A trial position ``Q`` steps through the live stream
 by ``PERIOD_NOMINAL`` in search and by the loop's period estimate in track.
 Branch ``b`` interpolates two symbols a cycle at ``Q + b T / TRIAL_PHASES`` at
 reduced precision, so each branch keeps up with the 1.30 symbols a cycle that arrive at 2.05
@@ -1185,9 +1188,9 @@ it until the interpolators reach it. The header is 90 symbols (234 samples at
 2.6 samples per symbol), its decode and table read take about 100 cycles (267
 samples), and the interpolators finish the previous dwell first, at a lag of
 ``LAG_MIN`` (608 samples at reset). A rewind therefore starts at most about
-900 samples behind the write pointer and catches up at 4 - 8/3 = 1.33 samples
-a cycle. The 4,096-sample history leaves room for a dwell whose first header
-starts up to about 3,000 samples after the dwell start.
+1,100 samples behind the write pointer and catches up at 4 - 8/3 = 1.33
+samples a cycle. The 4,096-sample history leaves room for a dwell whose first
+header starts up to about 2,900 samples after the dwell start.
 
 Throughput
 ~~~~~~~~~~
