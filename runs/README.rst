@@ -39,6 +39,16 @@ reports unless the row says otherwise.
      - not routed
      - 113,465 (synthesis)
      - 21,527 placed, with the macros
+   * - place-03
+     - RTL of e54162f, flow of e54162f
+     - detailed placement
+     - -6.7
+     - -0.077
+     - not repaired
+     - not routed
+     - not routed
+     - 112,628 (synthesis)
+     - 21,514 placed, with the macros
    * - route-01
      - RTL of bf7108c (place-01's database)
      - global route; detailed route failed
@@ -57,5 +67,7 @@ Records
   the worst paths that the RTL then had to fix.
 * ``place-02.rst``: the RTL pipelined and ABC's delay target lowered; placed
   timing within 9 ps of the period.
+* ``place-03.rst``: the same flow on the RTL with the accumulator's fix; the
+  README's placed figures come from this run.
 * ``route-01.rst``: clock trees and global routing on place-01; detailed
   routing blocked at the parameter tables' pins by power straps.

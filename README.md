@@ -16,23 +16,24 @@ Yosys and OpenROAD Tcl flow driven by make.
 
 The design is **not signed off**. The RTL is complete and passes its
 testbench (twelve runs); the flow runs through detailed placement, where
-timing at the slow corner is within 9 ps of the 888.9 ps period. Clock trees,
-routing, GDS and the full sign-off run have not been completed yet. The block
-has 113,465 cells against the 50,000 that the plan estimated; the decision
+timing at the slow corner is within 7 ps of the 888.9 ps period. Clock trees
+and global routing ran once (route-01); detailed routing, GDS and the full
+sign-off run have not been completed yet. The block
+has 112,628 cells against the 50,000 that the plan estimated; the decision
 loop's arithmetic is the main cause (runs/place-01.rst).
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, 7dfb484 |
 | Decision loop latency | at most 24 cycles | 21 cycles | bench `test=phase` and `scripts/loop_latency.py`, 7dfb484 |
-| Core clock, SS, 5% OCV, 3% uncertainty, placed | 888.9 ps | worst slack -8.2 ps | place-02 |
-| SLVT share of cells | at most 35% | 26.5% | place-02 |
-| Outline | 1.3 tall to wide | core 183.4 x 239.0 um (1.303), die 185.6 x 241.1 um | place-02 |
-| Utilization | 54% | 49% placed, before the clock tree and repair growth | place-02 |
-| Insertion delay and skew, every clock | 350 ps, 80 ps | no clock tree yet | |
+| Core clock, SS, 5% OCV, 3% uncertainty, placed | 888.9 ps | worst slack -6.7 ps, TNS -77 ps | place-03 |
+| SLVT share of cells | at most 35% | 25.8% | place-03 |
+| Outline | 1.3 tall to wide | core 183.0 x 238.4 um, die 185.2 x 240.6 um (1.299) | place-03 |
+| Utilization | 54% | 49% placed, before the clock tree and repair growth | place-03 |
+| Insertion delay and skew, every clock | 350 ps, 80 ps | core_clk 401 ps with estimated wires, lanes and cfg_clk within | route-01 (place-01's netlist) |
 | Lane clock minus data | within 60 ps | no clock tree yet | |
 | Static IR drop per rail | 2% | not run yet | |
-| Cells | about 50,000 | 113,465 | place-02 |
+| Cells | about 50,000 | 112,628 | place-03 |
 
 Each figure names the run or commit that made it; runs/README.rst has the
 table of runs. What is open stands in signoff/pending.
