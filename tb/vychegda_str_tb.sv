@@ -25,6 +25,16 @@ module vychegda_str_tb;
   localparam real PILOT_END_MARGIN = 160.0;
   localparam int PILOT_TO_UPDATE = 3;
 
+  // The reference model's loop holds the mean timing error within 3
+  // milli-symbol and peaks at 6.5. The estimator adds its own spread, because
+  // the 3% error vector of the interpolation moves a 128-symbol mean by about
+  // 2 milli-symbol, 6 at three sigma. The limits are 6 for the mean of a
+  // dwell and 15 for any 128-symbol window, which also covers the loop's
+  // settling after the first checked symbol.
+  localparam int TIMING_WINDOW = 128;
+  localparam real TIMING_MEAN_LIMIT = 0.006;
+  localparam real TIMING_WINDOW_LIMIT = 0.015;
+
   // loop response
   localparam int ACCUMULATOR_TO_CAPTURE = 8;
   localparam int PHASE_TO_INTERPOLATOR = 4;
@@ -937,6 +947,14 @@ module vychegda_str_tb;
   // configuration of the runs
   real run_sps = 2.05;
   int run_kp_shift = 4;
+  int run_sof_header = 80;
+
+  // A clean header scores exactly 50 on its SOF and 64 on its PLS pairs. The
+  // runs whose headers are all clean require that sum, so that a single wrong
+  // pair turn loses the header. The codes run puts the header symbols on the
+  // axes of the diagonal set and sps26 near those of the straight set, so that
+  // each set has to give the whole pair count once.
+  localparam int SOF_HEADER_CLEAN = 114;
 
   // The twin dwells run at twice the reset proportional gain, so that a phase
   // step of one cycle moves the next symbol by several output steps. KP_SHIFT
@@ -949,8 +967,8 @@ module vychegda_str_tb;
     reg_write(ADDR_PERIOD_NOMINAL, period);
     reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd4, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
 
-    // SOF candidate at 36 of 50 and header at 80 of 114, pilot at 70% of 72 A
-    reg_write(ADDR_SOF_THRESHOLD, 32'h00005024);
+    // SOF candidate at 36 of 50, pilot at 70% of 72 A
+    reg_write(ADDR_SOF_THRESHOLD, {16'd0, 8'(run_sof_header), 8'd36});
     reg_write(ADDR_PILOT_THRESHOLD, int'(0.7 * 72.0 * UNIT / $sqrt(2.0)));
     reg_write(ADDR_SCRAMBLE_X, scramble_state(1'b0, SCRAMBLE_CODE));
     reg_write(ADDR_SCRAMBLE_XS, scramble_state(1'b0, SCRAMBLE_CODE + 131072));
@@ -997,6 +1015,22 @@ module vychegda_str_tb;
   longint first_output_cycle = -1;
   longint last_output_cycle = -1;
   int cumulative [$];
+
+  // recovered timing of the loop
+  bit timing_checked = 1'b0;
+  int timing_dwell = -1;
+  int timing_position = -1;
+  real timing_back_re = 0.0;
+  real timing_back_im = 0.0;
+  real timing_sent_re = 0.0;
+  real timing_sent_im = 0.0;
+  real timing_sum = 0.0;
+  int timing_count = 0;
+  real timing_window_sum = 0.0;
+  int timing_window_count = 0;
+  real timing_window_peak = 0.0;
+  real timing_gain = 1.0;
+  int timing_dwells = 0;
 
   // twin dwells for the loop response
   int twin_reference = -1;
@@ -1268,6 +1302,7 @@ module vychegda_str_tb;
                      dwells[current].out_required));
     end
     check_dwell_end();
+    check_timing();
   endfunction
 
   function automatic void take_symbol(int lane, int value_i, int value_q, bit slot, bit pilot, int code);
@@ -1416,6 +1451,64 @@ module vychegda_str_tb;
     end
   endfunction
 
+  // Late sampling by tau symbols leaks each neighbor into a symbol with the
+  // pulse's slope at one symbol, so the mean of
+  // Re(conj(a[k-1]) y[k]) - Re(conj(a[k]) y[k-1]) over known symbols a is
+  // -timing_gain * tau, with timing_gain = 2 cos(pi beta) / (1 - 4 beta^2).
+  function automatic void measure_timing(symbol_t symbol, real back_re, real back_im);
+    real error;
+    if (timing_dwell != current) begin
+      timing_dwell = current;
+      timing_sum = 0.0;
+      timing_count = 0;
+      timing_window_sum = 0.0;
+      timing_window_count = 0;
+      timing_window_peak = 0.0;
+      timing_gain = 2.0 * $cos(PI * dwells[current].beta) / (1.0 - 4.0 * dwells[current].beta ** 2);
+    end else if (timing_position == position - 1) begin
+      error = timing_sent_re * back_re + timing_sent_im * back_im
+              - symbol.re * timing_back_re - symbol.im * timing_back_im;
+      timing_sum += error;
+      timing_count++;
+      timing_window_sum += error;
+      timing_window_count++;
+      if (timing_window_count == TIMING_WINDOW) begin
+        real tau = -timing_window_sum / timing_window_count / timing_gain;
+        if ((tau < 0.0 ? -tau : tau) > timing_window_peak) begin
+          timing_window_peak = tau < 0.0 ? -tau : tau;
+        end
+        timing_window_sum = 0.0;
+        timing_window_count = 0;
+      end
+    end
+    timing_position = position;
+    timing_back_re = back_re;
+    timing_back_im = back_im;
+    timing_sent_re = symbol.re;
+    timing_sent_im = symbol.im;
+  endfunction
+
+  // Check the mean and the window means of the recovered timing of a dwell.
+  function automatic void check_timing();
+    real tau;
+    if (!timing_checked || timing_dwell < 0 || timing_count < 4 * TIMING_WINDOW) begin
+      return;
+    end
+    tau = -timing_sum / timing_count / timing_gain;
+    timing_dwells++;
+    $display("dwell %0d: timing error %.2f milli-symbol mean, %.2f at most over %0d symbols, %0d symbols",
+             timing_dwell, 1000.0 * tau, 1000.0 * timing_window_peak, TIMING_WINDOW, timing_count);
+    if ((tau < 0.0 ? -tau : tau) > TIMING_MEAN_LIMIT) begin
+      fail($sformatf("dwell %0d: mean timing error %.2f milli-symbol over %.1f", timing_dwell, 1000.0 * tau,
+                     1000.0 * TIMING_MEAN_LIMIT));
+    end
+    if (timing_window_peak > TIMING_WINDOW_LIMIT) begin
+      fail($sformatf("dwell %0d: timing error %.2f milli-symbol over %0d symbols, limit %.1f", timing_dwell,
+                     1000.0 * timing_window_peak, TIMING_WINDOW, 1000.0 * TIMING_WINDOW_LIMIT));
+    end
+    timing_dwell = -1;
+  endfunction
+
   function automatic void check_value(symbol_t symbol, int value_i, int value_q);
     real re = value_i / OUT_UNIT;
     real im = value_q / OUT_UNIT;
@@ -1433,6 +1526,9 @@ module vychegda_str_tb;
       end
     end
     error = $sqrt((back_re - symbol.re) ** 2 + (back_im - symbol.im) ** 2);
+    if (timing_checked) begin
+      measure_timing(symbol, back_re, back_im);
+    end
     if ((point_re[symbol.set][pick] - symbol.re) ** 2 + (point_im[symbol.set][pick] - symbol.im) ** 2 > 1.0e-6) begin
       fail($sformatf("dwell %0d symbol %0d: decision (%.3f, %.3f) for (%.3f, %.3f), received (%0d, %0d)",
                      current, position, point_re[symbol.set][pick], point_im[symbol.set][pick],
@@ -2234,6 +2330,9 @@ module vychegda_str_tb;
 
     // every dwell that had to be output, output whole
     close_dwell();
+    if (timing_checked && timing_dwells == 0) begin
+      fail("the timing error was measured in no dwell");
+    end
     for (int d = 0; d < dwells.size(); d++) begin
       if (dwells[d].must && reached[d] < dwells[d].out_required) begin
         fail($sformatf("dwell %0d: %0d of %0d symbols output", d, reached[d], dwells[d].out_required));
@@ -2528,13 +2627,22 @@ module vychegda_str_tb;
 
     // stimulus
     case (test_name)
-      "workload": build_workload();
+      "workload": begin
+        timing_checked = 1'b1;
+        build_workload();
+      end
       "sps26": begin
         run_sps = 2.6;
+        run_sof_header = SOF_HEADER_CLEAN;
+        timing_checked = 1'b1;
         build_sps26();
       end
       "hop": build_hop();
-      "codes": build_codes();
+      "codes": begin
+        run_sof_header = SOF_HEADER_CLEAN;
+        timing_checked = 1'b1;
+        build_codes();
+      end
       "corrupt": begin
         header_miss_allowed = 1'b1;
         build_corrupt();

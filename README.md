@@ -12,6 +12,11 @@ Yosys and OpenROAD Tcl flow driven by make.
 
 ![placed layout](runs/layout.png)
 
+The placed block of run place-03, with the registers coloured by unit: lanes
+and history orange and brown, acquisition green, accumulator and
+interpolators blue, slicers and detector purple, east pins red, register
+bank and parameter tables yellow, macros dark grey.
+
 ## Status
 
 The design is **not signed off**. The RTL is complete and passes its
