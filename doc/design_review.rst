@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and who read only the requirements and the plan. Each finding below came
-with a concrete failing case. The plan was fixed for each, and no requirement
-was eased. The last column names the test or run that covers the finding; a
-row whose test has not been run yet says so.
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Each finding below came with a concrete failing case. The plan
+was fixed for each, and no requirement was eased. The last column names the
+test or run that covers the finding; a row whose test has not been run yet
+says so.
 
 .. list-table::
    :header-rows: 1

@@ -74,7 +74,8 @@ The test command is:
 It runs the model tests, the unit testbenches, the sign-off command on the
 lock, the design description and the testbench (with mutants), the flow
 through global placement with its floorplan check, and the sign-off command's
-early check on the placed database.
+early check on the placed database. It takes about an hour on 15 cores; the
+timing-driven global placement is about half of that.
 
 `make place` builds the placed database in `build/flow/`. Each stage keeps a
 database and is redone only when the content of its inputs changes.
