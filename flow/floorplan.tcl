@@ -191,13 +191,13 @@ set names [concat [bits cr_sym0_i 10] [bits cr_sym0_q 10] [bits cr_sym1_i 10] [b
 set start [expr {$core_bottom + $core_height / 4.0 - [llength $names] * $east_pin_pitch / 2.0}]
 place_group $names east $start $east_pin_pitch
 
-# north, west of the tables: register port
-set names [concat reg_req reg_we [bits reg_addr 8] [bits reg_wdata 32] reg_ack [bits reg_rdata 32]]
+# north, west of the tables: register port, with its clock and reset in the middle
+set names [concat reg_req reg_we [bits reg_addr 8] [bits reg_wdata 32] cfg_clk rst_cfg_n reg_ack [bits reg_rdata 32]]
 set start [expr {($core_left + $table_left) / 2.0 - [llength $names] * $north_pin_pitch / 2.0}]
 place_group $names north $start $north_pin_pitch
 
 # south, east of the banks: clocks, resets and test
-set names [concat core_clk cfg_clk rst_core_n rst_fe0_n rst_fe1_n rst_fe2_n rst_fe3_n rst_cfg_n \
+set names [concat core_clk rst_core_n rst_fe0_n rst_fe1_n rst_fe2_n rst_fe3_n \
   scan_en scan_mode [bits scan_in 13] [bits scan_out 13]]
 set bank_right 0.0
 foreach {index inst} $banks {
@@ -257,7 +257,53 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $via8_cut_pitch $via
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# keep the M5 straps and their via stacks clear of each macro's pin edge
+# The memory pins are small squares on M4 at the macro's edge. A strap over the
+# pin column blocks the vias up from them, and a via stack just in front of them
+# blocks the M4 tracks out, so the router found no way out of some pins. While
+# the grid is built, an M5 obstruction covers a strip along each pin edge, and
+# the grid generator cuts the straps there, with their vias. The strip is taken
+# away again before routing.
+set m5 [[ord::get_db_tech] findLayer M5]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+      incr west
+    } else {
+      incr east
+    }
+  }
+  set outside [expr {round($pin_keepout_outside * $dbu)}]
+  set inside [expr {round($pin_keepout_inside * $dbu)}]
+  if {$west > $east} {
+    set x1 [expr {[$box xMin] - $outside}]
+    set x2 [expr {[$box xMin] + $inside}]
+  } else {
+    set x1 [expr {[$box xMax] - $inside}]
+    set x2 [expr {[$box xMax] + $outside}]
+  }
+  set halo [expr {round($macro_halo * $dbu)}]
+  set y1 [expr {[$box yMin] - $halo}]
+  set y2 [expr {[$box yMax] + $halo}]
+  lappend keepouts [odb::dbObstruction_create $block $m5 $x1 $y1 $x2 $y2]
+}
 pdngen
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+
 
 # check the grid and write the checkpoint
 check_power_grid -net VDD

@@ -108,6 +108,44 @@ foreach inst $macros {
     "$name [$inst getOrient], pins $side"
 }
 
+# power straps and vias on M4 and M5 clear of each pin edge
+foreach inst $macros {
+  set box [$inst getBBox]
+  set outside [expr {round($pin_keepout_outside * $dbu)}]
+  set inside [expr {round($pin_keepout_inside * $dbu)}]
+  if {[dict get $macro_pin_side [[$inst getMaster] getName]] eq "west"} {
+    set strip [list [expr {[$box xMin] - $outside}] [expr {[$box xMin] + $inside}]]
+  } else {
+    set strip [list [expr {[$box xMax] - $inside}] [expr {[$box xMax] + $outside}]]
+  }
+  lassign $strip x1 x2
+  set y1 [expr {[$box yMin] - round($macro_halo * $dbu)}]
+  set y2 [expr {[$box yMax] + round($macro_halo * $dbu)}]
+  set blocking 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getBlockVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        if {[lsearch -regexp $layers {^M[45]$}] < 0} {
+          continue
+        }
+        if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+          incr blocking
+        }
+      }
+    }
+  }
+  result [expr {$blocking == 0}] "pin edge clear of power" "[$inst getName], $blocking power shapes on M4 or M5"
+}
+
 # macro edges flush with the core where the floorplan puts them
 foreach inst $macros {
   set box [$inst getBBox]
@@ -218,7 +256,7 @@ foreach bterm [$block getBTerms] {
   switch -glob $name {
     fe_* { set expected west }
     cr_* { set expected east }
-    reg_* { set expected north }
+    reg_* - cfg_clk - rst_cfg_n { set expected north }
     default { set expected south }
   }
   set side [pin_side $bterm]

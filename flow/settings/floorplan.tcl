@@ -36,3 +36,8 @@ set straps {
 }
 set via6_cut_pitch 0.078
 set via8_cut_pitch 0.114
+
+# strip along each macro pin edge that holds no power strap or via on M4 and M5,
+# outside the macro and inside it (um)
+set pin_keepout_outside 3.5
+set pin_keepout_inside 0.5

@@ -30,6 +30,18 @@ $table setLocation [expr {$x - 10 * [$block getDbUnitsPerMicron]}] $y
 $table setPlacementStatus FIRM
 puts "floorplan_faults: [$table getName] moved 10 um west"
 
+# lay a VDD strap on M5 over the other table's pin column
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && $inst ne $table} {
+    set box [$inst getBBox]
+    set swire [lindex [[$block findNet VDD] getSWires] 0]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] \
+      [expr {[$box xMin] - 60}] [$box yMin] [expr {[$box xMin] + 60}] [$box yMax] STRIPE
+    puts "floorplan_faults: M5 strap laid over the pins of [$inst getName]"
+    break
+  }
+}
+
 # move a lane pin to the east edge
 set bterm [$block findBTerm "fe_lane2_i\[3\]"]
 set die [$block getDieArea]
