@@ -53,7 +53,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# hang each memory clock pin on the nearest leaf net of its own tree
+# find the leaf buffers of each tree
 # A leaf net is one that drives flip-flops, reached from the port through the
 # tree's buffers only, so gated branches are left out.
 set leaves [dict create]
@@ -79,6 +79,13 @@ foreach clock $clock_ports {
     }
   }
 }
+# give each memory clock pin a buffer of its own beside the nearest leaf buffer
+# A memory clock pin loads 25 fF. Hung on a leaf net it slowed that leaf and
+# was itself the latest sink of its clock, 70 ps behind the flip-flops. Its own
+# buffer, driven from the leaf buffer's input, clocks it at the leaf's level.
+set memory_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set offset [expr {round($memory_buffer_offset * [$block getDbUnitsPerMicron])}]
+set index 0
 foreach {iterm clock} $macro_clocks {
   set box [$iterm getBBox]
   set pin_x [$box xCenter]
@@ -93,10 +100,25 @@ foreach {iterm clock} $macro_clocks {
       set nearest_distance $distance
     }
   }
-  set net [[$nearest findITerm Y] getNet]
+  set name memory_clock_buffer_[incr index]
+  set buffer [odb::dbInst_create $block $memory_buffer $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts [format "cts: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$net getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+
+  # put the buffer outside the halo, facing the pin
+  set macro [[$iterm getInst] getBBox]
+  if {2 * $pin_x < [$macro xMin] + [$macro xMax]} {
+    set x [expr {[$macro xMin] - $offset - [$memory_buffer getWidth]}]
+  } else {
+    set x [expr {[$macro xMax] + $offset}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on %s, beside %s %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    $name [$nearest getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
 # report the trees before repair

@@ -10,6 +10,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_wire_layer M5
 
+# memory clock buffers, this far from the macro edge, outside its 2 um halo (um)
+set memory_buffer_offset 2.5
+
 # leaf clusters
 set cluster_size 24
 set cluster_diameter 20
