@@ -26,7 +26,7 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_GZ := $(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib.gz))
 LIB_COPIES := $(patsubst $(LIB_DIR)/%.gz,$(OUT)/lib/%,$(LIB_GZ))
 
-.PHONY: all synth floorplan place cts route final views eco ci ci-flow check-floorplan check-floorplan-fails FORCE
+.PHONY: all synth floorplan place cts route final views eco signoff ci ci-flow check-floorplan check-floorplan-fails FORCE
 
 all: place check-floorplan
 
@@ -155,6 +155,19 @@ $(OUT)/eco/6_final.hash: $(OUT)/6_final.odb $(OUT)/6_final_slow.lib FORCE
 $(OUT)/eco/6_final.odb: $(OUT)/eco/6_final.hash
 	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
 
+$(OUT)/eco/6_final.spef: $(OUT)/eco/6_final.odb ;
+
+# sign-off: the flow through the ECO, then the command and the own checks
+# Both parts run whatever the first one says, so that one run gives every figure.
+SIGNOFF_JOBS ?= 6
+signoff: $(OUT)/eco/6_final.odb $(OUT)/eco/6_final.gds $(OUT)/6_final_fast.lib
+	@mkdir -p $(LOGS)
+	status=0; \
+	signoff run signoff/vychegda_str.toml -D flow=$(OUT) -D final=$(OUT)/eco -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/vychegda_str 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory checks-signoff FINAL=$(OUT)/eco || status=1; \
+	exit $$status
+
 # floorplan and scan targets on the placed design
 check-floorplan: $(OUT)/3_global_place.odb
 	CHECK_ODB=$(OUT)/3_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -185,7 +198,7 @@ ci-function:
 	python3 tests/model/run.py
 	tests/unit/run_all.sh
 	$(MAKE) --no-print-directory checks-function
-	signoff run signoff/vychegda_str.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/vychegda_str.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 ci-layout: ci-flow
 	signoff run signoff/vychegda_str.toml --early $(OUT)/3_global_place.odb -j 2 --out build/signoff/early

@@ -114,7 +114,8 @@ checks-ci:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) reset-check reset-check-fails loop-latency-fails
 
 # sign-off: the final database with its extracted parasitics
+FINAL ?= $(OUT)
 checks-signoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-slvt check-slvt-fails check-outline check-outline-fails check-clocks check-clocks-fails \
-	  lane-table lane-table-fails scan-sim scan-sim-fails CHECK_ODB=$(OUT)/6_final.odb CHECK_SPEF=$(OUT)/6_final.spef
+	  lane-table lane-table-fails scan-sim scan-sim-fails CHECK_ODB=$(FINAL)/6_final.odb CHECK_SPEF=$(FINAL)/6_final.spef
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) reset-check reset-check-fails loop-latency-fails

@@ -3,10 +3,18 @@
 include = "signoff/vychegda_str.limits.toml"
 design = "design.json"
 
+# Each tool's time-out is stretched for 120,000 cells.
+patience = 4
+
+# The flow's folder and the final database's, which is the ECO's output.
+[vars]
+flow = "build/flow"
+final = "build/flow/eco"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -104,3 +112,34 @@ reason = "Every reset pin asserts asynchronously and is released through a two-s
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Each lane chain passes from its first rising-edge flip-flop to the falling-edge capture flip-flops through a DLLx1 lockup latch, so that every stage shifts once per lane clock cycle."
+
+# coverage: branches that no legal input reaches
+[[coverage.exclude]]
+module = "quarter_cos_rom"
+text = ["default: value = 11'd0;"]
+reason = "Both slicer table indices lie between 0 and 256, so the default of the case is never selected."
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst_out_n = scan_mode ? rst_in_n : stage2;"]
+reason = "Only scan_mode, which is held low outside scan test, bypasses the synchronizer."
+
+[[coverage.exclude]]
+module = "farrow_interp"
+text = ["if (rounded > 15'sd2047) begin", "end else if (rounded < -15'sd2048) begin"]
+reason = "Eight-bit samples keep the interpolated value between -640 and 635, well inside the s12 limits."
+
+[[coverage.exclude]]
+module = "apsk_slicer"
+text = ["assign magnitude = (cordic_x[CORDIC_STAGES] > 15'sd2047) ? 10'd1023"]
+reason = "The CORDIC output is at most 1,492 for interpolated values within -640 to 635, so the magnitude never reaches its limit of 1,023."
+
+[[coverage.exclude]]
+module = "mm_detector"
+text = ["if (error_scaled > (SUM_BITS-10)'(32767)) begin", "end else if (error_scaled < -(SUM_BITS-10)'(32768)) begin"]
+reason = "Interpolated values within 640 and decisions within 1,023 keep the scaled error within 5,115, far inside the s16 limits."
+
+[[coverage.exclude]]
+module = "trial_correlator"
+text = ["header_open <= (format_symbols < 16'd4) ? '0"]
+reason = "A frame is 90 header symbols plus whole slots of 90 and pilot blocks of 36, and no table entry gives a 16-bit length below 4."

@@ -24,6 +24,7 @@ module vychegda_str_tb;
   localparam real STEADY_WINDOW_US = 10.0;
   localparam real PILOT_END_MARGIN = 160.0;
   localparam int PILOT_TO_UPDATE = 3;
+  localparam real DISPLACEMENT = 1.0;
 
   // The reference model's loop holds the mean timing error within 3
   // milli-symbol and peaks at 6.5. The estimator adds its own spread, because
@@ -431,6 +432,7 @@ module vychegda_str_tb;
     bit pilot;
     bit first;
     bit last;
+    bit displaced;
   } symbol_t;
 
   typedef struct {
@@ -460,6 +462,7 @@ module vychegda_str_tb;
   int expected [$];
   int plan_codes [$];
   bit plan_corrupt [$];
+  int plan_displaced [$];
   int frame_total = 0;
   bit pilot_counted [int];
   logic [7:0] sample_i [];
@@ -468,9 +471,10 @@ module vychegda_str_tb;
   int total_groups = 0;
   int saturated = 0;
 
-  function automatic void plan_frame(int code, bit corrupt);
+  function automatic void plan_frame(int code, bit corrupt, int displaced = 0);
     plan_codes.push_back(code);
     plan_corrupt.push_back(corrupt);
+    plan_displaced.push_back(displaced);
   endfunction
 
   function automatic void push_symbol(ref dwell_t dwell, input real re, input real im, input int set,
@@ -488,6 +492,7 @@ module vychegda_str_tb;
     symbol.pilot = pilot;
     symbol.first = first;
     symbol.last = last;
+    symbol.displaced = 1'b0;
     symbols.push_back(symbol);
     dwell.symbol_count++;
   endfunction
@@ -497,7 +502,8 @@ module vychegda_str_tb;
     push_symbol(dwell, point_re[SET_QPSK][pick], point_im[SET_QPSK][pick], SET_QPSK, 0, -1, 0, 0, 0, 0);
   endfunction
 
-  function automatic void push_frame(ref dwell_t dwell, input int code, input bit corrupt);
+  function automatic void push_frame(ref dwell_t dwell, input int code, input bit corrupt,
+                                     input int displaced);
     logic [89:0] bits = header_bits(code, corrupt);
     int frame = corrupt ? -1 : frame_total;
     int slots = code_slots[code];
@@ -513,7 +519,19 @@ module vychegda_str_tb;
     for (int m = 0; m < 90; m++) begin
       real sign = bits[89 - m] ? -1.0 : 1.0;
       real re = (m % 2 == 0) ? sign * scale : -sign * scale;
-      push_symbol(dwell, re, sign * scale, SET_HEADER, code, frame, m == 0, 0, m == 0, slots == 0 && m == 89);
+      real im = sign * scale;
+
+      // Move each even PLS symbol across a straight axis, at right angles to
+      // its own modulation axis, towards 1 - j or -1 + j as displaced says.
+      // The PLS value of a symbol is its part along that axis, so the code
+      // must decode as sent, while a decoder that takes the real or the
+      // imaginary part from the odd neighbor reads most even bits inverted.
+      if (displaced != 0 && m >= 26 && m % 2 == 0) begin
+        re += displaced * sign * DISPLACEMENT;
+        im -= displaced * sign * DISPLACEMENT;
+      end
+      push_symbol(dwell, re, im, SET_HEADER, code, frame, m == 0, 0, m == 0, slots == 0 && m == 89);
+      symbols[symbols.size() - 1].displaced = displaced != 0 && m >= 26;
     end
 
     // data slots and pilot blocks, scrambled
@@ -589,10 +607,11 @@ module vychegda_str_tb;
       if (!plan_corrupt[f] && dwell.first_code < 0) begin
         dwell.first_code = plan_codes[f];
       end
-      push_frame(dwell, plan_codes[f], plan_corrupt[f]);
+      push_frame(dwell, plan_codes[f], plan_corrupt[f], plan_displaced[f]);
     end
     plan_codes.delete();
     plan_corrupt.delete();
+    plan_displaced.delete();
 
     // end of the dwell, then lead-out symbols to fill the pulse tails
     last = dwell.symbol_first + dwell.symbol_count - 1;
@@ -1120,17 +1139,18 @@ module vychegda_str_tb;
   endfunction
 
   // keep the parts of the intervals whose interpolation gives the symbol
-  function automatic void narrow(int value_i, int value_q);
+  function automatic void narrow(ref longint low [$], ref longint high [$], input int value_i,
+                                 input int value_q);
     longint low_kept [$];
     longint high_kept [$];
-    foreach (candidate_low[c]) begin
-      longint part = candidate_low[c];
-      while (part <= candidate_high[c]) begin
+    foreach (low[c]) begin
+      longint part = low[c];
+      while (part <= high[c]) begin
         longint part_end = (part / MU_STEP + 1) * MU_STEP - 1;
         int guess_i;
         int guess_q;
-        if (part_end > candidate_high[c]) begin
-          part_end = candidate_high[c];
+        if (part_end > high[c]) begin
+          part_end = high[c];
         end
         interpolate(part, guess_i, guess_q);
         if (guess_i == value_i && guess_q == value_q) begin
@@ -1144,8 +1164,8 @@ module vychegda_str_tb;
         part = part_end + 1;
       end
     end
-    candidate_low = low_kept;
-    candidate_high = high_kept;
+    low = low_kept;
+    high = high_kept;
   endfunction
 
   function automatic void advance(ref longint low [$], ref longint high [$]);
@@ -1155,19 +1175,20 @@ module vychegda_str_tb;
     end
   endfunction
 
-  function automatic void acquire(real center, real range, int value_i, int value_q);
-    candidate_low.delete();
-    candidate_high.delete();
-    candidate_low.push_back(longint'((center - range) * SAMPLE_STEP));
-    candidate_high.push_back(longint'((center + range) * SAMPLE_STEP));
-    narrow(value_i, value_q);
+  function automatic void acquire(ref longint low [$], ref longint high [$], input real center,
+                                  input real range, input int value_i, input int value_q);
+    low.delete();
+    high.delete();
+    low.push_back(longint'((center - range) * SAMPLE_STEP));
+    high.push_back(longint'((center + range) * SAMPLE_STEP));
+    narrow(low, high, value_i, value_q);
   endfunction
 
-  function automatic real estimate();
-    if (candidate_low.size() == 0) begin
+  function automatic real estimate(ref longint low [$], ref longint high [$]);
+    if (low.size() == 0) begin
       return 0.0;
     end
-    return (candidate_low[0] + candidate_high[candidate_high.size() - 1]) / 2.0 / SAMPLE_STEP;
+    return (low[0] + high[high.size() - 1]) / 2.0 / SAMPLE_STEP;
   endfunction
 
   function automatic void track_symbol(int lane, int value_i, int value_q, int index, bit first);
@@ -1183,7 +1204,7 @@ module vychegda_str_tb;
         track_starts++;
         jump_cycle = -1;
         settle_left = -1;
-        acquire(symbols[index].position, ACQUIRE_RANGE, value_i, value_q);
+        acquire(candidate_low, candidate_high, symbols[index].position, ACQUIRE_RANGE, value_i, value_q);
         if (candidate_low.size() == 0) begin
           fail($sformatf("dwell %0d symbol %0d: (%0d, %0d) is no interpolation within %.1f samples of its place",
                          current, position, value_i, value_q, ACQUIRE_RANGE));
@@ -1199,17 +1220,17 @@ module vychegda_str_tb;
     before_estimate += track_period * 1.0 / SAMPLE_STEP;
     if (jump_cycle >= 0 && core_cycle >= jump_cycle) begin
       jump_cycle = -1;
-      before_estimate = estimate();
+      before_estimate = estimate(candidate_low, candidate_high);
       settle_left = SETTLE_COUNT;
-      acquire(before_estimate, JUMP_RANGE, value_i, value_q);
+      acquire(candidate_low, candidate_high, before_estimate, JUMP_RANGE, value_i, value_q);
     end else begin
-      narrow(value_i, value_q);
+      narrow(candidate_low, candidate_high, value_i, value_q);
     end
     if (candidate_low.size() == 0) begin
       track_misses++;
       fail($sformatf("dwell %0d symbol %0d on lane %0d: (%0d, %0d) is no cubic interpolation one period after the positions that fit so far",
                      current, position, lane, value_i, value_q));
-      acquire(symbols[index].position, ACQUIRE_RANGE, value_i, value_q);
+      acquire(candidate_low, candidate_high, symbols[index].position, ACQUIRE_RANGE, value_i, value_q);
       settle_left = -1;
     end
 
@@ -1218,7 +1239,7 @@ module vychegda_str_tb;
     if (settle_left > 0) begin
       settle_left--;
     end else if (settle_left == 0) begin
-      real step = estimate() - before_estimate;
+      real step = estimate(candidate_low, candidate_high) - before_estimate;
       real block_place = before_estimate - (index - jump_symbol) * (track_period * 1.0 / SAMPLE_STEP);
       real error = block_place + step * (1 << pilot_shift) - symbols[jump_symbol].position;
       settle_left = -1;
@@ -1386,6 +1407,9 @@ module vychegda_str_tb;
     if (track_on) begin
       track_symbol(lane, value_i, value_q, index, position == 0);
     end
+    if (loop_checked) begin
+      loop_take(lane, value_i, value_q, index, position == 0);
+    end
 
     // twin dwells
     if (current == twin_reference) begin
@@ -1518,6 +1542,9 @@ module vychegda_str_tb;
     real best = 1.0e9;
     int pick = 0;
     real error;
+    if (symbol.displaced) begin
+      return;
+    end
     for (int p = 0; p < point_count[symbol.set]; p++) begin
       real distance = (back_re - point_re[symbol.set][p]) ** 2 + (back_im - point_im[symbol.set][p]) ** 2;
       if (distance < best) begin
@@ -1576,6 +1603,9 @@ module vychegda_str_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+    phase_seen[int'(core_cycle % CYCLE_RING)] = int'(cr_phase);
+    cycle_count[int'(core_cycle % CYCLE_RING)] = 0;
+    cycle_known[int'(core_cycle % CYCLE_RING)] = rst_core_n;
 
     // outputs in reset
     if (!rst_core_n) begin
@@ -1598,6 +1628,9 @@ module vychegda_str_tb;
       monitor_cycle();
     end
     cumulative.push_back(output_symbols);
+    if (loop_checked && core_cycle > PHASE_AFTER_CAPTURE) begin
+      loop_cycle(core_cycle - PHASE_AFTER_CAPTURE);
+    end
 
     // drive the prediction for the symbols captured one edge ago
     phase_drive = phase_next;
@@ -1643,6 +1676,9 @@ module vychegda_str_tb;
     if (count > 0) begin
       last_output_cycle = core_cycle;
     end
+    if (cycle_count[int'(core_cycle % CYCLE_RING)] != count) begin
+      cycle_known[int'(core_cycle % CYCLE_RING)] = 1'b0;
+    end
 
     // Keep a code change in an idle cycle until the next symbol shows whether
     // the frame went on, because a dwell end can close a frame at any symbol.
@@ -1667,6 +1703,262 @@ module vychegda_str_tb;
     end
     cfg_reset_before = !rst_cfg_n;
   end
+
+  // ------------------------------------------------------------------
+  // decision loop model
+  // ------------------------------------------------------------------
+
+  // The slicer, the detector and the loop filter see only the symbols that
+  // leave east and the cr_phase sampled two edges after their capture, so the
+  // bench computes every correction and period estimate of the loop itself.
+  // A second tracker then follows P exactly with the loop on. A symbol
+  // captured in cycle c moves P at the end of cycle c + 26, and the period
+  // estimate that it changes applies to the steps of that cycle.
+  localparam int LOOP_DELAY = 26;
+  localparam int PHASE_AFTER_CAPTURE = 2;
+  localparam int CYCLE_RING = 32;
+  localparam int KI_SHIFT_RUN = 12;
+
+  bit loop_checked = 1'b0;
+  bit loop_following = 1'b0;
+  bit loop_widen = 1'b0;
+  longint loop_pilot_cycle = -1;
+  longint loop_low [$];
+  longint loop_high [$];
+  int loop_symbols = 0;
+  int loop_dwells = 0;
+  int loop_errors = 0;
+  int loop_stops = 0;
+
+  // symbols of each captured cycle and the phase sampled at each edge
+  int cycle_count [CYCLE_RING];
+  int cycle_i [CYCLE_RING][2];
+  int cycle_q [CYCLE_RING][2];
+  int cycle_index [CYCLE_RING][2];
+  bit cycle_first [CYCLE_RING];
+  bit cycle_known [CYCLE_RING];
+  int phase_seen [CYCLE_RING];
+
+  // detector and loop filter
+  bit have_last = 1'b0;
+  int last_y_i;
+  int last_y_q;
+  int last_d_i;
+  int last_d_q;
+  int loop_kp_shift = 4;
+  longint loop_nominal = 0;
+  longint integral = 0;
+  longint period_estimate = 0;
+  longint corr_ring [LOOP_DELAY];
+  longint period_ring [LOOP_DELAY];
+
+  function automatic longint clamp(longint value, longint low, longint high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  // nearest constellation point, in the interpolator's frame
+  function automatic void decide(int y_i, int y_q, int phi, bit header, int code, output int d_i,
+                                 output int d_q);
+    logic [127:0] entry = table_entry(code);
+    logic [27:0] field;
+    int x = y_i;
+    int z = y_q;
+    int angle = 0;
+    int size;
+    int theta;
+    int ring;
+    int radius;
+    int points;
+    int offset;
+    longint numerator;
+    longint k;
+    int theta_d;
+    int index;
+
+    // vectoring CORDIC
+    if (y_i < 0) begin
+      x = -y_i;
+      z = -y_q;
+      angle = 32768;
+    end
+    for (int i = 0; i < 10; i++) begin
+      int x_old = x;
+      int step = int'($atan(2.0 ** (-i)) * 65536.0 / (2.0 * PI));
+      if (z >= 0) begin
+        x += z >>> i;
+        z -= x_old >>> i;
+        angle += step;
+      end else begin
+        x -= z >>> i;
+        z += x_old >>> i;
+        angle -= step;
+      end
+    end
+    size = (x >>> 1) > 1023 ? 1023 : x >>> 1;
+    theta = (angle - 16 * phi) & 65535;
+
+    // ring, the built-in one for header and pilot symbols
+    if (header) begin
+      radius = int'(OUT_UNIT);
+      points = 4;
+      offset = 2;
+    end else begin
+      ring = entry[114:112];
+      for (int r = entry[114:112] - 1; r >= 0; r--) begin
+        if (size <= entry[r * 28 + 10 +: 10]) begin
+          ring = r;
+        end
+      end
+      field = ring < 4 ? entry[ring * 28 +: 28] : '0;
+      radius = field[9:0];
+      points = field[25:20] + 1;
+      offset = field[27:26];
+    end
+
+    // point, then back by the phase
+    numerator = longint'(theta) * points - offset * 16384 + 32768;
+    k = numerator >= 0 ? numerator / 65536 : -((65535 - numerator) / 65536);
+    k = ((k % points) + points) % points;
+    theta_d = int'((((4 * k + offset) * longint'(int'(65536.0 / points))) >> 2) & 65535);
+    index = ((theta_d + 16 * phi) & 65535) >> 6;
+    d_i = (radius * int'(2047.0 * $cos(2.0 * PI * index / 1024.0)) + 1024) >>> 11;
+    d_q = (radius * int'(2047.0 * $sin(2.0 * PI * index / 1024.0)) + 1024) >>> 11;
+  endfunction
+
+  // record the symbols of a captured cycle
+  function automatic void loop_take(int lane, int value_i, int value_q, int index, bit first);
+    int slot = int'(core_cycle % CYCLE_RING);
+    cycle_i[slot][lane] = value_i;
+    cycle_q[slot][lane] = value_q;
+    cycle_index[slot][lane] = index;
+    if (lane == 0) begin
+      cycle_first[slot] = first;
+    end
+    cycle_count[slot]++;
+  endfunction
+
+  // Stop following until the next dwell, before a write that changes the loop.
+  function automatic void loop_stop();
+    loop_following = 1'b0;
+  endfunction
+
+  function automatic void loop_start();
+    loop_following = 1'b1;
+    loop_dwells++;
+    loop_widen = 1'b0;
+    loop_pilot_cycle = -1;
+    have_last = 1'b0;
+    loop_kp_shift = run_kp_shift;
+    loop_nominal = longint'(run_sps * 16777216.0 + 0.5);
+    integral = 0;
+    period_estimate = loop_nominal;
+    for (int c = 0; c < LOOP_DELAY; c++) begin
+      corr_ring[c] = 0;
+      period_ring[c] = loop_nominal;
+    end
+  endfunction
+
+  // one cycle of the model and of the tracker, two cycles after its capture
+  function automatic void loop_cycle(longint cycle);
+    int slot = int'(cycle % CYCLE_RING);
+    int phi = phase_seen[int'((cycle + PHASE_AFTER_CAPTURE) % CYCLE_RING)];
+    int delay_slot = int'(cycle % LOOP_DELAY);
+    longint period_used;
+    longint corr_used;
+    longint error_sum = 0;
+    bit error_valid = 1'b0;
+    longint error_out;
+    longint corr = 0;
+    int d_i [2];
+    int d_q [2];
+
+    if (!cycle_known[slot]) begin
+      loop_following = 1'b0;
+      return;
+    end
+    if (cycle_count[slot] > 0 && cycle_first[slot] && loop_checked) begin
+      loop_start();
+    end
+    if (!loop_following) begin
+      return;
+    end
+    period_used = period_ring[delay_slot];
+    corr_used = corr_ring[delay_slot];
+
+    // decisions and the timing error of the cycle
+    for (int lane = 0; lane < cycle_count[slot]; lane++) begin
+      int index = cycle_index[slot][lane];
+      int y_i = cycle_i[slot][lane];
+      int y_q = cycle_q[slot][lane];
+      if (y_i == 511 || y_i == -512 || y_q == 511 || y_q == -512) begin
+        note($sformatf("loop model: symbol %0d saturated at the output, dwell no longer followed", index));
+        loop_stops++;
+        loop_following = 1'b0;
+        return;
+      end
+      decide(y_i, y_q, phi, symbols[index].set == SET_HEADER, symbols[index].code, d_i[lane], d_q[lane]);
+      if (have_last && !(lane == 0 && cycle_first[slot])) begin
+        error_sum += longint'(last_d_i) * y_i + longint'(last_d_q) * y_q
+                     - longint'(d_i[lane]) * last_y_i - longint'(d_q[lane]) * last_y_q;
+        error_valid = 1'b1;
+      end
+      have_last = 1'b1;
+      last_y_i = y_i;
+      last_y_q = y_q;
+      last_d_i = d_i[lane];
+      last_d_q = d_q[lane];
+    end
+
+    // loop filter
+    if (error_valid) begin
+      error_out = clamp(error_sum >>> 10, -32768, 32767);
+      integral = clamp(integral + ((error_out <<< 16) >>> KI_SHIFT_RUN), -(64'd1 << 25), (64'd1 << 25) - 1);
+      corr = clamp((error_out <<< 16) >>> loop_kp_shift, -(64'd1 << 25), (64'd1 << 25) - 1);
+      period_estimate = clamp(loop_nominal + integral, 0, (64'd1 << 26) - 1);
+      loop_errors++;
+    end
+    corr_ring[delay_slot] = corr;
+    period_ring[delay_slot] = period_estimate;
+
+    // positions of the cycle, each symbol one period after the one before
+    for (int lane = 0; lane < cycle_count[slot]; lane++) begin
+      int index = cycle_index[slot][lane];
+      int value_i = cycle_i[slot][lane];
+      int value_q = cycle_q[slot][lane];
+      if (lane == 0 && cycle_first[slot]) begin
+        acquire(loop_low, loop_high, symbols[index].position, ACQUIRE_RANGE, value_i, value_q);
+      end else if (loop_widen) begin
+        acquire(loop_low, loop_high, estimate(loop_low, loop_high), JUMP_RANGE, value_i, value_q);
+        loop_widen = 1'b0;
+      end else begin
+        narrow(loop_low, loop_high, value_i, value_q);
+      end
+      if (loop_low.size() == 0) begin
+        fail($sformatf("loop model: symbol %0d on lane %0d, (%0d, %0d), is no interpolation at the position that the modelled loop gives",
+                       index, lane, value_i, value_q));
+        loop_following = 1'b0;
+        return;
+      end
+      if (symbols[index].pilot && !symbols[index - 1].pilot) begin
+        loop_pilot_cycle = cycle;
+      end
+      foreach (loop_low[c]) begin
+        loop_low[c] += period_used;
+        loop_high[c] += period_used;
+      end
+      loop_symbols++;
+    end
+    foreach (loop_low[c]) begin
+      loop_low[c] += corr_used;
+      loop_high[c] += corr_used;
+    end
+
+    // A pilot correction of unknown size joins the update two cycles after
+    // the block's first symbol, so the next symbol is found afresh near P.
+    if (loop_pilot_cycle >= 0 && cycle == loop_pilot_cycle + 2) begin
+      loop_widen = 1'b1;
+    end
+  endfunction
 
   // ------------------------------------------------------------------
   // events
@@ -1760,11 +2052,13 @@ module vychegda_str_tb;
     add_quiet(64);
   endtask
 
+  // The headers that must be decoded have their PLS fields displaced, one
+  // each way.
   task automatic build_corrupt();
     plan_frame(CODE_8PSK, 1'b1);
-    plan_frame(CODE_16APSK, 1'b0);
+    plan_frame(CODE_16APSK, 1'b0, -1);
     plan_frame(CODE_8PSK_SHORT, 1'b1);
-    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0, 1);
     add_dwell(0, 2.05, 0.25, 1.21, 0.0, 0.0, 0.0, 22, 1'b1);
     add_quiet(64);
   endtask
@@ -1949,6 +2243,7 @@ module vychegda_str_tb;
   // later, when no correction is in flight.
   task automatic track_dwell(int d, int from);
     wait_output(d, from);
+    loop_stop();
     reg_write(ADDR_CONTROL, 32'h0000000D);
     track_from_cycle = core_cycle + 64;
     track_armed = 1'b1;
@@ -2426,6 +2721,14 @@ module vychegda_str_tb;
     end
   endtask
 
+  task automatic report_loop_model();
+    $display("loop model: %0d symbols followed in %0d dwells, %0d timing errors, %0d dwells left at a saturated symbol",
+             loop_symbols, loop_dwells, loop_errors, loop_stops);
+    if (loop_symbols == 0) begin
+      fail("loop model: no symbol was followed");
+    end
+  endtask
+
   task automatic report_loop();
     int latency;
     if (flip_sample_cycle < 0) begin
@@ -2629,6 +2932,7 @@ module vychegda_str_tb;
     case (test_name)
       "workload": begin
         timing_checked = 1'b1;
+        loop_checked = 1'b1;
         build_workload();
       end
       "sps26": begin
@@ -2647,7 +2951,10 @@ module vychegda_str_tb;
         header_miss_allowed = 1'b1;
         build_corrupt();
       end
-      "phase": build_phase();
+      "phase": begin
+        loop_checked = 1'b1;
+        build_phase();
+      end
       "rst_core": begin
         header_miss_allowed = 1'b1;
         build_rst_core();
@@ -2664,6 +2971,7 @@ module vychegda_str_tb;
       end
       "exact": begin
         header_miss_allowed = 1'b1;
+        loop_checked = 1'b1;
         build_exact();
       end
       default: begin
@@ -2726,6 +3034,7 @@ module vychegda_str_tb;
       "phase": begin
         wait_group(dwells[twin_reference].start - 90);
         run_kp_shift = PHASE_KP_SHIFT;
+        loop_stop();
         reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd4, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
         check_schedule(twin_reference, "loop gain change");
         run_phase();
@@ -2760,6 +3069,9 @@ module vychegda_str_tb;
     end
     if (track_on) begin
       report_tracking();
+    end
+    if (loop_checked) begin
+      report_loop_model();
     end
     finish_run();
   end
