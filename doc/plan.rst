@@ -1446,11 +1446,12 @@ Pins
      - centred on a quarter of the height, 0.96 um apart, symbols, tags, code,
        then ``cr_phase``
    * - North, on M5
-     - ``reg_*``
-     - centred between the west edge and the tables, 0.768 um apart
+     - ``reg_*``, ``cfg_clk``, ``rst_cfg_n``
+     - centred between the west edge and the tables, 0.768 um apart, the
+       clock and reset between the write data and the acknowledge
    * - South, on M5
-     - ``core_clk``, ``cfg_clk``, ``rst_*``, ``scan_*``
-     - centred between the banks and the east edge, 0.96 um apart, clocks
+     - ``core_clk``, the other ``rst_*``, ``scan_*``
+     - centred between the banks and the east edge, 0.96 um apart, clock
        first
 
 Power grid
@@ -1487,6 +1488,14 @@ Power grid
      - vertical
      - 1.6, 10.8
      - mesh, the block's supply pins
+
+The memory pins are 24 nm squares on M4 at the macro's edge. Along each pin
+edge a strip from 3.5 um outside the macro to 0.5 um inside it holds no power
+shape on M4 or M5. An M5 obstruction covers the strip while the grid is built,
+so the straps are cut there and no via stack stands in front of the pins, and
+it is removed before routing. Without the strips a strap lay over the pin
+column of a parameter table and the detailed router found no way out of its
+pins.
 
 The pitch is that of a VDD and VSS pair. M6 and M8 both run horizontally, so
 vias alone cannot join them, and the M7 straps take about 10% of the M7
@@ -1542,16 +1551,19 @@ sinks within 20 um. Its wires are estimated with the resistance of M5, on
 which the trunk runs, in place of the platform's average. The memory clock
 pins are taken off the clock before the tree is built, because the tree
 builder would give them a shallow tree of their own. Once the register tree
-exists, each is connected to the leaf net nearest its pin (3 to 26 um away),
-so that a memory is clocked with the flip-flops around it. The nine clock
+exists, each gets a buffer of its own, driven from the input of the leaf
+buffer nearest its pin and placed 2.5 um from the macro edge, so that a memory
+is clocked at the level of the flip-flops around it. A memory clock pin loads
+25 fF, so hung directly on a leaf net it slowed that leaf and arrived 70 ps
+after the flip-flops (route-01). The nine clock
 gates hang on the trunk, and each gated branch gets its own tree behind its
 gate, so a gate is clocked about 150 ps ahead of the flip-flops and its enable
 path loses that time.
 
 Each lane clock drives a small tree at the west edge that holds the lane's
 capture flip-flops, the write side of its FIFO and the FIFO's ``wclk``.
-``cfg_clk`` enters on the south edge and its registers lie along the north
-edge, so its tree is mostly a trunk across the die.
+``cfg_clk`` enters on the north edge beside the register port, next to the
+registers that it clocks.
 
 After the tree the constraints are read again, because the port budgets count
 from the mean clock arrival at the registers. Setup is then repaired on the
