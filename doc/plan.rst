@@ -1416,12 +1416,18 @@ banks carry a soft blockage, so that only buffers are placed there.
      - ``MY``, pins east
    * - Parameter tables
      - in the north-east corner, flush with the north and east edges, table 0
-       in the corner, 8 um apart
+       in the corner, 24 um apart
      - ``R0``, pins west
    * - Lane FIFOs
      - 10.8 um from the west edge of the core, each centred on its lane's pin
        group
      - ``MY``, pins east
+
+Every memory pin must lie on an M4 track, or the detailed router places its
+access points beside the pin and cannot leave it. The M4 tracks have a pitch
+of 48 nm, so the core edges, the banks and tables that are flush with them, and
+the FIFOs lie on multiples of 2.16 um (eight rows) from the die origin. The core
+margin is 2.16 um for that reason.
 
 The 10.8 um strip between the west pins and the FIFOs is left for the capture
 flip-flops. The FIFO pins face east, so the write data runs round the macro to

@@ -72,10 +72,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set rows [expr {$core_height / $row_height}]
   set tap_estimate [expr {$rows * (2.0 + $core_width / $tap_distance) * $tap_area}]
 }
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2.0 * $core_margin}]
+# round the core to groups of rows whose edges lie on the M4 tracks, then the width to sites
+# A memory pin is on an M4 track only if its macro's origin is, and the macros
+# are flush with the core edges, so those edges are put on the track pitch.
+set row_group [expr {$row_height * $track_rows}]
+set core_height [expr {round($core_height / $row_group) * $row_group}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
+set core_width [expr {round(($die_height / $aspect_ratio - 2.0 * $core_margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, taps about %.1f um2, macros %.1f um2, growth %.0f%%" \
   $cell_area $tap_estimate $macro_area [expr {100.0 * $growth}]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, die aspect %.3f" \
@@ -127,7 +131,7 @@ set bank_top [expr {$core_bottom + double([[[lindex $banks 1] getMaster] getHeig
 foreach {index inst} [find_macros fakeram_256x128 {u_table([0-9]+)}] {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set x [expr {$core_right - ($index + 1) * $width - $index * $macro_channel}]
+  set x [expr {$core_right - ($index + 1) * $width - $index * $table_channel}]
   put_macro $inst $x [expr {$core_top - $height}] R0
 }
 set table_left [expr {$x - $macro_halo}]
@@ -143,7 +147,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 foreach {index inst} [find_macros fakeregfile_32x46 {gen_lane\\?\[([0-9]+)}] {
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set y [expr {$lane_center($index) - $height / 2.0}]
-  set y [expr {$core_bottom + round(($y - $core_bottom) / $row_height) * $row_height}]
+  set y [expr {$core_bottom + round(($y - $core_bottom) / $row_group) * $row_group}]
   put_macro $inst [expr {$core_left + $capture_width}] $y MY
 }
 

@@ -108,6 +108,23 @@ foreach inst $macros {
     "$name [$inst getOrient], pins $side"
 }
 
+# memory pins on the M4 tracks
+set m4_tracks [lsort -integer [[$block findTrackGrid [$tech findLayer M4]] getGridY]]
+foreach inst $macros {
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[lsearch -sorted -integer -exact $m4_tracks $center] < 0} {
+      incr off_track
+    }
+  }
+  result [expr {$off_track == 0}] "macro pins on M4 tracks" "[$inst getName], $off_track pins off the tracks"
+}
+
 # power straps and vias on M4 and M5 clear of each pin edge
 foreach inst $macros {
   set box [$inst getBBox]

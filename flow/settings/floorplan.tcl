@@ -4,7 +4,9 @@
 set aspect_ratio 1.3
 set target_utilization 0.54
 set growth 0.15
-set core_margin 1.08
+set core_margin 2.16
+# eight rows (2.16 um) are a whole number of M4 tracks (0.048 um)
+set track_rows 8
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
@@ -12,6 +14,10 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set macro_halo 2.0
 set macro_channel 8.0
+
+# Table 0's pins face table 1, so the channel between them holds the logic
+# at those pins. At 8 um the router found no way out of some of them.
+set table_channel 24.0
 set capture_width 10.8
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 
