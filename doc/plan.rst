@@ -1374,9 +1374,10 @@ from the synthesized netlist after the scan swap:
 
 ``g`` is the growth assumed for the clock trees, port buffers and repair, 15%.
 ``A_taps`` is estimated from the row count and the 25 um tap distance, and the
-ten macros take 6,026.5 um2. The die is the core plus a margin of 1.08 um (four
-rows, twenty sites) on every side, and it is the die that is 1.3 times as tall
-as wide. The core is therefore recomputed whenever the cell area changes; the
+ten macros take 6,026.5 um2. The die is the core plus a margin of 2.16 um
+(eight rows, forty sites) on every side, and it is the die that is 1.3 times as
+tall as wide. The core height is rounded to groups of eight rows and the width
+to sites. The core is therefore recomputed whenever the cell area changes; the
 floorplan check fails when the placed design, grown by ``g``, leaves 54% by
 more than one point.
 
@@ -1386,15 +1387,15 @@ more than one point.
    * - Quantity
      - Current netlist
    * - Standard cells after the scan swap
-     - 14,852 um2 (112,718 cells, 12,121 of them scan flip-flops)
+     - 15,015 um2 (13,094 scan flip-flops)
    * - Taps, estimated
-     - 238 um2
+     - 240 um2
    * - Core
-     - 182.250 x 237.600 um
+     - 183.438 x 239.760 um
    * - Die
-     - 184.410 x 239.760 um
-   * - Utilization at placement, and with 15% growth
-     - 48.6%, 53.8%
+     - 187.758 x 244.080 um
+   * - Utilization at the floorplan, and with 15% growth
+     - 48.3%, 53.4%
 
 Macros
 ~~~~~~
