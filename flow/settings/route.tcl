@@ -13,10 +13,10 @@ set congestion_iterations 50
 set droute_end_iter 30
 
 # repair on routed wires
-# Setup repair here is off while the RTL misses the period. On the first
-# routed run it worked 20 minutes on the worst fifth of the endpoints and the
-# worst slack went from -121 to -126 ps.
+# Setup is repaired on the worst fifth of the failing endpoints. On the wires
+# of 69caab3 that took the worst slack from -40 to -30 ps and the failing
+# endpoints from 650 to 260, in about 15 minutes.
 set slew_margin 10
 set cap_margin 10
-set route_repair_setup 0
+set route_repair_setup 1
 set route_setup_iterations 300
