@@ -84,3 +84,24 @@ logic; the tables are now 24 um apart. That change is a precaution, since the
 pins that face open core failed alike.
 
 Not run: detailed routing to completion, fill, GDS, sign-off.
+
+Clock insertion
+---------------
+
+The latest ``core_clk`` sinks are about 300 ps from the edge at SS with wires
+estimated from placement, and the clock check adds the port's driver and the
+5% derate. The register tree's path to ``u_history.slot[3][0]`` reads::
+
+   38.2  927.1 ^ core_clk (in)
+   24.7  951.8 ^ wire9559/Y (BUFx12f_ASAP7_75t_SL)
+   33.1  984.9 ^ delaybuf_6_core_clk/Y (BUFx24_ASAP7_75t_SL)
+   22.4 1007.4 ^ delaybuf_7_core_clk/Y (BUFx24_ASAP7_75t_SL)
+   ...
+   42.6 1195.5 ^ clkbuf_leaf_351_core_clk_regs/Y (BUFx12f_ASAP7_75t_SL)
+
+The tree builder treats the nine clock gates as macro sinks and balances the
+register tree against the gated branches, whose own trees are up to five
+levels deep behind the gate (1,920 sinks behind the correlator's live-buffer
+gate). The two delay buffers it inserts cost 55 ps, and the long wire from the
+south pin to the root another 25 ps. That is the gap to the 350 ps limit; it
+is not addressed in this run.
