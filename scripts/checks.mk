@@ -111,11 +111,15 @@ loop-latency-fails: loop-latency
 checks-ci:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-slvt check-slvt-fails CHECK_ODB=$(OUT)/3_global_place.odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-outline check-outline-fails CHECK_ODB=$(OUT)/3_global_place.odb CHECK_GROWTH=settings
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) reset-check reset-check-fails loop-latency-fails
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) reset-check reset-check-fails loop-latency-fails
 
 # sign-off: the final database with its extracted parasitics
 FINAL ?= $(OUT)
+# Every check runs, whatever an earlier one says, so that one pass gives all figures.
 checks-signoff:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-slvt check-slvt-fails check-outline check-outline-fails check-clocks check-clocks-fails \
-	  lane-table lane-table-fails scan-sim scan-sim-fails CHECK_ODB=$(FINAL)/6_final.odb CHECK_SPEF=$(FINAL)/6_final.spef
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) reset-check reset-check-fails loop-latency-fails
+	status=0; \
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) check-slvt check-slvt-fails check-outline check-outline-fails check-clocks \
+	  check-clocks-fails lane-table lane-table-fails scan-sim scan-sim-fails \
+	  CHECK_ODB=$(FINAL)/6_final.odb CHECK_SPEF=$(FINAL)/6_final.spef || status=1; \
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) reset-check reset-check-fails loop-latency-fails || status=1; \
+	exit $$status

@@ -30,13 +30,14 @@ view.load_layout(layout_path, options, True)
 view.max_hier()
 view.zoom_fit()
 
-# show cells as outlines and the upper metals lightly
+# colour the layers from the platform's layer properties, and show the drawn metal of M2 to M7 only
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
+shown = {f"M{level} drawing" for level in range(2, 8)}
 for layer in view.each_layer():
-    layer.dither_pattern = 1
-    layer.width = 0
+    layer.visible = any(layer.name.endswith(name) for name in shown)
 
 # keep the aspect of the die
 box = view.active_cellview().cell.dbbox()
