@@ -1372,7 +1372,9 @@ from the synthesized netlist after the scan swap:
 
    A_core = ((A_cells + A_taps) * (1 + g) + A_macros) / 0.54
 
-``g`` is the growth assumed for the clock trees, port buffers and repair, 15%.
+``g`` is the growth assumed for the clock trees, port buffers and repair, 6%.
+The first routed run (route-03) grew its cells by 5.3%, from 15,015 um2 after
+the scan swap to 15,816 um2, so the 15% first assumed left it at 50.1%.
 ``A_taps`` is estimated from the row count and the 25 um tap distance, and the
 ten macros take 6,026.5 um2. The die is the core plus a margin of 2.16 um
 (eight rows, forty sites) on every side, and it is the die that is 1.3 times as
@@ -1389,13 +1391,11 @@ more than one point.
    * - Standard cells after the scan swap
      - 15,015 um2 (13,094 scan flip-flops)
    * - Taps, estimated
-     - 240 um2
+     - 228 um2
    * - Core
-     - 183.438 x 239.760 um
+     - 176.796 x 231.120 um
    * - Die
-     - 187.758 x 244.080 um
-   * - Utilization at the floorplan, and with 15% growth
-     - 48.3%, 53.4%
+     - 181.116 x 235.440 um
 
 Macros
 ~~~~~~

@@ -3,7 +3,7 @@
 # outline and macros
 set aspect_ratio 1.3
 set target_utilization 0.54
-set growth 0.15
+set growth 0.06
 set core_margin 2.16
 # eight rows (2.16 um) are a whole number of M4 tracks (0.048 um)
 set track_rows 8
