@@ -41,6 +41,11 @@ if {[file exists $out_dir/reports/detail_route_drc.rpt]} {
 }
 check_antennas -report_file $out_dir/reports/antennas_detail_route.txt
 
+# write the routed database before extraction, which drops the router's patches
+if {$violations == 0} {
+  write_db $out_dir/5_3_detail_route.odb
+}
+
 # time on extracted wires
 # The SPEF is read back for each corner, since one extraction annotates only
 # the first corner's view of some nets.
@@ -61,4 +66,3 @@ if {$violations > 0} {
   write_db $out_dir/5_3_detail_route_failed.odb
   error "detail_route: $violations violations left after $droute_end_iter iterations"
 }
-write_db $out_dir/5_3_detail_route.odb

@@ -110,10 +110,15 @@ if {[file exists $out_dir/reports/eco_drc.rpt]} {
   close $file
 }
 
-# fill again and time the result
+# fill again and write the repaired database, before extraction drops the router's patches
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+write_verilog -remove_cells $physical_only_cells $eco_dir/6_final.v
+
+# time the result
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $eco_dir/6_final.spef
@@ -125,11 +130,6 @@ report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoin
 report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -digits 1 > $out_dir/reports/eco_hold_paths.txt
 report_stage eco_final [list "nets routed again [dict size $touched]" "router violations $violations"]
-
-# write the repaired database
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-write_verilog -remove_cells $physical_only_cells $eco_dir/6_final.v
 if {$violations > 0} {
   error "eco: $violations router violations left"
 }
