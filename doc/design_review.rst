@@ -90,15 +90,19 @@ says so.
      - medium
      - Every switching port gets one buffer next to the pin, and the output
        registers sit beside their pins.
-     - The full run's electrical and slack checks and the placed timing of the
-       east ports (not run yet: first full pass).
+     - The full run's electrical and slack checks. On route-03, electrical
+       passed, so every switching port has its buffer; setup at SS missed by
+       14.8 ps at 19 endpoints, the worst inside ``timing_nco`` and a slicer.
+       The east ports' own slack has not been listed separately.
    * - R8
      - Static IR drop was judged at the typical corner, where 2% is 14 mV,
        but the targets are set at SS (0.63 V, 12.6 mV), where leakage is
        about seven times higher.
      - medium
      - Power and IR drop are judged at the slow corner.
-     - The full run's power and ir checks (not run yet: first full pass).
+     - The full run's power and ir checks. On route-03, at SS: 103.5 mW, and
+       a static drop of 4.80% on VDD and 4.69% on VSS against 2%, worst
+       inside the lane FIFOs (open, in signoff/pending).
    * - R9
      - Sign-off holds none of the insertion, skew, SLVT share, lane offset or
        loop latency targets, so a tree with 480 ps of insertion would pass.
@@ -107,8 +111,10 @@ says so.
        miss, run in ``make signoff``, and report in the README's table.
      - The scripts ``check_clocks.tcl``, ``check_slvt.tcl``,
        ``lane_table.tcl`` and ``loop_latency.py``, each seen to fail on a bad
-       input. The SLVT share and loop latency run in CI; the clock and lane
-       figures wait for the routed database of the first full pass.
+       input. The SLVT share and loop latency run in CI, and every script
+       runs in ``make signoff``. On route-03: insertion and skew within their
+       limits for every clock, SLVT 29.8%, loop latency 21 cycles, and the
+       lane offsets over 60 ps at lane 2 (67.4 ps, open).
 
 Second review
 -------------

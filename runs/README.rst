@@ -60,6 +60,27 @@ reports unless the row says otherwise.
      - 119,112
      - not reported
 
+   * - route-02
+     - RTL of e54162f, flow of 69caab3
+     - global route; detailed route failed
+     - -40.3 at global route
+     - -8.93
+     - +10.0 ps at FF
+     - 0
+     - failed (DRT-0255)
+     - 119,047
+     - 15,792, without taps and fill
+   * - route-03
+     - RTL of e54162f, flow of e0c89bd
+     - final database and GDS; sign-off run
+     - -14.8 extracted
+     - -0.141
+     - +2.9 ps at FF
+     - 0
+     - 0 (router)
+     - 119,317
+     - 15,816, without taps and fill
+
 Records
 -------
 
@@ -71,3 +92,7 @@ Records
   README's placed figures come from this run.
 * ``route-01.rst``: clock trees and global routing on place-01; detailed
   routing blocked at the parameter tables' pins by power straps.
+* ``route-02.rst``: the power strips at the pin edges; clock trees and global
+  routing; routing stopped at memory pins off the M4 tracks.
+* ``route-03.rst``: the first routed block, its own checks and the first
+  full sign-off run.

@@ -12,36 +12,55 @@ Yosys and OpenROAD Tcl flow driven by make.
 
 ![placed layout](runs/layout.png)
 
-The placed block of run place-03, with the registers coloured by unit: lanes
+The routed block of run route-03, with the registers coloured by unit: lanes
 and history orange and brown, acquisition green, accumulator and
 interpolators blue, slicers and detector purple, east pins red, register
-bank and parameter tables yellow, macros dark grey.
+bank and parameter tables yellow, macros dark grey. `runs/layout-route-03.png`
+shows its routing on M2 to M7.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and passes its
-testbench (twelve runs); the flow runs through detailed placement, where
-timing at the slow corner is within 7 ps of the 888.9 ps period. Clock trees
-and global routing ran once (route-01); detailed routing, GDS and the full
-sign-off run have not been completed yet. The block
-has 112,628 cells against the 50,000 that the plan estimated; the decision
-loop's arithmetic is the main cause (runs/place-01.rst).
+The design is **not signed off**. The RTL is frozen at the RTL of e54162f:
+later RTL changes need a reason from a report, a review or a failing test.
+The testbench passes its twelve runs on the RTL and on both netlists, with
+95.5% of lines and 92.2% of branches covered and 27 of 30 mutants caught.
+
+The first full pass (route-03) reached a routed database, fill and GDS, and
+the whole sign-off ran on it in both modes at SS, TT and FF:
+`SIGNOFF FAIL`, with 22 checks passed and routing, ir, drc, lvs, slack and
+clocks failed. Each miss stands in `signoff/pending` with its figure. The
+routing and DRC markers come from a flow fault that 565c172 fixes (the routed
+database was written after extraction, which drops the router's patches);
+that fix has not been through sign-off yet.
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, 7dfb484 |
-| Decision loop latency | at most 24 cycles | 21 cycles | bench `test=phase` and `scripts/loop_latency.py`, 7dfb484 |
-| Core clock, SS, 5% OCV, 3% uncertainty, placed | 888.9 ps | worst slack -6.7 ps, TNS -77 ps | place-03 |
-| SLVT share of cells | at most 35% | 25.8% | place-03 |
-| Outline | 1.3 tall to wide | core 183.0 x 238.4 um, die 185.2 x 240.6 um (1.299) | place-03 |
-| Utilization | 54% | 49% placed, before the clock tree and repair growth | place-03 |
-| Insertion delay and skew, every clock | 350 ps, 80 ps | core_clk 401 ps with estimated wires, lanes and cfg_clk within | route-01 (place-01's netlist) |
-| Lane clock minus data | within 60 ps | no clock tree yet | |
-| Static IR drop per rail | 2% | not run yet | |
-| Cells | about 50,000 | 112,628 | place-03 |
+| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, route-03 sign-off |
+| Decision loop latency | at most 24 cycles | 21 cycles | bench and `scripts/loop_latency.py`, route-03 |
+| Core clock, SS, 5% OCV, 3% uncertainty, extracted | 888.9 ps | worst setup slack -14.8 ps, 19 endpoints | route-03 sign-off |
+| Hold, every mode and corner | 0 ps | -31.9 ps at one scan input in `shift`; `func` met | route-03 sign-off |
+| SLVT share of cells | at most 35% | 29.8% | route-03 |
+| Outline | 1.3 tall to wide | die 187.758 x 244.080 um (1.300) | route-03 |
+| Utilization | 54% | 50.1%; from dce6ede the floorplan allows the measured growth (die 181.116 x 235.440 um), not yet routed | route-03 |
+| Insertion delay and skew, every clock | 350 ps, 80 ps | core_clk 304.3 ps and 57.3 ps, lanes 77 to 94 ps, cfg_clk 78.9 ps | route-03, `scripts/check_clocks.tcl` |
+| Lane clock minus data | within 60 ps | 67.4 ps at lane 2's falling-edge captures, lanes 0, 1 and 3 within 51.2 ps | route-03, `runs/lane-table-route-03.rst` |
+| Static IR drop per rail, SS | 2% | 4.80% (VDD), 4.69% (VSS), inside the lane FIFOs | route-03 sign-off |
+| Power, SS, workload | | 103.5 mW | route-03 sign-off |
+| Cells | about 50,000 | 112,618 synthesized, 119,317 routed | route-03 |
 
-Each figure names the run or commit that made it; runs/README.rst has the
-table of runs. What is open stands in signoff/pending.
+Each figure names the run that made it; runs/README.rst has the table of runs
+and the commits behind them.
+
+Weaknesses that a probe found and that no test holds yet:
+
+- With the displaced PLS header of the `corrupt` run turned the other way
+  (towards -1 + j on the QPSK frame that follows a missed header), the code
+  still decoded, but header symbols 1 to 6 showed error vectors of 0.21 to
+  0.26 against the bench's 0.2. The cause has not been found; the bench keeps
+  the direction that passes.
+- Mutants 15, 20 and 27 survive: one branch's fraction bit, a FIFO write
+  enable stuck at 1 while full or in reset, and one bit of the search period
+  (2^-17 sample). The bar of 26 of 30 is met.
 
 ## Layout of the repository
 
@@ -52,7 +71,7 @@ table of runs. What is open stands in signoff/pending.
 | `model/` | The bit-exact reference model (Python) |
 | `tests/` | Unit testbenches, model tests, test inputs in `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Synthesis, floorplan, placement scripts and their settings |
+| `flow/` | The flow scripts from synthesis to the final database and the ECO, and their settings |
 | `scripts/` | The project's own checks |
 | `signoff/` | The sign-off configuration and its locked limits |
 | `doc/` | Specification, interface, design review |
@@ -72,10 +91,14 @@ The test command is:
     make ci
 
 It runs the model tests, the unit testbenches, the sign-off command on the
-lock, the design description and the testbench (with mutants), the flow
-through global placement with its floorplan check, and the sign-off command's
-early check on the placed database. It takes about an hour on 15 cores; the
-timing-driven global placement is about half of that.
+lock, the design description and the testbench (with coverage and mutants),
+the four-state reset and loop latency checks, the flow through global
+placement with its floorplan check, and the sign-off command's early check on
+the placed database. It takes about an hour on 15 cores; the timing-driven
+global placement is about half of that.
 
-`make place` builds the placed database in `build/flow/`. Each stage keeps a
-database and is redone only when the content of its inputs changes.
+`make final` builds the routed database and the GDS in `build/flow/`, and
+`make signoff` goes on through the scripted ECO stage, then runs the sign-off
+command on the result and the project's own checks (`scripts/checks.mk`). It
+takes about three hours. Each stage keeps a database and is redone only when
+the content of its inputs changes.
