@@ -30,6 +30,14 @@ $table setLocation [expr {$x - 10 * [$block getDbUnitsPerMicron]}] $y
 $table setPlacementStatus FIRM
 puts "floorplan_faults: [$table getName] moved 10 um west"
 
+# lift a lane FIFO half an M4 track, off the track pitch
+set fifo [first_of fakeregfile_32x46]
+$fifo setPlacementStatus PLACED
+lassign [$fifo getLocation] x y
+$fifo setLocation $x [expr {$y + 24}]
+$fifo setPlacementStatus FIRM
+puts "floorplan_faults: [$fifo getName] lifted 24 nm"
+
 # lay a VDD strap on M5 over the other table's pin column
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128" && $inst ne $table} {
