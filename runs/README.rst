@@ -81,6 +81,17 @@ reports unless the row says otherwise.
      - 119,317
      - 15,816, without taps and fill
 
+   * - route-04
+     - route-03 with the detailed routing of 565c172
+     - final database and GDS; drc, lvs and routing judged
+     - -14.8 extracted
+     - -0.141
+     - +2.9 ps at FF
+     - 0
+     - 0 (sign-off's router check and DRC)
+     - 119,317
+     - 15,816, without taps and fill
+
 Records
 -------
 
@@ -96,3 +107,5 @@ Records
   routing; routing stopped at memory pins off the M4 tracks.
 * ``route-03.rst``: the first routed block, its own checks and the first
   full sign-off run.
+* ``route-04.rst``: route-03's routing written before extraction; routing,
+  DRC and LVS pass.

@@ -28,10 +28,15 @@ The testbench passes its twelve runs on the RTL and on both netlists, with
 The first full pass (route-03) reached a routed database, fill and GDS, and
 the whole sign-off ran on it in both modes at SS, TT and FF:
 `SIGNOFF FAIL`, with 22 checks passed and routing, ir, drc, lvs, slack and
-clocks failed. Each miss stands in `signoff/pending` with its figure. The
-routing and DRC markers come from a flow fault that 565c172 fixes (the routed
-database was written after extraction, which drops the router's patches);
-that fix has not been through sign-off yet.
+clocks failed. The routing, DRC and LVS failures came from a flow fault (the
+routed database was written after extraction, which drops the router's
+patches). With that fixed in 565c172, the same routing (route-04) passes
+sign-off's routing, drc and lvs checks; the rest of the sign-off was not run
+again on it. Slack, IR drop and clock slew remain open, with utilization and
+lane 2's clock-minus-data offset from the project's own checks. Each miss
+stands in `signoff/pending` with its figure. The scripted ECO stage has not
+completed on any database, and `make signoff` has not been run from a clean
+checkout.
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
