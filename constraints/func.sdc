@@ -74,20 +74,25 @@ set_output_delay {*}$cfg_outside -max 4500 $north_outputs
 
 # scan ports
 # The chains shift only in shift mode. With scan_en held low no scan input is
-# loaded and nothing samples a scan output. The scan inputs are bounded to half
-# the shift period rather than cut, so that the first flip-flop of each chain
-# keeps a constrained scan input, and their hold checks and the scan outputs
-# are cut.
+# loaded and nothing samples a scan output. Each scan input gets the shift
+# mode's budget against the mean arrival of its chain's clock, and its setup is
+# bounded to half the shift period, so that the first flip-flop of each chain
+# keeps a constrained scan input and the flow repairs its hold check, which
+# shift mode times at the same edge. The scan outputs are cut.
 set chain_clocks {fe_clk0 fe_clk1 fe_clk2 fe_clk3 cfg_clk}
 lappend chain_clocks core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
+set chain_outside(core_clk) $core_outside
+set chain_outside(cfg_clk) $cfg_outside
+foreach lane {0 1 2 3} {
+  set chain_outside(fe_clk$lane) [at_mean_arrival fe_clk$lane]
+}
 set chain 0
 foreach chain_clock $chain_clocks {
-  set_input_delay -clock $chain_clock 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$chain_outside($chain_clock) 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay -clock $chain_clock 0 [get_ports "scan_out\[$chain\]"]
   incr chain
 }
 set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
-set_false_path -hold -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # resets

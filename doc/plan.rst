@@ -1478,7 +1478,11 @@ Power grid
    * - M5
      - vertical
      - 0.12, 5.4
-     - straps, also over the macros, where they land on the M4 supply pins
+     - straps, also over the SRAMs, where they land on the M4 supply pins
+   * - M5
+     - vertical
+     - 0.12, 1.08
+     - straps over the lane FIFOs only, joined to the M6 straps
    * - M6
      - horizontal
      - 0.288, 5.4
@@ -1503,6 +1507,13 @@ so the straps are cut there and no via stack stands in front of the pins, and
 it is removed before routing. Without the strips a strap lay over the pin
 column of a parameter table and the detailed router found no way out of its
 pins.
+
+A lane FIFO is 6.08 um wide, so the core M5 pitch crossed it with one strap
+pair or with one strap of a pair, and its supply dropped 4.8% at the slow
+corner in run route-03, against 2% allowed. The FIFOs have a grid of their
+own: M5 straps at a fifth of the core pitch, five pairs a FIFO, each landing on
+every M4 supply rail of the macro and joined to the core M6 straps above. The
+core M5 straps stop at the FIFO's halo.
 
 The pitch is that of a VDD and VSS pair. M6 and M8 both run horizontally, so
 vias alone cannot join them, and the M7 straps take about 10% of the M7

@@ -64,7 +64,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_tns_percent \
   -max_iterations $eco_setup_iterations -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
 detailed_placement
 check_placement -verbose
 global_connect

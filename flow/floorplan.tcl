@@ -262,6 +262,18 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# register-file grid: straps of their own over the lane FIFOs
+# A lane FIFO is 6.08 um wide, so the core M5 pitch crossed it with one strap
+# pair, or with one strap of a pair, and its supply dropped 4.8% there. Its own
+# M5 straps, at a fifth of the core pitch, join each M4 supply rail to the core
+# M6 straps above; the core M5 straps stop at the grid's halo.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells $register_file_cells \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+lassign $register_file_straps width spacing pitch offset
+add_pdn_stripe -grid register_files -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
 # keep the M5 straps and their via stacks clear of each macro's pin edge
 # The memory pins are small squares on M4 at the macro's edge. A strap over the
 # pin column blocks the vias up from them, and a via stack just in front of them

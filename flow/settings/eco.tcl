@@ -7,3 +7,8 @@ set eco_dir $out_dir/eco
 # The ECO works on the worst endpoints only, so that the re-route stays small.
 set eco_tns_percent 0
 set eco_setup_iterations 300
+
+# The flow repairs hold with 10 ps of margin. The ECO mends only what is left
+# below a small margin: with 10 ps on the wires of route-03 it added 337 hold
+# buffers for one endpoint that missed, and 1,381 nets to route again.
+set eco_hold_margin 3

@@ -40,6 +40,9 @@ set straps {
   M8 {1.6 1.6 10.8 2.0}
   M9 {1.6 1.6 10.8 2.0}
 }
+# M5 straps over the lane FIFOs: width, spacing, pitch and offset from the macro's edge
+set register_file_cells {fakeregfile_32x46}
+set register_file_straps {0.12 0.072 1.08 0.3}
 set via6_cut_pitch 0.078
 set via8_cut_pitch 0.114
 
