@@ -150,7 +150,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # scripted timing ECO on the final database, written beside it in eco/
 # The slow view's session writes the SPEF that the ECO starts from.
 $(OUT)/eco/6_final.hash: $(OUT)/6_final.odb $(OUT)/6_final_slow.lib FORCE
-	$(call stamp,$< $(SDC_FILE) flow/eco.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/finish.tcl $(BACK_END),$(OPENROAD_VERSION))
+	$(call stamp,$< $(SDC_FILE) flow/eco.tcl flow/useful_skew.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/finish.tcl $(BACK_END),$(OPENROAD_VERSION))
 
 $(OUT)/eco/6_final.odb: $(OUT)/eco/6_final.hash
 	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)

@@ -45,6 +45,45 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $macro_clocks] / 2}] memory clock pins taken off"
 
+# take each lane's capture flip-flops off their clock
+# A capture flip-flop's data comes from its lane pin through the input buffer
+# alone, about 20 ps at the slow corner. On the lane's tree its clock came 50
+# to 67 ps later than its data, against the 60 ps that the lane allows. The
+# capture flip-flops get a branch of their own from the clock pin once the
+# tree is built, so that their clock, like their data, passes one buffer.
+set capture_clocks [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^fe_lane([0-9]+)_} [$bterm getName] -> lane]} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach term [[lindex $nets $index] getITerms] {
+      if {[$term getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$term getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$term getMTerm] getName] eq "D"} {
+        set clock_iterm [$load findITerm CLK]
+        set clock_net [$clock_iterm getNet]
+        if {$clock_net eq "NULL" || [$clock_net getName] ne "fe_clk$lane"} {
+          error "cts: capture flip-flop [$load getName] is not clocked by fe_clk$lane"
+        }
+        dict set capture_clocks fe_clk$lane [$load getName] $clock_iterm
+      }
+    }
+  }
+}
+dict for {clock flops} $capture_clocks {
+  dict for {name iterm} $flops {
+    $iterm disconnect
+  }
+  puts "cts: $clock, [dict size $flops] capture flip-flops taken off"
+}
+
 # build the trees
 # Gated branches are found from the clock roots, so no net list is given.
 # No non-default rule is applied, because repair_timing stops on one
@@ -119,6 +158,31 @@ foreach {iterm clock} $macro_clocks {
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s/%s on %s, beside %s %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     $name [$nearest getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# give each lane's capture flip-flops a buffer of their own on the clock pin's net
+set capture_buffer [[ord::get_db] findMaster $lane_capture_buffer]
+dict for {clock flops} $capture_clocks {
+  set sum_x 0
+  set sum_y 0
+  dict for {name iterm} $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name lane_capture_buffer_$clock
+  set buffer [odb::dbInst_create $block $capture_buffer $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$block findBTerm $clock] getNet]
+  [$buffer findITerm Y] connect $net
+  dict for {flop iterm} $flops {
+    $iterm connect $net
+  }
+  set count [dict size $flops]
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: $clock, $count capture flip-flops on $name"
 }
 
 # report the trees before repair

@@ -61,6 +61,8 @@ foreach net [$block getNets] {
 
 # repair slew, setup and hold on the extracted wires
 global_route -start_incremental
+source $flow/useful_skew.tcl
+delay_capture_clocks
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_tns_percent \
   -max_iterations $eco_setup_iterations -skip_pin_swap -verbose

@@ -13,6 +13,9 @@ set clock_wire_layer M5
 # memory clock buffers, this far from the macro edge, outside its 2 um halo (um)
 set memory_buffer_offset 2.5
 
+# the branch of each lane's capture flip-flops, driven from the clock pin's net
+set lane_capture_buffer BUFx12f_ASAP7_75t_SL
+
 # leaf clusters
 set cluster_size 24
 set cluster_diameter 20

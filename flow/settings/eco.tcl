@@ -12,3 +12,10 @@ set eco_setup_iterations 300
 # below a small margin: with 10 ps on the wires of route-03 it added 337 hold
 # buffers for one endpoint that missed, and 1,381 nets to route again.
 set eco_hold_margin 3
+
+# useful skew
+# One buffer ahead of a capture flip-flop's clock pin, about 20 ps at the slow
+# corner, where the paths that the flip-flop launches keep this much slack.
+set skew_buffer_cell BUFx2_ASAP7_75t_R
+set skew_margin 35
+set skew_endpoints 100

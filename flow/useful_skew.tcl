@@ -1,0 +1,57 @@
+# Useful skew for the ECO: a later clock at capture flip-flops that miss setup
+#
+# The core tree clocks its flip-flops between about 230 and 290 ps at the slow
+# corner. The paths that still miss setup on the routed block launch late and
+# capture early: on route-03 each of the 19 failing endpoints was captured 30
+# to 60 ps before its launch, and resizing gained less than 1 ps there. Each
+# such capture flip-flop gets a buffer of its own between its leaf clock net
+# and its clock pin, when the paths that it launches have the slack to give.
+# Hold at its data pin is repaired afterwards like any other.
+
+proc delay_capture_clocks {} {
+  global slow_corner skew_buffer_cell skew_margin skew_endpoints
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # note the failing endpoints first, since a new buffer leaves the found paths stale
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count $skew_endpoints \
+    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    set inst [sta::sta_to_db_inst [[$path pin] instance]]
+    if {![dict exists $endpoints $inst]} {
+      dict set endpoints $inst [expr {[$path slack] * 1e12}]
+    }
+  }
+  set count 0
+  dict for {inst slack} $endpoints {
+    # the database's name, whose brackets are escaped, also serves as a pattern
+    set inst_name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      puts [format "useful skew: %s %.1f ps, no flip-flop" $inst_name $slack]
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      puts [format "useful skew: %s %.1f ps, no clock pin" $inst_name $slack]
+      continue
+    }
+    # what the flip-flop's own paths can give
+    set launched [find_timing_paths -path_delay max -scenes $slow_corner -from [get_cells $inst_name] \
+      -group_path_count 1 -endpoint_path_count 1]
+    set give 1e30
+    foreach launch $launched {
+      set give [expr {min($give, [$launch slack] * 1e12)}]
+    }
+    if {$give < $skew_margin} {
+      puts [format "useful skew: %s %.1f ps, its own paths have %.1f ps" $inst_name $slack $give]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set name useful_skew_buffer_[incr count]
+    insert_buffer -buffer_cell $skew_buffer_cell -net [[$clock_iterm getNet] getName] \
+      -load_pins [get_pins $inst_name/CLK] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "useful skew: %s %.1f ps, its own paths have %.1f ps, buffer %s" $inst_name $slack $give $name]
+  }
+  puts [format "useful skew: %d clock pins delayed, setup WNS now %.1f ps" $count \
+    [sta::worst_slack -corner $slow_corner -max]]
+}
