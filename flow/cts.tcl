@@ -160,6 +160,48 @@ foreach {iterm clock} $macro_clocks {
     $name [$nearest getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# give each flip-flop that the tree left on a trunk net a buffer of its own
+# A trunk net runs between buffers and reaches across the tree's region. A
+# flip-flop that the builder hung on one saw a clock slew of 72 ps at the
+# typical corner, against 60, on route-03. Its own buffer, driven from the
+# trunk net like the leaf buffers there, clocks it at the leaves' level.
+set stray_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers 0
+  set strays {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$term getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      incr buffers
+    } elseif {[regexp {^(SDF|DFF|DLL)} [$master getName]]} {
+      lappend strays $term
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach term $strays {
+    set name clock_stray_buffer_[incr stray_index]
+    set buffer [odb::dbInst_create $block $memory_buffer $name]
+    set stray_net [odb::dbNet_create $block ${name}_net]
+    $stray_net setSigType CLOCK
+    $term disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $stray_net
+    $term connect $stray_net
+    lassign [[$term getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [[$term getInst] getName] taken off trunk net [$net getName] onto $name"
+  }
+}
+
 # give each lane's capture flip-flops a buffer of their own on the clock pin's net
 set capture_buffer [[ord::get_db] findMaster $lane_capture_buffer]
 dict for {clock flops} $capture_clocks {
