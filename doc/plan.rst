@@ -1226,8 +1226,8 @@ Port timing
        uncertainty and the flip-flop's setup time
 
 Each lane is timed against its clock's pin, on both edges. Its capture
-flip-flops are clocked by a small local tree whose insertion delay is matched
-to the data path from the pins, so that the clock minus data arrival stays
+flip-flops are clocked by a branch of their own from the clock pin, one buffer
+deep like the data path from the pins, so that the clock minus data arrival stays
 within 60 ps at both corners. That leaves at least 200 - 60 - 80 - 20 = 40 ps
 of setup slack and 200 - 60 - 10 - 8 = 122 ps of hold slack.
 
@@ -1578,8 +1578,22 @@ gates hang on the trunk, and each gated branch gets its own tree behind its
 gate, so a gate is clocked about 150 ps ahead of the flip-flops and its enable
 path loses that time.
 
-Each lane clock drives a small tree at the west edge that holds the lane's
-capture flip-flops, the write side of its FIFO and the FIFO's ``wclk``.
+The tree builder left two flip-flops on trunk nets, which run between
+buffers across the tree's region, and their clock pins saw 72 ps of slew at the
+typical corner against 60 (route-03). After the tree every flip-flop found on
+a net that also drives clock buffers gets a buffer of its own, driven from
+that net like the leaf buffers there and placed beside it.
+
+Each lane clock drives a small tree at the west edge that holds the write side
+of its FIFO and the FIFO's ``wclk``. The lane's 34 capture flip-flops, whose
+data come from the lane pins through one input buffer, are taken off the clock
+before the tree is built and hang on a branch of their own: one ``BUFx12f``
+driven from the clock pin's net and placed at their centre. Their clock then
+passes one buffer, as their data does. On the lane's tree their clock came 50
+to 67 ps after their data at the slow corner (route-03), against the 60 ps
+that a lane allows; on their own branch the clock minus data read 9 to 17 ps
+from the placement of route-03's netlist. The flip-flops behind them are
+clocked about 50 ps later, which hold repair covers.
 ``cfg_clk`` enters on the north edge beside the register port, next to the
 registers that it clocks.
 
@@ -1669,3 +1683,25 @@ and a VSS strap beside it, and at ``u_table0`` a strap's stack of vias down to
 the rails stands 3 um in front of the pins. The power grid must keep its M5
 straps and their via stacks clear of each macro's pin edge before the block
 can route.
+
+Timing ECO
+----------
+
+The ECO stage (``flow/eco.tcl``) starts from the final database and its
+extracted parasitics at both corners. It takes the fill out, then:
+
+1. gives each capture flip-flop that still misses setup a ``BUFx2`` ahead of
+   its clock pin, about 20 ps at the slow corner, where the paths that the
+   flip-flop launches keep 35 ps of slack (``flow/useful_skew.tcl``). The
+   paths that miss on the routed block launch late and capture early: on
+   route-03 each of the 19 failing endpoints was captured 30 to 60 ps before
+   its launch, and resizing gained less than 1 ps there;
+2. repairs slew and capacitance, then setup on the worst endpoint, then hold
+   at both corners with 3 ps of margin;
+3. legalizes, takes the wires off every net whose cells were added, resized or
+   moved, and routes them again incrementally;
+4. fills and writes the database before extraction, which drops the router's
+   patches, then extracts and reports.
+
+It writes ``build/flow/eco/``, from which the GDS, the netlist and the
+sign-off run are taken.
