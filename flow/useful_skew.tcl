@@ -9,13 +9,28 @@
 # Hold at its data pin is repaired afterwards like any other.
 
 proc delay_capture_clocks {} {
-  global slow_corner skew_buffer_cell skew_margin skew_endpoints
+  global skew_passes
+  set total 0
+  for {set pass 1} {$pass <= $skew_passes} {incr pass} {
+    set count [delay_capture_clocks_once $pass $total]
+    if {$count == 0} {
+      break
+    }
+    incr total $count
+  }
+  return $total
+}
+
+# one pass over the failing endpoints; a flip-flop delayed in an earlier pass
+# gets one more buffer if its own paths still have the slack
+proc delay_capture_clocks_once {pass first} {
+  global slow_corner skew_buffer_cell skew_margin skew_endpoints skew_target
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   # note the failing endpoints first, since a new buffer leaves the found paths stale
   set endpoints [dict create]
   foreach path [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count $skew_endpoints \
-    -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    -endpoint_path_count 1 -slack_max $skew_target -sort_by_slack] {
     set inst [sta::sta_to_db_inst [[$path pin] instance]]
     if {![dict exists $endpoints $inst]} {
       dict set endpoints $inst [expr {[$path slack] * 1e12}]
@@ -23,15 +38,16 @@ proc delay_capture_clocks {} {
   }
   set count 0
   dict for {inst slack} $endpoints {
+    set index [expr {$first + $count + 1}]
     # the database's name, whose brackets are escaped, also serves as a pattern
     set inst_name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
-      puts [format "useful skew: %s %.1f ps, no flip-flop" $inst_name $slack]
+      puts [format "useful skew: pass $pass, %s %.1f ps, no flip-flop" $inst_name $slack]
       continue
     }
     set clock_iterm [$inst findITerm CLK]
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-      puts [format "useful skew: %s %.1f ps, no clock pin" $inst_name $slack]
+      puts [format "useful skew: pass $pass, %s %.1f ps, no clock pin" $inst_name $slack]
       continue
     }
     # what the flip-flop's own paths can give
@@ -42,16 +58,18 @@ proc delay_capture_clocks {} {
       set give [expr {min($give, [$launch slack] * 1e12)}]
     }
     if {$give < $skew_margin} {
-      puts [format "useful skew: %s %.1f ps, its own paths have %.1f ps" $inst_name $slack $give]
+      puts [format "useful skew: pass $pass, %s %.1f ps, its own paths have %.1f ps" $inst_name $slack $give]
       continue
     }
     lassign [$inst getLocation] x y
-    set name useful_skew_buffer_[incr count]
+    set name useful_skew_buffer_$index
+    incr count
     insert_buffer -buffer_cell $skew_buffer_cell -net [[$clock_iterm getNet] getName] \
       -load_pins [get_pins $inst_name/CLK] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
-    puts [format "useful skew: %s %.1f ps, its own paths have %.1f ps, buffer %s" $inst_name $slack $give $name]
+    puts [format "useful skew: pass $pass, %s %.1f ps, its own paths have %.1f ps, buffer %s" $inst_name $slack $give $name]
   }
-  puts [format "useful skew: %d clock pins delayed, setup WNS now %.1f ps" $count \
+  puts [format "useful skew: pass %d, %d clock pins delayed, setup WNS now %.1f ps" $pass $count \
     [sta::worst_slack -corner $slow_corner -max]]
+  return $count
 }
