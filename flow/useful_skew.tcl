@@ -4,26 +4,17 @@
 # corner. The paths that still miss setup on the routed block launch late and
 # capture early: on route-03 each of the 19 failing endpoints was captured 30
 # to 60 ps before its launch, and resizing gained less than 1 ps there. Each
-# such capture flip-flop gets a buffer of its own between its leaf clock net
+# such capture flip-flop gets one buffer of its own between its leaf clock net
 # and its clock pin, when the paths that it launches have the slack to give.
 # Hold at its data pin is repaired afterwards like any other.
+#
+# The ECO times a new net without wires, so it reads about half of a new
+# buffer's delay. On route-04 a BUFx2 of RVT read 11 ps and came out at 21 to
+# 45 ps once routed, and a second buffer on the same pin overshot the paths
+# that the flip-flop launches. So each pin gets one buffer, of SLVT, and its own
+# paths must have the margin for the routed delay.
 
 proc delay_capture_clocks {} {
-  global skew_passes
-  set total 0
-  for {set pass 1} {$pass <= $skew_passes} {incr pass} {
-    set count [delay_capture_clocks_once $pass $total]
-    if {$count == 0} {
-      break
-    }
-    incr total $count
-  }
-  return $total
-}
-
-# one pass over the failing endpoints; a flip-flop delayed in an earlier pass
-# gets one more buffer if its own paths still have the slack
-proc delay_capture_clocks_once {pass first} {
   global slow_corner skew_buffer_cell skew_margin skew_endpoints skew_target
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -38,16 +29,15 @@ proc delay_capture_clocks_once {pass first} {
   }
   set count 0
   dict for {inst slack} $endpoints {
-    set index [expr {$first + $count + 1}]
     # the database's name, whose brackets are escaped, also serves as a pattern
     set inst_name [$inst getName]
     if {[[$inst getMaster] isBlock]} {
-      puts [format "useful skew: pass $pass, %s %.1f ps, no flip-flop" $inst_name $slack]
+      puts [format "useful skew: %s %.1f ps, no flip-flop" $inst_name $slack]
       continue
     }
     set clock_iterm [$inst findITerm CLK]
     if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-      puts [format "useful skew: pass $pass, %s %.1f ps, no clock pin" $inst_name $slack]
+      puts [format "useful skew: %s %.1f ps, no clock pin" $inst_name $slack]
       continue
     }
     # what the flip-flop's own paths can give
@@ -58,18 +48,17 @@ proc delay_capture_clocks_once {pass first} {
       set give [expr {min($give, [$launch slack] * 1e12)}]
     }
     if {$give < $skew_margin} {
-      puts [format "useful skew: pass $pass, %s %.1f ps, its own paths have %.1f ps" $inst_name $slack $give]
+      puts [format "useful skew: %s %.1f ps, its own paths have %.1f ps" $inst_name $slack $give]
       continue
     }
     lassign [$inst getLocation] x y
-    set name useful_skew_buffer_$index
-    incr count
+    set name useful_skew_buffer_[incr count]
     insert_buffer -buffer_cell $skew_buffer_cell -net [[$clock_iterm getNet] getName] \
       -load_pins [get_pins $inst_name/CLK] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
-    puts [format "useful skew: pass $pass, %s %.1f ps, its own paths have %.1f ps, buffer %s" $inst_name $slack $give $name]
+    puts [format "useful skew: %s %.1f ps, its own paths have %.1f ps, buffer %s" $inst_name $slack $give $name]
   }
-  puts [format "useful skew: pass %d, %d clock pins delayed, setup WNS now %.1f ps" $pass $count \
+  puts [format "useful skew: %d clock pins delayed, setup WNS now %.1f ps" $count \
     [sta::worst_slack -corner $slow_corner -max]]
   return $count
 }

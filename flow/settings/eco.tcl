@@ -14,14 +14,12 @@ set eco_setup_iterations 300
 set eco_hold_margin 3
 
 # useful skew
-# One buffer ahead of a capture flip-flop's clock pin, 12 to 20 ps at the slow
-# corner, where the paths that the flip-flop launches have this much slack, so
-# that they keep at least 5 ps. A pass finds the failing endpoints again, and a
-# flip-flop still failing may get a second buffer.
-set skew_buffer_cell BUFx2_ASAP7_75t_R
-set skew_margin 25
-# Endpoints below this slack (ps) are delayed, since the routing of the ECO's
-# own changes cost up to 4 ps on route-04.
+# One SLVT buffer ahead of a capture flip-flop's clock pin, about 20 ps at the
+# slow corner once routed, where the paths that the flip-flop launches have
+# this much slack, so that they keep about 15 ps.
+set skew_buffer_cell BUFx2_ASAP7_75t_SL
+set skew_margin 35
+# Endpoints below this slack (ps) are delayed, since routing the ECO's own
+# changes cost up to 4 ps on route-04.
 set skew_target 5
 set skew_endpoints 100
-set skew_passes 3
