@@ -1696,11 +1696,18 @@ extracted parasitics at both corners. It takes the fill out, then:
    paths that miss on the routed block launch late and capture early: on
    route-03 each of the 19 failing endpoints was captured 30 to 60 ps before
    its launch, and resizing gained less than 1 ps there;
-2. repairs slew and capacitance, then setup on the worst endpoint, then hold
-   at both corners with 3 ps of margin;
-3. legalizes, takes the wires off every net whose cells were added, resized or
+2. gives each launch flip-flop of a path that still misses setup a
+   ``BUFx12f`` of its own, driven from the net ahead of its leaf buffer and
+   placed beside it, where the paths that it captures keep 35 ps
+   (``advance_launch_clocks``): the late launches sat on leaf buffers that
+   drove over 20 sinks;
+3. repairs slew and capacitance, then setup on the worst endpoint by sizing
+   and threshold voltage alone, then hold at both corners with 3 ps of margin.
+   The ECO times a new net without wires, so buffers and clones that it added
+   for setup read fast and came out slow once routed;
+4. legalizes, takes the wires off every net whose cells were added, resized or
    moved, and routes them again incrementally;
-4. fills and writes the database before extraction, which drops the router's
+5. fills and writes the database before extraction, which drops the router's
    patches, then extracts and reports.
 
 It writes ``build/flow/eco/``, from which the GDS, the netlist and the

@@ -63,6 +63,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 source $flow/useful_skew.tcl
 delay_capture_clocks
+advance_launch_clocks
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Setup is repaired by sizing and threshold voltage alone. The ECO times a new
 # net without wires, so buffers and clones that it added for setup read fast

@@ -62,3 +62,74 @@ proc delay_capture_clocks {} {
     [sta::worst_slack -corner $slow_corner -max]]
   return $count
 }
+
+# An earlier clock at launch flip-flops of paths that still miss setup
+#
+# The paths left after the capture delays launch from flip-flops clocked 30 to
+# 50 ps after the tree's mean, such as u_nco.pilot_adjust_valid, whose leaf
+# buffer drove 24 sinks and took 48 ps. Each such flip-flop gets a buffer of
+# its own, driven from the net ahead of its leaf buffer, as the leaf buffers
+# are, and placed beside it, when the paths that it captures have the slack to
+# give. Its clock then skips the loaded leaf net.
+
+proc advance_launch_clocks {} {
+  global slow_corner skew_margin skew_endpoints skew_target clock_buffers
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  set starts [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count $skew_endpoints \
+    -endpoint_path_count 1 -slack_max $skew_target -sort_by_slack] {
+    set start_pin [[[$path path] start_path] pin]
+    if {[$start_pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$start_pin instance]]
+    if {![dict exists $starts $inst]} {
+      dict set starts $inst [expr {[$path slack] * 1e12}]
+    }
+  }
+  set count 0
+  dict for {inst slack} $starts {
+    set inst_name [$inst getName]
+    set clock_iterm [$inst findITerm CLK]
+    if {[[$inst getMaster] isBlock] || $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      puts [format "early launch: %s %.1f ps, no flip-flop" $inst_name $slack]
+      continue
+    }
+    # the leaf buffer and the net ahead of it
+    set leaf_driver [[$clock_iterm getNet] getFirstOutput]
+    if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+      puts [format "early launch: %s %.1f ps, not on a leaf buffer" $inst_name $slack]
+      continue
+    }
+    set trunk [[[$leaf_driver getInst] findITerm A] getNet]
+    # what the flip-flop's own captures can give
+    set captured [find_timing_paths -path_delay max -scenes $slow_corner -to [get_pins $inst_name/D] \
+      -group_path_count 1 -endpoint_path_count 1]
+    set give 1e30
+    foreach capture $captured {
+      set give [expr {min($give, [$capture slack] * 1e12)}]
+    }
+    if {$give < $skew_margin} {
+      puts [format "early launch: %s %.1f ps, the paths it captures have %.1f ps" $inst_name $slack $give]
+      continue
+    }
+    set name early_launch_buffer_[incr count]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $clock_iterm disconnect
+    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm Y] connect $net
+    $clock_iterm connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "early launch: %s %.1f ps, the paths it captures have %.1f ps, buffer %s on %s" \
+      $inst_name $slack $give $name [$trunk getName]]
+  }
+  puts [format "early launch: %d clock pins moved ahead of their leaf buffers, setup WNS now %.1f ps" $count \
+    [sta::worst_slack -corner $slow_corner -max]]
+  return $count
+}
