@@ -109,7 +109,37 @@ puts "eco: [dict size $touched] nets to route again"
 
 # route the changes
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
-detailed_route -droute_end_iter $droute_end_iter -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
+# The router can stop on a pin that it finds no access point for (DRT-1231),
+# on a net that the ECO did not touch but whose neighbours moved; on route-05
+# it was a scan enable pin. That net's wires are taken off too, and the router
+# runs again.
+set attempt 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -droute_end_iter $droute_end_iter -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {![llength $pins] || [incr attempt] > $eco_route_attempts} {
+    error "eco: detailed routing failed: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: no access point at $pin, the wires of [$net getName] taken off, routing again"
+  }
+}
 set violations 0
 if {[file exists $out_dir/reports/eco_drc.rpt]} {
   set file [open $out_dir/reports/eco_drc.rpt]

@@ -10,8 +10,10 @@ set eco_setup_iterations 300
 
 # The flow repairs hold with 10 ps of margin. The ECO mends only what is left
 # below a small margin: with 10 ps on the wires of route-03 it added 337 hold
-# buffers for one endpoint that missed, and 1,381 nets to route again.
-set eco_hold_margin 3
+# buffers for one endpoint that missed, and 1,381 nets to route again. With
+# 3 ps one endpoint behind a new clock buffer, which the ECO times without its
+# wires, missed by 1.1 ps once routed.
+set eco_hold_margin 6
 
 # useful skew
 # One SLVT buffer ahead of a capture flip-flop's clock pin, about 20 ps at the
@@ -23,3 +25,6 @@ set skew_margin 35
 # changes cost up to 4 ps on route-04.
 set skew_target 5
 set skew_endpoints 100
+
+# detailed routing runs again this many times after a pin without access point
+set eco_route_attempts 3
