@@ -28,3 +28,6 @@ set skew_endpoints 100
 
 # detailed routing runs again this many times after a pin without access point
 set eco_route_attempts 3
+
+# the wires of every pin this close to a cell that the ECO changed are routed again (um)
+set eco_neighbour_reach 1.0
