@@ -72,7 +72,24 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_tns_percent \
   -max_iterations $eco_setup_iterations -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
+# Only new and resized cells move: the others are locked while the cells are
+# legalized. Unlocked, the legalizer shifted routed neighbours, and on route-05
+# a scan enable pin was left with no access point (DRT-1231) however its wires
+# were routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in place while legalizing"
 check_placement -verbose
 global_connect
 
@@ -101,11 +118,9 @@ foreach net [$block getNets] {
 }
 
 # and off the nets of neighbouring pins
-# A cell that the ECO added or moved can leave a neighbour's pin with no
-# access point that fits the pin's old wire. On route-05 the router then
-# stopped on a scan enable pin (DRT-1231), and routing again in the same
-# session left 272 violations. Every pin within reach of a changed cell has
-# its net's wires taken off as well, so that the router reaches it afresh.
+# A cell that the ECO added or moved beside a routed pin can block the pin's
+# old wire. Every pin within reach of a changed cell has its net's wires taken
+# off as well, so that the router reaches it afresh.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($eco_neighbour_reach * $dbu)}]
 set bucket [expr {round(2.0 * $dbu)}]

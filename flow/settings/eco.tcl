@@ -30,4 +30,4 @@ set skew_endpoints 100
 set eco_route_attempts 3
 
 # the wires of every pin this close to a cell that the ECO changed are routed again (um)
-set eco_neighbour_reach 1.0
+set eco_neighbour_reach 0.5
