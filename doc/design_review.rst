@@ -90,10 +90,11 @@ says so.
      - medium
      - Every switching port gets one buffer next to the pin, and the output
        registers sit beside their pins.
-     - The full run's electrical and slack checks. On route-03, electrical
-       passed, so every switching port has its buffer; setup at SS missed by
-       14.8 ps at 19 endpoints, the worst inside ``timing_nco`` and a slicer.
-       The east ports' own slack has not been listed separately.
+     - The full run's electrical and slack checks. On route-03 and route-05,
+       electrical passed, so every switching port has its buffer. Setup at SS
+       missed by 14.8 ps at 19 endpoints on route-03 and by 21.7 ps at 34 on
+       route-05 (before the ECO), the worst inside ``timing_nco`` and the
+       slicers. The east ports' own slack has not been listed separately.
    * - R8
      - Static IR drop was judged at the typical corner, where 2% is 14 mV,
        but the targets are set at SS (0.63 V, 12.6 mV), where leakage is
@@ -102,7 +103,8 @@ says so.
      - Power and IR drop are judged at the slow corner.
      - The full run's power and ir checks. On route-03, at SS: 103.5 mW, and
        a static drop of 4.80% on VDD and 4.69% on VSS against 2%, worst
-       inside the lane FIFOs (open, in signoff/pending).
+       inside the lane FIFOs. With M5 straps of their own over the FIFOs,
+       route-05 read 103.4 mW and 1.58% on VDD and 1.56% on VSS: met.
    * - R9
      - Sign-off holds none of the insertion, skew, SLVT share, lane offset or
        loop latency targets, so a tree with 480 ps of insertion would pass.
@@ -114,7 +116,11 @@ says so.
        input. The SLVT share and loop latency run in CI, and every script
        runs in ``make signoff``. On route-03: insertion and skew within their
        limits for every clock, SLVT 29.8%, loop latency 21 cycles, and the
-       lane offsets over 60 ps at lane 2 (67.4 ps, open).
+       lane offsets over 60 ps at lane 2 (67.4 ps). On route-05, with each
+       lane's capture flip-flops on a branch of their own, the offsets are
+       within 23.8 ps and every other figure within its limit; the scripts
+       ran on the final database before the ECO, by ``make checks-signoff
+       FINAL=build/flow``, since the ECO did not complete.
 
 Second review
 -------------

@@ -1634,8 +1634,10 @@ replace them once the block routes.
 With the clock wires on M5, the same tree reads 248 to 331 ps of insertion for
 ``core_clk`` (the earliest early arrival against the latest late one). The
 ``core_clk`` insertion therefore lies between 331 and 401 ps and may exceed
-the 350 ps target. The lane trees are not yet matched to the data paths from
-the pins.
+the 350 ps target. The table predates the lane capture branches. On the
+extracted wires of route-05, ``core_clk`` reads 302.8 ps of insertion and
+53.5 ps of skew, the lane clocks 83.7 to 93.4 ps and at most 47.4 ps, and
+``cfg_clk`` 67.8 ps.
 
 Routing
 ~~~~~~~
@@ -1711,4 +1713,7 @@ extracted parasitics at both corners. It takes the fill out, then:
    patches, then extracts and reports.
 
 It writes ``build/flow/eco/``, from which the GDS, the netlist and the
-sign-off run are taken.
+sign-off run are taken. On route-05 the router stopped in every attempt on
+one scan enable pin that it found no access point for (DRT-1231), and when
+it ran again in the same session it did not converge; the stage has not
+completed there (runs/route-05.rst).

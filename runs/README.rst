@@ -91,6 +91,16 @@ reports unless the row says otherwise.
      - 0 (sign-off's router check and DRC)
      - 119,317
      - 15,816, without taps and fill
+   * - route-05
+     - RTL of e54162f, flow of 6c77799 to the final database, clean clone
+     - final database and GDS; ECO failed; sign-off run on the final database
+     - -21.7 extracted
+     - -0.304
+     - -3.9 ps at SS (one scan input), FF met
+     - 0
+     - 0 (router, sign-off's router check and DRC)
+     - 119,421
+     - 15,824, without taps and fill
 
 Records
 -------
@@ -109,3 +119,6 @@ Records
   full sign-off run.
 * ``route-04.rst``: route-03's routing written before extraction; routing,
   DRC and LVS pass.
+* ``route-05.rst``: ``make signoff`` from a clean clone on the 54% floorplan,
+  with the lane capture branches and the FIFO straps; the ECO's four
+  attempts; the full sign-off run on the final database.

@@ -12,10 +12,10 @@ Yosys and OpenROAD Tcl flow driven by make.
 
 ![placed layout](runs/layout.png)
 
-The routed block of run route-03, with the registers coloured by unit: lanes
+The routed block of run route-05, with the registers coloured by unit: lanes
 and history orange and brown, acquisition green, accumulator and
 interpolators blue, slicers and detector purple, east pins red, register
-bank and parameter tables yellow, macros dark grey. `runs/layout-route-03.png`
+bank and parameter tables yellow, macros dark grey. `runs/layout-route-05.png`
 shows its routing on M2 to M7.
 
 ## Status
@@ -25,36 +25,44 @@ later RTL changes need a reason from a report, a review or a failing test.
 The testbench passes its twelve runs on the RTL and on both netlists, with
 95.5% of lines and 92.2% of branches covered and 27 of 30 mutants caught.
 
-The first full pass (route-03) reached a routed database, fill and GDS, and
-the whole sign-off ran on it in both modes at SS, TT and FF:
-`SIGNOFF FAIL`, with 22 checks passed and routing, ir, drc, lvs, slack and
-clocks failed. The routing, DRC and LVS failures came from a flow fault (the
-routed database was written after extraction, which drops the router's
-patches). With that fixed in 565c172, the same routing (route-04) passes
-sign-off's routing, drc and lvs checks; the rest of the sign-off was not run
-again on it. Slack, IR drop and clock slew remain open, with utilization and
-lane 2's clock-minus-data offset from the project's own checks. Each miss
-stands in `signoff/pending` with its figure. The scripted ECO stage has not
-completed on any database, and `make signoff` has not been run from a clean
-checkout.
+Run route-05 built the block from a clean clone with `make signoff`, on the
+54% floorplan, to a routed final database and its GDS; its scripted ECO stage
+then stopped in detailed routing (`DRT-1231`, a pin without access point),
+so `make signoff` did not reach the sign-off command. The whole sign-off ran
+on route-05's final database before the ECO, in both modes at SS, TT and FF:
+`SIGNOFF FAIL`, 25 checks passed. Routing, DRC, LVS, IR drop and clock slew
+pass; setup misses by 21.7 ps at 34 endpoints, and one scan input's hold
+by 3.9 ps at SS. Each miss stands in `signoff/pending` with its figure.
+runs/route-05.rst has the run, the ECO's four attempts and what is open.
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, route-03 sign-off |
-| Decision loop latency | at most 24 cycles | 21 cycles | bench and `scripts/loop_latency.py`, route-03 |
-| Core clock, SS, 5% OCV, 3% uncertainty, extracted | 888.9 ps | worst setup slack -14.8 ps, 19 endpoints | route-03 sign-off |
-| Hold, every mode and corner | 0 ps | -31.9 ps at one scan input in `shift`; `func` met | route-03 sign-off |
-| SLVT share of cells | at most 35% | 29.8% | route-03 |
-| Outline | 1.3 tall to wide | die 187.758 x 244.080 um (1.300) | route-03 |
-| Utilization | 54% | 50.1%; from dce6ede the floorplan allows the measured growth (die 181.116 x 235.440 um), not yet routed | route-03 |
-| Insertion delay and skew, every clock | 350 ps, 80 ps | core_clk 304.3 ps and 57.3 ps, lanes 77 to 94 ps, cfg_clk 78.9 ps | route-03, `scripts/check_clocks.tcl` |
-| Lane clock minus data | within 60 ps | 67.4 ps at lane 2's falling-edge captures, lanes 0, 1 and 3 within 51.2 ps | route-03, `runs/lane-table-route-03.rst` |
-| Static IR drop per rail, SS | 2% | 4.80% (VDD), 4.69% (VSS), inside the lane FIFOs | route-03 sign-off |
-| Power, SS, workload | | 103.5 mW | route-03 sign-off |
-| Cells | about 50,000 | 112,618 synthesized, 119,317 routed | route-03 |
+| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, route-05 sign-off |
+| Decision loop latency | at most 24 cycles | 21 cycles | bench and `scripts/loop_latency.py`, route-05 |
+| Core clock, SS, 5% OCV, 3% uncertainty, extracted | 888.9 ps | worst setup slack -21.7 ps, 34 endpoints | route-05 sign-off, before the ECO |
+| Hold, every mode and corner | 0 ps | -3.9 ps at one scan input at SS in `func` and `shift`; TT and FF met | route-05 sign-off, before the ECO |
+| SLVT share of cells | at most 35% | 29.7% | route-05, `scripts/check_slvt.tcl` |
+| Outline | 1.3 tall to wide | die 181.116 x 235.440 um (1.300) | route-05, `scripts/check_outline.tcl` |
+| Utilization | 54% | 53.9% | route-05, `scripts/check_outline.tcl` |
+| Insertion delay and skew, every clock | 350 ps, 80 ps | core_clk 302.8 ps and 53.5 ps, lanes 83.7 to 93.4 ps and at most 47.4 ps, cfg_clk 67.8 ps | route-05, `scripts/check_clocks.tcl` |
+| Lane clock minus data | within 60 ps | at most 23.8 ps (lane 2) | route-05, `runs/lane-table-route-05.rst` |
+| Static IR drop per rail, SS | 2% | 1.58% (VDD), 1.56% (VSS) | route-05 sign-off |
+| Power, SS, workload | | 103.4 mW | route-05 sign-off |
+| Cells | about 50,000 | 112,618 synthesized, 119,421 routed | route-05 |
 
 Each figure names the run that made it; runs/README.rst has the table of runs
 and the commits behind them.
+
+Open:
+
+- The ECO stage stops on route-05 at one scan enable pin that the router
+  finds no access point for, even with every unchanged cell locked and the
+  wires around the pin taken off; routing again in the same session left 272
+  violations. Its clock buffers took the setup estimate from -21.7 to
+  +0.4 ps before routing; no routed ECO result exists for route-05.
+- The timing views (`6_final_slow.lib`, `6_final_fast.lib`) are written from
+  the final database before the ECO, not from the ECO's output.
+- CI takes about 47 minutes against the 20 minutes aimed at.
 
 Weaknesses that a probe found and that no test holds yet:
 
@@ -105,5 +113,5 @@ global placement is about half of that.
 `make final` builds the routed database and the GDS in `build/flow/`, and
 `make signoff` goes on through the scripted ECO stage, then runs the sign-off
 command on the result and the project's own checks (`scripts/checks.mk`). It
-takes about three hours. Each stage keeps a database and is redone only when
+takes about four hours on 15 cores; on route-05 it stopped in the ECO stage. Each stage keeps a database and is redone only when
 the content of its inputs changes.
