@@ -14,6 +14,18 @@
 # that the flip-flop launches. So each pin gets one buffer, of SLVT, and its own
 # paths must have the margin for the routed delay.
 
+# the worst setup slack (ps) at the slow corner of the paths that the
+# arguments select, or 1e30 if none
+proc worst_path_slack {args} {
+  global slow_corner
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count 1 \
+    -endpoint_path_count 1 {*}$args] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
+  }
+  return $worst
+}
+
 proc delay_capture_clocks {} {
   global slow_corner skew_buffer_cell skew_margin skew_endpoints skew_target
   set block [ord::get_db_block]
@@ -41,12 +53,7 @@ proc delay_capture_clocks {} {
       continue
     }
     # what the flip-flop's own paths can give
-    set launched [find_timing_paths -path_delay max -scenes $slow_corner -from [get_cells $inst_name] \
-      -group_path_count 1 -endpoint_path_count 1]
-    set give 1e30
-    foreach launch $launched {
-      set give [expr {min($give, [$launch slack] * 1e12)}]
-    }
+    set give [worst_path_slack -from [get_cells $inst_name]]
     if {$give < $skew_margin} {
       puts [format "useful skew: %s %.1f ps, its own paths have %.1f ps" $inst_name $slack $give]
       continue
@@ -105,12 +112,7 @@ proc advance_launch_clocks {} {
     }
     set trunk [[[$leaf_driver getInst] findITerm A] getNet]
     # what the flip-flop's own captures can give
-    set captured [find_timing_paths -path_delay max -scenes $slow_corner -to [get_pins $inst_name/D] \
-      -group_path_count 1 -endpoint_path_count 1]
-    set give 1e30
-    foreach capture $captured {
-      set give [expr {min($give, [$capture slack] * 1e12)}]
-    }
+    set give [worst_path_slack -to [get_pins $inst_name/D]]
     if {$give < $skew_margin} {
       puts [format "early launch: %s %.1f ps, the paths it captures have %.1f ps" $inst_name $slack $give]
       continue
