@@ -34,9 +34,9 @@ extracted ones. Six threads.
      - Cells
      - Time (s)
    * - Floorplan
-     - 
-     - 
-     - 
+     - not timed
+     - not timed
+     - not timed
      - 13,094 scan flip-flops
      - 132
    * - Global placement
