@@ -96,7 +96,7 @@ BACK_END := flow/report.tcl $(SETTINGS)/common.tcl $(SETTINGS)/corners.tcl $(SET
 
 # clock trees and repair at both corners
 $(OUT)/5_1_cts.hash: $(OUT)/4_detail_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/cts.tcl $(BACK_END),$(OPENROAD_VERSION))
+	$(call stamp,$< $(SDC_FILE) flow/cts.tcl flow/useful_skew.tcl $(BACK_END),$(OPENROAD_VERSION))
 
 $(OUT)/5_1_cts.odb: $(OUT)/5_1_cts.hash
 	$(call run_stage,5_1_cts,$(OPENROAD) flow/cts.tcl)

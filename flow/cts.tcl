@@ -5,6 +5,7 @@ source $flow/settings/corners.tcl
 source $flow/settings/cts.tcl
 source $flow/settings/route.tcl
 source $flow/report.tcl
+source $flow/useful_skew.tcl
 set_thread_count $thread_count
 
 # read the placed design and both corners
@@ -139,14 +140,6 @@ foreach {iterm clock} $macro_clocks {
       set nearest_distance $distance
     }
   }
-  set name memory_clock_buffer_[incr index]
-  set buffer [odb::dbInst_create $block $memory_buffer $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
   # put the buffer outside the halo, facing the pin
   set macro [[$iterm getInst] getBBox]
   if {2 * $pin_x < [$macro xMin] + [$macro xMax]} {
@@ -154,8 +147,8 @@ foreach {iterm clock} $macro_clocks {
   } else {
     set x [expr {[$macro xMax] + $offset}]
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
+  set name memory_clock_buffer_[incr index]
+  own_clock_buffer $memory_buffer $name [[$nearest findITerm A] getNet] [list $iterm] $x $pin_y
   puts [format "cts: %s/%s on %s, beside %s %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     $name [$nearest getName] [expr {double($nearest_distance) / [$block getDbUnitsPerMicron]}]]
 }
@@ -188,16 +181,8 @@ foreach net [$block getNets] {
   }
   foreach term $strays {
     set name clock_stray_buffer_[incr stray_index]
-    set buffer [odb::dbInst_create $block $memory_buffer $name]
-    set stray_net [odb::dbNet_create $block ${name}_net]
-    $stray_net setSigType CLOCK
-    $term disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $stray_net
-    $term connect $stray_net
     lassign [[$term getInst] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    own_clock_buffer $memory_buffer $name $net [list $term] $x $y
     puts "cts: [[$term getInst] getName] taken off trunk net [$net getName] onto $name"
   }
 }
@@ -212,18 +197,9 @@ dict for {clock flops} $capture_clocks {
     incr sum_x $x
     incr sum_y $y
   }
-  set name lane_capture_buffer_$clock
-  set buffer [odb::dbInst_create $block $capture_buffer $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$block findBTerm $clock] getNet]
-  [$buffer findITerm Y] connect $net
-  dict for {flop iterm} $flops {
-    $iterm connect $net
-  }
   set count [dict size $flops]
-  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  $buffer setPlacementStatus PLACED
+  own_clock_buffer $capture_buffer lane_capture_buffer_$clock [[$block findBTerm $clock] getNet] \
+    [dict values $flops] [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   puts "cts: $clock, $count capture flip-flops on $name"
 }
 
@@ -244,6 +220,19 @@ estimate_parasitics -placement
 # repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $setup_iterations \
   -skip_pin_swap -verbose
+
+# useful skew on what is left
+# On route-05 the paths that setup repair left here were the ones that missed
+# on the routed block, each launched about 45 ps after its capture clock, with
+# wires that the ECO could only guess. Here every new clock net is estimated
+# like the rest, and global and detailed routing route it with the others.
+set early_launches [advance_launch_clocks cts]
+set late_captures [delay_capture_clocks cts]
+if {$early_launches + $late_captures > 0} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $setup_iterations \
+    -skip_pin_swap -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
 global_connect
 

@@ -62,8 +62,8 @@ foreach net [$block getNets] {
 # repair slew, setup and hold on the extracted wires
 global_route -start_incremental
 source $flow/useful_skew.tcl
-delay_capture_clocks
-advance_launch_clocks
+advance_launch_clocks eco
+delay_capture_clocks eco
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Setup is repaired by sizing and threshold voltage alone. The ECO times a new
 # net without wires, so buffers and clones that it added for setup read fast

@@ -1,4 +1,9 @@
-# Useful skew for the ECO: a later clock at capture flip-flops that miss setup
+# Useful skew: a later clock at capture flip-flops that miss setup, an earlier
+# one at the flip-flops that launch them
+#
+# The clock tree stage runs both once its own setup repair is done, on
+# estimated wires, and the ECO runs them again on the extracted wires for what
+# is left.
 #
 # The core tree clocks its flip-flops between about 230 and 290 ps at the slow
 # corner. The paths that still miss setup on the routed block launch late and
@@ -14,6 +19,26 @@
 # that the flip-flop launches. So each pin gets one buffer, of SLVT, and its own
 # paths must have the margin for the routed delay.
 
+# a clock buffer of its own for the clock pins in iterms, driven from
+# input_net and placed at x y (database units); returns the buffer
+proc own_clock_buffer {master name input_net iterms x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # the worst setup slack (ps) at the slow corner of the paths that the
 # arguments select, or 1e30 if none
 proc worst_path_slack {args} {
@@ -26,7 +51,7 @@ proc worst_path_slack {args} {
   return $worst
 }
 
-proc delay_capture_clocks {} {
+proc delay_capture_clocks {stage} {
   global slow_corner skew_buffer_cell skew_margin skew_endpoints skew_target
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -59,7 +84,7 @@ proc delay_capture_clocks {} {
       continue
     }
     lassign [$inst getLocation] x y
-    set name useful_skew_buffer_[incr count]
+    set name ${stage}_useful_skew_buffer_[incr count]
     insert_buffer -buffer_cell $skew_buffer_cell -net [[$clock_iterm getNet] getName] \
       -load_pins [get_pins $inst_name/CLK] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
@@ -72,17 +97,15 @@ proc delay_capture_clocks {} {
 
 # An earlier clock at launch flip-flops of paths that still miss setup
 #
-# The paths left after the capture delays launch from flip-flops clocked 30 to
-# 50 ps after the tree's mean, such as u_nco.pilot_adjust_valid, whose leaf
+# The paths that miss setup launch from flip-flops clocked 30 to 50 ps after
+# the tree's mean, such as u_nco.pilot_adjust_valid, whose leaf
 # buffer drove 24 sinks and took 48 ps. Each such flip-flop gets a buffer of
 # its own, driven from the net ahead of its leaf buffer, as the leaf buffers
 # are, and placed beside it, when the paths that it captures have the slack to
 # give. Its clock then skips the loaded leaf net.
 
-proc advance_launch_clocks {} {
+proc advance_launch_clocks {stage} {
   global slow_corner skew_margin skew_endpoints skew_target clock_buffers
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
   set starts [dict create]
   foreach path [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count $skew_endpoints \
@@ -110,6 +133,10 @@ proc advance_launch_clocks {} {
       puts [format "early launch: %s %.1f ps, not on a leaf buffer" $inst_name $slack]
       continue
     }
+    if {[llength [[$clock_iterm getNet] getITerms]] <= 2} {
+      puts [format "early launch: %s %.1f ps, already on a buffer of its own" $inst_name $slack]
+      continue
+    }
     set trunk [[[$leaf_driver getInst] findITerm A] getNet]
     # what the flip-flop's own captures can give
     set give [worst_path_slack -to [get_pins $inst_name/D]]
@@ -117,17 +144,9 @@ proc advance_launch_clocks {} {
       puts [format "early launch: %s %.1f ps, the paths it captures have %.1f ps" $inst_name $slack $give]
       continue
     }
-    set name early_launch_buffer_[incr count]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    $clock_iterm disconnect
-    [$buffer findITerm A] connect $trunk
-    [$buffer findITerm Y] connect $net
-    $clock_iterm connect $net
+    set name ${stage}_early_launch_buffer_[incr count]
     lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    own_clock_buffer $buffer_master $name $trunk [list $clock_iterm] $x $y
     puts [format "early launch: %s %.1f ps, the paths it captures have %.1f ps, buffer %s on %s" \
       $inst_name $slack $give $name [$trunk getName]]
   }

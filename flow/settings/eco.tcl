@@ -15,17 +15,6 @@ set eco_setup_iterations 300
 # wires, missed by 1.1 ps once routed.
 set eco_hold_margin 6
 
-# useful skew
-# One SLVT buffer ahead of a capture flip-flop's clock pin, about 20 ps at the
-# slow corner once routed, where the paths that the flip-flop launches have
-# this much slack, so that they keep about 15 ps.
-set skew_buffer_cell BUFx2_ASAP7_75t_SL
-set skew_margin 35
-# Endpoints below this slack (ps) are delayed, since routing the ECO's own
-# changes cost up to 4 ps on route-04.
-set skew_target 5
-set skew_endpoints 100
-
 # detailed routing runs again this many times after a pin without access point
 set eco_route_attempts 3
 
