@@ -149,11 +149,24 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 # scripted timing ECO on the final database, written beside it in eco/
 # The slow view's session writes the SPEF that the ECO starts from.
+# Detailed routing runs in sessions of its own: one that stops on a pin without
+# access point ends with status 3 after taking that net's wires off, and the
+# router starts afresh, at most ECO_ROUTE_ATTEMPTS times.
+ECO_ROUTE_ATTEMPTS ?= 4
 $(OUT)/eco/6_final.hash: $(OUT)/6_final.odb $(OUT)/6_final_slow.lib FORCE
-	$(call stamp,$< $(SDC_FILE) flow/eco.tcl flow/useful_skew.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/finish.tcl $(BACK_END),$(OPENROAD_VERSION))
+	$(call stamp,$< $(SDC_FILE) flow/eco.tcl flow/eco_route.tcl flow/useful_skew.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/finish.tcl $(BACK_END),$(OPENROAD_VERSION))
 
 $(OUT)/eco/6_final.odb: $(OUT)/eco/6_final.hash
-	$(call run_stage,7_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,7_1_eco,$(OPENROAD) flow/eco.tcl)
+	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  echo "== 7_2_eco_route, attempt $$attempt"; \
+	  start=$$(date +%s); status=0; \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/7_2_eco_route_$$attempt.log || status=$$?; \
+	  echo "7_2_eco_route_$$attempt $$(( $$(date +%s) - start )) s" > $(REPORTS)/7_2_eco_route_$$attempt.time; \
+	  cat $(REPORTS)/7_2_eco_route_$$attempt.time; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "eco: pins without access point after $(ECO_ROUTE_ATTEMPTS) routing sessions"; exit 1
 
 $(OUT)/eco/6_final.spef: $(OUT)/eco/6_final.odb ;
 

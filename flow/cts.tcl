@@ -9,19 +9,8 @@ source $flow/useful_skew.tcl
 set_thread_count $thread_count
 
 # read the placed design and both corners
-source $platform_dir/liberty_suppressions.tcl
-read_db $out_dir/4_detail_place.odb
-define_corners $slow_corner $fast_corner
-foreach lib [concat $cell_libs $macro_libs] {
-  read_liberty -corner $slow_corner $lib
-}
-foreach lib [concat $fast_cell_libs $macro_libs] {
-  read_liberty -corner $fast_corner $lib
-}
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+read_stage $out_dir/4_detail_place.odb 0
 set_dont_use $dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # The platform's clock wire estimate is the M1 to M7 average. The trunks run
 # on M5, which has less than half that resistance.

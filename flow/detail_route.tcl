@@ -8,19 +8,7 @@ source $flow/report.tcl
 set_thread_count $thread_count
 
 # read the globally routed design and both corners
-source $platform_dir/liberty_suppressions.tcl
-read_db $out_dir/5_2_global_route.odb
-define_corners $slow_corner $fast_corner
-foreach lib [concat $cell_libs $macro_libs] {
-  read_liberty -corner $slow_corner $lib
-}
-foreach lib [concat $fast_cell_libs $macro_libs] {
-  read_liberty -corner $fast_corner $lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+read_stage $out_dir/5_2_global_route.odb
 if {![grt::have_routes]} {
   error "detail_route: the database holds no global routes"
 }

@@ -10,20 +10,8 @@ source $flow/report.tcl
 set_thread_count $thread_count
 
 # read the final design, both corners and its extracted wires
-source $platform_dir/liberty_suppressions.tcl
-read_db $out_dir/6_final.odb
-define_corners $slow_corner $fast_corner
-foreach lib [concat $cell_libs $macro_libs] {
-  read_liberty -corner $slow_corner $lib
-}
-foreach lib [concat $fast_cell_libs $macro_libs] {
-  read_liberty -corner $fast_corner $lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+read_stage $out_dir/6_final.odb
 set_dont_use $dont_use
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -31,6 +19,7 @@ foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $out_dir/6_final.spef
 }
 file mkdir $eco_dir
+file delete $eco_dir/7_1_eco_place.odb $eco_dir/nothing_to_repair
 report_stage eco_start
 tee -file $out_dir/reports/eco_start_electrical.txt -variable electrical \
   {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -44,6 +33,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_violations == 0} {
   foreach suffix {odb def v spef} {
     file copy -force $out_dir/6_final.$suffix $eco_dir/6_final.$suffix
   }
+  close [open $eco_dir/nothing_to_repair w]
   exit
 }
 
@@ -179,66 +169,9 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again, $neighbour_nets of them for neighbouring pins"
 
-# route the changes
+# route the changes globally and write the database for detailed routing
+# Detailed routing runs in a session of its own (flow/eco_route.tcl), so that a
+# run that stops can be started again from this database.
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
-# The router can stop on a pin that it finds no access point for (DRT-1231),
-# on a net that the ECO did not touch but whose neighbours moved; on route-05
-# it was a scan enable pin. That net's wires are taken off too, and the router
-# runs again.
-set attempt 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -droute_end_iter $droute_end_iter -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {![llength $pins] || [incr attempt] > $eco_route_attempts} {
-    error "eco: detailed routing failed: $message"
-  }
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for the pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: no access point at $pin, the wires of [$net getName] taken off, routing again"
-  }
-}
-set violations 0
-if {[file exists $out_dir/reports/eco_drc.rpt]} {
-  set file [open $out_dir/reports/eco_drc.rpt]
-  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
-  close $file
-}
-
-# fill again and write the repaired database, before extraction drops the router's patches
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-write_verilog -remove_cells $physical_only_cells $eco_dir/6_final.v
-
-# time the result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/6_final.spef
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $eco_dir/6_final.spef
-}
-report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -digits 1 > $out_dir/reports/eco_setup_paths.txt
-report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -digits 1 > $out_dir/reports/eco_hold_paths.txt
-report_stage eco_final [list "nets routed again [dict size $touched]" "router violations $violations"]
-if {$violations > 0} {
-  error "eco: $violations router violations left"
-}
+write_db $eco_dir/7_1_eco_place.odb
+report_stage eco_place [list "nets to route again [dict size $touched]"]

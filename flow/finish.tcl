@@ -44,16 +44,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 # read the routed design and both corners
-read_db $out_dir/5_3_detail_route.odb
-define_corners $slow_corner $fast_corner
-foreach lib [concat $cell_libs $macro_libs] {
-  read_liberty -corner $slow_corner $lib
-}
-foreach lib [concat $fast_cell_libs $macro_libs] {
-  read_liberty -corner $fast_corner $lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_stage $out_dir/5_3_detail_route.odb
 foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $out_dir/5_3_detail_route.spef
 }

@@ -8,22 +8,10 @@ source $flow/report.tcl
 set_thread_count $thread_count
 
 # read the clocked design and both corners
-source $platform_dir/liberty_suppressions.tcl
-read_db $out_dir/5_1_cts.odb
-define_corners $slow_corner $fast_corner
-foreach lib [concat $cell_libs $macro_libs] {
-  read_liberty -corner $slow_corner $lib
-}
-foreach lib [concat $fast_cell_libs $macro_libs] {
-  read_liberty -corner $fast_corner $lib
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+read_stage $out_dir/5_1_cts.odb
 set_dont_use $dont_use
 
-# layers and capacity
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+# capacity
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

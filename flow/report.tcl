@@ -1,3 +1,29 @@
+# Stage sessions: reading a stage's database, and its report
+
+# read a stage's database, the libraries of both corners, the constraints and
+# the wire models
+# The constraints take the port budgets from the built clock trees, unless
+# tree_built is 0.
+proc read_stage {odb {tree_built 1}} {
+  global platform_dir slow_corner fast_corner cell_libs fast_cell_libs macro_libs
+  global min_signal_layer max_signal_layer min_clock_layer
+  source $platform_dir/liberty_suppressions.tcl
+  read_db $odb
+  define_corners $slow_corner $fast_corner
+  foreach lib [concat $cell_libs $macro_libs] {
+    read_liberty -corner $slow_corner $lib
+  }
+  foreach lib [concat $fast_cell_libs $macro_libs] {
+    read_liberty -corner $fast_corner $lib
+  }
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+}
+
 # Stage report
 
 # Write setup at the slow corner, hold at the fast corner, area, threshold

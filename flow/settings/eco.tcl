@@ -15,8 +15,5 @@ set eco_setup_iterations 300
 # wires, missed by 1.1 ps once routed.
 set eco_hold_margin 6
 
-# detailed routing runs again this many times after a pin without access point
-set eco_route_attempts 3
-
 # the wires of every pin this close to a cell that the ECO changed are routed again (um)
 set eco_neighbour_reach 0.5

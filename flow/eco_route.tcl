@@ -1,0 +1,93 @@
+# Detailed routing, fill and timing of the ECO
+#
+# Runs in a session of its own on the database that flow/eco.tcl wrote. The
+# router can stop on a pin that it finds no access point for (DRT-1231), on a
+# net that the ECO did not touch but whose neighbours changed; on route-05 it
+# was a scan enable pin. That net's wires are then taken off, the database is
+# written again, and the session ends with status 3, so that make starts the
+# router afresh. Run again in the same session, the router left 272 and 1,359
+# violations on route-05.
+set flow [file dirname [info script]]
+source $flow/settings/common.tcl
+source $flow/settings/corners.tcl
+source $flow/settings/cts.tcl
+source $flow/settings/route.tcl
+source $flow/settings/finish.tcl
+source $flow/settings/eco.tcl
+source $flow/report.tcl
+set_thread_count $thread_count
+
+if {[file exists $eco_dir/nothing_to_repair]} {
+  puts "eco_route: nothing was repaired, the final database stands"
+  exit
+}
+
+# read the repaired design and both corners
+read_stage $eco_dir/7_1_eco_place.odb
+if {![grt::have_routes]} {
+  error "eco_route: the database holds no global routes"
+}
+
+# route
+set block [ord::get_db_block]
+file delete $out_dir/reports/eco_drc.rpt
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -droute_end_iter $droute_end_iter -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
+} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {![llength $pins]} {
+    error "eco_route: detailed routing failed: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_route: no instance for the pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      error "eco_route: the pin $pin has no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco_route: no access point at $pin, the wires of [$net getName] taken off"
+  }
+  write_db $eco_dir/7_1_eco_place.odb
+  puts "eco_route: database written again for a fresh router"
+  exit 3
+}
+set violations 0
+if {[file exists $out_dir/reports/eco_drc.rpt]} {
+  set file [open $out_dir/reports/eco_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+  close $file
+}
+
+# fill again and write the repaired database, before extraction drops the router's patches
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+write_verilog -remove_cells $physical_only_cells $eco_dir/6_final.v
+
+# time the result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/6_final.spef
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $eco_dir/6_final.spef
+}
+report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $out_dir/reports/eco_setup_paths.txt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $out_dir/reports/eco_hold_paths.txt
+report_stage eco_final [list "router violations $violations"]
+if {$violations > 0} {
+  file rename -force $eco_dir/6_final.odb $eco_dir/6_final_failed.odb
+  error "eco_route: $violations router violations left"
+}
