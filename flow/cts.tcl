@@ -189,7 +189,7 @@ dict for {clock flops} $capture_clocks {
   set count [dict size $flops]
   own_clock_buffer $capture_buffer lane_capture_buffer_$clock [[$block findBTerm $clock] getNet] \
     [dict values $flops] [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-  puts "cts: $clock, $count capture flip-flops on $name"
+  puts "cts: $clock, $count capture flip-flops on lane_capture_buffer_$clock"
 }
 
 # report the trees before repair
