@@ -10,7 +10,7 @@ set_thread_count $thread_count
 
 # read the placed design and both corners
 read_stage $out_dir/4_detail_place.odb 0
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 
 # The platform's clock wire estimate is the M1 to M7 average. The trunks run
 # on M5, which has less than half that resistance.

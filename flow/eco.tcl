@@ -11,7 +11,7 @@ set_thread_count $thread_count
 
 # read the final design, both corners and its extracted wires
 read_stage $out_dir/6_final.odb
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -9,7 +9,7 @@ set_thread_count $thread_count
 
 # read the clocked design and both corners
 read_stage $out_dir/5_1_cts.odb
-set_dont_use $dont_use
+set_dont_use $repair_dont_use
 
 # capacity
 foreach {layer adjustment} $layer_adjustments {

@@ -38,3 +38,12 @@ set skew_margin 35
 # changes cost up to 4 ps on route-04.
 set skew_target 5
 set skew_endpoints 100
+
+# cells that repair from the clock tree on may not use
+# The scan flip-flops may change size and threshold voltage there, which the
+# stages before leave alone so that scan cells come only from the swap. On
+# route-05's routed block an SLVT SDFHx1 in place of the LVT one at
+# u_nco.pilot_adjust_valid took its worst path from -21.7 to -6.7 ps, an
+# SDFHx4 of SLVT to +8.6 ps, and an SLVT flip-flop at the slicer's
+# ring_points_less_one[1] took -15.1 to +1.5 ps.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
