@@ -63,9 +63,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_tns_percent \
   -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
 # Only new and resized cells move: the others are locked while the cells are
-# legalized. Unlocked, the legalizer shifted routed neighbours, and on route-05
-# a scan enable pin was left with no access point (DRT-1231) however its wires
-# were routed.
+# legalized, so that the routes of the rest still fit.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -107,71 +105,17 @@ foreach net [$block getNets] {
   }
 }
 
-# and off the nets of neighbouring pins
-# A cell that the ECO added or moved beside a routed pin can block the pin's
-# old wire. Every pin within reach of a changed cell has its net's wires taken
-# off as well, so that the router reaches it afresh.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round($eco_neighbour_reach * $dbu)}]
-set bucket [expr {round(2.0 * $dbu)}]
-set index [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
-    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
-      dict lappend index $bx,$by $inst
-    }
-  }
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - $reach}]
-  set y1 [expr {[$box yMin] - $reach}]
-  set x2 [expr {[$box xMax] + $reach}]
-  set y2 [expr {[$box yMax] + $reach}]
-  set seen [dict create]
-  for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
-    for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
-      if {![dict exists $index $bx,$by]} {
-        continue
-      }
-      foreach other [dict get $index $bx,$by] {
-        if {$other eq $inst || [dict exists $seen $other]} {
-          continue
-        }
-        dict set seen $other 1
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} {
-            continue
-          }
-          set pin [$iterm getBBox]
-          if {[$pin xMax] >= $x1 && [$pin xMin] <= $x2 && [$pin yMax] >= $y1 && [$pin yMin] <= $y2} {
-            dict set touched [$net getName] $net
-            incr neighbour_nets
-          }
-        }
-      }
-    }
-  }
-}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again, $neighbour_nets of them for neighbouring pins"
+puts "eco: [dict size $touched] nets changed"
 
 # route the changes globally and write the database for detailed routing
 # Detailed routing runs in a session of its own (flow/eco_route.tcl), so that a
 # run that stops can be started again from this database.
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
 write_db $eco_dir/7_1_eco_place.odb
-report_stage eco_place [list "nets to route again [dict size $touched]"]
+report_stage eco_place [list "nets changed [dict size $touched]"]

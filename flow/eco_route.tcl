@@ -1,12 +1,16 @@
 # Detailed routing, fill and timing of the ECO
 #
-# Runs in a session of its own on the database that flow/eco.tcl wrote. The
-# router can stop on a pin that it finds no access point for (DRT-1231), on a
-# net that the ECO did not touch but whose neighbours changed; on route-05 it
-# was a scan enable pin. That net's wires are then taken off, the database is
-# written again, and the session ends with status 3, so that make starts the
-# router afresh. Run again in the same session, the router left 272 and 1,359
-# violations on route-05.
+# Runs in a session of its own on the database that flow/eco.tcl wrote, with
+# its global routes. Every signal wire is taken off and the router routes the
+# whole block again along the guides. Routing only the changed nets on
+# route-05 stopped at a scan enable pin that the ECO had not touched
+# (DRT-1231, no access point), and in the same session or in a fresh one the
+# router then kept 1,359 violations spread over the block, between new wires
+# and old ones that it left in place.
+#
+# Should the router still stop on a pin without access point, that net's
+# wires are taken off in the database, which is written again, and the session
+# ends with status 3, so that make starts the router afresh.
 set flow [file dirname [info script]]
 source $flow/settings/common.tcl
 source $flow/settings/corners.tcl
@@ -28,8 +32,18 @@ if {![grt::have_routes]} {
   error "eco_route: the database holds no global routes"
 }
 
-# route
+# take every signal wire off
 set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco_route: the wires of $unrouted nets taken off"
+
+# route
 file delete $out_dir/reports/eco_drc.rpt
 utl::teeStringBegin
 set failed [catch {

@@ -15,5 +15,3 @@ set eco_setup_iterations 300
 # wires, missed by 1.1 ps once routed.
 set eco_hold_margin 6
 
-# the wires of every pin this close to a cell that the ECO changed are routed again (um)
-set eco_neighbour_reach 0.5
