@@ -1599,8 +1599,25 @@ registers that it clocks.
 
 After the tree the constraints are read again, because the port budgets count
 from the mean clock arrival at the registers. Setup is then repaired on the
-worst fifth of the failing endpoints, hold at both corners with 10 ps of
-margin, and the cells are legalized again.
+worst fifth of the failing endpoints. From the tree on, repair may also size
+the scan flip-flops and change their threshold voltage, which the stages
+before leave alone so that scan cells come only from the swap. The paths that
+route-05 missed launch from LVT ``SDFHx1`` flip-flops with about 70 ps from
+clock to output; on its routed block an SLVT ``SDFHx1`` at
+``u_nco.pilot_adjust_valid`` took the worst path from -21.7 to -6.7 ps, and an
+SLVT ``SDFHx4`` to +8.6 ps.
+
+Useful skew follows on what setup repair left (``flow/useful_skew.tcl``).
+Those paths launch late and capture early: on route-05 each was launched
+about 45 ps after its capture clock, from a flip-flop on a leaf buffer that
+drove over 20 sinks. Each launch flip-flop of a path below 5 ps gets a
+``BUFx12f`` of its own, driven from the net ahead of its leaf buffer and
+placed beside it, where the paths that it captures keep 35 ps; then each
+capture flip-flop of a path still below 5 ps gets a ``BUFx2`` ahead of its
+clock pin, where the paths that it launches keep 35 ps. Setup is repaired
+again. Here every new clock net is estimated like the rest, and global and
+detailed routing route it with the others. Hold is then repaired at both
+corners with 10 ps of margin, and the cells are legalized again.
 
 The table gives the trees at the slow corner after that repair, from the
 placement and the clock check (``scripts/check_clocks.tcl``), which estimates
@@ -1692,28 +1709,28 @@ Timing ECO
 The ECO stage (``flow/eco.tcl``) starts from the final database and its
 extracted parasitics at both corners. It takes the fill out, then:
 
-1. gives each capture flip-flop that still misses setup a ``BUFx2`` ahead of
-   its clock pin, about 20 ps at the slow corner, where the paths that the
-   flip-flop launches keep 35 ps of slack (``flow/useful_skew.tcl``). The
-   paths that miss on the routed block launch late and capture early: on
-   route-03 each of the 19 failing endpoints was captured 30 to 60 ps before
-   its launch, and resizing gained less than 1 ps there;
-2. gives each launch flip-flop of a path that still misses setup a
-   ``BUFx12f`` of its own, driven from the net ahead of its leaf buffer and
-   placed beside it, where the paths that it captures keep 35 ps
-   (``advance_launch_clocks``): the late launches sat on leaf buffers that
-   drove over 20 sinks;
-3. repairs slew and capacitance, then setup on the worst endpoint by sizing
-   and threshold voltage alone, then hold at both corners with 3 ps of margin.
-   The ECO times a new net without wires, so buffers and clones that it added
-   for setup read fast and came out slow once routed;
-4. legalizes, takes the wires off every net whose cells were added, resized or
-   moved, and routes them again incrementally;
-5. fills and writes the database before extraction, which drops the router's
-   patches, then extracts and reports.
+1. runs the useful skew of the clock tree stage again on what is left, first
+   an earlier clock for launch flip-flops, then a later one for capture
+   flip-flops, with the same margins;
+2. repairs slew and capacitance, then setup on the worst endpoint by sizing
+   and threshold voltage alone, scan flip-flops included, then hold at both
+   corners with 6 ps of margin. The ECO times a new net without wires, so
+   buffers and clones that it added for setup read fast and came out slow
+   once routed; on route-05 its clock buffers read +0.4 ps and came out near
+   -13 ps;
+3. legalizes with every unchanged cell locked, takes the wires off every net
+   whose cells were added, resized or moved, routes those globally in
+   incremental mode and writes ``eco/7_1_eco_place.odb``.
 
-It writes ``build/flow/eco/``, from which the GDS, the netlist and the
-sign-off run are taken. On route-05 the router stopped in every attempt on
-one scan enable pin that it found no access point for (DRT-1231), and when
-it ran again in the same session it did not converge; the stage has not
-completed there (runs/route-05.rst).
+Detailed routing runs in a session of its own (``flow/eco_route.tcl``). It
+takes every signal wire off and routes the whole block again along the guides,
+about as long as the flow's own detailed routing. Routing only the changed
+nets on route-05 stopped each time at a scan enable pin that the ECO had not
+touched (DRT-1231, no access point), and, in the same session or a fresh one,
+the router then kept 1,359 violations spread over the block, most of them
+shorts and spacing on M2 and M3; the cause was not found. Should a pin still have no access
+point, its net's wires are taken off, the database is written again and make
+starts the router afresh, at most four times. The stage then fills, writes the
+database before extraction, which drops the router's patches, extracts and
+reports. It writes ``build/flow/eco/``, from which the GDS, the netlist and
+the sign-off run are taken.

@@ -5,8 +5,8 @@
 # whole block again along the guides. Routing only the changed nets on
 # route-05 stopped at a scan enable pin that the ECO had not touched
 # (DRT-1231, no access point), and in the same session or in a fresh one the
-# router then kept 1,359 violations spread over the block, between new wires
-# and old ones that it left in place.
+# router then kept 1,359 violations spread over the block, most of them shorts
+# and spacing on M2 and M3.
 #
 # Should the router still stop on a pin without access point, that net's
 # wires are taken off in the database, which is written again, and the session
