@@ -1709,16 +1709,17 @@ Timing ECO
 The ECO stage (``flow/eco.tcl``) starts from the final database and its
 extracted parasitics at both corners. It takes the fill out, then:
 
-1. runs the useful skew of the clock tree stage again on what is left, first
-   an earlier clock for launch flip-flops, then a later one for capture
-   flip-flops, with the same margins;
-2. repairs slew and capacitance, then setup on the worst endpoint by sizing
+1. repairs slew and capacitance, then setup on the worst endpoint by sizing
    and threshold voltage alone, scan flip-flops included, then hold at both
    corners with 6 ps of margin. The ECO times a new net without wires, so
    buffers and clones that it added for setup read fast and came out slow
-   once routed; on route-05 its clock buffers read +0.4 ps and came out near
-   -13 ps;
-3. legalizes with every unchanged cell locked, takes the wires off every net
+   once routed. For the same reason it changes no clock: on route-05 its
+   buffers ahead of failing capture and launch flip-flops took the setup
+   estimate from -21.7 to +0.4 ps, and routed it read -13.1 ps, with the
+   launch at ``u_nco.pilot_adjust_valid`` still at 275 ps and hold misses of
+   up to 5.0 ps at the fast corner behind the delayed captures. Useful skew
+   is the clock tree stage's;
+2. legalizes with every unchanged cell locked, takes the wires off every net
    whose cells were added, resized or moved, routes those globally in
    incremental mode and writes ``eco/7_1_eco_place.odb``.
 

@@ -50,10 +50,10 @@ foreach net [$block getNets] {
 }
 
 # repair slew, setup and hold on the extracted wires
+# The ECO changes no clock: it times a new net without wires, and clock
+# buffers that it added on route-05 read 45 ps that they did not give once
+# routed (flow/useful_skew.tcl, which the clock tree stage runs).
 global_route -start_incremental
-source $flow/useful_skew.tcl
-advance_launch_clocks eco
-delay_capture_clocks eco
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Setup is repaired by sizing and threshold voltage alone. The ECO times a new
 # net without wires, so buffers and clones that it added for setup read fast

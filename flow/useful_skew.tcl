@@ -2,22 +2,20 @@
 # one at the flip-flops that launch them
 #
 # The clock tree stage runs both once its own setup repair is done, on
-# estimated wires, and the ECO runs them again on the extracted wires for what
-# is left.
+# estimated wires, so that global and detailed routing route the new clock
+# nets with the rest. The ECO does not: it times a new net without wires. On
+# route-04 a BUFx2 of RVT read 11 ps there and came out at 21 to 45 ps once
+# routed; on route-05 the ECO's launch buffer at u_nco.pilot_adjust_valid read
+# a 45 ps earlier clock and came out at the same 275 ps as before, and its
+# capture delays left hold misses of up to 5 ps at the fast corner.
 #
 # The core tree clocks its flip-flops between about 230 and 290 ps at the slow
-# corner. The paths that still miss setup on the routed block launch late and
-# capture early: on route-03 each of the 19 failing endpoints was captured 30
-# to 60 ps before its launch, and resizing gained less than 1 ps there. Each
-# such capture flip-flop gets one buffer of its own between its leaf clock net
-# and its clock pin, when the paths that it launches have the slack to give.
-# Hold at its data pin is repaired afterwards like any other.
-#
-# The ECO times a new net without wires, so it reads about half of a new
-# buffer's delay. On route-04 a BUFx2 of RVT read 11 ps and came out at 21 to
-# 45 ps once routed, and a second buffer on the same pin overshot the paths
-# that the flip-flop launches. So each pin gets one buffer, of SLVT, and its own
-# paths must have the margin for the routed delay.
+# corner. The paths that still miss setup launch late and capture early: on
+# route-03 each of the 19 failing endpoints was captured 30 to 60 ps before
+# its launch. Each such capture flip-flop gets one buffer of its own between
+# its leaf clock net and its clock pin, when the paths that it launches have
+# the slack to give. Hold at its data pin is repaired afterwards like any
+# other.
 
 # a clock buffer of its own for the clock pins in iterms, driven from
 # input_net and placed at x y (database units); returns the buffer

@@ -28,14 +28,14 @@ set hold_margin 10
 set repair_tns_percent 20
 set setup_iterations 1500
 
-# useful skew, after the tree's setup repair and again in the ECO
+# useful skew, after the tree's setup repair
 # One SLVT buffer ahead of a capture flip-flop's clock pin, about 20 ps at the
 # slow corner once routed, where the paths that the flip-flop launches have
 # this much slack, so that they keep about 15 ps.
 set skew_buffer_cell BUFx2_ASAP7_75t_SL
 set skew_margin 35
-# Endpoints below this slack (ps) are delayed, since routing the ECO's own
-# changes cost up to 4 ps on route-04.
+# Paths below this slack (ps) get the skew, a margin for routing, which cost
+# an ECO's changes up to 4 ps on route-04.
 set skew_target 5
 set skew_endpoints 100
 
