@@ -38,7 +38,7 @@ place: $(OUT)/4_detail_place.odb
 cts: $(OUT)/5_1_cts.odb
 route: $(OUT)/5_3_detail_route.odb
 final: $(OUT)/6_final.odb $(OUT)/6_final.gds
-views: $(OUT)/6_final_slow.lib $(OUT)/6_final_fast.lib
+views: $(OUT)/eco/6_final_slow.lib $(OUT)/eco/6_final_fast.lib
 eco: $(OUT)/eco/6_final.odb $(OUT)/eco/6_final.gds
 
 # Each stage is stamped with a hash of what it reads, so it is redone when that
@@ -122,7 +122,8 @@ $(OUT)/6_final.hash: $(OUT)/5_3_detail_route.odb FORCE
 $(OUT)/6_final.odb: $(OUT)/6_final.hash
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
-# timing model and SPEF, one session a corner
+# timing models and SPEF of the final database, one session a corner; the ECO
+# starts from the slow session's SPEF
 $(OUT)/6_final_%.lib: $(OUT)/6_final.odb
 	$(call run_stage,6_final_$*_view,VIEW_CORNER=$* $(OPENROAD) flow/finish.tcl)
 
@@ -170,10 +171,14 @@ $(OUT)/eco/6_final.odb: $(OUT)/eco/6_final.hash
 
 $(OUT)/eco/6_final.spef: $(OUT)/eco/6_final.odb ;
 
+# hand-off timing models of the ECO's output, one session a corner
+$(OUT)/eco/6_final_%.lib: $(OUT)/eco/6_final.odb
+	$(call run_stage,7_3_eco_$*_view,VIEW_CORNER=$* FLOW_OUT=$(OUT)/eco $(OPENROAD) flow/finish.tcl)
+
 # sign-off: the flow through the ECO, then the command and the own checks
 # Both parts run whatever the first one says, so that one run gives every figure.
 SIGNOFF_JOBS ?= 6
-signoff: $(OUT)/eco/6_final.odb $(OUT)/eco/6_final.gds $(OUT)/6_final_fast.lib
+signoff: $(OUT)/eco/6_final.odb $(OUT)/eco/6_final.gds $(OUT)/eco/6_final_slow.lib $(OUT)/eco/6_final_fast.lib
 	@mkdir -p $(LOGS)
 	status=0; \
 	signoff run signoff/vychegda_str.toml -D flow=$(OUT) -D final=$(OUT)/eco -j $(SIGNOFF_JOBS) \
