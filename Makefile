@@ -155,7 +155,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # router starts afresh, at most ECO_ROUTE_ATTEMPTS times.
 ECO_ROUTE_ATTEMPTS ?= 4
 $(OUT)/eco/6_final.hash: $(OUT)/6_final.odb $(OUT)/6_final_slow.lib FORCE
-	$(call stamp,$< $(SDC_FILE) flow/eco.tcl flow/eco_route.tcl flow/useful_skew.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/finish.tcl $(BACK_END),$(OPENROAD_VERSION))
+	$(call stamp,$< $(SDC_FILE) flow/eco.tcl flow/eco_route.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/finish.tcl $(BACK_END),$(OPENROAD_VERSION))
 
 $(OUT)/eco/6_final.odb: $(OUT)/eco/6_final.hash
 	$(call run_stage,7_1_eco,$(OPENROAD) flow/eco.tcl)
