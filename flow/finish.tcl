@@ -3,6 +3,7 @@ set flow [file dirname [info script]]
 source $flow/settings/common.tcl
 source $flow/settings/corners.tcl
 source $flow/settings/cts.tcl
+source $flow/settings/route.tcl
 source $flow/settings/finish.tcl
 source $flow/report.tcl
 set_thread_count $thread_count
