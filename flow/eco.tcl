@@ -58,7 +58,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Setup is repaired by sizing and threshold voltage alone. The ECO times a new
 # net without wires, so buffers and clones that it added for setup read fast
 # and came out slow once routed: on route-04 a clone on a long wire cost 60 ps.
-repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_tns_percent \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_tns_percent \
   -max_iterations $eco_setup_iterations -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose

@@ -4,8 +4,12 @@
 set eco_dir $out_dir/eco
 
 # repair
-# The ECO works on the worst endpoints only, so that the re-route stays small.
-set eco_tns_percent 0
+# The router routes the whole block again after the ECO, so the changes need
+# not stay few: every endpoint is repaired to a margin (ps) that leaves room
+# for the new routes. With no margin on route-06 the estimate stopped at
+# +0.005 ps.
+set eco_setup_margin 5
+set eco_tns_percent 100
 set eco_setup_iterations 300
 
 # The flow repairs hold with 10 ps of margin. The ECO mends only what is left
