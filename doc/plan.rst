@@ -1716,9 +1716,8 @@ extracted parasitics at both corners. It takes the fill out, then:
    once routed. For the same reason it changes no clock: on route-05 its
    buffers ahead of failing capture and launch flip-flops took the setup
    estimate from -21.7 to +0.4 ps, and routed it read -13.1 ps, with the
-   launch at ``u_nco.pilot_adjust_valid`` still at 275 ps and hold misses of
-   up to 5.0 ps at the fast corner behind the delayed captures. Useful skew
-   is the clock tree stage's;
+   launch at ``u_nco.pilot_adjust_valid`` still at 274.6 ps (275.2 before).
+   Useful skew is the clock tree stage's;
 2. legalizes with every unchanged cell locked, takes the wires off every net
    whose cells were added, resized or moved, routes those globally in
    incremental mode and writes ``eco/7_1_eco_place.odb``.

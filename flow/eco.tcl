@@ -50,9 +50,10 @@ foreach net [$block getNets] {
 }
 
 # repair slew, setup and hold on the extracted wires
-# The ECO changes no clock: it times a new net without wires, and clock
-# buffers that it added on route-05 read 45 ps that they did not give once
-# routed (flow/useful_skew.tcl, which the clock tree stage runs).
+# The ECO changes no clock: it times a new net without wires, and on route-05
+# its launch clock buffers took the setup estimate from -20.3 to -3.6 ps, yet
+# once routed u_nco.pilot_adjust_valid launched at 274.6 ps, as before them.
+# Useful skew is the clock tree stage's (flow/useful_skew.tcl).
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Setup is repaired by sizing and threshold voltage alone. The ECO times a new

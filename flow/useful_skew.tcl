@@ -5,9 +5,9 @@
 # estimated wires, so that global and detailed routing route the new clock
 # nets with the rest. The ECO does not: it times a new net without wires. On
 # route-04 a BUFx2 of RVT read 11 ps there and came out at 21 to 45 ps once
-# routed; on route-05 the ECO's launch buffer at u_nco.pilot_adjust_valid read
-# a 45 ps earlier clock and came out at the same 275 ps as before, and its
-# capture delays left hold misses of up to 5 ps at the fast corner.
+# routed; on route-05 the ECO's launch buffers took the setup estimate from
+# -20.3 to -3.6 ps, and once routed u_nco.pilot_adjust_valid launched at
+# 274.6 ps, as before them (275.2 ps).
 #
 # The core tree clocks its flip-flops between about 230 and 290 ps at the slow
 # corner. The paths that still miss setup launch late and capture early: on
