@@ -101,6 +101,16 @@ reports unless the row says otherwise.
      - 0 (router, sign-off's router check and DRC)
      - 119,421
      - 15,824, without taps and fill
+   * - route-06
+     - route-05's placement, flow of 794dc14 to the final database, ECO of 927412f
+     - ECO routed, timing views; sign-off cut off by a machine shutdown
+     - +3.2 extracted (after the ECO)
+     - 0
+     - +1.3 ps at FF, +10.3 ps at SS (flow's timing)
+     - 0
+     - 0 (router)
+     - 119,447
+     - not reported
 
 Records
 -------
@@ -122,3 +132,6 @@ Records
 * ``route-05.rst``: ``make signoff`` from a clean clone on the 54% floorplan,
   with the lane capture branches and the FIFO straps; the ECO's four
   attempts; the full sign-off run on the final database.
+* ``route-06.rst``: useful skew at the tree, scan flip-flop sizing, the ECO
+  routed whole; the sign-off before the ECO, and the one on its output that
+  a machine shutdown cut off.
