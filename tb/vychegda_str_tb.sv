@@ -18,6 +18,7 @@ module vychegda_str_tb;
   localparam real RMS_LIMIT = 0.08;
   localparam int ERROR_STOP = 20;
   localparam int SCRAMBLE_CODE = 1234;
+  localparam logic [25:0] SOF_FIELD = 26'h18D2E82;
   localparam int LFSR_PERIOD = 262143;
   localparam int NEIGHBOR_AGE = 32;
   localparam real NEIGHBOR_DRIFT_ERROR = 1.02;
@@ -380,7 +381,7 @@ module vychegda_str_tb;
   // header bits, SOF then PLS field, bit 89 - m is header symbol m
   function automatic logic [89:0] header_bits(int code, bit corrupt);
     logic [25:0] sof;
-    sof = 26'h18D2E82;
+    sof = SOF_FIELD;
 
     // Flip SOF bits 2, 3, 6, 7 and so on, which reverses 12 of the 25
     // differential products, so the SOF correlation nearly cancels.
@@ -967,6 +968,7 @@ module vychegda_str_tb;
   real run_sps = 2.05;
   int run_kp_shift = 4;
   int run_sof_header = 80;
+  int run_sof_candidate = 36;
 
   // A clean header scores exactly 50 on its SOF and 64 on its PLS pairs. The
   // runs whose headers are all clean require that sum, so that a single wrong
@@ -987,7 +989,7 @@ module vychegda_str_tb;
     reg_write(ADDR_LOOP_GAIN, {12'd0, 4'd4, 3'd0, 5'd12, 3'd0, 5'(run_kp_shift)});
 
     // SOF candidate at 36 of 50, pilot at 70% of 72 A
-    reg_write(ADDR_SOF_THRESHOLD, {16'd0, 8'(run_sof_header), 8'd36});
+    reg_write(ADDR_SOF_THRESHOLD, {16'd0, 8'(run_sof_header), 8'(run_sof_candidate)});
     reg_write(ADDR_PILOT_THRESHOLD, int'(0.7 * 72.0 * UNIT / $sqrt(2.0)));
     reg_write(ADDR_SCRAMBLE_X, scramble_state(1'b0, SCRAMBLE_CODE));
     reg_write(ADDR_SCRAMBLE_XS, scramble_state(1'b0, SCRAMBLE_CODE + 131072));
@@ -1730,12 +1732,20 @@ module vychegda_str_tb;
   int loop_errors = 0;
   int loop_stops = 0;
 
+  // position of each dwell's first symbol, carried back from the tracked P
+  bit origin_open = 1'b0;
+  int origin_dwell = -1;
+  longint origin_advance = 0;
+  int header_checks = 0;
+  int header_skips = 0;
+
   // symbols of each captured cycle and the phase sampled at each edge
   int cycle_count [CYCLE_RING];
   int cycle_i [CYCLE_RING][2];
   int cycle_q [CYCLE_RING][2];
   int cycle_index [CYCLE_RING][2];
   bit cycle_first [CYCLE_RING];
+  int cycle_dwell [CYCLE_RING];
   bit cycle_known [CYCLE_RING];
   int phase_seen [CYCLE_RING];
 
@@ -1833,6 +1843,7 @@ module vychegda_str_tb;
     cycle_index[slot][lane] = index;
     if (lane == 0) begin
       cycle_first[slot] = first;
+      cycle_dwell[slot] = current;
     end
     cycle_count[slot]++;
   endfunction
@@ -1873,13 +1884,16 @@ module vychegda_str_tb;
     int d_q [2];
 
     if (!cycle_known[slot]) begin
+      close_origin();
       loop_following = 1'b0;
       return;
     end
     if (cycle_count[slot] > 0 && cycle_first[slot] && loop_checked) begin
+      close_origin();
       loop_start();
     end
     if (!loop_following) begin
+      close_origin();
       return;
     end
     period_used = period_ring[delay_slot];
@@ -1927,7 +1941,11 @@ module vychegda_str_tb;
       int value_q = cycle_q[slot][lane];
       if (lane == 0 && cycle_first[slot]) begin
         acquire(loop_low, loop_high, symbols[index].position, ACQUIRE_RANGE, value_i, value_q);
+        origin_open = 1'b1;
+        origin_dwell = cycle_dwell[slot];
+        origin_advance = 0;
       end else if (loop_widen) begin
+        close_origin();
         acquire(loop_low, loop_high, estimate(loop_low, loop_high), JUMP_RANGE, value_i, value_q);
         loop_widen = 1'b0;
       end else begin
@@ -1946,17 +1964,225 @@ module vychegda_str_tb;
         loop_low[c] += period_used;
         loop_high[c] += period_used;
       end
+      origin_advance += period_used;
       loop_symbols++;
     end
     foreach (loop_low[c]) begin
       loop_low[c] += corr_used;
       loop_high[c] += corr_used;
     end
+    origin_advance += corr_used;
 
     // A pilot correction of unknown size joins the update two cycles after
     // the block's first symbol, so the next symbol is found afresh near P.
     if (loop_pilot_cycle >= 0 && cycle == loop_pilot_cycle + 2) begin
       loop_widen = 1'b1;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // search model
+  // ------------------------------------------------------------------
+
+  // The search from a dwell start is modelled bit for bit: the branch symbols
+  // on six-bit samples, the hard decisions, the SOF magnitudes and the
+  // plateau of the candidate. The position that it gives for the first
+  // header must be one of those that the loop tracker found for the dwell's
+  // first symbol.
+  localparam int SOF_TERMS = 25;
+  localparam int PEAK_MARGIN = 2;
+
+  function automatic int branch_sample(int part, longint n);
+    logic [7:0] value;
+    if (n < 0 || n >= sample_i.size()) begin
+      return 0;
+    end
+    value = part == 0 ? sample_i[n] : sample_q[n];
+    return int'($signed(value[7:2]));
+  endfunction
+
+  // z = 4a + (((b - a) m) >>> 4) at a window place of 2^-12 sample
+  function automatic int branch_value(int part, longint base, int place);
+    int tap = place >> 12;
+    int m = (place >> 6) & 63;
+    int a = branch_sample(part, base + tap);
+    int slope = branch_sample(part, base + tap + 1) - a;
+    int sum = 4 * a + ((slope * m) >>> 4);
+    return int'($signed(sum[7:0]));
+  endfunction
+
+  function automatic int branch_quadrant(int re, int im, bit turned);
+    int turned_re = turned ? re - im : re;
+    int turned_im = turned ? re + im : im;
+    return (turned_im < 0 ? 2 : 0) + (((turned_re < 0) != (turned_im < 0)) ? 1 : 0);
+  endfunction
+
+  // within 21.8 degrees of a straight axis, sizes in ones' complement
+  function automatic bit branch_near(int re, int im, int diagonal);
+    int size_re = re < 0 ? -re - 1 : re;
+    int size_im = im < 0 ? -im - 1 : im;
+    int larger = (diagonal & 1) == 0 ? size_re : size_im;
+    int smaller = (diagonal & 1) == 0 ? size_im : size_re;
+    return 5 * smaller < 2 * larger;
+  endfunction
+
+  function automatic int sof_turn(int k);
+    int earlier = (k - 1) % 2 + 2 * SOF_FIELD[26 - k];
+    int later = k % 2 + 2 * SOF_FIELD[25 - k];
+    return (later - earlier) & 3;
+  endfunction
+
+  // symbol i of a trial grid that starts at anchor, on branch b
+  function automatic void branch_symbol(longint anchor, longint period, int i, int b, output int re,
+                                        output int im);
+    longint place = anchor + longint'(i - i % 2) * period;
+    int fraction = int'((place >> 12) & 4095);
+    int window_place = fraction + (i % 2) * int'(period >> 12) + b * int'((period / TRIAL_PHASES) >> 12);
+    re = branch_value(0, place >>> 24, window_place);
+    im = branch_value(1, place >>> 24, window_place);
+  endfunction
+
+  // SOF magnitude of the 25 differentials that end on symbol i
+  function automatic int sof_magnitude(longint anchor, longint period, int i, int b);
+    int straight_last = 0;
+    int diagonal_last = 0;
+    bit near_last = 1'b0;
+    int half = 0;
+    int quarter = 0;
+    int re;
+    int im;
+    for (int k = 0; k <= SOF_TERMS; k++) begin
+      int straight;
+      int diagonal;
+      bit near;
+      branch_symbol(anchor, period, i - SOF_TERMS + k, b, re, im);
+      straight = branch_quadrant(re, im, 1'b0);
+      diagonal = branch_quadrant(re, im, 1'b1);
+      near = branch_near(re, im, diagonal);
+      if (k > 0) begin
+        int turn = (near && near_last) ? diagonal - diagonal_last : straight - straight_last;
+        int t = (turn - sof_turn(k)) & 3;
+        half += t >> 1;
+        quarter += (t >> 1) ^ (t & 1);
+      end
+      straight_last = straight;
+      diagonal_last = diagonal;
+      near_last = near;
+    end
+    re = magnitude(SOF_TERMS - half - quarter);
+    im = magnitude(quarter - half);
+    return re > im ? 2 * re + im : 2 * im + re;
+  endfunction
+
+  // largest SOF magnitude of symbol i, with the first and the last branch that reach it
+  function automatic int sof_peak(longint anchor, longint period, int i, output int first, output int last);
+    int best = -1;
+    for (int b = 0; b < TRIAL_PHASES; b++) begin
+      int size = sof_magnitude(anchor, period, i, b);
+      if (size > best) begin
+        best = size;
+        first = b;
+      end
+      if (size == best) begin
+        last = b;
+      end
+    end
+    return best;
+  endfunction
+
+  // Compare symbols from..to, the first of which opens the candidate, and
+  // return the middle of the plateau less 25 periods.
+  function automatic longint plateau_header(longint anchor, longint period, int from, int to,
+                                            output bit reach);
+    int peak;
+    int first;
+    int last;
+    int first_symbol = from;
+    int last_symbol = from;
+    int first_branch;
+    int last_branch;
+    longint plateau;
+    longint span;
+    peak = sof_peak(anchor, period, from, first_branch, last_branch);
+    reach = peak >= run_sof_candidate;
+    for (int i = from + 1; i <= to; i++) begin
+      int size = sof_peak(anchor, period, i, first, last);
+      if (size > peak) begin
+        peak = size;
+        reach = size >= run_sof_candidate;
+        first_branch = first;
+        first_symbol = i;
+      end
+      if (size >= peak) begin
+        last_branch = last;
+        last_symbol = i;
+      end
+    end
+    plateau = longint'(last_symbol - first_symbol) * period;
+    span = plateau + longint'(first_branch + last_branch) * ((period / TRIAL_PHASES) >> 12 << 12);
+    return ((anchor + longint'(first_symbol - first_symbol % 2) * period) >> 12 << 12)
+           + (span >> 1) + (first_symbol % 2) * period - SOF_TERMS * period;
+  endfunction
+
+  // Header position that the search of dwell d finds, or -1 when its first
+  // candidate is not the first header.
+  function automatic longint search_header(int d, output int found_at, output int peak_at);
+    dwell_t dwell = dwells[d];
+    longint period = longint'(run_sps * 16777216.0 + 0.5);
+    longint start = longint'(dwell.start) * 8 * SAMPLE_STEP;
+    int header = expected[dwell.out_first];
+    int first;
+    int last;
+    bit reach;
+    found_at = -1;
+    peak_at = int'($floor((symbols[header].position - dwell.start * 8) / dwell.step + 0.5)) + SOF_TERMS;
+    for (int i = SOF_TERMS; i <= peak_at + PEAK_MARGIN; i++) begin
+      if (sof_peak(start, period, i, first, last) >= run_sof_candidate) begin
+        found_at = i;
+        break;
+      end
+    end
+    if (found_at < 0 || found_at < peak_at - PEAK_MARGIN) begin
+      return -1;
+    end
+    return plateau_header(start, period, found_at, found_at + 1, reach);
+  endfunction
+
+  // Check the first header of the dwell that the loop tracker has followed.
+  function automatic void close_origin();
+    longint predicted;
+    int found_at;
+    int peak_at;
+    bit matched = 1'b0;
+    longint low;
+    longint high;
+    if (!origin_open) begin
+      return;
+    end
+    origin_open = 1'b0;
+    if (loop_low.size() == 0 || origin_dwell < 0) begin
+      return;
+    end
+    predicted = search_header(origin_dwell, found_at, peak_at);
+    if (predicted < 0) begin
+      header_skips++;
+      note($sformatf("search model: dwell %0d has its first candidate at symbol %0d, not at the header's peak %0d, so its position is not checked",
+                     origin_dwell, found_at, peak_at));
+      return;
+    end
+    low = loop_low[0] - origin_advance;
+    high = loop_high[loop_high.size() - 1] - origin_advance;
+    foreach (loop_low[c]) begin
+      if (predicted >= loop_low[c] - origin_advance && predicted <= loop_high[c] - origin_advance) begin
+        matched = 1'b1;
+      end
+    end
+    header_checks++;
+    note($sformatf("search model: dwell %0d header at %.6f samples, tracked between %.6f and %.6f",
+                   origin_dwell, predicted * 1.0 / SAMPLE_STEP, low * 1.0 / SAMPLE_STEP, high * 1.0 / SAMPLE_STEP));
+    if (!matched) begin
+      fail($sformatf("dwell %0d: first header at %.6f samples, but the search model gives %.6f",
+                     origin_dwell, (low + high) / 2.0 / SAMPLE_STEP, predicted * 1.0 / SAMPLE_STEP));
     end
   endfunction
 
@@ -2234,7 +2460,9 @@ module vychegda_str_tb;
 
     // Both thresholds at their largest value accept only a header without a
     // single wrong differential, which every header of this run is.
-    reg_write(ADDR_SOF_THRESHOLD, 32'h00007232);
+    run_sof_header = SOF_HEADER_CLEAN;
+    run_sof_candidate = 50;
+    reg_write(ADDR_SOF_THRESHOLD, {16'd0, 8'(run_sof_header), 8'(run_sof_candidate)});
     track_period = longint'(run_sps * 16777216.0 + 0.5);
     track_on = 1'b1;
   endtask
@@ -2726,6 +2954,11 @@ module vychegda_str_tb;
              loop_symbols, loop_dwells, loop_errors, loop_stops);
     if (loop_symbols == 0) begin
       fail("loop model: no symbol was followed");
+    end
+    close_origin();
+    $display("search model: %0d first headers checked, %0d left out", header_checks, header_skips);
+    if (header_checks == 0) begin
+      fail("search model: no first header was checked");
     end
   endtask
 
