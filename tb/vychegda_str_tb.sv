@@ -456,6 +456,7 @@ module vychegda_str_tb;
     int first_code;
     int pilot_required;
     int pilot_optional;
+    bit open_loop;
   } dwell_t;
 
   symbol_t symbols [$];
@@ -1103,6 +1104,12 @@ module vychegda_str_tb;
   // spacing more, at 2.05 samples per symbol.
   localparam real PILOT_POSITION_LIMIT = 1.5 * 2.05 / 8.0;
 
+  // The tracker finds the correction to about 1e-4 sample and scales it by
+  // 2^PILOT_SHIFT, so a block lies within 0.02 sample of the correlator
+  // model. Another branch or header plateau moves it by half a branch
+  // spacing or more, 0.26 sample at 2.05 samples per symbol.
+  localparam real PILOT_MODEL_LIMIT = 0.02;
+
   bit track_on = 1'b0;
   bit track_armed = 1'b0;
   bit tracking = 1'b0;
@@ -1121,6 +1128,9 @@ module vychegda_str_tb;
   real before_estimate = 0.0;
   int pilots_measured = 0;
   real pilot_error_peak = 0.0;
+  int pilot_blocks_seen = 0;
+  int pilots_modelled = 0;
+  longint pilot_predicted [$];
 
   function automatic int saturate10(int value);
     return value > 511 ? 511 : value < -512 ? -512 : value;
@@ -1207,6 +1217,12 @@ module vychegda_str_tb;
         jump_cycle = -1;
         settle_left = -1;
         acquire(candidate_low, candidate_high, symbols[index].position, ACQUIRE_RANGE, value_i, value_q);
+        pilot_blocks_seen = 0;
+        if (first && dwells[current].open_loop) begin
+          predict_pilots(current);
+        end else begin
+          pilot_predicted.delete();
+        end
         if (candidate_low.size() == 0) begin
           fail($sformatf("dwell %0d symbol %0d: (%0d, %0d) is no interpolation within %.1f samples of its place",
                          current, position, value_i, value_q, ACQUIRE_RANGE));
@@ -1254,6 +1270,20 @@ module vychegda_str_tb;
       if (error > PILOT_POSITION_LIMIT || error < -PILOT_POSITION_LIMIT) begin
         fail($sformatf("dwell %0d: pilot block measured %.4f samples from its first symbol", current, error));
       end
+
+      // check the block against the correlator model
+      if (pilot_blocks_seen < pilot_predicted.size()) begin
+        real model_error = block_place + step * (1 << pilot_shift)
+                           - pilot_predicted[pilot_blocks_seen] * 1.0 / SAMPLE_STEP;
+        pilots_modelled++;
+        note($sformatf("dwell %0d: pilot block %0d measured %.5f samples from the correlator model",
+                       current, pilot_blocks_seen + 1, model_error));
+        if (model_error > PILOT_MODEL_LIMIT || model_error < -PILOT_MODEL_LIMIT) begin
+          fail($sformatf("dwell %0d: pilot block %0d at %.5f samples from the position that the correlator model gives",
+                         current, pilot_blocks_seen + 1, model_error));
+        end
+      end
+      pilot_blocks_seen++;
     end
 
     // A matched block moves P in the update two cycles after its first
@@ -1402,8 +1432,10 @@ module vychegda_str_tb;
     end
     code_slip = 1'b0;
 
-    // value
-    if (position >= SETTLE_SYMBOLS) begin
+    // Judge the error vector only with the loop on. In an open loop dwell the
+    // timing error of the first header stays and the drift adds to it, so the
+    // tracker checks each of its symbols exactly instead.
+    if (position >= SETTLE_SYMBOLS && !dwells[current].open_loop) begin
       check_value(symbol, value_i, value_q);
     end
     if (track_on) begin
@@ -1890,7 +1922,11 @@ module vychegda_str_tb;
     end
     if (cycle_count[slot] > 0 && cycle_first[slot] && loop_checked) begin
       close_origin();
-      loop_start();
+      if (dwells[cycle_dwell[slot]].open_loop) begin
+        loop_following = 1'b0;
+      end else begin
+        loop_start();
+      end
     end
     if (!loop_following) begin
       close_origin();
@@ -2148,6 +2184,78 @@ module vychegda_str_tb;
     return plateau_header(start, period, found_at, found_at + 1, reach);
   endfunction
 
+  // Match a pilot block on every branch, with C the sum of z j^-R (1 - j)
+  // and the magnitude max + min / 2. A tie goes to the first branch.
+  function automatic int pilot_peak(longint anchor, longint period, int block_first, output int best_branch);
+    int best = -1;
+    for (int b = 0; b < TRIAL_PHASES; b++) begin
+      int sum [2] = '{0, 0};
+      int size [2];
+      int value;
+      for (int i = block_first; i < block_first + 36; i++) begin
+        int re;
+        int im;
+        int phase = scramble_phase(SCRAMBLE_CODE, i - 90);
+        branch_symbol(anchor, period, i, b, re, im);
+        sum[0] += (phase == 0) ? re + im : (phase == 1) ? im - re : (phase == 2) ? -(re + im) : re - im;
+        sum[1] += (phase == 0) ? im - re : (phase == 1) ? -(re + im) : (phase == 2) ? re - im : re + im;
+      end
+      size[0] = magnitude(sum[0]);
+      size[1] = magnitude(sum[1]);
+      value = size[0] > size[1] ? size[0] + (size[1] >> 1) : size[1] + (size[0] >> 1);
+      if (value > best) begin
+        best = value;
+        best_branch = b;
+      end
+    end
+    return best;
+  endfunction
+
+  // Positions of the pilot blocks that the correlator measures in an open
+  // loop dwell, where the trial period is PERIOD_NOMINAL throughout. Each
+  // header is found in search or predicted in track, the centre branch then
+  // sits on it, and each matched block moves the branches onto its best one.
+  function automatic void predict_pilots(int d);
+    dwell_t dwell = dwells[d];
+    longint period = longint'(run_sps * 16777216.0 + 0.5);
+    longint branch_offset = (period / TRIAL_PHASES) >> 12 << 12;
+    longint centre = (TRIAL_PHASES / 2) * branch_offset;
+    int threshold = int'(0.7 * 72.0 * UNIT / $sqrt(2.0));
+    int found_at;
+    int peak_at;
+    longint anchor;
+    bit reach;
+    pilot_predicted.delete();
+    anchor = search_header(d, found_at, peak_at);
+    if (anchor < 0) begin
+      return;
+    end
+    anchor -= centre;
+    for (int s = dwell.symbol_first; s < dwell.symbol_first + dwell.symbol_count; s++) begin
+      int code = symbols[s].code;
+      int slots = code_slots[code];
+      int blocks = code_pilots[code] ? (slots - 1) / 16 : 0;
+      int length = 90 + 90 * slots + 36 * blocks;
+      if (!symbols[s].first || symbols[s].frame < 0) begin
+        continue;
+      end
+      for (int j = 1; j <= blocks; j++) begin
+        int best_branch;
+        int best = pilot_peak(anchor, period, 1476 * j + 54, best_branch);
+        if (best < threshold) begin
+          return;
+        end
+        pilot_predicted.push_back(anchor + (1476 * j + 54) * period + best_branch * branch_offset);
+        anchor += best_branch * branch_offset - centre;
+      end
+      anchor = plateau_header(anchor, period, length + 24, length + 26, reach);
+      if (!reach) begin
+        return;
+      end
+      anchor -= centre;
+    end
+  endfunction
+
   // Check the first header of the dwell that the loop tracker has followed.
   function automatic void close_origin();
     longint predicted;
@@ -2362,6 +2470,17 @@ module vychegda_str_tb;
     add_quiet(150);
     plan_frame(CODE_QPSK, 1'b0);
     add_dwell(240, 2.05, 0.25, end_offset(240, 2.05, 0.0, 1), 0.0, 0.17, 0.0, 22, 1'b1);
+
+    // Open loop dwell. At 40 ppm the headers drift across the branches, so
+    // their plateaus take many shapes before the pilot block shows where the
+    // correlator stands.
+    add_quiet(150);
+    for (int f = 0; f < 5; f++) begin
+      plan_frame(CODE_QPSK_SHORT, 1'b0);
+    end
+    plan_frame(CODE_QPSK, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.95, 40.0, 0.07, 0.0, 21, 1'b1);
+    dwells[dwells.size() - 1].open_loop = 1'b1;
     add_quiet(64);
   endtask
 
@@ -2511,6 +2630,12 @@ module vychegda_str_tb;
         check_schedule(d + 2, "loop on again");
       end
     end
+
+    // track the open loop dwell from its first symbol
+    wait_group(dwells[9].start + 100);
+    track_from_cycle = core_cycle;
+    track_armed = 1'b1;
+    check_schedule(10, "tracking armed for the open loop dwell");
   endtask
 
   task automatic run_phase();
@@ -2944,8 +3069,9 @@ module vychegda_str_tb;
              track_symbols, track_starts, track_misses, dwell_ends_checked);
     $display("tracker: %0d pilot corrections measured, block position error at most %.4f samples",
              pilots_measured, pilot_error_peak);
-    if (track_symbols == 0 || dwell_ends_checked == 0 || pilots_measured == 0) begin
-      fail("the tracker saw no symbol, no dwell end or no pilot correction");
+    $display("tracker: %0d pilot blocks compared with the correlator model", pilots_modelled);
+    if (track_symbols == 0 || dwell_ends_checked == 0 || pilots_measured == 0 || pilots_modelled == 0) begin
+      fail("the tracker saw no symbol, no dwell end, no pilot correction or no modelled pilot block");
     end
   endtask
 
