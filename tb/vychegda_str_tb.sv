@@ -2523,6 +2523,16 @@ module vychegda_str_tb;
     add_quiet(64);
   endtask
 
+  // With fe_clk2 stopped, the other lanes are full 33 groups later and drop
+  // the next word, which carries the flag of a dwell start. The next dwell
+  // starts 16 groups on. A lane that kept the dropped flag would wait on it
+  // and reach the next dwell start too late for the other lanes, so that
+  // dwell would be lost.
+  localparam int OVERFLOW_STOP = 40;
+  localparam int OVERFLOW_FILL = 33;
+  localparam int OVERFLOW_GAP = 16;
+  localparam int OVERFLOW_RESTART = 2;
+
   task automatic build_overflow();
     plan_frame(CODE_QPSK_SHORT, 1'b0);
     add_dwell(0, 2.05, 0.25, 0.2, 0.0, 0.0, 0.0, 20, 1'b1);
@@ -2534,6 +2544,12 @@ module vychegda_str_tb;
     add_dwell(260, 2.05, 0.25, 1.3, 0.0, 0.0, 0.0, 20, 1'b0);
     plan_frame(CODE_QPSK_SHORT, 1'b0);
     add_dwell(0, 2.05, 0.25, 0.6, 0.0, 0.0, 0.0, 20, 1'b1);
+
+    // dwell start lost in an overflow, next dwell close behind
+    add_quiet(OVERFLOW_STOP + OVERFLOW_FILL);
+    add_quiet(OVERFLOW_GAP);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.35, 0.0, 0.0, 0.0, 20, 1'b1);
     add_quiet(64);
   endtask
 
@@ -2964,6 +2980,16 @@ module vychegda_str_tb;
     reg_write(ADDR_STATUS, STATUS_STICKY);
     reg_expect(ADDR_STATUS, 32'd0, STATUS_OVERFLOW | STATUS_LANE_ERROR, "STATUS cleared");
     check_schedule(5, "status accesses after the lost word");
+
+    // fill lanes 0, 1 and 3 until a dwell start arrives
+    wait_group(dwells[6].start + OVERFLOW_STOP);
+    lane_running[2] = 1'b0;
+    note("fe_clk2 stopped, the other lanes overflow over a dwell start");
+    wait_group(dwells[7].start + OVERFLOW_RESTART);
+    lane_running[2] = 1'b1;
+    wait_group(dwells[8].start + 40);
+    reg_expect(ADDR_STATUS, 32'h000001B0, 32'h000001F0, "overflow over a dwell start");
+    reg_write(ADDR_STATUS, STATUS_STICKY);
   endtask
 
   // ------------------------------------------------------------------
