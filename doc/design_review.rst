@@ -94,7 +94,9 @@ says so.
        electrical passed, so every switching port has its buffer. Setup at SS
        missed by 14.8 ps at 19 endpoints on route-03 and by 21.7 ps at 34 on
        route-05 (before the ECO), the worst inside ``timing_nco`` and the
-       slicers. The east ports' own slack has not been listed separately.
+       slicers. On route-07, after the ECO, electrical and slack pass in both
+       modes at SS, TT and FF: setup +5.1 ps at SS, and the east ports'
+       output setup +34.2 ps at SS (``cr_pls_code[5]``).
    * - R8
      - Static IR drop was judged at the typical corner, where 2% is 14 mV,
        but the targets are set at SS (0.63 V, 12.6 mV), where leakage is
@@ -105,6 +107,7 @@ says so.
        a static drop of 4.80% on VDD and 4.69% on VSS against 2%, worst
        inside the lane FIFOs. With M5 straps of their own over the FIFOs,
        route-05 read 103.4 mW and 1.58% on VDD and 1.56% on VSS: met.
+       Route-07 reads 104.4 mW, 1.58% on VDD and 1.56% on VSS.
    * - R9
      - Sign-off holds none of the insertion, skew, SLVT share, lane offset or
        loop latency targets, so a tree with 480 ps of insertion would pass.
@@ -120,7 +123,10 @@ says so.
        lane's capture flip-flops on a branch of their own, the offsets are
        within 23.8 ps and every other figure within its limit; the scripts
        ran on the final database before the ECO, by ``make checks-signoff
-       FINAL=build/flow``, since the ECO did not complete.
+       FINAL=build/flow``, since the ECO did not complete. On route-07 they
+       ran in ``make signoff`` on the ECO's output: ``core_clk`` 326.6 ps of
+       insertion and 63.2 ps of skew, SLVT 29.5%, lane offsets within
+       20.9 ps and loop latency 21 cycles, all within their limits.
 
 Second review
 -------------

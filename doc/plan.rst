@@ -1654,7 +1654,9 @@ With the clock wires on M5, the same tree reads 248 to 331 ps of insertion for
 the 350 ps target. The table predates the lane capture branches. On the
 extracted wires of route-05, ``core_clk`` reads 302.8 ps of insertion and
 53.5 ps of skew, the lane clocks 83.7 to 93.4 ps and at most 47.4 ps, and
-``cfg_clk`` 67.8 ps.
+``cfg_clk`` 67.8 ps. Route-07, with the useful skew buffers, reads 326.6 ps
+and 63.2 ps for ``core_clk``, 81.1 to 92.5 ps and at most 50.4 ps for the
+lane clocks, and 67.8 ps for ``cfg_clk``.
 
 Routing
 ~~~~~~~

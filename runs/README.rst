@@ -6,6 +6,10 @@ of its own in this folder. Figures are at the slow corner (SS, 0.63 V, 100 C)
 with 5% on-chip variation and the SDC's uncertainty, from the flow's own
 reports unless the row says otherwise.
 
+The RTL is frozen at e54162f, the RTL of place-03 and of route-02 to
+route-07. A later RTL change needs a reason from a report, a review or a
+failing test.
+
 .. list-table::
    :header-rows: 1
 
@@ -111,6 +115,16 @@ reports unless the row says otherwise.
      - 0 (router)
      - 119,447
      - not reported
+   * - route-07
+     - RTL of e54162f, flow of 9fac335, bench of fd0c711, clean clone
+     - ECO routed, GDS; full sign-off run
+     - +5.1 extracted (sign-off)
+     - 0
+     - +1.9 ps at FF, +21.8 ps at SS (sign-off)
+     - 0
+     - 0 (router, sign-off's router check and DRC)
+     - 119,466
+     - 15,834, without taps and fill
 
 Records
 -------
@@ -135,3 +149,6 @@ Records
 * ``route-06.rst``: useful skew at the tree, scan flip-flop sizing, the ECO
   routed whole; the sign-off before the ECO, and the one on its output that
   a machine shutdown cut off.
+* ``route-07.rst``: ``make signoff`` from a clean checkout on a new machine;
+  the sign-off run on the ECO's output, its worst paths per mode and corner,
+  and the own checks (``lane-table-route-07.rst``).
