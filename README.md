@@ -12,57 +12,56 @@ Yosys and OpenROAD Tcl flow driven by make.
 
 ![placed layout](runs/layout.png)
 
-The routed block of run route-05, with the registers coloured by unit: lanes
+The routed block of run route-07, with the registers coloured by unit: lanes
 and history orange and brown, acquisition green, accumulator and
 interpolators blue, slicers and detector purple, east pins red, register
-bank and parameter tables yellow, macros dark grey. `runs/layout-route-05.png`
-shows its routing on M2 to M7.
+bank and parameter tables yellow, macros dark grey. `runs/layout-route-07.png`
+shows its GDS.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at the RTL of e54162f:
-later RTL changes need a reason from a report, a review or a failing test.
-The testbench passes its twelve runs on the RTL and on both netlists, with
-95.5% of lines and 92.2% of branches covered and 27 of 30 mutants caught.
+The design is **signed off** at fd0c711, by run route-07: `SIGNOFF PASS`
+from the sign-off command on the ECO's output, in both modes (`func` and
+`shift`) at SS, TT and FF, and every own check within its target. The RTL is
+frozen at the RTL of e54162f: later RTL changes need a reason from a report,
+a review or a failing test. The testbench passes its twelve runs on the RTL
+and on both netlists, with 95.5% of lines and 92.2% of branches covered, and
+catches 30 of 30 mutants drawn over all modules and 15 of 20 in control
+logic.
 
-Run route-05 built the block from a clean clone with `make signoff`, on the
-54% floorplan, to a routed final database and its GDS; its scripted ECO stage
-then stopped in detailed routing (`DRT-1231`, a pin without access point),
-so `make signoff` did not reach the sign-off command. The whole sign-off ran
-on route-05's final database before the ECO, in both modes at SS, TT and FF:
-`SIGNOFF FAIL`, 25 checks passed. Routing, DRC, LVS, IR drop and clock slew
-pass; setup misses by 21.7 ps at 34 endpoints, and one scan input's hold
-by 3.9 ps at SS. Each miss stands in `signoff/pending` with its figure.
-runs/route-05.rst has the run, the ECO's four attempts and what is open.
+Run route-07 built the block with `make signoff` from a clean checkout and
+an empty `build/`, through synthesis, placement, clock trees, routing, the
+final database, the scripted ECO and its timing views, to the GDS of the
+ECO's output. runs/route-07.rst has the stages, the worst paths per mode and
+corner, and the own checks.
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, route-05 sign-off |
-| Decision loop latency | at most 24 cycles | 21 cycles | bench and `scripts/loop_latency.py`, route-05 |
-| Core clock, SS, 5% OCV, 3% uncertainty, extracted | 888.9 ps | worst setup slack -21.7 ps, 34 endpoints | route-05 sign-off, before the ECO |
-| Hold, every mode and corner | 0 ps | -3.9 ps at one scan input at SS in `func` and `shift`; TT and FF met | route-05 sign-off, before the ECO |
-| SLVT share of cells | at most 35% | 29.7% | route-05, `scripts/check_slvt.tcl` |
-| Outline | 1.3 tall to wide | die 181.116 x 235.440 um (1.300) | route-05, `scripts/check_outline.tcl` |
-| Utilization | 54% | 53.9% | route-05, `scripts/check_outline.tcl` |
-| Insertion delay and skew, every clock | 350 ps, 80 ps | core_clk 302.8 ps and 53.5 ps, lanes 83.7 to 93.4 ps and at most 47.4 ps, cfg_clk 67.8 ps | route-05, `scripts/check_clocks.tcl` |
-| Lane clock minus data | within 60 ps | at most 23.8 ps (lane 2) | route-05, `runs/lane-table-route-05.rst` |
-| Static IR drop per rail, SS | 2% | 1.58% (VDD), 1.56% (VSS) | route-05 sign-off |
-| Power, SS, workload | | 103.4 mW | route-05 sign-off |
-| Cells | about 50,000 | 112,618 synthesized, 119,421 routed | route-05 |
+| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, route-07 sign-off |
+| Decision loop latency | at most 24 cycles | 21 cycles | bench and `scripts/loop_latency.py`, route-07 |
+| Core clock, SS, 5% OCV, 3% uncertainty, extracted | 888.9 ps | worst setup slack +5.1 ps | route-07 sign-off |
+| Hold, every mode and corner | 0 ps | worst +1.9 ps (FF), +21.8 ps at SS | route-07 sign-off |
+| SLVT share of cells | at most 35% | 29.5% | route-07, `scripts/check_slvt.tcl` |
+| Outline | 1.3 tall to wide | die 181.116 x 235.440 um (1.300) | route-07, `scripts/check_outline.tcl` |
+| Utilization | 54% | 53.9% | route-07, `scripts/check_outline.tcl` |
+| Insertion delay and skew, every clock | 350 ps, 80 ps | core_clk 326.6 ps and 63.2 ps, lanes 81.1 to 92.5 ps and at most 50.4 ps, cfg_clk 67.8 ps | route-07, `scripts/check_clocks.tcl` |
+| Lane clock minus data | within 60 ps | at most 20.9 ps (lane 2) | route-07, `runs/lane-table-route-07.rst` |
+| Static IR drop per rail, SS | 2% | 1.58% (VDD), 1.56% (VSS) | route-07 sign-off |
+| Power, SS, workload | | 104.4 mW | route-07 sign-off |
+| Cells | about 50,000 | 112,618 synthesized, 119,466 routed | route-07 |
 
 Each figure names the run that made it; runs/README.rst has the table of runs
 and the commits behind them.
 
 Open:
 
-- The ECO stage stops on route-05 at one scan enable pin that the router
-  finds no access point for, even with every unchanged cell locked and the
-  wires around the pin taken off; routing again in the same session left 272
-  violations. Its clock buffers took the setup estimate from -21.7 to
-  +0.4 ps before routing; no routed ECO result exists for route-05.
-- The timing views (`6_final_slow.lib`, `6_final_fast.lib`) are written from
-  the final database before the ECO, not from the ECO's output.
-- CI takes about 47 minutes against the 20 minutes aimed at.
+- The block has 119,466 cells against the roughly 50,000 that the
+  requirements expect. The count comes from the RTL as frozen and has not
+  been brought down.
+- CI takes about 49 minutes against the 20 minutes aimed at; the
+  timing-driven global placement is about 33 minutes of it.
+- The worst setup slack is +5.1 ps and the worst hold slack +1.9 ps at FF:
+  met, with little margin.
 
 Weaknesses that a probe found and that no test holds yet:
 
@@ -71,9 +70,24 @@ Weaknesses that a probe found and that no test holds yet:
   still decoded, but header symbols 1 to 6 showed error vectors of 0.21 to
   0.26 against the bench's 0.2. The cause has not been found; the bench keeps
   the direction that passes.
-- Mutants 15, 20 and 27 survive: one branch's fraction bit, a FIFO write
-  enable stuck at 1 while full or in reset, and one bit of the search period
-  (2^-17 sample). The bar of 26 of 30 is met.
+- A dwell that starts less than about 10 groups after full lane FIFOs have
+  emptied is lost: the 31-cycle wait for the other lanes runs out while they
+  drain their backlog. A frame of one slot loses the frame after it, as a
+  header-only frame does, because its length comes from the parameter table
+  after the next header's decision point. No bench run holds either case.
+- The `overflow` run catches the lane FIFO write enable stuck at 1 (mutant
+  20) only with its dwell start 33 groups after the FIFOs fill; 32 or 34
+  groups pass that mutant. A change of FIFO or aligner latency can lose the
+  catch without failing the run.
+- Mutants 98, 100, 102, 105 and 108 of the control draw survive. Simulations
+  with every output port compared cycle by cycle showed no difference in any
+  run for any of them: 98 (`delta_valid` stuck at 1 in `trial_correlator`),
+  100 and 102 change nothing that reaches a port, 105 (a branch's
+  `quadrant_last` loaded without `symbol_valid`) differs only when the trial
+  period changes between two symbols, and 108 (`buffer_held` inverted in
+  `sample_history`) only delays a read that the lag test absorbs. The
+  sign-off command's proofs of them did not finish, so none is proved
+  equivalent. The bar of 14 of 20 is met.
 
 ## Layout of the repository
 
@@ -107,11 +121,12 @@ It runs the model tests, the unit testbenches, the sign-off command on the
 lock, the design description and the testbench (with coverage and mutants),
 the four-state reset and loop latency checks, the flow through global
 placement with its floorplan check, and the sign-off command's early check on
-the placed database. It takes about an hour on 15 cores; the timing-driven
-global placement is about half of that.
+the placed database. It took 49 minutes on 15 cores from a clean clone; the
+timing-driven global placement is about 33 minutes of that.
 
 `make final` builds the routed database and the GDS in `build/flow/`, and
 `make signoff` goes on through the scripted ECO stage, then runs the sign-off
-command on the result and the project's own checks (`scripts/checks.mk`). It
-takes about four hours on 15 cores; on route-05 it stopped in the ECO stage. Each stage keeps a database and is redone only when
+command on the result and the project's own checks (`scripts/checks.mk`). On
+route-07 the flow took about three hours and twenty minutes on 15 cores and
+the sign-off command about 50 minutes with eight jobs. Each stage keeps a database and is redone only when
 the content of its inputs changes.
