@@ -78,8 +78,9 @@ $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.hash
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 # global placement and scan chains
+# CI places without timing weights (PLACE_TIMING_DRIVEN=0), which the stamp records
 $(OUT)/3_global_place.hash: $(OUT)/2_floorplan.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/global_place.tcl $(SETTINGS)/common.tcl $(SETTINGS)/place.tcl,$(OPENROAD_VERSION))
+	$(call stamp,$< $(SDC_FILE) flow/global_place.tcl $(SETTINGS)/common.tcl $(SETTINGS)/place.tcl,$(OPENROAD_VERSION); echo "PLACE_TIMING_DRIVEN=$${PLACE_TIMING_DRIVEN:-1}")
 
 $(OUT)/3_global_place.odb: $(OUT)/3_global_place.hash
 	$(call run_stage,3_global_place,$(OPENROAD) flow/global_place.tcl)
@@ -177,11 +178,13 @@ $(OUT)/eco/6_final_%.lib: $(OUT)/eco/6_final.odb
 
 # sign-off: the flow through the ECO, then the command and the own checks
 # Both parts run whatever the first one says, so that one run gives every figure.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 signoff: $(OUT)/eco/6_final.odb $(OUT)/eco/6_final.gds $(OUT)/eco/6_final_slow.lib $(OUT)/eco/6_final_fast.lib
 	@mkdir -p $(LOGS)
 	status=0; \
-	signoff run signoff/vychegda_str.toml -D flow=$(OUT) -D final=$(OUT)/eco -j $(SIGNOFF_JOBS) \
+	signoff run signoff/vychegda_str.toml -D flow=$(OUT) -D final=$(OUT)/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/vychegda_str 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory checks-signoff FINAL=$(OUT)/eco || status=1; \
 	exit $$status
@@ -209,14 +212,16 @@ ci-flow: $(OUT)/3_global_place.odb check-floorplan check-floorplan-fails
 # continuous integration: the function checks and the layout checks side by side
 .PHONY: ci-function ci-layout
 
+# CI's placement has no timing weights, so that the whole run takes about 20
+# minutes; timing-driven placement is left to the layout flow.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	PLACE_TIMING_DRIVEN=0 $(MAKE) --no-print-directory -j2 ci-function ci-layout
 
 ci-function:
 	python3 tests/model/run.py
 	tests/unit/run_all.sh
 	$(MAKE) --no-print-directory checks-function
-	signoff run signoff/vychegda_str.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/vychegda_str.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci-layout: ci-flow
 	signoff run signoff/vychegda_str.toml --early $(OUT)/3_global_place.odb -j 2 --out build/signoff/early

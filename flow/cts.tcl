@@ -1,12 +1,6 @@
 # Clock tree synthesis
-set flow [file dirname [info script]]
-source $flow/settings/common.tcl
-source $flow/settings/corners.tcl
-source $flow/settings/cts.tcl
-source $flow/settings/route.tcl
-source $flow/report.tcl
+source [file dirname [info script]]/report.tcl
 source $flow/useful_skew.tcl
-set_thread_count $thread_count
 
 # read the placed design and both corners
 read_stage $out_dir/4_detail_place.odb 0

@@ -1,11 +1,5 @@
 # Detailed routing
-set flow [file dirname [info script]]
-source $flow/settings/common.tcl
-source $flow/settings/corners.tcl
-source $flow/settings/cts.tcl
-source $flow/settings/route.tcl
-source $flow/report.tcl
-set_thread_count $thread_count
+source [file dirname [info script]]/report.tcl
 
 # read the globally routed design and both corners
 read_stage $out_dir/5_2_global_route.odb
@@ -35,18 +29,7 @@ if {$violations == 0} {
 }
 
 # time on extracted wires
-# The SPEF is read back for each corner, since one extraction annotates only
-# the first corner's view of some nets.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_3_detail_route.spef
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $out_dir/5_3_detail_route.spef
-}
-report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 > $out_dir/reports/detail_route_setup_paths.txt
-report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -digits 1 > $out_dir/reports/detail_route_hold_paths.txt
+time_extracted $out_dir/5_3_detail_route.spef detail_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/detail_route_electrical.txt
 report_clock_latency -include_internal_latency -scenes $slow_corner -digits 1 > $out_dir/reports/detail_route_latency_slow.txt
 report_stage 5_3_detail_route [list "router violations $violations"]

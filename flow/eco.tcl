@@ -1,13 +1,7 @@
 # Timing ECO on the final database
-set flow [file dirname [info script]]
-source $flow/settings/common.tcl
-source $flow/settings/corners.tcl
-source $flow/settings/cts.tcl
-source $flow/settings/route.tcl
+source [file dirname [info script]]/report.tcl
 source $flow/settings/finish.tcl
 source $flow/settings/eco.tcl
-source $flow/report.tcl
-set_thread_count $thread_count
 
 # read the final design, both corners and its extracted wires
 read_stage $out_dir/6_final.odb

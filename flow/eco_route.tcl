@@ -11,15 +11,9 @@
 # Should the router still stop on a pin without access point, that net's
 # wires are taken off in the database, which is written again, and the session
 # ends with status 3, so that make starts the router afresh.
-set flow [file dirname [info script]]
-source $flow/settings/common.tcl
-source $flow/settings/corners.tcl
-source $flow/settings/cts.tcl
-source $flow/settings/route.tcl
+source [file dirname [info script]]/report.tcl
 source $flow/settings/finish.tcl
 source $flow/settings/eco.tcl
-source $flow/report.tcl
-set_thread_count $thread_count
 
 if {[file exists $eco_dir/nothing_to_repair]} {
   puts "eco_route: nothing was repaired, the final database stands"
@@ -90,16 +84,7 @@ write_def $eco_dir/6_final.def
 write_verilog -remove_cells $physical_only_cells $eco_dir/6_final.v
 
 # time the result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/6_final.spef
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $eco_dir/6_final.spef
-}
-report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -digits 1 > $out_dir/reports/eco_setup_paths.txt
-report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
-  -digits 1 > $out_dir/reports/eco_hold_paths.txt
+time_extracted $eco_dir/6_final.spef eco
 report_stage eco_final [list "router violations $violations"]
 if {$violations > 0} {
   file rename -force $eco_dir/6_final.odb $eco_dir/6_final_failed.odb

@@ -1,12 +1,6 @@
 # Fill, final database and hand-off views
-set flow [file dirname [info script]]
-source $flow/settings/common.tcl
-source $flow/settings/corners.tcl
-source $flow/settings/cts.tcl
-source $flow/settings/route.tcl
+source [file dirname [info script]]/report.tcl
 source $flow/settings/finish.tcl
-source $flow/report.tcl
-set_thread_count $thread_count
 source $platform_dir/liberty_suppressions.tcl
 
 # Each timing view is written in a session with its own corner alone, because

@@ -60,28 +60,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# size the core for the target utilization after growth
-# The die, not the core, gets the aspect ratio, so the margin enters the quadratic.
-set tap_area [expr {0.108 * $row_height}]
-set tap_estimate 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {(($cell_area + $tap_estimate) * (1.0 + $growth) + $macro_area) / $target_utilization}]
-  set b [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
-  set core_width [expr {(-$b + sqrt($b * $b + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
-  set core_height [expr {$core_area / $core_width}]
-  set rows [expr {$core_height / $row_height}]
-  set tap_estimate [expr {$rows * (2.0 + $core_width / $tap_distance) * $tap_area}]
-}
-# round the core to groups of rows whose edges lie on the M4 tracks, then the width to sites
+# place the core inside the frozen outline
 # A memory pin is on an M4 track only if its macro's origin is, and the macros
-# are flush with the core edges, so those edges are put on the track pitch.
+# are flush with the core edges, so those edges must lie on the track pitch.
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
 set row_group [expr {$row_height * $track_rows}]
-set core_height [expr {round($core_height / $row_group) * $row_group}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
-set core_width [expr {round(($die_height / $aspect_ratio - 2.0 * $core_margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, taps about %.1f um2, macros %.1f um2, growth %.0f%%" \
-  $cell_area $tap_estimate $macro_area [expr {100.0 * $growth}]]
+set site_count [expr {$core_width / $site_width}]
+set group_count [expr {$core_height / $row_group}]
+if {abs($site_count - round($site_count)) > 1e-6 || abs($group_count - round($group_count)) > 1e-6} {
+  error [format "floorplan: core %.3f x %.3f um is not a whole number of sites and of %d-row groups" \
+    $core_width $core_height $track_rows]
+}
+
+# report the utilization that the cells reach in it
+set core_area [expr {$core_width * $core_height}]
+set projected [expr {100.0 * ($cell_area * (1.0 + $growth) + $macro_area) / $core_area}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.1f%% of the core, %.1f%% after %.0f%% growth (target %.0f%%)" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $projected \
+  [expr {100.0 * $growth}] [expr {100.0 * $target_utilization}]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, die aspect %.3f" \
   $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}]]
 

@@ -18,8 +18,13 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # place
 # Timing weights are taken once, at one overflow, and the trial repairs behind them
 # are undone: each weighting costs minutes at this size, and repair follows later.
-global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding \
-  -timing_driven_net_reweight_overflow $place_timing_overflow -keep_resize_below_overflow 0
+if {$place_timing_driven} {
+  global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding \
+    -timing_driven_net_reweight_overflow $place_timing_overflow -keep_resize_below_overflow 0
+} else {
+  puts "global_place: placement without timing weights"
+  global_placement -density $place_density -pad_left $place_padding -pad_right $place_padding
+}
 
 set block [ord::get_db_block]
 

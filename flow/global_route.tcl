@@ -1,11 +1,5 @@
 # Global routing
-set flow [file dirname [info script]]
-source $flow/settings/common.tcl
-source $flow/settings/corners.tcl
-source $flow/settings/cts.tcl
-source $flow/settings/route.tcl
-source $flow/report.tcl
-set_thread_count $thread_count
+source [file dirname [info script]]/report.tcl
 
 # read the clocked design and both corners
 read_stage $out_dir/5_1_cts.odb

@@ -1,4 +1,11 @@
-# Stage sessions: reading a stage's database, and its report
+# Stage sessions: settings, reading a stage's database, and its report
+
+# settings that every stage from the clock tree on reads
+set flow [file dirname [info script]]
+foreach stage_settings {common corners cts route} {
+  source $flow/settings/$stage_settings.tcl
+}
+set_thread_count $thread_count
 
 # read a stage's database, the libraries of both corners, the constraints and
 # the wire models
@@ -79,4 +86,21 @@ proc report_stage {stage {extra {}}} {
     puts "$stage: $line"
   }
   close $file
+}
+
+# extract the routed wires, write the SPEF, and report the worst paths of both corners
+# The SPEF is read back for each corner, since one extraction annotates only
+# the first corner's view of some nets.
+proc time_extracted {spef stage} {
+  global platform_dir slow_corner fast_corner out_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $spef
+  }
+  report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $out_dir/reports/${stage}_setup_paths.txt
+  report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -digits 1 > $out_dir/reports/${stage}_hold_paths.txt
 }

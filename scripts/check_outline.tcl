@@ -7,9 +7,14 @@ set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/
 set growth [expr {[info exists ::env(CHECK_GROWTH)] ? $::env(CHECK_GROWTH) : 0.0}]
 set failures 0
 
-# take the growth that the floorplan assumed, for a database before the tree
-if {$growth eq "settings"} {
-  source [file dirname [info script]]/../flow/settings/floorplan.tcl
+# read the frozen outline, and the growth that the floorplan assumed for a
+# database before the tree
+set assumed_growth $growth
+source [file dirname [info script]]/../flow/settings/floorplan.tcl
+set frozen_width $die_width
+set frozen_height $die_height
+if {$assumed_growth ne "settings"} {
+  set growth $assumed_growth
 }
 
 proc fail {message} {
@@ -59,6 +64,13 @@ foreach {what box} [list die $die core $core] {
       $what $width $height $aspect [expr {100.0 * $deviation}] $target_aspect [expr {100.0 * $aspect_tolerance}]]
 }
 
+# outline against the frozen one
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+result [expr {abs($die_width - $frozen_width) * $dbu < 0.5 && abs($die_height - $frozen_height) * $dbu < 0.5}] \
+  [format "die %.3f x %.3f um, %.1f um2, frozen outline %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width * $die_height}] $frozen_width $frozen_height]
+
 # utilization: standard cells without fill and decap, and macros, over the core
 set cell_area 0.0
 set macro_area 0.0
@@ -96,7 +108,7 @@ result [expr {abs($judged - $target_utilization_pct) <= $utilization_tolerance_p
 
 # verdict
 if {$failures > 0} {
-  puts "check_outline: FAIL $failures of 3 figures out of their targets"
+  puts "check_outline: FAIL $failures of 4 figures out of their targets"
   exit 1
 }
 puts "check_outline: PASS outline and utilization on target"

@@ -81,3 +81,8 @@ macro_mw.fakeregfile_32x46 = 1.5
 [[goal]]
 figure = "bench_out_mbaud"
 min = 1460
+
+# outline at RTL freeze: 54% utilization of a die 1.3 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 42650

@@ -1,11 +1,17 @@
 # Floorplan settings
 
 # outline and macros
+# The outline is frozen at RTL freeze: route-07's cells filled this die to
+# 53.9% after the tree and repair, which had added 6% to the placed cells. The
+# top level plans around these figures, so they are not derived from the cell
+# area again. Both sides and the margin are whole groups of eight rows or whole
+# sites, so the core edges lie on the M4 tracks (0.048 um).
+set die_width 181.116
+set die_height 235.440
+set core_margin 2.16
 set aspect_ratio 1.3
 set target_utilization 0.54
 set growth 0.06
-set core_margin 2.16
-# eight rows (2.16 um) are a whole number of M4 tracks (0.048 um)
 set track_rows 8
 set site asap7sc7p5t
 set site_width 0.054

@@ -4,6 +4,9 @@
 set place_density 0.60
 set place_padding 1
 set place_timing_overflow 30
+# CI places without timing weights (PLACE_TIMING_DRIVEN=0) to stay within its
+# time; the layout flow always weights
+set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
 set min_clock_layer M4
 
 # scan: chains by clock port, core chains balanced
