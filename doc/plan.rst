@@ -1363,10 +1363,16 @@ to a scan port leaves no time inside the 5 ns budget.
 Floorplan and power grid
 ------------------------
 
-The block is a rectangle 1.3 times as tall as wide. Its core is sized so that
-the standard cells (fill and decap excluded) and the macros cover 54% of it
-once the clock trees and repair are in. The floorplan stage computes the core
-from the synthesized netlist after the scan swap:
+The block is a rectangle 1.3 times as tall as wide, and its outline is frozen
+at 181.116 x 235.440 um (42,642 um2), within the 42,650 um2 that the top level
+plans around. The floorplan stage takes the die from its settings and no longer
+derives it from the cell area, so a small netlist change does not move the
+outline. It reports the utilization that the cells reach in it, and the outline
+check fails when the die differs from the frozen figures by a database unit.
+
+The outline was sized at RTL freeze so that the standard cells (fill and decap
+excluded) and the macros cover 54% of the core once the clock trees and repair
+are in:
 
 .. code-block:: text
 
@@ -1378,16 +1384,17 @@ the scan swap to 15,816 um2, so the 15% first assumed left it at 50.1%.
 ``A_taps`` is estimated from the row count and the 25 um tap distance, and the
 ten macros take 6,026.5 um2. The die is the core plus a margin of 2.16 um
 (eight rows, forty sites) on every side, and it is the die that is 1.3 times as
-tall as wide. The core height is rounded to groups of eight rows and the width
-to sites. The core is therefore recomputed whenever the cell area changes; the
-floorplan check fails when the placed design, grown by ``g``, leaves 54% by
+tall as wide. The core height is a whole number of eight-row groups and the
+width a whole number of sites, which the floorplan stage checks, since the
+macros are flush with the core edges and their pins must lie on the M4 tracks.
+The floorplan check fails when the placed design, grown by ``g``, leaves 54% by
 more than one point.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Current netlist
+     - Frozen netlist (RTL of e54162f)
    * - Standard cells after the scan swap
      - 15,015 um2 (13,094 scan flip-flops)
    * - Taps, estimated

@@ -121,8 +121,16 @@ It runs the model tests, the unit testbenches, the sign-off command on the
 lock, the design description and the testbench (with coverage and mutants),
 the four-state reset and loop latency checks, the flow through global
 placement with its floorplan check, and the sign-off command's early check on
-the placed database. It took 49 minutes on 15 cores from a clean clone; the
-timing-driven global placement is about 33 minutes of that.
+the placed database.
+
+CI places the block without timing weights (`PLACE_TIMING_DRIVEN=0`, which
+`make ci` sets and the placement stamp records), so that global placement
+takes about 3 minutes instead of about 31. CI therefore does not exercise the
+timing-driven placement of the layout flow: its virtual repair and net
+weighting, and the slack that they reach. The floorplan, the scan chains, the
+constraints and the early check run on the same netlist and floorplan as in
+the layout flow, but on a placement that differs from it. `make signoff` and
+`make place` always place with timing weights.
 
 `make final` builds the routed database and the GDS in `build/flow/`, and
 `make signoff` goes on through the scripted ECO stage, then runs the sign-off
