@@ -76,12 +76,7 @@ if {[file exists $out_dir/reports/eco_drc.rpt]} {
 }
 
 # fill again and write the repaired database, before extraction drops the router's patches
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-write_verilog -remove_cells $physical_only_cells $eco_dir/6_final.v
+write_filled $eco_dir
 
 # time the result
 time_extracted $eco_dir/6_final.spef eco

@@ -44,15 +44,7 @@ foreach corner [list $slow_corner $fast_corner] {
   read_spef -corner $corner $out_dir/5_3_detail_route.spef
 }
 
-# fill every gap in the rows
-# Plain fillers only, because decap added after routing can break spacing to the wires.
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# write the database, DEF, netlist and abstract
-write_db $out_dir/6_final.odb
-write_def $out_dir/6_final.def
-write_verilog -remove_cells $physical_only_cells $out_dir/6_final.v
+# fill, and write the database, DEF, netlist and abstract
+write_filled $out_dir
 write_abstract_lef -bloat_occupied_layers $out_dir/6_final.lef
 report_stage 6_final

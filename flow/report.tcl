@@ -104,3 +104,15 @@ proc time_extracted {spef stage} {
   report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -digits 1 > $out_dir/reports/${stage}_hold_paths.txt
 }
+
+# fill every gap in the rows, then write the database, DEF and netlist to a folder
+# Plain fillers only, because decap added after routing can break spacing to the wires.
+proc write_filled {dir} {
+  global fill_cells physical_only_cells
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  write_db $dir/6_final.odb
+  write_def $dir/6_final.def
+  write_verilog -remove_cells $physical_only_cells $dir/6_final.v
+}
