@@ -6,8 +6,9 @@ source-synchronous lanes deliver 3.0 GS/s of matched-filtered samples at 2.05
 to 2.6 samples per symbol. The block interpolates up to two symbols per core
 cycle at the recovered symbol instants and hands them to the carrier-recovery
 neighbor on the east side, tagged with slot, pilot and PLS code. It is one flat
-ASAP7 block clocked at 1.125 GHz, with about 50,000 standard cells and ten SRAM
-macros.
+ASAP7 block clocked at 1.125 GHz with ten SRAM macros. In run route-07 it
+synthesized to 112,618 standard cells and was routed with 119,466, of which
+13,094 are scan flip-flops.
 
 This document is the specification. The ports and registers are given in the
 interface description (doc/interface.rst), and the timing and physical budgets
@@ -512,8 +513,9 @@ Trial correlator and PLS decoder
 The correlator has ``TRIAL_PHASES`` branches (4 to 12 accepted, set once in
 the package). The block uses 4, the least accepted: the other units alone
 came to about 60,000 cells at the first synthesis, so four branches bring the
-block nearest its planned size, and the throughput does not depend on the
-count. A trial position ``Q`` steps through the live stream
+block nearest the roughly 50,000 cells first planned for it, and the
+throughput does not depend on the count. Each branch is 4,289 cells in the
+count by unit under `Sizes`_. A trial position ``Q`` steps through the live stream
 by ``PERIOD_NOMINAL`` in search and by the loop's period estimate in track.
 Branch ``b`` interpolates two symbols a cycle at ``Q + b T / TRIAL_PHASES`` at
 reduced precision, so each branch keeps up with the 1.30 symbols a cycle that arrive at 2.05
@@ -1191,6 +1193,175 @@ samples), and the interpolators finish the previous dwell first, at a lag of
 1,100 samples behind the write pointer and catches up at 4 - 8/3 = 1.33
 samples a cycle. The 4,096-sample history leaves room for a dwell whose first
 header starts up to about 2,900 samples after the dwell start.
+
+The block was planned at about 50,000 standard cells, less than half of the
+route-07 count given at the top of this document. Repair in that run added
+3,708 hold buffers, 3,157 after the clock trees and 551 after global routing,
+and the ECO added 21 more. Beside the scan flip-flops, the 20 flip-flops of
+the reset synchronizers stay without scan.
+
+The table below gives the count by unit, with the estimate per unit that the
+plan started from. That estimate took 3,000 cells a trial branch and nothing
+for the correlator's shared logic, so it came to 53,800 cells with the eight
+branches first planned and comes to 41,800 with four. The counts are those of
+``doc/unit_size.rst``, which also lists every instance and is written by
+``scripts/unit_size.py``. The script synthesizes the RTL with the Liberty and
+the steps of ``flow/synth.tcl`` but counts each module before the netlist is
+flattened. You run it from the repository root, and it takes a few minutes
+on one thread. Its hierarchical count is 112,877 cells and 13,234
+flip-flops. The flat netlist of the same run has 112,618 cells and 13,114
+flip-flops, as route-07 has, because the cleanup after the flatten removes
+flip-flops and gates whose outputs no other unit reads. For example, the PLS
+code is carried through the interpolator of symbol lane 1 as well, but only
+lane 0 passes it east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate
+     - Cells
+     - Flip-flops
+     - Cause of the excess
+   * - ``lane_rx`` x4
+     - 1,200
+     - 904
+     - 376
+     -
+   * - ``lane_fifo`` x4
+     - 1,200
+     - 2,908
+     - 604
+     - Each read side holds two 46-bit words ahead of the pop, 92 flip-flops a
+       lane, and both Gray pointers cross through two-stage synchronizers.
+   * - ``lane_align``
+     - 800
+     - 432
+     - 68
+     -
+   * - ``sample_history``
+     - 3,500
+     - 3,754
+     - 800
+     - The write buffer, the four read slots and the 12-sample window hold
+       most of the 800 flip-flops.
+   * - ``timing_nco``
+     - 1,500
+     - 10,674
+     - 600
+     - To close its one-cycle loop, the accumulator forms the position after
+       no, one and two steps in parallel, each with the positions one and two
+       periods further, as nine 40-bit carry-save sums with their adders. It
+       keeps the lag, dwell end and pilot distances for each of four window
+       moves, and each symbol lane selects its four samples from the
+       12-sample window.
+   * - ``farrow_interp`` x2
+     - 7,000
+     - 16,962
+     - 716
+     - Each lane has, for I and for Q, three multipliers of up to 13 by 11
+       bits and a multiplication by the constant 1365, one to a pipeline
+       stage, with a copy of ``mu`` for each multiplier.
+   * - ``trial_branch`` x4
+     - 12,000
+     - 17,156
+     - 1,068
+     - 4,289 cells a branch. Each branch interpolates two symbols a cycle,
+       each through a tap select over up to seven samples and two
+       multipliers, and forms two 25-term SOF correlations and two pilot sums
+       a cycle.
+   * - ``trial_correlator``, shared logic
+     -
+     - 18,043
+     - 3,940
+     - Not in the estimate. The live buffer of 20 groups at 12 bits a sample
+       (1,920 flip-flops) with its 20-way read, the three-group hold and the
+       eight-way window shift, a nine-stage tag pipeline, header and pilot
+       prediction, the header decision, the pilot scan and the pilot
+       scrambler.
+   * - ``pls_decoder``
+     - 2,500
+     - 5,602
+     - 939
+     - The 64 soft values wait in a register store (384 flip-flops), and the
+       phase reference, the products with its weight and the five butterfly
+       stages of the transform are pipelined.
+   * - ``frame_ctrl``
+     - 1,500
+     - 2,443
+     - 409
+     - A queue of two decoded frames, each with its 40-bit position, code and
+       length, a held pilot measurement with its position, and the frame
+       length formed from the table fields.
+   * - ``param_table``
+     - 1,000
+     - 4,555
+     - 920
+     - The active and the shadow parameter set of 256 bits each, the 128-bit
+       write data at the macro pins and the read data registered behind each
+       macro.
+   * - ``apsk_slicer`` x2
+     - 5,000
+     - 18,152
+     - 1,566
+     - Each slicer carries the symbol through 12 stages (288 flip-flops)
+       beside a five-stage CORDIC of two iterations a cycle. It selects the
+       ring against seven bounds, forms the point index and the decision angle
+       with two products, reads two 257-entry cosine tables built from gates
+       (about 940 cells) and a reciprocal table, and ends with two radius
+       products of 11 by 11 bits.
+   * - ``mm_detector``, ``loop_filter``
+     - 2,000
+     - 7,320
+     - 616
+     - The detector forms four 13 by 12 products, each in two halves that are
+       added a stage later, over five stages (5,845 cells). The loop filter
+       shifts by the programmed gains and saturates (1,475 cells).
+   * - ``reg_port``, ``reg_bank``
+     - 2,000
+     - 3,443
+     - 511
+     - The bank holds 152 configuration bits, a 128-bit table entry, three
+       32-bit counters and the read select.
+   * - ``east_port`` (pin registers)
+     - 600
+     - 406
+     - 81
+     -
+   * - ``reset_sync`` x10
+     -
+     - 60
+     - 20
+     -
+   * - Top level and ``acquisition`` wiring
+     -
+     - 63
+     - 0
+     -
+   * - Total
+     - 41,800
+     - 112,877
+     - 13,234
+     -
+
+Two things raise the count in every unit. The arithmetic is pipelined for
+1.125 GHz, so every operand and tag travels in registers beside the
+multipliers and adders. Synthesis maps for speed (the platform's ABC speed
+script at a 650 ps target, Kogge-Stone adders), which gives larger adders and
+gates than an area mapping would. How much that costs was not measured. The
+estimate also left out the correlator's shared logic, which is larger than
+the four branches together. The eight branches first planned would add about
+17,200 cells.
+
+No area recovery has been attempted, and the block stays at more than twice
+its planned size. The open candidates are the following:
+
+* the 3,708 hold buffers that repair added in route-07,
+* the 13,094 scan flip-flops, of which the correlator's live buffer holds
+  1,920,
+* the largest units: the two slicers (18,152 cells), the correlator's shared
+  logic (18,043), the four trial branches (17,156), the two interpolators
+  (16,962) and the timing accumulator (10,674).
 
 Throughput
 ~~~~~~~~~~
