@@ -2387,13 +2387,27 @@ module vychegda_str_tb;
   endtask
 
   // The headers that must be decoded have their PLS fields displaced, one
-  // each way.
+  // each way. The twin dwell repeats the first with the same symbols and the
+  // same timing against every clock, but turns the QPSK header towards -1 + j
+  // as well. The ISI of its header symbol 26 then takes the early branch off
+  // the SOF plateau, so the search places that header 1/8 symbol late.
+  int corrupt_dwells [$];
+
   task automatic build_corrupt();
-    plan_frame(CODE_8PSK, 1'b1);
-    plan_frame(CODE_16APSK, 1'b0, -1);
-    plan_frame(CODE_8PSK_SHORT, 1'b1);
-    plan_frame(CODE_QPSK_SHORT, 1'b0, 1);
-    add_dwell(0, 2.05, 0.25, 1.21, 0.0, 0.0, 0.0, 22, 1'b1);
+    longint unsigned twin_seed = random_state;
+    int turn [2] = '{1, -1};
+    for (int twin = 0; twin < 2; twin++) begin
+      if (twin > 0) begin
+        add_quiet(120 - dwells[0].stop % 30);
+        random_state = twin_seed;
+      end
+      plan_frame(CODE_8PSK, 1'b1);
+      plan_frame(CODE_16APSK, 1'b0, -1);
+      plan_frame(CODE_8PSK_SHORT, 1'b1);
+      plan_frame(CODE_QPSK_SHORT, 1'b0, turn[twin]);
+      add_dwell(0, 2.05, 0.25, 1.21, 0.0, 0.0, 0.0, 22, 1'b1);
+      corrupt_dwells.push_back(dwells.size() - 1);
+    end
     add_quiet(64);
   endtask
 
@@ -2576,18 +2590,21 @@ module vychegda_str_tb;
   endtask
 
   task automatic run_corrupt();
-    int third;
-    // the missed header of the third frame
-    third = 0;
-    for (int p = 0; p < dwells[0].out_count; p++) begin
-      if (symbols[expected[dwells[0].out_first + p]].first) begin
-        third = p;
+    foreach (corrupt_dwells[twin]) begin
+      int d = corrupt_dwells[twin];
+      int third = 0;
+
+      // find the frame behind the missed header of the third frame
+      for (int p = 0; p < dwells[d].out_count; p++) begin
+        if (symbols[expected[dwells[d].out_first + p]].first) begin
+          third = p;
+        end
       end
+      wait_output(d, third + 200);
+      reg_expect(ADDR_STATUS, STATUS_HEADER_MISS, STATUS_HEADER_MISS, "HEADER_MISS after a lost header");
+      reg_write(ADDR_STATUS, STATUS_HEADER_MISS);
+      reg_expect(ADDR_STATUS, 32'd0, STATUS_HEADER_MISS, "HEADER_MISS cleared");
     end
-    wait_output(0, third + 200);
-    reg_expect(ADDR_STATUS, STATUS_HEADER_MISS, STATUS_HEADER_MISS, "HEADER_MISS after a lost header");
-    reg_write(ADDR_STATUS, STATUS_HEADER_MISS);
-    reg_expect(ADDR_STATUS, 32'd0, STATUS_HEADER_MISS, "HEADER_MISS cleared");
   endtask
 
   task automatic configure_exact();
