@@ -152,3 +152,6 @@ Records
 * ``route-07.rst``: ``make signoff`` from a clean checkout on a new machine;
   the sign-off run on the ECO's output, its worst paths per mode and corner,
   and the own checks (``lane-table-route-07.rst``).
+* ``bench-corrupt-turned.rst``: the ``corrupt`` run's QPSK header displaced
+  towards -1 + j behind a missed header; the search places it 1/8 symbol
+  late, as specified, and the testbench now lets such a frame settle.

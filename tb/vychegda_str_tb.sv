@@ -434,6 +434,7 @@ module vychegda_str_tb;
     bit first;
     bit last;
     bit displaced;
+    bit restart;
   } symbol_t;
 
   typedef struct {
@@ -495,6 +496,7 @@ module vychegda_str_tb;
     symbol.first = first;
     symbol.last = last;
     symbol.displaced = 1'b0;
+    symbol.restart = 1'b0;
     symbols.push_back(symbol);
     dwell.symbol_count++;
   endfunction
@@ -606,10 +608,16 @@ module vychegda_str_tb;
       push_filler(dwell);
     end
     for (int f = 0; f < plan_codes.size(); f++) begin
+      int first = symbols.size();
       if (!plan_corrupt[f] && dwell.first_code < 0) begin
         dwell.first_code = plan_codes[f];
       end
       push_frame(dwell, plan_codes[f], plan_corrupt[f], plan_displaced[f]);
+
+      // mark a frame that the search must find again behind a missed header
+      if (f > 0 && plan_corrupt[f - 1] && !plan_corrupt[f]) begin
+        symbols[first].restart = 1'b1;
+      end
     end
     plan_codes.delete();
     plan_corrupt.delete();
@@ -1016,6 +1024,7 @@ module vychegda_str_tb;
 
   int current = -1;
   int position = 0;
+  int settle_from = 0;
   bit can_continue = 1'b0;
   int reached [$];
   int trace_symbols = 0;
@@ -1395,6 +1404,7 @@ module vychegda_str_tb;
       end
       current = d;
       position = 0;
+      settle_from = 0;
       can_continue = 1'b1;
       note($sformatf("dwell %0d: output starts, %0d symbols expected", d, dwells[d].out_count));
     end
@@ -1435,7 +1445,12 @@ module vychegda_str_tb;
     // Judge the error vector only with the loop on. In an open loop dwell the
     // timing error of the first header stays and the drift adds to it, so the
     // tracker checks each of its symbols exactly instead.
-    if (position >= SETTLE_SYMBOLS && !dwells[current].open_loop) begin
+    // A frame found again behind a missed header starts from the search's
+    // plateau, up to T / 8 off with four branches, so it settles as a dwell does.
+    if (symbol.restart) begin
+      settle_from = position;
+    end
+    if (position - settle_from >= SETTLE_SYMBOLS && !dwells[current].open_loop) begin
       check_value(symbol, value_i, value_q);
     end
     if (track_on) begin

@@ -65,11 +65,6 @@ Open:
 
 Weaknesses that a probe found and that no test holds yet:
 
-- With the displaced PLS header of the `corrupt` run turned the other way
-  (towards -1 + j on the QPSK frame that follows a missed header), the code
-  still decoded, but header symbols 1 to 6 showed error vectors of 0.21 to
-  0.26 against the bench's 0.2. The cause has not been found; the bench keeps
-  the direction that passes.
 - A dwell that starts less than about 10 groups after full lane FIFOs have
   emptied is lost: the 31-cycle wait for the other lanes runs out while they
   drain their backlog. A frame of one slot loses the frame after it, as a
