@@ -434,6 +434,7 @@ module vychegda_str_tb;
     bit first;
     bit last;
     bit displaced;
+    bit restart;
   } symbol_t;
 
   typedef struct {
@@ -495,6 +496,7 @@ module vychegda_str_tb;
     symbol.first = first;
     symbol.last = last;
     symbol.displaced = 1'b0;
+    symbol.restart = 1'b0;
     symbols.push_back(symbol);
     dwell.symbol_count++;
   endfunction
@@ -606,10 +608,16 @@ module vychegda_str_tb;
       push_filler(dwell);
     end
     for (int f = 0; f < plan_codes.size(); f++) begin
+      int first = symbols.size();
       if (!plan_corrupt[f] && dwell.first_code < 0) begin
         dwell.first_code = plan_codes[f];
       end
       push_frame(dwell, plan_codes[f], plan_corrupt[f], plan_displaced[f]);
+
+      // mark a frame that the search must find again behind a missed header
+      if (f > 0 && plan_corrupt[f - 1] && !plan_corrupt[f]) begin
+        symbols[first].restart = 1'b1;
+      end
     end
     plan_codes.delete();
     plan_corrupt.delete();
@@ -1016,6 +1024,7 @@ module vychegda_str_tb;
 
   int current = -1;
   int position = 0;
+  int settle_from = 0;
   bit can_continue = 1'b0;
   int reached [$];
   int trace_symbols = 0;
@@ -1395,6 +1404,7 @@ module vychegda_str_tb;
       end
       current = d;
       position = 0;
+      settle_from = 0;
       can_continue = 1'b1;
       note($sformatf("dwell %0d: output starts, %0d symbols expected", d, dwells[d].out_count));
     end
@@ -1435,7 +1445,12 @@ module vychegda_str_tb;
     // Judge the error vector only with the loop on. In an open loop dwell the
     // timing error of the first header stays and the drift adds to it, so the
     // tracker checks each of its symbols exactly instead.
-    if (position >= SETTLE_SYMBOLS && !dwells[current].open_loop) begin
+    // A frame found again behind a missed header starts from the search's
+    // plateau, up to T / 8 off with four branches, so it settles as a dwell does.
+    if (symbol.restart) begin
+      settle_from = position;
+    end
+    if (position - settle_from >= SETTLE_SYMBOLS && !dwells[current].open_loop) begin
       check_value(symbol, value_i, value_q);
     end
     if (track_on) begin
@@ -2387,13 +2402,27 @@ module vychegda_str_tb;
   endtask
 
   // The headers that must be decoded have their PLS fields displaced, one
-  // each way.
+  // each way. The twin dwell repeats the first with the same symbols and the
+  // same timing against every clock, but turns the QPSK header towards -1 + j
+  // as well. The ISI of its header symbol 26 then takes the early branch off
+  // the SOF plateau, so the search places that header 1/8 symbol late.
+  int corrupt_dwells [$];
+
   task automatic build_corrupt();
-    plan_frame(CODE_8PSK, 1'b1);
-    plan_frame(CODE_16APSK, 1'b0, -1);
-    plan_frame(CODE_8PSK_SHORT, 1'b1);
-    plan_frame(CODE_QPSK_SHORT, 1'b0, 1);
-    add_dwell(0, 2.05, 0.25, 1.21, 0.0, 0.0, 0.0, 22, 1'b1);
+    longint unsigned twin_seed = random_state;
+    int turn [2] = '{1, -1};
+    for (int twin = 0; twin < 2; twin++) begin
+      if (twin > 0) begin
+        add_quiet(120 - dwells[0].stop % 30);
+        random_state = twin_seed;
+      end
+      plan_frame(CODE_8PSK, 1'b1);
+      plan_frame(CODE_16APSK, 1'b0, -1);
+      plan_frame(CODE_8PSK_SHORT, 1'b1);
+      plan_frame(CODE_QPSK_SHORT, 1'b0, turn[twin]);
+      add_dwell(0, 2.05, 0.25, 1.21, 0.0, 0.0, 0.0, 22, 1'b1);
+      corrupt_dwells.push_back(dwells.size() - 1);
+    end
     add_quiet(64);
   endtask
 
@@ -2576,18 +2605,21 @@ module vychegda_str_tb;
   endtask
 
   task automatic run_corrupt();
-    int third;
-    // the missed header of the third frame
-    third = 0;
-    for (int p = 0; p < dwells[0].out_count; p++) begin
-      if (symbols[expected[dwells[0].out_first + p]].first) begin
-        third = p;
+    foreach (corrupt_dwells[twin]) begin
+      int d = corrupt_dwells[twin];
+      int third = 0;
+
+      // find the frame behind the missed header of the third frame
+      for (int p = 0; p < dwells[d].out_count; p++) begin
+        if (symbols[expected[dwells[d].out_first + p]].first) begin
+          third = p;
+        end
       end
+      wait_output(d, third + 200);
+      reg_expect(ADDR_STATUS, STATUS_HEADER_MISS, STATUS_HEADER_MISS, "HEADER_MISS after a lost header");
+      reg_write(ADDR_STATUS, STATUS_HEADER_MISS);
+      reg_expect(ADDR_STATUS, 32'd0, STATUS_HEADER_MISS, "HEADER_MISS cleared");
     end
-    wait_output(0, third + 200);
-    reg_expect(ADDR_STATUS, STATUS_HEADER_MISS, STATUS_HEADER_MISS, "HEADER_MISS after a lost header");
-    reg_write(ADDR_STATUS, STATUS_HEADER_MISS);
-    reg_expect(ADDR_STATUS, 32'd0, STATUS_HEADER_MISS, "HEADER_MISS cleared");
   endtask
 
   task automatic configure_exact();
