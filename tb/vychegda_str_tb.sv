@@ -2523,17 +2523,78 @@ module vychegda_str_tb;
     add_quiet(64);
   endtask
 
-  // With fe_clk2 stopped, the other lanes are full 33 groups later and drop
-  // the next word, which carries the flag of a dwell start. The next dwell
-  // starts 16 groups on. A lane that kept the dropped flag would wait on it
-  // and reach the next dwell start too late for the other lanes, so that
-  // dwell would be lost.
+  // With fe_clk2 stopped, lanes 0, 1 and 3 are full about 33 groups later
+  // and drop the words that follow. Three episodes put a dwell start one group
+  // apart across that point, each with the next dwell start 16 groups after
+  // it. A lane that kept a dropped flag would wait on it and reach the next
+  // dwell start too late for the other lanes, so that dwell would be lost. If
+  // the fill point moves by a group, the catch moves to a neighbouring
+  // episode, or a dwell start that the FIFOs keep fails an episode on the RTL
+  // as well.
   localparam int OVERFLOW_STOP = 40;
-  localparam int OVERFLOW_FILL = 33;
   localparam int OVERFLOW_GAP = 16;
-  localparam int OVERFLOW_RESTART = 2;
+  localparam int OVERFLOW_RESTART = 36;
+
+  // The recovery bound is 48 groups after the first dropped word, which comes
+  // at most 34 groups after the stop. A dwell start 6 groups after the first
+  // dropped word is lost, because lanes 0, 1 and 3 still hold 28 words ahead
+  // of it.
+  localparam int OVERFLOW_BOUND = 34 + 48;
+  localparam int OVERFLOW_EARLY = 33 + 6;
+  localparam int OVERFLOW_KEPT = 30;
+
+  int episode_first [$];
+  bit episode_lost [$];
+
+  // Stop fe_clk2 at OVERFLOW_STOP into a quiet dwell, put a dwell start fill
+  // groups after the stop and the next dwell, with one frame, follow groups
+  // after it.
+  function automatic void add_overflow_episode(int fill, int follow, bit lost);
+    episode_first.push_back(dwells.size());
+    episode_lost.push_back(lost);
+    add_quiet(OVERFLOW_STOP + fill);
+    add_quiet(follow - fill);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.35, 0.0, 0.0, 0.0, 20, !lost);
+  endfunction
+
+  // Take a frame that the block is specified to lose out of the symbols
+  // expected from the latest dwell.
+  function automatic void lose_frame(int frame);
+    int d = dwells.size() - 1;
+    int kept [$];
+    int removed = 0;
+    for (int p = 0; p < dwells[d].out_count; p++) begin
+      int index = expected[dwells[d].out_first + p];
+      if (symbols[index].frame == frame) begin
+        removed++;
+      end else begin
+        kept.push_back(index);
+      end
+    end
+    while (expected.size() > dwells[d].out_first) begin
+      void'(expected.pop_back());
+    end
+    foreach (kept[k]) begin
+      expected.push_back(kept[k]);
+    end
+    dwells[d].out_count -= removed;
+    dwells[d].out_required -= removed;
+  endfunction
+
+  // Frames at the shortest length that the block follows and below it. The
+  // frame after frame n is followed when n has two data slots or more and
+  // frames n - 1 and n span LAG_MIN samples or more.
+  localparam int CODE_TWO_SLOTS = 8'h2A;
+  localparam int CODE_ONE_SLOT = 8'h2B;
+  localparam int SHORT_LAG_BOUND = 1107;
+  localparam int SHORT_LAG_BEYOND = 1250;
+  localparam int SHORT_GAP = 200;
+
+  int short_first = -1;
 
   task automatic build_overflow();
+    int frame;
     plan_frame(CODE_QPSK_SHORT, 1'b0);
     add_dwell(0, 2.05, 0.25, 0.2, 0.0, 0.0, 0.0, 20, 1'b1);
     add_quiet(300);
@@ -2545,11 +2606,45 @@ module vychegda_str_tb;
     plan_frame(CODE_QPSK_SHORT, 1'b0);
     add_dwell(0, 2.05, 0.25, 0.6, 0.0, 0.0, 0.0, 20, 1'b1);
 
-    // dwell start lost in an overflow, next dwell close behind
-    add_quiet(OVERFLOW_STOP + OVERFLOW_FILL);
-    add_quiet(OVERFLOW_GAP);
+    // dwell starts across the fill point, a dwell start too early, and one
+    // at the recovery bound behind a dwell start that the FIFOs kept
+    for (int fill = 32; fill <= 34; fill++) begin
+      add_overflow_episode(fill, fill + OVERFLOW_GAP, 1'b0);
+    end
+    add_overflow_episode(33, OVERFLOW_EARLY, 1'b1);
+    add_overflow_episode(OVERFLOW_KEPT, OVERFLOW_BOUND, 1'b0);
+
+    // two-slot frames at the LAG_MIN bound
+    define_code(CODE_TWO_SLOTS, SET_QPSK, 2, 1'b0);
+    define_code(CODE_ONE_SLOT, SET_QPSK, 1, 1'b0);
+    add_quiet(SHORT_GAP);
+    short_first = dwells.size();
     plan_frame(CODE_QPSK_SHORT, 1'b0);
-    add_dwell(0, 2.05, 0.25, 0.35, 0.0, 0.0, 0.0, 20, 1'b1);
+    plan_frame(CODE_TWO_SLOTS, 1'b0);
+    plan_frame(CODE_TWO_SLOTS, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.45, 0.0, 0.0, 0.0, 20, 1'b1);
+
+    // a one-slot frame loses the frame after it
+    add_quiet(SHORT_GAP);
+    frame = frame_total;
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    plan_frame(CODE_ONE_SLOT, 1'b0);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.55, 0.0, 0.0, 0.0, 20, 1'b1);
+    lose_frame(frame + 2);
+
+    // two-slot frames beyond the LAG_MIN bound lose the frame after them
+    add_quiet(SHORT_GAP);
+    frame = frame_total;
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    plan_frame(CODE_TWO_SLOTS, 1'b0);
+    plan_frame(CODE_TWO_SLOTS, 1'b0);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.65, 0.0, 0.0, 0.0, 20, 1'b1);
+    lose_frame(frame + 3);
     add_quiet(64);
   endtask
 
@@ -2981,15 +3076,48 @@ module vychegda_str_tb;
     reg_expect(ADDR_STATUS, 32'd0, STATUS_OVERFLOW | STATUS_LANE_ERROR, "STATUS cleared");
     check_schedule(5, "status accesses after the lost word");
 
-    // fill lanes 0, 1 and 3 until a dwell start arrives
-    wait_group(dwells[6].start + OVERFLOW_STOP);
-    lane_running[2] = 1'b0;
-    note("fe_clk2 stopped, the other lanes overflow over a dwell start");
-    wait_group(dwells[7].start + OVERFLOW_RESTART);
-    lane_running[2] = 1'b1;
-    wait_group(dwells[8].start + 40);
-    reg_expect(ADDR_STATUS, 32'h000001B0, 32'h000001F0, "overflow over a dwell start");
+    // overflow episodes
+    foreach (episode_first[e]) begin
+      int first = episode_first[e];
+      int lost = first + 2;
+      longint stop = dwells[first].start + OVERFLOW_STOP;
+      wait_group(stop);
+      lane_running[2] = 1'b0;
+      note($sformatf("fe_clk2 stopped, dwell start %0d groups on, next one %0d groups on",
+                     dwells[first + 1].start - stop, dwells[lost].start - stop));
+      wait_group(stop + OVERFLOW_RESTART);
+      lane_running[2] = 1'b1;
+      wait_group(dwells[lost].start + 40);
+      if (episode_lost[e]) begin
+        reg_expect(ADDR_STATUS, 32'h000001B0, 32'h000001F3, "idle after a dwell start too close to an overflow");
+      end else begin
+        reg_expect(ADDR_STATUS, 32'h000001B0, 32'h000001F0, "overflow over a dwell start");
+      end
+      reg_write(ADDR_STATUS, STATUS_STICKY);
+      check_schedule(lost + 1, "status accesses after the overflow");
+    end
+    foreach (episode_first[e]) begin
+      if (episode_lost[e] && reached[episode_first[e] + 2] != 0) begin
+        fail($sformatf("dwell %0d, which starts too close to an overflow, was output", episode_first[e] + 2));
+      end
+    end
+
+    // shortest frames
+    wait_group(dwells[short_first - 1].start + 20);
+    reg_write(ADDR_LAG_MIN, SHORT_LAG_BOUND);
     reg_write(ADDR_STATUS, STATUS_STICKY);
+    check_schedule(short_first, "LAG_MIN at the bound");
+    wait_group(dwells[short_first + 1].start + 20);
+    reg_expect(ADDR_STATUS, 32'd0, STATUS_HEADER_MISS, "two-slot frames at the LAG_MIN bound");
+    reg_write(ADDR_LAG_MIN, RESET_LAG_MIN);
+    check_schedule(short_first + 2, "LAG_MIN at reset");
+    wait_group(dwells[short_first + 3].start + 20);
+    reg_expect(ADDR_STATUS, STATUS_HEADER_MISS, STATUS_HEADER_MISS, "frame after a one-slot frame");
+    reg_write(ADDR_STATUS, STATUS_HEADER_MISS);
+    reg_write(ADDR_LAG_MIN, SHORT_LAG_BEYOND);
+    check_schedule(short_first + 4, "LAG_MIN beyond the bound");
+    wait_group(dwells[short_first + 5].start + 20);
+    reg_expect(ADDR_STATUS, STATUS_HEADER_MISS, STATUS_HEADER_MISS, "two-slot frames beyond the LAG_MIN bound");
   endtask
 
   // ------------------------------------------------------------------
