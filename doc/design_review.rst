@@ -168,3 +168,57 @@ two cases below.
      - Unit test ``timing_nco_tb``: a frame with two pilot blocks while loop
        corrections and stalls arrive, each correction checked against
        ``P += (P_pilot - P) >>> PILOT_SHIFT`` at the block's first symbol.
+
+Limits found in verification
+----------------------------
+
+Two cases at the limits of the lane FIFOs and of the frame length were found
+with the testbench after the RTL was frozen. Neither loses a frame or a dwell
+spacing that the standards and the plan allow, so the specification now
+states each bound and the RTL stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - ``fe_clk2`` stops, lanes 0, 1 and 3 overflow, and the next dwell
+       starts 8 groups after the first dropped word. Those lanes still hold
+       about 27 words ahead of its flag, reach it more than 31 cycles after
+       lane 2, and the aligner drops it, so the dwell is lost. A dwell start
+       that the full FIFOs keep holds them 31 cycles more and extends the
+       loss to about 30 groups.
+     - low
+     - An overflow is an error (a lane clock stopped outside its reset). The
+       specification states the recovery: once every lane clock runs again,
+       the first dwell start at least 48 groups after the first dropped word
+       is followed (34 held words at one a group, two groups of pulse
+       latency, one held dwell start of 31 cycles), with dwell starts at
+       least 48 groups apart. A sooner one can be lost, and nothing of it is
+       output.
+     - Testbench run ``test=overflow``: a dwell start 6 groups after the
+       first dropped word is lost and the block stays idle, one at the
+       bound behind a kept dwell start is followed, and dwell starts 32, 33
+       and 34 groups after the stop are each followed 16 groups later.
+   * - V2
+     - A one-slot frame, or a header alone, at 2.05 samples per symbol: the
+       next header's decision point comes before the frame's length is read
+       from the parameter table, so the frame after it is lost. With a large
+       ``LAG_MIN`` two short frames lose the next one as well, because the
+       table is read for the oldest waiting frame only.
+     - low
+     - The specification states the shortest frame that the block follows:
+       two data slots, and two consecutive frames spanning at least
+       ``LAG_MIN`` samples. The shortest PLFRAME of DVB-S2 and DVB-S2X has
+       36 slots (3,330 symbols), so every frame of the standards is followed
+       at any ``LAG_MIN``. The interface says what a shorter table entry
+       does.
+     - Testbench run ``test=overflow``: two-slot frames at ``LAG_MIN`` 1,107
+       (the bound) are followed, and the frame after a one-slot frame, and
+       after two-slot frames at ``LAG_MIN`` 1,250, is lost with
+       ``HEADER_MISS`` while the frame after it is output.

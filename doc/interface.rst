@@ -295,6 +295,16 @@ Each PLS code has an entry in table 0 and one in table 1.
      - 27:0, 55:28, 83:56, 111:84
      - rings 4 to 7
 
+The block follows every frame with two data slots or more, as long as each
+two consecutive frames together span at least ``LAG_MIN`` samples. Every
+frame of DVB-S2 and DVB-S2X has at least 36 slots. An entry with ``S`` of 0
+or 1 is accepted, and its own frame is output whole, but the frame after it
+is lost at 2.05 samples per symbol (with ``S`` of 1 it is followed from about
+2.3 samples per symbol up). The frame after two frames that span less than
+``LAG_MIN`` can be lost in the same way. A lost frame sets ``HEADER_MISS``,
+and the output goes on with the next frame, from its header. The
+specification's Shortest frame section gives the exact bound.
+
 A ring field holds:
 
 .. list-table::
@@ -338,3 +348,7 @@ Where requests meet
      - The frame ends at the last symbol before the dwell start.
    * - A status bit set in the cycle that a write clears it
      - The bit stays set.
+   * - A dwell start less than 48 groups after a lane FIFO began to drop
+       words
+     - It can be lost. The block then outputs nothing of that dwell and
+       follows the next dwell start (specification, Alignment).

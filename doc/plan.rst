@@ -103,10 +103,9 @@ therefore has ``90 + 90 S + 36 floor((S - 1) / 16)`` symbols with pilots, and
 indexed by the frame's PLS code, so any frame of up to 704 slots (65,535 symbols) can be
 programmed.
 
-A frame with ``S = 0`` (a header alone) is accepted only as the last frame of
-a dwell. At 2.05 samples per symbol the next header ends about 69 cycles
-after such a header, while the decoder needs up to 100 cycles, so a frame
-that follows a header-alone frame is lost.
+A frame with ``S = 0`` is a header alone. Frames shorter than two data slots
+are accepted, but the frame after them is lost, as the next section derives,
+so a header alone should only end a dwell.
 
 The header is the 26-symbol start-of-frame field (SOF) followed by the 64
 symbols of the PLS field, all pi/2-BPSK. Header symbol ``m`` (0 to 89) carries
@@ -143,6 +142,59 @@ values are those of code number 0.
 Data symbols are never descrambled in the block. Every constellation that the
 slicer serves is unchanged by a rotation of a quarter turn, so decisions need
 no descrambling; only the pilot match does.
+
+Shortest frame
+~~~~~~~~~~~~~~
+
+In track, the correlator predicts the header of frame ``n + 1`` from the
+length ``L_n`` of frame ``n`` (in symbols) and decides on it 24 symbols into
+that header. It must therefore have ``L_n`` from the parameter table before
+then, and two limits follow from that.
+
+* Decode. The code of frame ``n`` is decoded within 100 cycles of the last
+  symbol of its header, and the table read adds four. The decision on the
+  next header comes ``L_n - 65`` symbols after that last symbol. At 2.05
+  samples per symbol 100 cycles are 130 symbols, so ``L_n`` must exceed about
+  195 symbols. A frame of two data slots (270 symbols) meets this at every
+  oversampling from 2.05 to 2.6. One data slot (180 symbols) is enough only
+  from about 2.3 samples per symbol up, and a header alone never is.
+* Queue. The table is read for the oldest waiting frame only, so ``L_n`` is
+  read once frame ``n - 1`` has been released to the accumulator, which runs
+  ``LAG_MIN`` samples behind the write pointer. The header of frame ``n + 1``
+  must therefore begin at least ``LAG_MIN`` samples after the header of frame
+  ``n - 1``, with the 24 symbols up to the decision as margin.
+
+The block follows frame ``n + 1`` when frame ``n`` has at least two data
+slots and frames ``n - 1`` and ``n`` together span at least ``LAG_MIN``
+samples. At the reset ``LAG_MIN`` of 608 samples the second condition holds
+for any two frames of two slots or more, which span at least 1,107 samples at
+2.05 samples per symbol.
+
+If either condition fails, frame ``n + 1`` is lost. The correlator reaches
+the decision point before it knows the length, reports the header as missed
+(``HEADER_MISS``, state Miss) and searches the live stream from there. It
+finds the header after the lost frame, and that frame is released with
+``frame_restart``, so the output goes on from its header. The loss is
+certain at 2.05 samples per symbol when frame ``n`` has one data slot or
+none, and at any oversampling once ``LAG_MIN`` exceeds ``L_n-1 + L_n + 24``
+symbols, taken in samples, by 16 samples or more.
+
+The frames that DVB-S2 and DVB-S2X define are far longer. A PLFRAME is a
+90-symbol PLHEADER followed by ``S`` slots of 90 symbols, with a 36-symbol
+pilot block after every 16 slots when pilots are on (ETSI EN 302 307-1,
+Digital Video Broadcasting (DVB); Second generation framing structure,
+channel coding and modulation systems for Broadcasting, Interactive Services,
+News Gathering and other broadband satellite applications; Part 1: DVB-S2,
+clause 5.5). The shortest PLFRAMEs have 36 slots: the dummy PLFRAME (clause
+5.5.1) and a short FECFRAME of 16,200 bits at 32APSK, the highest order that
+short frames use in DVB-S2 and in DVB-S2X (ETSI EN 302 307-2, Part 2: DVB-S2
+Extensions (DVB-S2X), clause 5.5). That is 3,330 symbols without pilots. A
+normal FECFRAME of 64,800 bits fills at least 90 slots, even at 256APSK, and
+the VL-SNR frames of DVB-S2X carry one bit per symbol or less, so they are
+longer still. Two frames of 3,330 symbols span 13,653 samples at 2.05 samples
+per symbol, more than the largest ``LAG_MIN`` of 4,095, so every frame of the
+standards is followed at any ``LAG_MIN``. These figures are taken from the
+standards as published, whose text is not among the project's references.
 
 Units
 -----
@@ -232,6 +284,41 @@ These are checked only while the lanes are aligned. The check is made on the
 popped group, so that group is passed on and ``lane_error`` follows it in the
 next cycle. The aligner then flushes, ``frame_ctrl`` returns to idle and
 ``LANE_ERROR`` is set.
+
+A lane FIFO overflows only when its lane delivers words while another lane
+does not, which happens when a lane clock stops outside its reset. The
+aligner then waits for the missing lane, and the other FIFOs are full about
+33 groups after the stop. This is an error: the overflow sets
+``FIFO_OVERFLOW`` and ``LANE_ERROR``, and the aligner flushes. A lane clock
+that stops for a shorter time is not noticed at once, because the word count
+counts the lane's own cycles. The lanes are then misaligned by the length of
+the stop until the next dwell start, whose frame flags disagree and give a
+lane error. The front end must therefore never stop a lane clock outside its
+reset.
+
+After an overflow, each FIFO that overflowed holds up to 34 words (32 in the
+macro and two at the head) from before the first dropped word. The flush
+discards two words every three cycles while one word arrives, so the backlog
+shrinks by one word a group. A dwell start among the held words makes those
+lanes wait 31 cycles (10.3 groups) on it before they go on. Once every lane
+clock runs again, the block follows the first dwell start that comes at least
+48 groups after the first dropped word: 34 words, two groups for the
+overflow pulse to reach the aligner, one held dwell start and a margin of 1.7
+groups. This holds when dwell starts are at least 48 groups apart, so that at
+most one is held. Every dwell that carries a frame is far longer (850 groups
+for the shortest frame of the standards).
+
+A dwell start that comes sooner is lost when the FIFOs that overflowed still
+hold more than about 25 words ahead of it, because they reach it more than
+31 cycles after the lane that stopped, whose FIFO is almost empty. With no
+dwell start held, this is the case up to 8 groups after the first dropped
+word, and a held dwell start extends it to about 30 groups. A held dwell
+start can also meet the new one in the lane that stopped, so that the aligner
+starts on two different dwells. Their word counts or frame flags then
+disagree within 44 groups, before a frame could be ready (about 65 groups
+after its header), and ``LANE_ERROR`` is set again. Either way the dwell is
+lost: nothing of it is output, the state is idle from then on, and the block
+follows the next dwell start that meets the bound.
 
 Sample history
 ~~~~~~~~~~~~~~
@@ -379,7 +466,7 @@ The pilot measurement (``pilot_valid``) can arrive at any time before its
 symbol and is forgotten at the end of the frame. The slot tag marks the first
 symbol of the header and of each data slot, never a pilot symbol. Two frames
 are always at least one cycle apart, which costs less than 1% of the
-throughput because a frame has at least 180 symbols.
+throughput because a frame that the block follows has at least 270 symbols.
 
 Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~
