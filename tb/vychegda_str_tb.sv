@@ -2529,16 +2529,16 @@ module vychegda_str_tb;
   // it. A lane that kept a dropped flag would wait on it and reach the next
   // dwell start too late for the other lanes, so that dwell would be lost. If
   // the fill point moves by a group, the catch moves to a neighbouring
-  // episode, or a dwell start that the FIFOs keep fails an episode on the RTL
-  // as well.
+  // episode, and a dwell start that the FIFOs then keep fails another episode
+  // on the RTL as well.
   localparam int OVERFLOW_STOP = 40;
   localparam int OVERFLOW_GAP = 16;
   localparam int OVERFLOW_RESTART = 36;
 
   // The recovery bound is 48 groups after the first dropped word, which comes
   // at most 34 groups after the stop. A dwell start 6 groups after the first
-  // dropped word is lost, because lanes 0, 1 and 3 still hold 28 words ahead
-  // of it.
+  // dropped word is lost, because lanes 0, 1 and 3 still hold about 30 words
+  // ahead of it.
   localparam int OVERFLOW_BOUND = 34 + 48;
   localparam int OVERFLOW_EARLY = 33 + 6;
   localparam int OVERFLOW_KEPT = 30;

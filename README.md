@@ -70,15 +70,20 @@ Weaknesses that a probe found and that no test holds yet:
   still decoded, but header symbols 1 to 6 showed error vectors of 0.21 to
   0.26 against the bench's 0.2. The cause has not been found; the bench keeps
   the direction that passes.
-- A dwell that starts less than about 10 groups after full lane FIFOs have
-  emptied is lost: the 31-cycle wait for the other lanes runs out while they
-  drain their backlog. A frame of one slot loses the frame after it, as a
-  header-only frame does, because its length comes from the parameter table
-  after the next header's decision point. No bench run holds either case.
+- A lane clock that stops outside its reset for fewer groups than the lane
+  FIFOs hold is not seen until the next dwell start, because the word count
+  counts the lane's own cycles: the lanes stay misaligned until then. The
+  specification forbids such a stop; no bench run holds it.
 - The `overflow` run catches the lane FIFO write enable stuck at 1 (mutant
-  20) only with its dwell start 33 groups after the FIFOs fill; 32 or 34
-  groups pass that mutant. A change of FIFO or aligner latency can lose the
-  catch without failing the run.
+  20) in the episode whose dwell start is the last word dropped before the
+  flush, one of three episodes at 32, 33 and 34 groups after the stop. With
+  the episodes moved by one or two groups, the mutant was still caught, but
+  an episode whose dwell start the FIFOs then keep failed on the RTL too, so
+  a change of fill latency fails the run instead of losing the catch
+  silently. No stimulus was found that catches the
+  mutant at every fill offset with the RTL passing, because a kept dwell
+  start delays lanes 0, 1 and 3 by the same 31 cycles that the mutant costs
+  lane 1.
 - Mutants 98, 100, 102, 105 and 108 of the control draw survive. Simulations
   with every output port compared cycle by cycle showed no difference in any
   run for any of them: 98 (`delta_valid` stuck at 1 in `trial_correlator`),
