@@ -172,10 +172,11 @@ two cases below.
 Limits found in verification
 ----------------------------
 
-Two cases at the limits of the lane FIFOs and of the frame length were found
-with the testbench after the RTL was frozen. Neither loses a frame or a dwell
-spacing that the standards and the plan allow, so the specification now
-states each bound and the RTL stays as it is.
+Three cases were found with the testbench after the RTL was frozen. Two lie
+at the limits of the lane FIFOs and of the frame length, and neither loses a
+frame or a dwell spacing that the standards and the plan allow, so the
+specification now states each bound. In the third the testbench expected more
+of a re-found header than the specification gives. The RTL stays as it is.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +223,22 @@ states each bound and the RTL stays as it is.
        (the bound) are followed, and the frame after a one-slot frame, and
        after two-slot frames at ``LAG_MIN`` 1,250, is lost with
        ``HEADER_MISS`` while the frame after it is output.
+   * - V3
+     - In the ``corrupt`` run the QPSK frame behind a missed header has its
+       PLS field displaced towards -1 + j. Header symbols 1 to 25 of that
+       frame showed error vectors of 0.21 to 0.37 against the testbench's
+       0.2. The search had placed the header 0.256 sample (1/8 symbol) late,
+       because branch 1 of four lost one SOF differential to the displaced
+       symbol 26 and left the plateau.
+     - low
+     - The RTL and the reference model give the same branch magnitudes and
+       the position that the specification's rule gives, and a frame found
+       again behind a missed header restarts the loop as a dwell's first
+       frame does. The testbench now judges such a frame's decisions and
+       error vectors from 180 symbols after its first symbol, as after a
+       dwell start. Its tag, code and lane checks apply from the first
+       symbol.
+     - Testbench run ``test=corrupt``: a second dwell with the QPSK field
+       towards -1 + j beside the first, towards 1 - j. It failed with 12
+       errors before the change and passes after it
+       (runs/bench-corrupt-turned.rst).
