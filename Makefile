@@ -234,3 +234,89 @@ checks-function:
 checks-layout:
 	$(MAKE) --no-print-directory check-slvt check-slvt-fails CHECK_ODB=$(OUT)/3_global_place.odb
 	$(MAKE) --no-print-directory check-outline check-outline-fails CHECK_ODB=$(OUT)/3_global_place.odb CHECK_GROWTH=settings
+
+# hand-off views for the top level
+# The views are taken from the ECO's output. HANDOFF_FROM may name the eco
+# folder of another run's build, which is then only read, and HANDOFF_RUN is
+# the run that the generated files name.
+HANDOFF_FROM ?= $(OUT)/eco
+HANDOFF_RUN ?= route-07
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/vychegda_str_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS := $(HANDOFF)/vychegda_str.gds $(HANDOFF)/vychegda_str.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vychegda_str_$(corner).lib) \
+  $(HANDOFF)/vychegda_str.v $(HANDOFF)/vychegda_str.spef $(HANDOFF_SDC) \
+  $(HANDOFF)/lane_table.rst $(HANDOFF)/pin_map.rst
+HANDOFF_ENV = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF)
+
+.PHONY: handoff check-models check-models-fails
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+# A folder outside this build is never remade from here.
+ifneq ($(HANDOFF_FROM),$(OUT)/eco)
+$(addprefix $(HANDOFF_FROM)/,6_final.odb 6_final.spef 6_final.gds 6_final.v): ;
+endif
+
+$(HANDOFF)/vychegda_str.gds: $(HANDOFF_FROM)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# netlist without physical-only cells, and the parasitics
+$(HANDOFF)/vychegda_str.v: $(HANDOFF_FROM)/6_final.v
+	@mkdir -p $(@D)
+	@if grep -qE '^\s*(FILLER|TAPCELL|DECAP)\w*_ASAP7' $<; then echo "handoff: $< holds physical-only cells"; exit 1; fi
+	cp $< $@
+
+$(HANDOFF)/vychegda_str.spef: $(HANDOFF_FROM)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract with the supply pins
+$(HANDOFF)/vychegda_str.lef: $(HANDOFF_FROM)/6_final.odb flow/handoff.tcl
+	$(call run_stage,8_handoff_abstract,$(HANDOFF_ENV) HANDOFF_STEP=abstract $(OPENROAD) flow/handoff.tcl)
+
+# timing models, one session a corner
+$(HANDOFF)/vychegda_str_%.lib: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef flow/handoff.tcl scripts/block_timing.tcl
+	$(call run_stage,8_handoff_$*_model,$(HANDOFF_ENV) HANDOFF_STEP=model HANDOFF_CORNER=$* \
+	  SDC_FILE=constraints/func.sdc $(OPENROAD) flow/handoff.tcl)
+
+# stand-alone constraints, one session a mode and corner
+define handoff_sdc
+$(HANDOFF)/vychegda_str_$(1)_$(2).sdc: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef constraints/$(1).sdc scripts/handoff_sdc.tcl
+	$$(call run_stage,8_handoff_$(1)_$(2)_sdc,HANDOFF_ODB=$(HANDOFF_FROM)/6_final.odb HANDOFF_SPEF=$(HANDOFF_FROM)/6_final.spef \
+	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_CORNER=$(2) HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_OUT=$$@ $(OPENROAD) scripts/handoff_sdc.tcl)
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# per-lane capture table at both corners
+$(HANDOFF)/lane_table.rst: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef scripts/lane_table.tcl
+	$(call run_stage,8_handoff_lane_table,CHECK_ODB=$(HANDOFF_FROM)/6_final.odb CHECK_SPEF_SS=$(HANDOFF_FROM)/6_final.spef \
+	  CHECK_SPEF_FF=$(HANDOFF_FROM)/6_final.spef LANE_TABLE=$@ $(OPENROAD) scripts/lane_table.tcl)
+
+# pin map of the abstract, also kept in the integration guide
+$(HANDOFF)/pin_map.rst: $(HANDOFF)/vychegda_str.lef scripts/pin_map.py
+	python3 scripts/pin_map.py --lef $< --run $(HANDOFF_RUN) --out $@
+
+# models against the block's own timing at each corner
+check-models: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vychegda_str_$(corner).lib)
+	@mkdir -p $(LOGS)
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  CHECK_ODB=$(HANDOFF_FROM)/6_final.odb CHECK_SPEF=$(HANDOFF_FROM)/6_final.spef CHECK_CORNER=$$corner \
+	    CHECK_MODEL=$(HANDOFF)/vychegda_str_$$corner.lib $(OPENROAD) scripts/check_models.tcl 2>&1 \
+	    | tee $(LOGS)/check_models_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The check must reject a slow model whose cr_phase[0] setup arc is 5 ps late.
+check-models-fails: $(HANDOFF)/vychegda_str_slow.lib
+	@mkdir -p $(CHECKS) $(LOGS)
+	python3 tests/cases/model_arc_shifted.py --in $< --out $(CHECKS)/model_arc_shifted.lib --pin 'cr_phase[0]' \
+	  --type setup_rising --shift 5
+	$(call must_fail,check_models_fails,CHECK_ODB=$(HANDOFF_FROM)/6_final.odb CHECK_SPEF=$(HANDOFF_FROM)/6_final.spef \
+	  CHECK_CORNER=slow CHECK_MODEL=$(CHECKS)/model_arc_shifted.lib $(OPENROAD) scripts/check_models.tcl)
+	@grep -q "FAIL cr_phase\[0\] setup_rising" $(LOGS)/check_models_fails.log || \
+	  { echo "check_models_fails: the check did not name the shifted arc"; exit 1; }
