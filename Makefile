@@ -247,7 +247,7 @@ HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/v
 HANDOFF_VIEWS := $(HANDOFF)/vychegda_str.gds $(HANDOFF)/vychegda_str.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/vychegda_str_$(corner).lib) \
   $(HANDOFF)/vychegda_str.v $(HANDOFF)/vychegda_str.spef $(HANDOFF_SDC) \
-  $(HANDOFF)/lane_table.rst $(HANDOFF)/pin_map.rst
+  $(HANDOFF)/lane_table.rst $(HANDOFF)/pin_map.rst $(HANDOFF)/vychegda_str_scan_chains.txt
 HANDOFF_ENV = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF)
 
 .PHONY: handoff check-models check-models-fails
@@ -257,7 +257,7 @@ handoff: $(HANDOFF_VIEWS)
 
 # A folder outside this build is never remade from here.
 ifneq ($(HANDOFF_FROM),$(OUT)/eco)
-$(addprefix $(HANDOFF_FROM)/,6_final.odb 6_final.spef 6_final.gds 6_final.v): ;
+$(addprefix $(HANDOFF_FROM)/,6_final.odb 6_final.spef 6_final.gds 6_final.v ../scan_chains.txt): ;
 endif
 
 $(HANDOFF)/vychegda_str.gds: $(HANDOFF_FROM)/6_final.gds
@@ -271,6 +271,11 @@ $(HANDOFF)/vychegda_str.v: $(HANDOFF_FROM)/6_final.v
 	cp $< $@
 
 $(HANDOFF)/vychegda_str.spef: $(HANDOFF_FROM)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# chain order from the flow, which the ECO keeps
+$(HANDOFF)/vychegda_str_scan_chains.txt: $(HANDOFF_FROM)/../scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -320,3 +325,42 @@ check-models-fails: $(HANDOFF)/vychegda_str_slow.lib
 	  CHECK_CORNER=slow CHECK_MODEL=$(CHECKS)/model_arc_shifted.lib $(OPENROAD) scripts/check_models.tcl)
 	@grep -q "FAIL cr_phase\[0\] setup_rising" $(LOGS)/check_models_fails.log || \
 	  { echo "check_models_fails: the check did not name the shifted arc"; exit 1; }
+
+# stand-alone constraints against the block's own, port group by port group
+.PHONY: check-sdc check-sdc-fails
+define sdc_slacks
+$(CHECKS)/sdc_$(1)_$(2).slacks: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef constraints/$(1).sdc scripts/check_sdc.tcl
+	@mkdir -p $$(@D) $(LOGS)
+	CHECK_ODB=$(HANDOFF_FROM)/6_final.odb CHECK_SPEF=$(HANDOFF_FROM)/6_final.spef CHECK_SDC=constraints/$(1).sdc \
+	  CHECK_CORNER=$(2) CHECK_SLACKS=$$@.new $(OPENROAD) scripts/check_sdc.tcl 2>&1 | tee $(LOGS)/check_sdc_$(1)_$(2)_reference.log
+	mv $$@.new $$@
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call sdc_slacks,$(mode),$(corner)))))
+
+check-sdc: $(HANDOFF_SDC) $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/sdc_$(mode)_$(corner).slacks))
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    CHECK_ODB=$(HANDOFF_FROM)/6_final.odb CHECK_SPEF=$(HANDOFF_FROM)/6_final.spef \
+	      CHECK_SDC=$(HANDOFF)/vychegda_str_$${mode}_$$corner.sdc CHECK_CORNER=$$corner \
+	      CHECK_SLACKS=$(CHECKS)/sdc_$${mode}_$$corner.slacks CHECK_COMPARE=1 $(OPENROAD) scripts/check_sdc.tcl 2>&1 \
+	      | tee $(LOGS)/check_sdc_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# The check must reject a func file whose cr_phase input delay is 5 ps late.
+check-sdc-fails: $(HANDOFF)/vychegda_str_func_slow.sdc $(CHECKS)/sdc_func_slow.slacks
+	awk '/^set_input_delay -clock core_clk -max [0-9.]+ \[get_ports \{cr_phase\*\}\]$$/ { $$5 = $$5 + 5 } { print }' \
+	  $< > $(CHECKS)/sdc_phase_late.sdc
+	@! cmp -s $< $(CHECKS)/sdc_phase_late.sdc || { echo "check_sdc_fails: no cr_phase delay to change"; exit 1; }
+	$(call must_fail,check_sdc_fails,CHECK_ODB=$(HANDOFF_FROM)/6_final.odb CHECK_SPEF=$(HANDOFF_FROM)/6_final.spef \
+	  CHECK_SDC=$(CHECKS)/sdc_phase_late.sdc CHECK_CORNER=slow CHECK_SLACKS=$(CHECKS)/sdc_func_slow.slacks CHECK_COMPARE=1 \
+	  $(OPENROAD) scripts/check_sdc.tcl)
+	@grep -q "FAIL east_inputs max" $(LOGS)/check_sdc_fails.log || \
+	  { echo "check_sdc_fails: the check did not name the changed port group"; exit 1; }
+
+# the pin map kept in the integration guide, renewed from the hand-off folder
+.PHONY: doc-pin-map
+doc-pin-map: $(HANDOFF)/pin_map.rst
+	cp $< doc/pin_map.rst

@@ -87,6 +87,7 @@ if {$step eq "abstract"} {
         lappend out "    LAYER M9 ;" {*}$loose
       }
       set in_obs 0
+      set skip 0
     }
     if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       set skip [expr {$layer eq "M9"}]
@@ -135,8 +136,8 @@ if {$step eq "model"} {
   puts "handoff: wrote the tool's $corner timing model"
 
   # set every arc to the block's own figure
-  # The tool's check arcs came out up to 19 ps optimistic on both setup and
-  # hold against the block's own paths, and its output delays up to 11 ps
+  # The tool's check arcs came out up to 19 ps optimistic on setup and 23 ps
+  # on hold against the block's own paths, and its output delays up to 11 ps
   # short (route-07, SS), so each check arc takes the block's figure and each
   # output table is shifted to it at the 10 fF that the constraints load the
   # outputs with. An arc that ends in no clocked check in the block (resets
@@ -149,7 +150,7 @@ if {$step eq "model"} {
   set out ""
   set position 0
   set replaced 0
-  set kept {}
+  set kept [dict create]
   set shifts [dict create]
   while {[set start [string first "timing() \{" $text $position]] >= 0} {
     set pin_start [string last "pin(\"" $text $start]
@@ -172,12 +173,16 @@ if {$step eq "model"} {
     regexp {related_pin\s*:\s*"([^"]+)"} $group -> clock
     regexp {timing_type\s*:\s*(\w+)} $group -> type
 
+    if {[string match *clock_tree_path $type]} {
+      append out $group
+      continue
+    }
     set figures {}
     foreach transition {rise fall} {
       lappend figures [block_arc $port $clock $type $transition]
     }
     if {"" in $figures} {
-      lappend kept "$port $type"
+      dict lappend kept $type $port
       append out $group
       continue
     }
@@ -209,7 +214,10 @@ if {$step eq "model"} {
   dict for {key shift} $shifts {
     puts [format "handoff: %-28s largest change %7.2f ps" $key $shift]
   }
-  puts "handoff: [llength $kept] arcs keep the tool's values: [join $kept {, }]"
+  dict for {type ports} $kept {
+    set ports [lsort -dictionary -unique $ports]
+    puts "handoff: $type arcs of [llength $ports] ports keep the tool's values: [join $ports { }]"
+  }
   puts "handoff: wrote $lib with $replaced arcs from the block's own timing"
   exit
 }

@@ -62,6 +62,14 @@ Open:
   timing-driven global placement is about 33 minutes of it.
 - The worst setup slack is +5.1 ps and the worst hold slack +1.9 ps at FF:
   met, with little margin.
+- The flow's own timing views (`6_final_slow.lib`, `6_final_fast.lib` from
+  `flow/finish.tcl`) are timed without the extracted wires, because that
+  session extracts but does not read the parasitics back. The hand-off uses
+  the models of `flow/handoff.tcl` instead; `flow/finish.tcl` is unchanged.
+- OpenROAD's `write_timing_model` gave setup and hold arcs up to 19 ps
+  optimistic at the `core_clk` pins against the block's own paths. The
+  hand-off models take every clocked arc from the block's timing; the reset
+  and scan-input setup arcs and the scan-output arcs keep the tool's values.
 
 Weaknesses that a probe found and that no test holds yet:
 
@@ -130,3 +138,15 @@ command on the result and the project's own checks (`scripts/checks.mk`). On
 route-07 the flow took about three hours and twenty minutes on 15 cores and
 the sign-off command about 50 minutes with eight jobs. Each stage keeps a database and is redone only when
 the content of its inputs changes.
+
+`make handoff` writes the views for the receiver's top level into
+`build/handoff/` from the ECO's output: GDS, abstract LEF, timing models at
+SS, FF and TT, netlist, SPEF, stand-alone SDC for both modes at SS and FF,
+the lane table, the scan chain order and the pin map. `HANDOFF_FROM` can
+point it at another build's `eco` folder, which it only reads.
+`make check-models` and `make check-sdc` compare the models and the
+stand-alone SDC with the block's own timing, and `check-models-fails` and
+`check-sdc-fails` show each check rejecting a shifted arc or delay. On
+route-07 the views took 12 minutes and the four checks 18 minutes
+(`runs/handoff-route-07.rst`). doc/integration.rst is the guide for the top
+level.
