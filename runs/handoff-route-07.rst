@@ -13,21 +13,21 @@ level.
    * - Step
      - Time (s)
    * - Abstract (``write_abstract_lef``, supply pins checked)
-     - 14
+     - 13
    * - Model, SS
-     - 194
+     - 151
    * - Model, FF
-     - 162
+     - 136
    * - Model, TT
-     - 139
-   * - Stand-alone SDC, func and shift at SS and FF
-     - 68, 76, 65, 60
+     - 154
+   * - Stand-alone SDC, func at SS and FF, shift at SS and FF
+     - 77, 71, 68, 62
    * - Lane table, SS and FF
-     - 115
+     - 124
    * - GDS, netlist, SPEF, scan chains and pin map
      - copies, under 5
    * - ``make handoff`` in all, from an empty folder
-     - 710
+     - 857
 
 The lane table is the same, line for line, as runs/lane-table-route-07.rst.
 
@@ -38,8 +38,9 @@ The first models came straight from OpenROAD's ``write_timing_model``, with
 the extracted parasitics read back from the SPEF and the port drivers left
 out, as in the flow's own views. Compared with the block's own paths at the
 same corner, by the setup, hold and clock-to-output figures that a top-level
-timing run would take from them, every probed arc was off and all of them
-optimistic::
+timing run would take from them, every probed arc was off, and all but the
+``cfg_clk`` output delays were optimistic (``check_models.tcl`` on
+``work/vychegda_str_slow_tool.lib``)::
 
    check_models: port            clock     arc            data     model     block    diff
    check_models: fe_lane0_i[0]   fe_clk0   setup_rising   rise     24.64     26.77   -2.13 FAIL
@@ -47,7 +48,8 @@ optimistic::
    check_models: cr_phase[0]     core_clk  hold_rising    fall    125.61    144.99  -19.38 FAIL
    check_models: cr_pls_code[5]  core_clk  rising_edge    fall    505.59    516.47  -10.88 FAIL
    check_models: reg_req         cfg_clk   setup_rising   rise    166.80    178.47  -11.67 FAIL
-   check_models: FAIL 36 of the arcs of test_slow outside 1.0 ps
+   check_models: reg_ack         cfg_clk   rising_edge    rise    243.17    239.11    4.06 FAIL
+   check_models: FAIL 36 of the arcs of vychegda_str_slow outside 1.0 ps
 
 A lower setup and a lower hold figure at once narrow the window that the
 block asks for at its pins, on both sides. A top-level run with the tool's
@@ -119,17 +121,21 @@ Checks
    * - ``make check-models``
      - 36 arcs at each of SS, FF and TT within 1 ps of the block (all within
        0.01 ps)
-     - 233
+     - 231
    * - ``make check-models-fails``
      - a copy of the SS model with the ``cr_phase[0]`` setup arc 5 ps later
-       is rejected, naming that arc
-     - 266, with the SS model made again
+       is rejected, naming that arc (5.00 ps against 1 ps)
+     - 79
    * - ``make check-sdc``
-     - CHECK_SDC_RESULT
-     - CHECK_SDC_TIME
+     - every port group in both modes at SS and FF within 0.1 ps of the
+       block's own constraints (0.05 ps at most, the rounding of the
+       arrivals)
+     - 507
    * - ``make check-sdc-fails``
-     - CHECK_SDC_FAILS_RESULT
-     - CHECK_SDC_FAILS_TIME
+     - a copy of the func file at SS with the ``cr_phase`` input delay 5 ps
+       later is rejected, naming the east inputs (70.19 ps of setup slack
+       against 75.20 ps)
+     - 51
 
 ``check-models`` takes its block figures with the same procedure that sets the
 arcs (``scripts/block_timing.tcl``), so on these models it guards the files

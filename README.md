@@ -147,6 +147,6 @@ point it at another build's `eco` folder, which it only reads.
 `make check-models` and `make check-sdc` compare the models and the
 stand-alone SDC with the block's own timing, and `check-models-fails` and
 `check-sdc-fails` show each check rejecting a shifted arc or delay. On
-route-07 the views took 12 minutes and the four checks 18 minutes
+route-07 the views took 14 minutes and the four checks 15 minutes
 (`runs/handoff-route-07.rst`). doc/integration.rst is the guide for the top
 level.
