@@ -295,7 +295,7 @@ $(HANDOFF)/vychegda_str_%.lib: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_fin
 
 # stand-alone constraints, one session a mode and corner
 define handoff_sdc
-$(HANDOFF)/vychegda_str_$(1)_$(2).sdc: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef constraints/$(1).sdc scripts/handoff_sdc.tcl
+$(HANDOFF)/vychegda_str_$(1)_$(2).sdc: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef constraints/$(1).sdc scripts/handoff_sdc.tcl scripts/block_timing.tcl
 	$$(call run_stage,8_handoff_$(1)_$(2)_sdc,HANDOFF_ODB=$(HANDOFF_FROM)/6_final.odb HANDOFF_SPEF=$(HANDOFF_FROM)/6_final.spef \
 	  HANDOFF_SDC=constraints/$(1).sdc HANDOFF_CORNER=$(2) HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_OUT=$$@ $(OPENROAD) scripts/handoff_sdc.tcl)
 endef
@@ -334,7 +334,7 @@ check-models-fails: $(HANDOFF)/vychegda_str_slow.lib
 # stand-alone constraints against the block's own, port group by port group
 .PHONY: check-sdc check-sdc-fails
 define sdc_slacks
-$(CHECKS)/sdc_$(1)_$(2).slacks: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef constraints/$(1).sdc scripts/check_sdc.tcl
+$(CHECKS)/sdc_$(1)_$(2).slacks: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.spef constraints/$(1).sdc scripts/check_sdc.tcl scripts/block_timing.tcl
 	@mkdir -p $$(@D) $(LOGS)
 	CHECK_ODB=$(HANDOFF_FROM)/6_final.odb CHECK_SPEF=$(HANDOFF_FROM)/6_final.spef CHECK_SDC=constraints/$(1).sdc \
 	  CHECK_CORNER=$(2) CHECK_SLACKS=$$@.new $(OPENROAD) scripts/check_sdc.tcl 2>&1 | tee $(LOGS)/check_sdc_$(1)_$(2)_reference.log

@@ -1,8 +1,13 @@
 # Block timing for the hand-off models
 
-# Read the final database at one corner with its extracted parasitics and the
-# constraints without the port drivers, which the models leave to the top level.
-proc read_block {odb_file spef_file sdc_file corner} {
+# flow settings and the corners' libraries
+set flow [file dirname [file dirname [file normalize [info script]]]]/flow
+source $flow/settings/common.tcl
+source $flow/settings/corners.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+# read the final database at one corner with its extracted parasitics
+proc read_block_corner {odb_file spef_file corner} {
   global cell_libs fast_cell_libs macro_libs
   switch $corner {
     slow {
@@ -26,6 +31,12 @@ proc read_block {odb_file spef_file sdc_file corner} {
     read_liberty $lib
   }
   read_spef $spef_file
+}
+
+# Read the final database at one corner with its extracted parasitics and the
+# constraints without the port drivers, which the models leave to the top level.
+proc read_block {odb_file spef_file sdc_file corner} {
+  read_block_corner $odb_file $spef_file $corner
 
   rename ::set_driving_cell ::sdc_set_driving_cell
   proc ::set_driving_cell {args} {}

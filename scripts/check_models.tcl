@@ -77,10 +77,7 @@ foreach {port _ _} $probes {
 }
 
 # read the block at the model's corner
-source $flow/settings/common.tcl
-source $flow/settings/corners.tcl
 set_thread_count 4
-source $platform_dir/liberty_suppressions.tcl
 puts "check_models: reading $odb_file at the $corner corner"
 if {[catch {read_block $odb_file $spef_file $sdc_file $corner} message]} {
   fail $message

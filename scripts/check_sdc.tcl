@@ -38,27 +38,12 @@ if {$compare && ![file readable $slack_file]} {
 }
 
 # read the block at one corner
-source $flow/settings/common.tcl
-source $flow/settings/corners.tcl
+source [file dirname [info script]]/block_timing.tcl
 set_thread_count 4
-source $platform_dir/liberty_suppressions.tcl
-switch $corner {
-  slow {
-    set libs $cell_libs
-  }
-  fast {
-    set libs $fast_cell_libs
-  }
-  default {
-    fail "unknown corner $corner"
-  }
-}
 puts "check_sdc: reading $odb_file at the $corner corner with $sdc_file"
-read_db $odb_file
-foreach lib [concat $libs $macro_libs] {
-  read_liberty $lib
+if {[catch {read_block_corner $odb_file $spef_file $corner} message]} {
+  fail $message
 }
-read_spef $spef_file
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
   fail "cannot read $sdc_file: $message"

@@ -19,27 +19,12 @@ foreach file [list $odb_file $spef_file $sdc_file] {
 }
 
 # read the design at one corner with its extracted parasitics
-source $flow/settings/common.tcl
-source $flow/settings/corners.tcl
+source [file dirname [info script]]/block_timing.tcl
 set_thread_count 4
-source $platform_dir/liberty_suppressions.tcl
-switch $corner {
-  slow {
-    set libs $cell_libs
-  }
-  fast {
-    set libs $fast_cell_libs
-  }
-  default {
-    fail "unknown corner $corner"
-  }
-}
 puts "handoff_sdc: reading $odb_file at the $corner corner"
-read_db $odb_file
-foreach lib [concat $libs $macro_libs] {
-  read_liberty $lib
+if {[catch {read_block_corner $odb_file $spef_file $corner} message]} {
+  fail $message
 }
-read_spef $spef_file
 
 # apply the constraints as the flow does, to find the mean clock arrivals
 set ::clock_tree_built 1
