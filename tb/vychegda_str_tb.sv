@@ -2521,6 +2521,7 @@ module vychegda_str_tb;
     plan_frame(CODE_QPSK_SHORT, 1'b0);
     add_dwell(0, 2.05, 0.25, 0.48, 0.0, 0.0, 0.0, 20, 1'b1);
     add_quiet(64);
+    build_lag_dwell();
   endtask
 
   // With fe_clk2 stopped, the other lanes are full 33 groups later and drop
@@ -2947,6 +2948,73 @@ module vychegda_str_tb;
     note("entry of the frame being output overwritten");
     wait_output(0, second);
     write_table(CODE_8PSK_SHORT, 0, table_entry(CODE_8PSK_SHORT));
+  endtask
+
+  // LAG_MIN at 0 lets the interpolators run up to the write pointer, where
+  // the read window takes its newest words from the history's write buffer.
+  // The second dwell of the regs run is output that way. The accumulator
+  // reaches each header before its frame is released and waits there, so
+  // every frame starts some 550 samples behind the lanes and then catches
+  // up. The last symbol of every frame must leave within LAG_NEAR samples of
+  // the lane input, which leaves room for the lane FIFO and the interpolator
+  // pipeline (about 60 samples). The gap lets the register traffic of the
+  // first dwell finish before the second starts.
+  localparam int LAG_GAP = 2200;
+  localparam real LAG_NEAR = 96.0;
+
+  int lag_dwell = -1;
+  int lag_taken = 0;
+  int lag_frames = 0;
+  real lag_last_farthest = 0.0;
+
+  task automatic build_lag_dwell();
+    add_quiet(LAG_GAP);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    plan_frame(CODE_8PSK_SHORT, 1'b0);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.81, 0.0, 0.0, 0.0, 22, 1'b1);
+    lag_dwell = dwells.size() - 1;
+    add_quiet(64);
+  endtask
+
+  // clear LAG_MIN once the first dwell has been output
+  task automatic run_regs_lag();
+    wait_output(0, dwells[0].out_count - 1);
+    reg_write(ADDR_LAG_MIN, 32'd0);
+    reg_expect(ADDR_LAG_MIN, 32'd0, 32'hFFFFFFFF, "LAG_MIN cleared");
+    note("LAG_MIN cleared, the next dwell is output at the write pointer");
+    check_schedule(lag_dwell, "LAG_MIN cleared");
+  endtask
+
+  // samples between the lane input and each frame's last symbol as it leaves
+  always @(negedge core_clk) begin
+    symbol_t symbol;
+    real behind;
+    if (lag_dwell >= 0 && current == lag_dwell && last_output_cycle == core_cycle) begin
+      for (int p = lag_taken; p < position; p++) begin
+        symbol = symbols[expected[dwells[current].out_first + p]];
+        if (symbol.last) begin
+          behind = now_group() * 8.0 - symbol.position;
+          lag_frames++;
+          if (behind > lag_last_farthest) begin
+            lag_last_farthest = behind;
+          end
+          if (behind > LAG_NEAR) begin
+            fail($sformatf("LAG_MIN 0: frame %0d ended %.1f samples behind the lane input, over %.1f",
+                           symbol.frame, behind, LAG_NEAR));
+          end
+        end
+      end
+      lag_taken = position;
+    end
+  end
+
+  task automatic report_lag();
+    $display("LAG_MIN 0: %0d frames ended at most %.1f samples behind the lane input", lag_frames,
+             lag_last_farthest);
+    if (lag_frames < 3) begin
+      fail($sformatf("LAG_MIN 0: %0d frames ended in the dwell, 3 expected", lag_frames));
+    end
   endtask
 
   task automatic run_overflow();
@@ -3430,7 +3498,10 @@ module vychegda_str_tb;
       "rst_core": run_rst_core();
       "rst_lane": run_rst_lane();
       "rst_cfg": run_rst_cfg();
-      "regs": run_regs_traffic();
+      "regs": begin
+        run_regs_traffic();
+        run_regs_lag();
+      end
       "overflow": run_overflow();
       "exact": run_exact();
       default: ;
@@ -3451,6 +3522,9 @@ module vychegda_str_tb;
     end
     if (test_name == "phase") begin
       report_loop();
+    end
+    if (test_name == "regs") begin
+      report_lag();
     end
     if (track_on) begin
       report_tracking();
