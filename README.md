@@ -79,15 +79,80 @@ Weaknesses that a probe found and that no test holds yet:
   20) only with its dwell start 33 groups after the FIFOs fill; 32 or 34
   groups pass that mutant. A change of FIFO or aligner latency can lose the
   catch without failing the run.
-- Mutants 98, 100, 102, 105 and 108 of the control draw survive. Simulations
-  with every output port compared cycle by cycle showed no difference in any
-  run for any of them: 98 (`delta_valid` stuck at 1 in `trial_correlator`),
-  100 and 102 change nothing that reaches a port, 105 (a branch's
-  `quadrant_last` loaded without `symbol_valid`) differs only when the trial
-  period changes between two symbols, and 108 (`buffer_held` inverted in
-  `sample_history`) only delays a read that the lag test absorbs. The
-  sign-off command's proofs of them did not finish, so none is proved
-  equivalent. The bar of 14 of 20 is met.
+- Mutants 98, 100, 102, 105 and 108 of the control draw survive, and the bar
+  of 14 of 20 is met. The sign-off command's proofs of them did not finish,
+  so none is proved equivalent. The reasons below come from following each
+  changed signal to every register that reads it.
+
+  Mutant 98 holds `delta_valid` at 1 as the load condition of `header_pos` in
+  `trial_correlator`. `header_pos` then follows `base_position + delta` in
+  every cycle. It differs from the design's value only in the cycle in which
+  `delta_valid` is high (new `base_position`, old `delta`) and after a
+  candidate that a stop, dwell start, search or lost window cancels before
+  `delta_valid`. It has two readers. `rewind_position` loads it on
+  `found_ready`, one cycle after `delta_valid`, when both values agree.
+  `frame_ctrl` copies it into a frame entry on `decode_accept`, which needs
+  `decode_pending`, and that is set by `header_found` after the candidate's
+  rewind. No new candidate opens before the decode ends. In track the header
+  decision waits for `format_valid`, which the rewind clears and which is set
+  again only while no decode is pending. Every way back to search clears
+  `decode_pending` (dwell start, `corr_search`, `corr_lost`, halt), except a
+  missed header, and that needs `format_valid` or a symbol count of 131,071.
+
+  Mutant 100 drops `!rst_n` from the clear of `confirming`, `count_now`,
+  `pair_done` and `pair_ready` in `trial_correlator`. The same clear takes
+  `stop`, which is `corr_stop` of `frame_ctrl`, and the same reset sets
+  `corr_stop` at its first edge. A core reset that acts covers at least one
+  edge (two through the reset synchronizer), so `stop` clears the four
+  registers at the next edge and is still high in the first cycle after the
+  reset. Until then
+  every register that reads them is in reset or cleared by `stop` as well.
+  `set_magnitude` is loaded again at every `pair_done`, before the
+  `pair_ready` that uses it, and the pair counts that the mutant may step in
+  that edge are cleared at the next rewind before they are used.
+
+  Mutant 102 ties `state.kind == KIND_HEADER` to 0 in the second symbol step
+  of `timing_nco` (`state_two`), so `slots` is no longer cleared at the end of
+  a header. `state.kind` is `KIND_HEADER` only after a reset or a frame start,
+  which both set `slots` to 0, and apart from that clear `advance` changes
+  `slots` only at the end of a data slot. `slots` is therefore already 0 wherever the clear acts, and
+  the mutant is equivalent.
+
+  Mutant 105 loads `quadrant_last` of branch 1 at every edge of its clock
+  instead of only with `symbol_valid`. Between two symbols the branch
+  recomputes the last one from the held window, so the loaded quadrant can
+  differ only when `offset[1]` changes in the gap (a trial period change) or
+  when the branch clock starts again after gating. After gating, the stale
+  differential falls on the first symbol after the gate opens (symbol L - 4),
+  before the earliest differential (symbol L - 1) of the header decision on
+  symbols L + 24 to L + 26. A trial period change moves branch 1 by a quarter
+  of the change. The loop's estimate moves it by 2^-12 sample at a time,
+  which changes the six-bit fraction of a branch symbol in about one case in
+  64, and a `PERIOD_NOMINAL` write within 2.05 to 3.0 samples moves it by at
+  most 0.24 sample. Header symbols at the best phase are decided at least
+  21.8 degrees from the axes of their set and keep their quadrant. A header
+  symbol on a branch away from the best phase, or a data symbol, can change,
+  but only if the change falls between two symbols of the SOF that is being
+  decided. With `PERIOD_NOMINAL` written during the first search of the
+  `codes` run (245 cases, written at groups 0 to 34, with values from 1.95 to
+  2.10 samples, from a right or a wrong start value), the east outputs of the
+  mutant were equal to the design's in every cycle. No test holds this
+  mutant. A test would need a large period change inside a decided SOF, and
+  its expected header position would need a search model that knows the
+  cycle of the change, which the bench cannot see.
+
+  Mutant 108 makes `buffer_held` in `sample_history` toggle in every cycle
+  without a new group instead of holding at 1, so the read window cannot take
+  a word from the write buffer in every second such cycle and reads it from
+  its bank a cycle or two later. A read of a word that is still buffered is
+  stopped by `bank_busy`, because a buffered word waits at most two cycles.
+  The later word does not delay a symbol, because the lag test compares with
+  the write pointer of two cycles before, so the symbol that needs the word
+  is not due yet, even with `LAG_MIN` at 0. The `regs` run outputs a dwell
+  with `LAG_MIN` at 0, which reaches this path of the read window. All twelve
+  runs with `LAG_MIN` at 0 gave the same east outputs and messages for the
+  mutant as for the design, cycle by cycle. The `regs` run with this dwell
+  has been run on the RTL only, not yet on the netlists.
 
 ## Layout of the repository
 
