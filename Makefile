@@ -245,7 +245,7 @@ checks-layout:
 # folder of another run's build, which is then only read, and HANDOFF_RUN is
 # the run that the generated files name.
 HANDOFF_FROM ?= $(OUT)/eco
-HANDOFF_RUN ?= route-07
+HANDOFF_RUN ?= route-08
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/vychegda_str_$(mode)_$(corner).sdc))

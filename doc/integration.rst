@@ -7,8 +7,8 @@ carrier-recovery neighbor on its east edge, the register port on its north
 edge, and the core clock, resets and scan on its south edge. This guide tells
 you, as the owner of the receiver's top level, how to place, power, clock,
 constrain, program and test it. Every figure names the run that made it. The
-figures here are from run route-07 (runs/route-07.rst) and are renewed from
-the release run.
+figures here are from run route-08 (runs/route-08.rst), the run of release
+1.0.
 
 Hand-off views
 --------------
@@ -17,7 +17,7 @@ Hand-off views
 the ECO stage (``build/flow/eco/``) and its extracted parasitics. To take the
 views from another build's ECO folder, which is then only read, you run::
 
-   make handoff HANDOFF_FROM=/path/to/flow/eco HANDOFF_RUN=route-07
+   make handoff HANDOFF_FROM=/path/to/flow/eco HANDOFF_RUN=route-08
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +57,8 @@ the block's own timing.
 Outline and pins
 ----------------
 
-The outline is a rectangle of 181.116 x 235.440 um (route-07), fixed since the
-first full pass. Signal pins are 24 nm wide on M4 (west and east) and M5
+The outline is a rectangle of 181.116 x 235.440 um (42,642 um2), frozen at
+RTL freeze and held by the outline check, so that you can plan around it. Signal pins are 24 nm wide on M4 (west and east) and M5
 (north and south). Each lane's 18 pins sit together, with its clock in the
 middle, so that you can route a lane as one matched group.
 
@@ -120,7 +120,7 @@ and the skew is the spread of those arrivals. Because the ``core_clk`` tree
 and each lane tree reach macro clock pins, whose views are typical only, their
 insertion and skew are estimates. The mean arrival is the mean over the
 block's registers with the assumed port drivers, and it is what the east and
-north port budgets count from (``scripts/handoff_sdc.tcl``, route-07).
+north port budgets count from (``scripts/handoff_sdc.tcl``, route-08).
 
 The east and north budgets assume that your registers on the other side of
 the port see the same clock edge as the block's registers. You must balance
@@ -153,7 +153,7 @@ still cover 200 ps either side of each edge at the block.
 Inside the block, the capture flip-flops sit on their own clock branch, one
 buffer deep like their data. The hand-off models give the window that the
 block needs at its pins, as the largest setup and hold arc over the 68 lane
-data pins (route-07):
+data pins (route-08):
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,7 @@ with the assumed ``BUFx4`` drivers on the clock and data pins. The table gives,
 at every capture flip-flop, the setup and hold slack against the 200 ps
 window and the clock minus data offset inside the block: at least +90.9 ps of
 setup and +151.9 ps of hold slack at SS, and at most 20.9 ps of offset
-against 60 ps (route-07).
+against 60 ps (route-08).
 
 Constraints
 -----------
@@ -198,7 +198,7 @@ that counts from it adds the early arrival for ``-min`` and the late arrival
 for ``-max``. Read into a timing run of the block's netlist and parasitics,
 each stand-alone file gives the same worst slack on every port group as the
 block's own file, within 0.05 ps in both modes at SS and FF (``make
-check-sdc``, route-07).
+check-sdc``, route-08).
 
 The last part of each file, below its marked line, holds the environment that
 the block assumed: a ``BUFx4_ASAP7_75t_R`` driving every input, clocks
@@ -300,7 +300,7 @@ shifting.
 
    * - Chains
      - Clock
-     - Stages each (route-07)
+     - Stages each (route-08)
    * - 0 to 3
      - ``fe_clk0`` to ``fe_clk3``
      - 119: 118 flip-flops and one lockup latch
@@ -326,11 +326,11 @@ What was checked
    :header-rows: 1
 
    * - Item
-     - Result (route-07)
+     - Result (route-08)
    * - Block sign-off
      - ``SIGNOFF PASS`` in both modes at SS, TT and FF: setup +5.1 ps at SS,
        hold +1.9 ps at FF, with DRC, LVS, IR drop and the project's own
-       checks (runs/route-07.rst)
+       checks (runs/route-08.rst)
    * - Timing models
      - ``make check-models``: 36 arcs of nine ports at each of SS, FF and TT
        within 1 ps of the block's own paths (a data pin of lanes 0 and 3 on
@@ -343,7 +343,7 @@ What was checked
        (0.05 ps at most). ``make check-sdc-fails`` rejects a file with one
        delay 5 ps late.
    * - Abstract
-     - VDD and VSS pins on M9, obstructions on M1 to M7, checked when it is
+     - VDD and VSS pins on M9, obstructions on M1 to M8, checked when it is
        written
    * - Netlist
      - free of fill, tap and decap cells
@@ -354,7 +354,7 @@ The tool's model of the block (OpenROAD ``write_timing_model``) came out
 optimistic on both setup and hold against the block's own paths at SS: by up
 to 19 ps at the ``core_clk`` data pins, 12 ps at the ``cfg_clk`` pins, 3 ps at
 the lanes and 23 ps at the scan inputs, with output delays up to 11 ps short
-(runs/handoff-route-07.rst). ``flow/handoff.tcl`` therefore sets each setup
+(runs/handoff-route-07.rst; the tool's model of route-08 has the same arcs). ``flow/handoff.tcl`` therefore sets each setup
 and hold arc to the block's own figure and shifts each output table to the
 block's delay at 10 fF. The setup arcs of the resets and the scan inputs,
 which end under ``set_max_delay`` bounds rather than clocked checks, and the

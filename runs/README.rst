@@ -7,7 +7,7 @@ with 5% on-chip variation and the SDC's uncertainty, from the flow's own
 reports unless the row says otherwise.
 
 The RTL is frozen at e54162f, the RTL of place-03 and of route-02 to
-route-07. A later RTL change needs a reason from a report, a review or a
+route-08. A later RTL change needs a reason from a report, a review or a
 failing test.
 
 .. list-table::
@@ -125,6 +125,16 @@ failing test.
      - 0 (router, sign-off's router check and DRC)
      - 119,466
      - 15,834, without taps and fill
+   * - route-08
+     - RTL of e54162f, flow of d67e94f, bench of 9231f0c, clean clone
+     - ECO routed, GDS, hand-off views; sign-off with the release bars
+     - +5.1 extracted (sign-off)
+     - 0
+     - +1.9 ps at FF, +21.8 ps at SS (sign-off)
+     - 0
+     - 0 (router, sign-off's router check and DRC)
+     - 119,466
+     - 15,834, without taps and fill
 
 Records
 -------
@@ -155,3 +165,7 @@ Records
 * ``bench-corrupt-turned.rst``: the ``corrupt`` run's QPSK header displaced
   towards -1 + j behind a missed header; the search places it 1/8 symbol
   late, as specified, and the testbench now lets such a frame settle.
+* ``route-08.rst``: release 1.0. ``make signoff SIGNOFF_FLAGS=--release``
+  from a clean checkout with the frozen outline; every stage gave route-07's
+  result again; the sign-off run, the own checks and the hand-off views
+  (``lane-table-route-08.rst``, ``handoff-route-08.rst``).

@@ -1,0 +1,105 @@
+vychegda-str 1.0 release notes
+===============================
+
+Release 1.0 is the first release of vychegda-str, the parallel symbol timing
+recovery block of the DVB-S2X receiver: one flat ASAP7 block at 1.125 GHz
+with ten SRAM macros. It is tagged ``v1.0``. Its layout, its figures and its
+hand-off views come from run route-08, which rebuilt the block with ``make
+signoff`` from a clean checkout and an empty ``build/``, and gave ``SIGNOFF
+PASS`` under the sign-off command's release bars with every own check
+passing (runs/route-08.rst).
+
+What the release contains
+-------------------------
+
+The RTL is that of e54162f, frozen since route-02, with the flow, constraints
+and testbench of the release commit. You build the block and its views
+with::
+
+   make signoff SIGNOFF_FLAGS=--release
+   make handoff
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners and modes
+   * - GDS with fill, abstract LEF with the supply pins on M9
+     -
+   * - Timing models (Liberty)
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C)
+   * - Gate-level netlist without physical-only cells, and its SPEF
+     - one extraction, read at every corner
+   * - Stand-alone SDC
+     - ``func`` and ``shift``, each at SS and FF
+   * - Per-lane table of the capture flip-flops
+     - SS and FF
+   * - Scan chain order and pin map
+     -
+
+doc/integration.rst is the guide for the receiver's top level. The memories
+are the platform's fakeram views, which have typical-corner timing only and
+no layout, so every figure through a memory, the power and the IR drop are
+estimates.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - route-08
+   * - Output rate at 2.05 samples per symbol
+     - at least 1,460 MBaud
+     - 1,463.5 MBaud
+   * - Decision loop latency
+     - at most 24 cycles
+     - 21 cycles
+   * - Worst setup slack, SS, extracted
+     - 0 ps
+     - +5.1 ps
+   * - Worst hold slack, every mode and corner
+     - 0 ps
+     - +1.9 ps (FF)
+   * - Outline and utilization
+     - 1.3 tall to wide, 54%, at most 42,650 um2
+     - 181.116 x 235.440 um (42,642 um2), 53.9%
+   * - Static IR drop per rail, SS
+     - 2%
+     - 1.58% (VDD), 1.56% (VSS)
+   * - Power, SS, workload
+     -
+     - 104.4 mW (estimate)
+   * - Cells
+     - about 50,000
+     - 119,466 routed
+
+Known weaknesses
+----------------
+
+``signoff/pending`` is empty: no check of the sign-off command and no own
+check is failing. The following are open and are listed in the README with
+their figures.
+
+- The block has 119,466 cells against the roughly 50,000 that the
+  requirements expect, because the arithmetic is pipelined for 1.125 GHz
+  and the correlator's shared logic was not in the first estimate
+  (doc/plan.rst, Sizes). No area recovery has been tried.
+- Setup and hold are met with little margin: +5.1 ps and +1.9 ps.
+- Five mutants of the control draw survive (98, 100, 102, 105 and 108); the
+  bar is met, and none is proved equivalent.
+- The ``overflow`` run catches mutant 20 only at one of three fill offsets.
+- A frame found again behind a missed header is judged from its 180th
+  symbol on, and a lane clock that stops briefly outside its reset is not
+  seen until the next dwell start.
+- The timing models take their arcs from the block's own timing, because
+  the tool's models were up to 23 ps optimistic. The output tables are exact
+  at 10 fF only, and the arcs of the resets, scan inputs and scan outputs
+  keep the tool's values.
+- The flow's own timing views (``6_final_slow.lib`` and ``_fast.lib`` in the
+  build folder) are written without the extracted wires and are not handed
+  off.
+- The abstract, the models and the stand-alone SDC have not been used in a
+  top-level floorplan, router or timing run.

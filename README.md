@@ -12,64 +12,84 @@ Yosys and OpenROAD Tcl flow driven by make.
 
 ![placed layout](runs/layout.png)
 
-The routed block of run route-07, with the registers coloured by unit: lanes
+The routed block of run route-08, with the registers coloured by unit: lanes
 and history orange and brown, acquisition green, accumulator and
 interpolators blue, slicers and detector purple, east pins red, register
-bank and parameter tables yellow, macros dark grey. `runs/layout-route-07.png`
+bank and parameter tables yellow, macros dark grey. `runs/layout-route-08.png`
 shows its GDS.
 
-## Status
+## Release 1.0
 
-The design is **signed off** at fd0c711, by run route-07: `SIGNOFF PASS`
-from the sign-off command on the ECO's output, in both modes (`func` and
-`shift`) at SS, TT and FF, and every own check within its target. The RTL is
-frozen at the RTL of e54162f: later RTL changes need a reason from a report,
-a review or a failing test. The testbench passes its twelve runs on the RTL
-and on both netlists, with 95.5% of lines and 92.2% of branches covered, and
-catches 30 of 30 mutants drawn over all modules and 15 of 20 in control
-logic.
+This is release 1.0 of vychegda-str, tagged `v1.0`. The design is **signed
+off** by run route-08: `SIGNOFF PASS` from the sign-off command under its
+release bars (`--release`), on the ECO's output, in both modes (`func` and
+`shift`) at SS, TT and FF, with every own check within its target and
+`signoff/pending` empty. doc/release-notes.rst lists what the release
+contains, and doc/integration.rst is the guide for the receiver's top level.
 
-Run route-07 built the block with `make signoff` from a clean checkout and
-an empty `build/`, through synthesis, placement, clock trees, routing, the
-final database, the scripted ECO and its timing views, to the GDS of the
-ECO's output. runs/route-07.rst has the stages, the worst paths per mode and
-corner, and the own checks.
+Run route-08 built the block with `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of d67e94f and an empty `build/`, through synthesis,
+placement, clock trees, routing, the final database, the scripted ECO and its
+timing views, to the GDS of the ECO's output. The testbench, document and
+hand-off commits up to 9231f0c were pulled into that checkout before the
+sign-off step; none of them changes a file that a flow stage reads, so the
+sign-off ran with the bench of 9231f0c on the layout that `make signoff`
+gives at that commit. `make handoff` then built the views from the same
+output. The RTL is frozen at the RTL of e54162f, and the outline at
+181.116 x 235.440 um. runs/route-08.rst has the stages, the worst paths per
+mode and corner, the own checks and the hand-off.
 
 | Target (requirements) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, route-07 sign-off |
-| Decision loop latency | at most 24 cycles | 21 cycles | bench and `scripts/loop_latency.py`, route-07 |
-| Core clock, SS, 5% OCV, 3% uncertainty, extracted | 888.9 ps | worst setup slack +5.1 ps | route-07 sign-off |
-| Hold, every mode and corner | 0 ps | worst +1.9 ps (FF), +21.8 ps at SS | route-07 sign-off |
-| SLVT share of cells | at most 35% | 29.5% | route-07, `scripts/check_slvt.tcl` |
-| Outline | 1.3 tall to wide | die 181.116 x 235.440 um (1.300) | route-07, `scripts/check_outline.tcl` |
-| Utilization | 54% | 53.9% | route-07, `scripts/check_outline.tcl` |
-| Insertion delay and skew, every clock | 350 ps, 80 ps | core_clk 326.6 ps and 63.2 ps, lanes 81.1 to 92.5 ps and at most 50.4 ps, cfg_clk 67.8 ps | route-07, `scripts/check_clocks.tcl` |
-| Lane clock minus data | within 60 ps | at most 20.9 ps (lane 2) | route-07, `runs/lane-table-route-07.rst` |
-| Static IR drop per rail, SS | 2% | 1.58% (VDD), 1.56% (VSS) | route-07 sign-off |
-| Power, SS, workload | | 104.4 mW | route-07 sign-off |
-| Cells | about 50,000 | 112,618 synthesized, 119,466 routed | route-07 |
+| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, route-08 sign-off |
+| Decision loop latency | at most 24 cycles | 21 cycles | bench and `scripts/loop_latency.py`, route-08 |
+| Core clock, SS, 5% OCV, 3% uncertainty, extracted | 888.9 ps | worst setup slack +5.1 ps | route-08 sign-off |
+| Hold, every mode and corner | 0 ps | worst +1.9 ps (FF), +21.8 ps at SS | route-08 sign-off |
+| SLVT share of cells | at most 35% | 29.5% | route-08, `scripts/check_slvt.tcl` |
+| Outline | 1.3 tall to wide, die at most 42,650 um2 | die 181.116 x 235.440 um (1.300), 42,642 um2 | route-08, `scripts/check_outline.tcl` and sign-off |
+| Utilization | 54% | 53.9% | route-08, `scripts/check_outline.tcl` |
+| Insertion delay and skew, every clock | 350 ps, 80 ps | core_clk 326.6 ps and 63.2 ps, lanes 81.1 to 92.5 ps and at most 50.4 ps, cfg_clk 67.8 ps | route-08, `scripts/check_clocks.tcl` |
+| Lane clock minus data | within 60 ps | at most 20.9 ps (lane 2) | route-08, `runs/lane-table-route-08.rst` |
+| Static IR drop per rail, SS | 2% | 1.58% (VDD), 1.56% (VSS) | route-08 sign-off |
+| Power, SS, workload | | 104.4 mW (estimate) | route-08 sign-off |
+| Cells | about 50,000 | 112,618 synthesized, 119,466 routed | route-08 |
 
 Each figure names the run that made it; runs/README.rst has the table of runs
-and the commits behind them.
+and the commits behind them. The power, the IR drop, every path through a
+memory and the insertion of the trees that reach the memories rest on the
+typical-only SRAM views and are estimates.
+
+Closed in this release: the outline is frozen and held by the outline check;
+a displaced header behind a missed header, the recovery after a lane FIFO
+overflow and the shortest frame that the block follows are settled in the
+specification and held by bench runs (doc/design_review.rst, V1 to V3);
+the planned size is corrected from a count by unit (doc/plan.rst, Sizes); CI
+takes about 15 minutes; the hand-off views are built and checked.
 
 Open:
 
 - The block has 119,466 cells against the roughly 50,000 that the
-  requirements expect. The count comes from the RTL as frozen and has not
-  been brought down.
-- CI takes about 49 minutes against the 20 minutes aimed at; the
-  timing-driven global placement is about 33 minutes of it.
+  requirements expect. The count comes from the RTL as frozen, and no area
+  recovery has been tried (doc/plan.rst, Sizes).
 - The worst setup slack is +5.1 ps and the worst hold slack +1.9 ps at FF:
   met, with little margin.
 - The flow's own timing views (`6_final_slow.lib`, `6_final_fast.lib` from
   `flow/finish.tcl`) are timed without the extracted wires, because that
-  session extracts but does not read the parasitics back. The hand-off uses
-  the models of `flow/handoff.tcl` instead; `flow/finish.tcl` is unchanged.
+  session extracts but does not read the parasitics back. They are not
+  handed off; the hand-off uses the models of `flow/handoff.tcl`.
 - OpenROAD's `write_timing_model` gave setup and hold arcs up to 19 ps
   optimistic at the `core_clk` pins against the block's own paths. The
   hand-off models take every clocked arc from the block's timing; the reset
-  and scan-input setup arcs and the scan-output arcs keep the tool's values.
+  and scan-input setup arcs and the scan-output arcs keep the tool's values,
+  and `check-models` takes the block's figures with the same procedure that
+  sets the arcs.
+- The abstract, the models and the stand-alone SDC have not been used in a
+  top-level floorplan, router or timing run.
+- Two places still repeat code: `scripts/unit_size.tcl` repeats the
+  synthesis steps of `flow/synth.tcl`, which a stage reads and which was not
+  split while the release run used it, and the setup of
+  `scripts/check_sdc.tcl` and `scripts/handoff_sdc.tcl` has the same shape,
+  as have two stimulus blocks of the `overflow` run in the testbench.
 
 Weaknesses that a probe found and that no test holds yet:
 
@@ -184,7 +204,7 @@ Weaknesses that a probe found and that no test holds yet:
 | `flow/` | The flow scripts from synthesis to the final database and the ECO, and their settings |
 | `scripts/` | The project's own checks |
 | `signoff/` | The sign-off configuration and its locked limits |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, design review, integration guide, release notes |
 | `runs/` | Run records, report excerpts and the layout picture |
 
 ## Tools
@@ -204,7 +224,8 @@ It runs the model tests, the unit testbenches, the sign-off command on the
 lock, the design description and the testbench (with coverage and mutants),
 the four-state reset and loop latency checks, the flow through global
 placement with its floorplan check, and the sign-off command's early check on
-the placed database.
+the placed database. A rehearsal on a clean clone of a9773d6 with an empty
+`HOME` passed in 15 minutes on 15 cores, while a layout run used six of them.
 
 CI places the block without timing weights (`PLACE_TIMING_DRIVEN=0`, which
 `make ci` sets and the placement stamp records), so that global placement
@@ -217,9 +238,10 @@ the layout flow, but on a placement that differs from it. `make signoff` and
 
 `make final` builds the routed database and the GDS in `build/flow/`, and
 `make signoff` goes on through the scripted ECO stage, then runs the sign-off
-command on the result and the project's own checks (`scripts/checks.mk`). On
-route-07 the flow took about three hours and twenty minutes on 15 cores and
-the sign-off command about 50 minutes with eight jobs. Each stage keeps a database and is redone only when
+command on the result and the project's own checks (`scripts/checks.mk`);
+`SIGNOFF_FLAGS=--release` applies the release bars. On route-08 the flow
+took 2 hours 27 minutes on 15 cores and the sign-off command 27 minutes with
+eight jobs. Each stage keeps a database and is redone only when
 the content of its inputs changes.
 
 `make handoff` writes the views for the receiver's top level into
@@ -230,6 +252,6 @@ point it at another build's `eco` folder, which it only reads.
 `make check-models` and `make check-sdc` compare the models and the
 stand-alone SDC with the block's own timing, and `check-models-fails` and
 `check-sdc-fails` show each check rejecting a shifted arc or delay. On
-route-07 the views took 14 minutes and the four checks 15 minutes
-(`runs/handoff-route-07.rst`). doc/integration.rst is the guide for the top
+route-08 the views and the four checks took 27 minutes
+(`runs/route-08.rst`, `runs/handoff-route-07.rst`). doc/integration.rst is the guide for the top
 level.
