@@ -143,8 +143,8 @@ Weaknesses that a probe found and that no test holds yet:
   `corr_stop` at its first edge. A core reset that acts covers at least one
   edge (two through the reset synchronizer), so `stop` clears the four
   registers at the next edge and is still high in the first cycle after the
-  reset. Until then
-  every register that reads them is in reset or cleared by `stop` as well.
+  reset. Until then every register that reads them is in reset or cleared
+  by `stop` as well.
   `set_magnitude` is loaded again at every `pair_done`, before the
   `pair_ready` that uses it, and the pair counts that the mutant may step in
   that edge are cleared at the next rewind before they are used.
@@ -153,8 +153,8 @@ Weaknesses that a probe found and that no test holds yet:
   of `timing_nco` (`state_two`), so `slots` is no longer cleared at the end of
   a header. `state.kind` is `KIND_HEADER` only after a reset or a frame start,
   which both set `slots` to 0, and apart from that clear `advance` changes
-  `slots` only at the end of a data slot. `slots` is therefore already 0 wherever the clear acts, and
-  the mutant is equivalent.
+  `slots` only at the end of a data slot. `slots` is therefore already 0
+  wherever the clear acts, and the mutant is equivalent.
 
   Mutant 105 loads `quadrant_last` of branch 1 at every edge of its clock
   instead of only with `symbol_valid`. Between two symbols the branch
@@ -190,7 +190,7 @@ Weaknesses that a probe found and that no test holds yet:
   with `LAG_MIN` at 0, which reaches this path of the read window. All twelve
   runs with `LAG_MIN` at 0 gave the same east outputs and messages for the
   mutant as for the design, cycle by cycle. The `regs` run with this dwell
-  has been run on the RTL only, not yet on the netlists.
+  passes on the RTL and, in route-08's sign-off, on both netlists.
 
 ## Layout of the repository
 
