@@ -89,8 +89,13 @@ their figures.
   (doc/plan.rst, Sizes). No area recovery has been tried.
 - Setup and hold are met with little margin: +5.1 ps and +1.9 ps.
 - Five mutants of the control draw survive (98, 100, 102, 105 and 108); the
-  bar is met, and none is proved equivalent.
-- The ``overflow`` run catches mutant 20 only at one of three fill offsets.
+  bar is met, and none is proved equivalent by the sign-off command. The
+  README gives, for each, the reasoning why no port shows it or what a test
+  would need.
+- Coverage is 95.7% of lines and 92.3% of branches.
+- The ``overflow`` run catches mutant 20 in one of its three episodes. A
+  shift of the fill point by one or two groups keeps the catch, and a larger
+  one fails the run on the RTL, so the catch cannot be lost silently.
 - A frame found again behind a missed header is judged from its 180th
   symbol on, and a lane clock that stops briefly outside its reset is not
   seen until the next dwell start.
