@@ -64,7 +64,7 @@ a displaced header behind a missed header, the recovery after a lane FIFO
 overflow and the shortest frame that the block follows are settled in the
 specification and held by bench runs (doc/design_review.rst, V1 to V3);
 the planned size is corrected from a count by unit (doc/plan.rst, Sizes); CI
-takes about 15 minutes; the hand-off views are built and checked.
+takes 11 to 15 minutes; the hand-off views are built and checked.
 
 Open:
 
@@ -224,8 +224,9 @@ It runs the model tests, the unit testbenches, the sign-off command on the
 lock, the design description and the testbench (with coverage and mutants),
 the four-state reset and loop latency checks, the flow through global
 placement with its floorplan check, and the sign-off command's early check on
-the placed database. A rehearsal on a clean clone of a9773d6 with an empty
-`HOME` passed in 15 minutes on 15 cores, while a layout run used six of them.
+the placed database. On a clean clone with an empty `HOME` it passed in 11
+minutes on 15 cores (2b5d073, machine otherwise idle), and in 15 minutes
+while a layout run used six of the cores (a9773d6).
 
 CI places the block without timing weights (`PLACE_TIMING_DRIVEN=0`, which
 `make ci` sets and the placement stamp records), so that global placement
