@@ -165,7 +165,10 @@ Records
 * ``bench-corrupt-turned.rst``: the ``corrupt`` run's QPSK header displaced
   towards -1 + j behind a missed header; the search places it 1/8 symbol
   late, as specified, and the testbench now lets such a frame settle.
+* ``handoff-route-07.rst``: the first hand-off views, of route-07; the
+  tool's timing models found optimistic, and the models' arcs taken from the
+  block's own timing.
 * ``route-08.rst``: release 1.0. ``make signoff SIGNOFF_FLAGS=--release``
   from a clean checkout with the frozen outline; every stage gave route-07's
-  result again; the sign-off run, the own checks and the hand-off views
-  (``lane-table-route-08.rst``, ``handoff-route-08.rst``).
+  result again; the sign-off run, the own checks and the hand-off views and
+  their checks (``lane-table-route-08.rst``).
