@@ -35,7 +35,9 @@ hand-off commits up to 9231f0c were pulled into that checkout before the
 sign-off step; none of them changes a file that a flow stage reads, so the
 sign-off ran with the bench of 9231f0c on the layout that `make signoff`
 gives at that commit. `make handoff` then built the views from the same
-output. The RTL is frozen at the RTL of e54162f, and the outline at
+output. The commits after 9231f0c, up to the release commit, add the run's
+records, the release documents and the default run name of the hand-off
+files, and change nothing that a stage or the sign-off command reads. The RTL is frozen at the RTL of e54162f, and the outline at
 181.116 x 235.440 um. runs/route-08.rst has the stages, the worst paths per
 mode and corner, the own checks and the hand-off.
 
