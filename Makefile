@@ -10,7 +10,10 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
-OPENROAD_VERSION := openroad -version
+# threads of every OpenROAD stage, recorded in each stamp
+THREADS ?= 6
+export FLOW_THREADS := $(THREADS)
+OPENROAD_VERSION := openroad -version; echo "threads $(THREADS)"
 
 RTL := rtl/vychegda_pkg.sv $(filter-out rtl/vychegda_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/func.sdc
@@ -87,7 +90,7 @@ $(OUT)/3_global_place.odb: $(OUT)/3_global_place.hash
 
 # repair and detailed placement
 $(OUT)/4_detail_place.hash: $(OUT)/3_global_place.odb FORCE
-	$(call stamp,$< $(SDC_FILE) flow/detail_place.tcl $(SETTINGS)/common.tcl $(SETTINGS)/place.tcl,$(OPENROAD_VERSION))
+	$(call stamp,$< $(SDC_FILE) flow/detail_place.tcl flow/scan_enable.tcl $(SETTINGS)/common.tcl $(SETTINGS)/place.tcl,$(OPENROAD_VERSION))
 
 $(OUT)/4_detail_place.odb: $(OUT)/4_detail_place.hash
 	$(call run_stage,4_detail_place,$(OPENROAD) flow/detail_place.tcl)

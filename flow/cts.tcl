@@ -216,7 +216,7 @@ if {$early_launches + $late_captures > 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $setup_iterations \
     -skip_pin_swap -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
 global_connect
 
 # legalize

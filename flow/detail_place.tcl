@@ -26,6 +26,10 @@ foreach tie [list $tie_high $tie_low] {
   repair_tie_fanout $library/$cell/$port
 }
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+source [file dirname [info script]]/scan_enable.tcl
+file mkdir $out_dir/reports
+build_scan_enable_tree scan_en $scan_enable_levels $out_dir/reports/scan_enable_tree.txt
+global_connect
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 read_sdc $::env(SDC_FILE)

@@ -22,7 +22,7 @@ tee -file $out_dir/reports/eco_start_electrical.txt -variable electrical \
 set setup_slack [sta::worst_slack -corner $slow_corner -max]
 set hold_slack [sta::worst_slack -min]
 set electrical_violations [regexp -all {VIOLATED} $electrical]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_violations == 0} {
+if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical_violations == 0} {
   puts "eco: nothing to repair"
   foreach suffix {odb def v spef} {
     file copy -force $out_dir/6_final.$suffix $eco_dir/6_final.$suffix
@@ -49,14 +49,20 @@ foreach net [$block getNets] {
 # once routed u_nco.pilot_adjust_valid launched at 274.6 ps, as before them.
 # Useful skew is the clock tree stage's (flow/useful_skew.tcl).
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # Setup is repaired by sizing and threshold voltage alone. The ECO times a new
 # net without wires, so buffers and clones that it added for setup read fast
 # and came out slow once routed: on route-04 a clone on a long wire cost 60 ps.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_tns_percent \
   -max_iterations $eco_setup_iterations -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
+# Hold is repaired first where setup keeps its margin (see hold_setup_margin in
+# the clock tree settings); only what is left below zero may then take setup.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -verbose
+if {[sta::worst_slack -min] < 0} {
+  puts "eco: hold still missed at [format %.1f [sta::worst_slack -min]] ps, repaired allowing setup misses"
+  repair_timing -hold -hold_margin 0 -allow_setup_violations -verbose
+}
 # Only new and resized cells move: the others are locked while the cells are
 # legalized, so that the routes of the rest still fit.
 set locked {}

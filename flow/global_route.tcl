@@ -31,7 +31,11 @@ if {$route_repair_setup} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
     -max_iterations $route_setup_iterations -skip_pin_swap -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
+
+# repair slew and capacitance again, since setup and hold repair resize and
+# remove buffers: on route-08 the net port_wdata[25] reached 0.343 ns here
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair_timing.rpt

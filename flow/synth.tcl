@@ -65,6 +65,35 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer
 
+# put the netlist in an order that does not depend on the run
+# insbuf takes the feed-throughs in an order that differs from run to run of
+# the same Yosys on the same inputs: runs of the release commit, two of them on
+# one machine, gave netlists that differ only in which feed-through buffer
+# got which number. The cell order of the netlist then differs, and so does
+# every layout after it. Each buffer is named after the wire bit it drives, and
+# the cells are written sorted by name.
+set feed_dump $out_dir/reports/synth_feed_buffers.il
+yosys tee -q -o $feed_dump dump t:[lindex $pass_buffer 0] n:\$auto\$insbuf* %i
+set file [open $feed_dump]
+set cell ""
+set renamed 0
+yosys cd $design_top
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*cell \S+ (\S+)$} $line -> name]} {
+    set cell $name
+  } elseif {$cell ne "" && [regexp {^\s*connect \\(\S+) \\?(\S+)(?: \[(\d+)\])?$} $line -> pin wire bit]
+             && $pin eq [lindex $pass_buffer 2]} {
+    yosys rename $cell [expr {$bit eq "" ? "${wire}_feed" : "${wire}\[$bit\]_feed"}]
+    incr renamed
+    set cell ""
+  }
+}
+close $file
+yosys cd ..
+puts "synth: $renamed feed-through buffers named after their wires"
+select -assert-none t:[lindex $pass_buffer 0] n:\$auto\$insbuf* %i
+yosys sort
+
 # report and write
 tee -o $out_dir/reports/synth_check.txt check
 tee -o $out_dir/reports/synth_stat.txt stat {*}$lib_args

@@ -3,7 +3,10 @@
 # design and platform
 set design_top vychegda_str
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set thread_count 6
+# Threads of every OpenROAD stage. A layout repeats exactly only at the same
+# count, so the count is pinned: 6 unless make is given THREADS, and each
+# stage's stamp records it.
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 set out_dir [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 
 # libraries at the slow corner

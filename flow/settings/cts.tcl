@@ -25,6 +25,16 @@ set cluster_diameter 20
 # open-ended repair ran for over 20 minutes without finishing.
 set setup_margin 0
 set hold_margin 10
+# Hold repair may not take a path's setup slack below this margin (ps).
+# Allowed to (-allow_setup_violations), it put its buffers at the first driver
+# of a short path, ahead of the point where a setup-critical path parts from
+# it: on route-08 hold12612 drove both the SI pin of a scan flip-flop and an
+# input on a path with 10 ps of setup slack, and a rebuild of the same commit
+# had two hold buffers (63.5 ps) between u_nco.loop_held[6] and the rest of
+# the block's worst path. Kept to setup, the repair puts no buffer where it
+# would take the loads' setup slack below the margin, and looks further along
+# the path for# a driver where the setup slack allows it.
+set hold_setup_margin 0
 set repair_tns_percent 20
 set setup_iterations 1500
 

@@ -27,5 +27,18 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set port_buffer BUFx4_ASAP7_75t_L
 set slew_margin 10
+
+# scan-enable tree (flow/scan_enable.tcl): buffer, fanout and half perimeter
+# (um) of each group, from the SE pins up; the last line serves every level
+# above. An SE pin loads about 1 fF, so a leaf drives about 45 fF with its
+# wires, and its longest wire stays short enough that its resistance does not
+# set the slew. The span doubles a level above, since a fixed span split the
+# few top buffers two by two, one level after another, across the die.
+set scan_enable_levels {
+  {BUFx6f_ASAP7_75t_R 32 24}
+  {BUFx8_ASAP7_75t_R 12 60}
+  {BUFx12f_ASAP7_75t_R 8 120}
+  {BUFx12f_ASAP7_75t_R 8 1000}
+}
 set cap_margin 10
 set setup_margin 0
