@@ -179,6 +179,32 @@ $(OUT)/eco/6_final.spef: $(OUT)/eco/6_final.odb ;
 $(OUT)/eco/6_final_%.lib: $(OUT)/eco/6_final.odb
 	$(call run_stage,7_3_eco_$*_view,VIEW_CORNER=$* FLOW_OUT=$(OUT)/eco $(OPENROAD) flow/finish.tcl)
 
+# slew and capacitance of the ECO's routed block at every corner and mode, one
+# session each, from the flow's own extraction; each must keep
+# ELECTRICAL_MARGIN percent of its limit
+ELECTRICAL_MARGIN ?= 5
+ELECTRICAL_CASES := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+.PHONY: electrical electrical-fails
+$(REPORTS)/eco_electrical_%.done: $(OUT)/eco/6_final.odb flow/electrical.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(LOGS)
+	ELECTRICAL_ODB=$(OUT)/eco/6_final.odb ELECTRICAL_SPEF=$(OUT)/eco/6_final.spef \
+	  ELECTRICAL_MODE=$(word 1,$(subst _, ,$*)) ELECTRICAL_CORNER=$(word 2,$(subst _, ,$*)) \
+	  ELECTRICAL_REPORT=$(REPORTS)/eco_electrical_$*.txt ELECTRICAL_MARGIN=$(ELECTRICAL_MARGIN) \
+	  $(OPENROAD) flow/electrical.tcl > $(LOGS)/eco_electrical_$*.log 2>&1
+	@cat $(REPORTS)/eco_electrical_$*.txt
+	@touch $@
+
+electrical: $(foreach case,$(ELECTRICAL_CASES),$(REPORTS)/eco_electrical_$(case).done)
+	cat $(foreach case,$(ELECTRICAL_CASES),$(REPORTS)/eco_electrical_$(case).txt) > $(REPORTS)/eco_electrical.txt
+
+# The same session must reject the block with its scan-enable tree collapsed.
+electrical-fails: $(OUT)/eco/6_final.odb
+	@mkdir -p $(CHECKS)
+	CASE_IN=$(OUT)/eco/6_final.odb CASE_OUT=$(CHECKS)/scan_enable_collapsed.odb $(OPENROAD) tests/cases/scan_enable_collapsed.tcl
+	$(call must_fail,electrical_fails,ELECTRICAL_ODB=$(CHECKS)/scan_enable_collapsed.odb \
+	  ELECTRICAL_SPEF=$(OUT)/eco/6_final.spef ELECTRICAL_MODE=func ELECTRICAL_CORNER=slow \
+	  ELECTRICAL_REPORT=$(CHECKS)/electrical_collapsed.txt $(OPENROAD) flow/electrical.tcl)
+
 # sign-off: the flow through the ECO, then the command and the own checks
 # Both parts run whatever the first one says, so that one run gives every figure.
 # SIGNOFF_FLAGS=--release applies the release bars.
@@ -190,6 +216,7 @@ signoff: $(OUT)/eco/6_final.odb $(OUT)/eco/6_final.gds $(OUT)/eco/6_final_slow.l
 	signoff run signoff/vychegda_str.toml -D flow=$(OUT) -D final=$(OUT)/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/vychegda_str 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory checks-signoff FINAL=$(OUT)/eco || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 electrical electrical-fails || status=1; \
 	exit $$status
 
 # floorplan and scan targets on the placed design
