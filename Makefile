@@ -67,11 +67,17 @@ $(OUT)/lib/%.lib: $(LIB_DIR)/%.lib.gz
 	zcat $< > $@
 
 # synthesis
+# NETLIST_ORDER=N puts the feed-through buffers in another order, drawn from
+# seed N (scripts/shuffle_feed.py), as Yosys did from run to run before they
+# were named after their wires: a run that shows how the closure stands up to
+# a placement that differs for that reason. The stamp records it.
+NETLIST_ORDER ?=
 $(OUT)/1_synth.hash: FORCE
-	$(call stamp,$(RTL) flow/synth.tcl $(SETTINGS)/common.tcl $(SETTINGS)/synth.tcl,$(YOSYS) -V)
+	$(call stamp,$(RTL) flow/synth.tcl $(SETTINGS)/common.tcl $(SETTINGS)/synth.tcl scripts/shuffle_feed.py,$(YOSYS) -V; echo "NETLIST_ORDER=$(NETLIST_ORDER)")
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.hash | $(LIB_COPIES)
 	$(call run_stage,1_synth,$(YOSYS) -c flow/synth.tcl)
+	$(if $(NETLIST_ORDER),python3 scripts/shuffle_feed.py --seed $(NETLIST_ORDER) $@)
 
 # floorplan, pins, taps and power grid
 $(OUT)/2_floorplan.hash: $(OUT)/1_synth.v FORCE

@@ -1817,6 +1817,34 @@ flip-flop passes its inverted output to the next, so the chain inverts at each
 flip-flop but not at the latch. The order is written to
 ``build/flow/scan_chains.txt`` for the scan shift simulation.
 
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches about 13,100 SE pins. The enable is a constant in both
+modes, so its delay does not matter, only its slew and capacitance, whose
+limits are 0.32 ns and 23 fF at every pin. Left to ``repair_design``, the
+net became a chain of about 200 large buffers (``BUFx16f`` and ``BUFx24``),
+up to 20 deep, each driving 40 to 80 SE pins over up to 44 um. At
+placement its worst slew read 166 ps, well inside the 10% margin of the
+repair; routed on M2 and M3 its nets read on average 1.6 times their
+placement figure, and route-08's worst reached 0.297 ns at FF. A rebuild of
+the same commit, whose placement differed, read 0.333 ns on 17 pins and
+failed sign-off.
+
+The detailed placement stage therefore builds the enable's tree itself
+(``flow/scan_enable.tcl``), before any repair. The loads below the port's
+buffer are split in two at the median of the longer side of their bounding
+box until each group has at most 32 pins within a half perimeter of 24 um;
+each group gets a ``BUFx6f`` at its centre of gravity. The leaf buffers'
+inputs are grouped the same way by at most 12 within 60 um (``BUFx8``), then
+8 within 120 um and 8 at any distance (``BUFx12f``), until the port's buffer
+drives one group. At placement the worst SE slew then reads 98 ps (on
+route-08's placement). ``repair_design`` runs after the tree at every stage
+that repairs, and the ECO repairs slew and capacitance on the extracted wires
+with 15% of margin. ``make signoff`` reads the ECO's block at SS, TT and FF in
+both modes (``flow/electrical.tcl``, one session each) and fails where a worst
+slew or capacitance keeps less than 5% of its limit.
+
 Clock trees and routing
 -----------------------
 
