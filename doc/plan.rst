@@ -2004,9 +2004,10 @@ Timing ECO
 The ECO stage (``flow/eco.tcl``) starts from the final database and its
 extracted parasitics at both corners. It takes the fill out, then:
 
-1. repairs slew and capacitance, then setup on the worst endpoint by sizing
-   and threshold voltage alone, scan flip-flops included, then hold at both
-   corners with 6 ps of margin. The ECO times a new net without wires, so
+1. repairs slew and capacitance with 15% of margin, then setup by sizing
+   and threshold voltage alone, scan flip-flops included, to 8 ps, then hold
+   at both corners to 9 ps where setup keeps its 8 ps, and only what is then
+   still below zero allowing setup misses. The ECO times a new net without wires, so
    buffers and clones that it added for setup read fast and came out slow
    once routed. For the same reason it changes no clock: on route-05 its
    buffers ahead of failing capture and launch flip-flops took the setup
@@ -2029,3 +2030,22 @@ starts the router afresh, at most four times. The stage then fills, writes the
 database before extraction, which drops the router's patches, extracts and
 reports. It writes ``build/flow/eco/``, from which the GDS, the netlist and
 the sign-off run are taken.
+
+Margins
+~~~~~~~
+
+The routed block is to keep 3 ps of setup at SS and 3 ps of hold at FF, and
+5% of every slew and capacitance limit at SS, TT and FF in both modes. The
+margins cover the spread between two layouts of one commit: release 1.0,
+rebuilt on a second machine, placed differently from route-08 because its
+netlist's cells came in another order, and ended 2 ps apart in setup
+(+3.2 against +5.1 ps) and 3 ps in hold (+5.2 against +1.9 ps), with its
+worst slew 36 ps higher (0.333 against 0.297 ns). The ECO's own estimate
+moved by up to 4.1 ps of hold and 1.4 ps of setup once routed, so it repairs
+to 8 ps of setup and 9 ps of hold: 3 ps of margin, the spread and that move.
+
+Hold repair at every stage keeps setup: it puts no buffer where it would take
+the loads' setup slack below the margin (0 ps before the ECO, 8 ps in it).
+Allowed to take setup, as up to release 1.0, it put hold buffers for scan
+shift paths on drivers that setup-critical paths share (runs/route-09.rst
+gives the cases).

@@ -82,8 +82,11 @@ proc build_scan_enable_tree {port levels report} {
     set widest 0
     set largest 0
     foreach group $groups {
+      # The buffer and its net take different names: where a net is named
+      # like an instance, a SPEF node such as NAME:83 reads as a pin of the
+      # instance, and the reader drops the elements at it (STA-1652).
       set name scan_enable_${level}_[incr index]
-      set inst [odb::dbInst_create $block $master $name]
+      set inst [odb::dbInst_create $block $master ${name}_buffer]
       set out [odb::dbNet_create $block $name]
       set sum_x 0
       set sum_y 0
@@ -104,7 +107,7 @@ proc build_scan_enable_tree {port levels report} {
       set y [expr {$sum_y / [llength $group]}]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      lappend next [list [$inst findITerm A] $x $y $name]
+      lappend next [list [$inst findITerm A] $x $y ${name}_buffer/A]
       set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
                                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
       set largest [expr {max($largest, [llength $group])}]

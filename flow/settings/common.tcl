@@ -14,7 +14,7 @@ set vt_list {L R SL}
 set cell_libs {}
 foreach vt $vt_list {
   foreach group {AO INVBUF OA SIMPLE} {
-    lappend cell_libs [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz] 0]
+    lappend cell_libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]] 0]
   }
   lappend cell_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
