@@ -163,21 +163,41 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Detailed routing runs in sessions of its own: one that stops on a pin without
 # access point ends with status 3 after taking that net's wires off, and the
 # router starts afresh, at most ECO_ROUTE_ATTEMPTS times.
+# A routed block that keeps less than the ECO's margins (eco_keep_setup and
+# eco_keep_hold, flow/settings/eco.tcl) gets another round from its own
+# routed and extracted output, up to ECO_ROUNDS rounds in all. The first
+# round's logs keep their names; a later round's carry _round2 and so on.
 ECO_ROUTE_ATTEMPTS ?= 4
+ECO_ROUNDS ?= 2
 $(OUT)/eco/6_final.hash: $(OUT)/6_final.odb $(OUT)/6_final_slow.lib FORCE
-	$(call stamp,$< $(SDC_FILE) flow/eco.tcl flow/eco_route.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/finish.tcl $(BACK_END),$(OPENROAD_VERSION))
+	$(call stamp,$< $(SDC_FILE) flow/eco.tcl flow/eco_route.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/finish.tcl $(BACK_END),$(OPENROAD_VERSION); echo "ECO_ROUNDS=$(ECO_ROUNDS)")
 
 $(OUT)/eco/6_final.odb: $(OUT)/eco/6_final.hash
-	$(call run_stage,7_1_eco,$(OPENROAD) flow/eco.tcl)
-	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  echo "== 7_2_eco_route, attempt $$attempt"; \
-	  start=$$(date +%s); status=0; \
-	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/7_2_eco_route_$$attempt.log || status=$$?; \
-	  echo "7_2_eco_route_$$attempt $$(( $$(date +%s) - start )) s" > $(REPORTS)/7_2_eco_route_$$attempt.time; \
-	  cat $(REPORTS)/7_2_eco_route_$$attempt.time; \
-	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	@mkdir -p $(LOGS) $(REPORTS)
+	@for round in $$(seq $(ECO_ROUNDS)); do \
+	  if [ $$round -eq 1 ]; then suffix=; from=$(OUT); else \
+	    suffix=_round$$round; from=$(OUT)/eco; \
+	    for report in eco_start eco_place eco_final; do \
+	      cp $(REPORTS)/$$report.txt $(REPORTS)/$${report}_round$$((round - 1)).txt; \
+	    done; \
+	  fi; \
+	  echo "== 7_1_eco$$suffix"; start=$$(date +%s); \
+	  ECO_FROM=$$from $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/7_1_eco$$suffix.log; \
+	  echo "7_1_eco$$suffix $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/7_1_eco$$suffix.time; \
+	  routed=0; \
+	  for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	    echo "== 7_2_eco_route$$suffix, attempt $$attempt"; \
+	    start=$$(date +%s); status=0; \
+	    $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/7_2_eco_route$${suffix}_$$attempt.log || status=$$?; \
+	    echo "7_2_eco_route$${suffix}_$$attempt $$(( $$(date +%s) - start )) s" | tee $(REPORTS)/7_2_eco_route$${suffix}_$$attempt.time; \
+	    if [ $$status -eq 0 ]; then routed=1; break; fi; \
+	    if [ $$status -ne 3 ]; then exit $$status; fi; \
+	  done; \
+	  if [ $$routed -ne 1 ]; then echo "eco: pins without access point after $(ECO_ROUTE_ATTEMPTS) routing sessions"; exit 1; fi; \
+	  if [ ! -e $(OUT)/eco/margins_missed ]; then exit 0; fi; \
+	  echo "eco: round $$round left $$(cat $(OUT)/eco/margins_missed)"; \
 	done; \
-	echo "eco: pins without access point after $(ECO_ROUTE_ATTEMPTS) routing sessions"; exit 1
+	echo "eco: the margins are still missed after $(ECO_ROUNDS) rounds"
 
 $(OUT)/eco/6_final.spef: $(OUT)/eco/6_final.odb ;
 

@@ -4,16 +4,19 @@ source $flow/settings/finish.tcl
 source $flow/settings/eco.tcl
 
 # read the final design, both corners and its extracted wires
-read_stage $out_dir/6_final.odb
+# A second round (ECO_FROM set to the ECO's folder) starts from the first
+# round's routed and extracted output.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : $out_dir}]
+read_stage $eco_from/6_final.odb
 set_dont_use $repair_dont_use
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $out_dir/6_final.spef
+  read_spef -corner $corner $eco_from/6_final.spef
 }
 file mkdir $eco_dir
-file delete $eco_dir/7_1_eco_place.odb $eco_dir/nothing_to_repair
+file delete $eco_dir/7_1_eco_place.odb $eco_dir/nothing_to_repair $eco_dir/margins_missed
 report_stage eco_start
 tee -file $out_dir/reports/eco_start_electrical.txt -variable electrical \
   {report_check_types -max_slew -max_capacitance -max_fanout -violators}
@@ -24,8 +27,10 @@ set hold_slack [sta::worst_slack -min]
 set electrical_violations [regexp -all {VIOLATED} $electrical]
 if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical_violations == 0} {
   puts "eco: nothing to repair"
-  foreach suffix {odb def v spef} {
-    file copy -force $out_dir/6_final.$suffix $eco_dir/6_final.$suffix
+  if {[file normalize $eco_from] ne [file normalize $eco_dir]} {
+    foreach suffix {odb def v spef} {
+      file copy -force $eco_from/6_final.$suffix $eco_dir/6_final.$suffix
+    }
   }
   close [open $eco_dir/nothing_to_repair w]
   exit

@@ -85,3 +85,17 @@ if {$violations > 0} {
   file rename -force $eco_dir/6_final.odb $eco_dir/6_final_failed.odb
   error "eco_route: $violations router violations left"
 }
+
+# note whether the routed block keeps the margins that the ECO is for; make
+# then runs another round from this output
+set setup_slack [sta::worst_slack -corner $slow_corner -max]
+set hold_slack [sta::worst_slack -min]
+file delete $eco_dir/margins_missed
+if {$setup_slack < $eco_keep_setup || $hold_slack < $eco_keep_hold} {
+  set file [open $eco_dir/margins_missed w]
+  puts $file [format "setup %.1f ps (keep %.1f), hold %.1f ps (keep %.1f)" $setup_slack $eco_keep_setup \
+                $hold_slack $eco_keep_hold]
+  close $file
+  puts [format "eco_route: routed, setup %.1f ps and hold %.1f ps, below the %.1f and %.1f ps to keep" \
+          $setup_slack $hold_slack $eco_keep_setup $eco_keep_hold]
+}

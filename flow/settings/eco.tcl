@@ -13,6 +13,8 @@ set eco_dir $out_dir/eco
 # their placement ended 2 ps apart in setup and 3 ps in hold (route-08 against
 # a rebuild of it), and the ECO's estimates moved by up to 4 ps of hold and
 # 1.4 ps of setup once routed. The targets are those margins plus that move.
+set eco_keep_setup 3
+set eco_keep_hold 3
 set eco_setup_margin 8
 set eco_tns_percent 100
 set eco_setup_iterations 300
