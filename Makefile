@@ -67,10 +67,10 @@ $(OUT)/lib/%.lib: $(LIB_DIR)/%.lib.gz
 	zcat $< > $@
 
 # synthesis
-# NETLIST_ORDER=N puts the feed-through buffers in another order, drawn from
-# seed N (scripts/shuffle_feed.py), as Yosys did from run to run before they
-# were named after their wires: a run that shows how the closure stands up to
-# a placement that differs for that reason. The stamp records it.
+# NETLIST_ORDER=N puts the feed-through buffers' cells in another order in
+# the netlist file, drawn from seed N (scripts/shuffle_feed.py), names kept:
+# a check that the file order alone does not move the layout (it did not in
+# route-09-t8, runs/route-09.rst). The stamp records it.
 NETLIST_ORDER ?=
 $(OUT)/1_synth.hash: FORCE
 	$(call stamp,$(RTL) flow/synth.tcl $(SETTINGS)/common.tcl $(SETTINGS)/synth.tcl scripts/shuffle_feed.py,$(YOSYS) -V; echo "NETLIST_ORDER=$(NETLIST_ORDER)")
@@ -301,7 +301,7 @@ checks-layout:
 # folder of another run's build, which is then only read, and HANDOFF_RUN is
 # the run that the generated files name.
 HANDOFF_FROM ?= $(OUT)/eco
-HANDOFF_RUN ?= route-08
+HANDOFF_RUN ?= route-09
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/vychegda_str_$(mode)_$(corner).sdc))

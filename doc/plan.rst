@@ -2038,11 +2038,18 @@ The routed block is to keep 3 ps of setup at SS and 3 ps of hold at FF, and
 5% of every slew and capacitance limit at SS, TT and FF in both modes. The
 margins cover the spread between two layouts of one commit: release 1.0,
 rebuilt on a second machine, placed differently from route-08 because its
-netlist's cells came in another order, and ended 2 ps apart in setup
+feed-through buffers came out of synthesis under other numbers, and ended 2 ps apart in setup
 (+3.2 against +5.1 ps) and 3 ps in hold (+5.2 against +1.9 ps), with its
 worst slew 36 ps higher (0.333 against 0.297 ns). The ECO's own estimate
 moved by up to 4.1 ps of hold and 1.4 ps of setup once routed, so it repairs
 to 8 ps of setup and 9 ps of hold: 3 ps of margin, the spread and that move.
+A move can be larger: in route-09's first attempt one ECO round ended at
+-0.1 ps of hold (estimate +9.0 ps) at a memory's write data input, whose net
+the ECO's slew repair had split and whose new wires its estimate did not
+have. Where the routed block keeps less than 3 ps of setup or hold, make
+therefore runs a second round from the routed and extracted output
+(``ECO_ROUNDS``, 2 by default); a block that still misses the margins after
+the last round is reported, not failed, since sign-off judges 0 ps.
 
 Hold repair at every stage keeps setup: it puts no buffer where it would take
 the loads' setup slack below the margin (0 ps before the ECO, 8 ps in it).

@@ -2,13 +2,13 @@
 """Put the feed-through buffers of a synthesized netlist in another order.
 
 Before the synthesis stage named its feed-through buffers after their wires,
-Yosys's insbuf numbered them in an order that differed from run to run, and
-the netlist's cell order with it: a rebuild of release 1.0 on a second machine
-placed and routed differently from route-08 for that reason alone. This
-script gives the same netlist that cell order on purpose, so that a layout
-run can show how the closure stands up to it: the blocks of the cells whose
-names end in ``_feed`` trade places among themselves, in an order drawn from
-the given seed. Nothing else in the file changes.
+Yosys's insbuf numbered them in an order that differed from run to run: a
+rebuild of release 1.0 on a second machine came out with other numbers for
+them, and placed and routed differently from route-08. This script puts the
+cells whose names end in ``_feed`` in another order in the file, drawn from
+the given seed, names kept, so that a layout run can show whether the file
+order alone moves the layout (in route-09-t8 it did not).
+Nothing else in the file changes.
 
 Usage: shuffle_feed.py --seed N NETLIST (rewritten in place)
 """
