@@ -7,8 +7,9 @@ carrier-recovery neighbor on its east edge, the register port on its north
 edge, and the core clock, resets and scan on its south edge. This guide tells
 you, as the owner of the receiver's top level, how to place, power, clock,
 constrain, program and test it. Every figure names the run that made it. The
-figures here are from run route-08 (runs/route-08.rst), the run of release
-1.0.
+figures here are from run route-09 (runs/route-09.rst), the run of release
+1.0.1, except the lane window of the timing models and the tool's model
+errors, which are route-08's and route-07's and say so.
 
 Hand-off views
 --------------
@@ -17,7 +18,7 @@ Hand-off views
 the ECO stage (``build/flow/eco/``) and its extracted parasitics. To take the
 views from another build's ECO folder, which is then only read, you run::
 
-   make handoff HANDOFF_FROM=/path/to/flow/eco HANDOFF_RUN=route-08
+   make handoff HANDOFF_FROM=/path/to/flow/eco HANDOFF_RUN=route-09
 
 .. list-table::
    :header-rows: 1
@@ -97,22 +98,22 @@ Clocks
      - Mean arrival, FF (ps)
    * - ``core_clk``
      - south
-     - 326.6
-     - 63.2
-     - 270.6
-     - 184.9
+     - 327.4
+     - 61.3
+     - 277.2
+     - 189.6
    * - ``fe_clk0`` .. ``fe_clk3``
      - west, one per lane
-     - 81.1 to 92.5
-     - at most 50.4
-     - 61.7 to 69.1
-     - 39.7 to 44.8
+     - 83.3 to 96.8
+     - at most 49.9
+     - 58.9 to 72.2
+     - 37.2 to 46.3
    * - ``cfg_clk``
      - north
-     - 67.8
-     - 5.0
-     - 59.8
-     - 38.7
+     - 67.9
+     - 4.7
+     - 60.1
+     - 38.9
 
 The insertion is the latest arrival at any register, latch or macro clock pin
 after the clock port, with the late derate (``scripts/check_clocks.tcl``),
@@ -120,7 +121,7 @@ and the skew is the spread of those arrivals. Because the ``core_clk`` tree
 and each lane tree reach macro clock pins, whose views are typical only, their
 insertion and skew are estimates. The mean arrival is the mean over the
 block's registers with the assumed port drivers, and it is what the east and
-north port budgets count from (``scripts/handoff_sdc.tcl``, route-08).
+north port budgets count from (``scripts/handoff_sdc.tcl``, route-09).
 
 The east and north budgets assume that your registers on the other side of
 the port see the same clock edge as the block's registers. You must balance
@@ -153,7 +154,7 @@ still cover 200 ps either side of each edge at the block.
 Inside the block, the capture flip-flops sit on their own clock branch, one
 buffer deep like their data. The hand-off models give the window that the
 block needs at its pins, as the largest setup and hold arc over the 68 lane
-data pins (route-08):
+data pins (route-08; not read again from route-09's models):
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +181,9 @@ setup uncertainty that the block's constraints keep. The models leave out the
 port drivers, whereas the per-lane table (``lane_table.rst``) times the lanes
 with the assumed ``BUFx4`` drivers on the clock and data pins. The table gives,
 at every capture flip-flop, the setup and hold slack against the 200 ps
-window and the clock minus data offset inside the block: at least +90.9 ps of
-setup and +151.9 ps of hold slack at SS, and at most 20.9 ps of offset
-against 60 ps (route-08).
+window and the clock minus data offset inside the block: at least +92.6 ps of
+setup and +147.9 ps of hold slack at SS, and at most 24.6 ps of offset
+against 60 ps (route-09).
 
 Constraints
 -----------
@@ -197,8 +198,8 @@ the early and late arrival at the register nearest that mean, and every delay
 that counts from it adds the early arrival for ``-min`` and the late arrival
 for ``-max``. Read into a timing run of the block's netlist and parasitics,
 each stand-alone file gives the same worst slack on every port group as the
-block's own file, within 0.05 ps in both modes at SS and FF (``make
-check-sdc``, route-08).
+block's own file, within 0.1 ps in both modes at SS and FF (``make
+check-sdc``, route-09).
 
 The last part of each file, below its marked line, holds the environment that
 the block assumed: a ``BUFx4_ASAP7_75t_R`` driving every input, clocks
@@ -300,7 +301,7 @@ shifting.
 
    * - Chains
      - Clock
-     - Stages each (route-08)
+     - Stages each (route-09)
    * - 0 to 3
      - ``fe_clk0`` to ``fe_clk3``
      - 119: 118 flip-flops and one lockup latch
@@ -326,11 +327,11 @@ What was checked
    :header-rows: 1
 
    * - Item
-     - Result (route-08)
+     - Result (route-09)
    * - Block sign-off
-     - ``SIGNOFF PASS`` in both modes at SS, TT and FF: setup +5.1 ps at SS,
-       hold +1.9 ps at FF, with DRC, LVS, IR drop and the project's own
-       checks (runs/route-08.rst)
+     - ``SIGNOFF PASS`` in both modes at SS, TT and FF: setup +7.8 ps at SS,
+       hold +7.8 ps at FF, with DRC, LVS, IR drop and the project's own
+       checks (runs/route-09.rst)
    * - Timing models
      - ``make check-models``: 36 arcs of nine ports at each of SS, FF and TT
        within 1 ps of the block's own paths (a data pin of lanes 0 and 3 on
@@ -340,7 +341,7 @@ What was checked
    * - Stand-alone SDC
      - ``make check-sdc``: the worst slack from and to each port group in
        both modes at SS and FF within 0.1 ps of the block's own constraints
-       (0.05 ps at most). ``make check-sdc-fails`` rejects a file with one
+       (0.05 ps at most on route-08). ``make check-sdc-fails`` rejects a file with one
        delay 5 ps late.
    * - Abstract
      - VDD and VSS pins on M9, obstructions on M1 to M8, checked when it is

@@ -1,16 +1,67 @@
-vychegda-str 1.0 release notes
-===============================
+vychegda-str release notes
+==========================
+
+Releases are named by commit. The checkout in which release 1.0 landed
+holds no tag, so a ``v1.0`` tag, where one exists, is only an extra name.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit the commit that carries these notes; its flow is that of 5629f8c. Its layout, figures and hand-off views
+come from run route-09, built with ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout and an empty ``build/``, which gave ``SIGNOFF PASS``
+under the release bars with every own check passing. Run route-09-t8, the
+same checkout at eight threads with the netlist's feed-through buffers in
+another order, passed too (runs/route-09.rst).
+
+Why: release 1.0 (c385ea3, run route-08) did not rebuild to ``SIGNOFF
+PASS``. Built again from a clean checkout on a second machine of the same
+kind, it placed differently and failed the electrical check: 17 SE pins at
+0.333 ns of slew against 0.32 at FF. Its setup and hold came out 2 and 3 ps
+away from route-08's.
+
+What changes, in the flow only (the RTL, the constraints and the testbench
+are those of 1.0):
+
+- Synthesis names each feed-through buffer after the wire bit it drives and
+  writes the netlist sorted by name. Yosys had numbered those buffers in an
+  order that differed from run to run, so the netlist's cell order, and with
+  it every layout, differed between two builds of one commit.
+- ``scan_en`` is distributed by a tree built by placement region at
+  detailed placement (at most 32 SE pins within 24 um on a leaf), in place
+  of the chain of large buffers that ``repair_design`` had built, whose
+  routed slews were 1.6 times their placement estimate and reached
+  0.297 ns on route-08. Global routing repairs slew and capacitance again
+  after its timing repair, and the ECO repairs them with 15% of margin.
+- Hold repair no longer takes setup slack: allowed to, it had put hold
+  buffers for scan shift paths on drivers shared with setup-critical paths
+  (two of them, 63.5 ps, on the rebuild's worst path).
+- The ECO repairs to 8 ps of setup and 9 ps of hold, and runs a second round
+  from its routed output where the routed block keeps less than 3 ps of
+  either.
+- ``make signoff`` reads the ECO's block at SS, TT and FF in both modes and
+  fails where a worst slew or capacitance keeps less than 5% of its limit.
+- ``THREADS`` sets the thread count of every OpenROAD stage (6 unless set)
+  and is stamped; ``NETLIST_ORDER`` reorders the feed-through buffers in the
+  netlist file, a check that the file order alone does not move the layout.
+
+Figures: route-09 setup +7.8 ps at SS, hold +7.8 ps at FF, worst slew 0.272 ns at SS, 119,948 cells, 104.2 mW; route-09-t8 +7.8 ps, +8.1 ps, 0.275 ns, 119,900 cells (runs/route-09.rst).
+
+Release 1.0
+-----------
 
 Release 1.0 is the first release of vychegda-str, the parallel symbol timing
 recovery block of the DVB-S2X receiver: one flat ASAP7 block at 1.125 GHz
-with ten SRAM macros. It is tagged ``v1.0``. Its layout, its figures and its
+with ten SRAM macros. It is commit c385ea3. Its layout, its figures and its
 hand-off views come from run route-08, which rebuilt the block with ``make
 signoff`` from a clean checkout and an empty ``build/``, and gave ``SIGNOFF
 PASS`` under the sign-off command's release bars with every own check
-passing (runs/route-08.rst).
+passing (runs/route-08.rst). It is superseded by 1.0.1: built again from a
+clean checkout on a second machine, it failed the sign-off command's
+electrical check, so its figures hold for route-08's layout alone.
 
 What the release contains
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is that of e54162f, frozen since route-02, with the flow, constraints
 and testbench of the release commit. You build the block and its views
@@ -43,7 +94,7 @@ no layout, so every figure through a memory, the power and the IR drop are
 estimates.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +128,7 @@ Figures
      - 119,466 routed
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 ``signoff/pending`` is empty: no check of the sign-off command and no own
 check is failing. The following are open and are listed in the README with

@@ -136,6 +136,27 @@ failing test.
      - 119,466
      - 15,834, without taps and fill
 
+   * - route-09
+     - RTL of e54162f, flow of 5629f8c, clean clone, six threads
+     - ECO (two rounds) routed, GDS, hand-off views; sign-off with the release bars
+     - +7.8 extracted (sign-off)
+     - 0
+     - +7.8 ps at FF, +15.7 ps at SS (sign-off)
+     - 0
+     - 0 (router, sign-off's router check and DRC)
+     - 119,948
+     - 15,850, without taps and fill
+   * - route-09-t8
+     - route-09's checkout at eight threads, NETLIST_ORDER=1
+     - ECO (two rounds) routed, GDS; sign-off with the release bars
+     - +7.8 extracted (sign-off)
+     - 0
+     - +8.1 ps at FF, +15.4 ps at SS (sign-off)
+     - 0
+     - 0 (router, sign-off's router check and DRC)
+     - 119,900
+     - 15,848, without taps and fill
+
 Records
 -------
 
@@ -172,3 +193,6 @@ Records
   from a clean checkout with the frozen outline; every stage gave route-07's
   result again; the sign-off run, the own checks and the hand-off views and
   their checks (``lane-table-route-08.rst``).
+* ``route-09.rst``: release 1.0.1. The rebuild of 1.0 that failed the
+  electrical check, its three causes and fixes, and route-09 and route-09-t8,
+  both ``SIGNOFF PASS`` (``lane-table-route-09.rst``).

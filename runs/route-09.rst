@@ -88,14 +88,20 @@ that it drives (``<wire>[<bit>]_feed``) and writes the netlist sorted by name
 and one in each layout run's clean clone, gave the same netlist (sha256
 883b3a98...).
 
-Placement itself does not depend on the thread count: global placement at
-six and at eight threads wrote the same database byte for byte, and after
-detailed placement the two differed in one mirrored instance (HPWL
-511,815.4 against 511,815.8 um); after the clock tree stage they differed by
-one cell. Another thread count therefore gives almost the same layout. The
-second run of this record puts the feed-through buffers in another order
-on purpose (``NETLIST_ORDER=1``, ``scripts/shuffle_feed.py``), which is what
-moved the rebuild's layout, and runs at eight threads.
+Placement depends little on the thread count: global placement at six and
+at eight threads wrote the same database byte for byte; after detailed
+placement the two differed in one mirrored instance (HPWL 511,815.4 against
+511,815.8 um), after the clock tree stage by one cell, and from there the
+repairs and the router drew two layouts apart (the table of the two runs
+below). The second run of this record therefore runs at eight threads. It
+also puts the feed-through buffers in another order in the netlist file
+(``NETLIST_ORDER=1``, ``scripts/shuffle_feed.py``, names kept), to see
+whether the file order alone moves the layout. It does not: global
+placement, detailed placement and the clock tree gave the same figures with
+and without the reordering at eight threads. So the rebuild's layout moved
+with the other change in its netlist, the buffers' numbers and with them the
+names of the nets that they drive; that step was not measured on its own.
+The fix removes both, since the names now come from the wires.
 
 Cause 2: the scan-enable net was a chain of buffers at the slew limit
 -----------------------------------------------------------------------
@@ -159,3 +165,54 @@ The two builds of 1.0 ended 2 ps apart in setup and 3 ps in hold, and the
 ECO's estimates moved by up to 4.1 ps of hold and 1.4 ps of setup once
 routed. The ECO therefore repairs to 8 ps of setup and 9 ps of hold, so that
 the routed block keeps at least 3 ps of each (doc/plan.rst, Timing ECO).
+
+Results: route-09 and route-09-t8 on this machine
+-------------------------------------------------
+
+Both runs built 5629f8c from clean clones side by side; route-09 at six
+threads, route-09-t8 at eight with ``NETLIST_ORDER=1``. Synthesis gave sha256
+883b3a98... in route-09. Flow's own reports (SS setup, FF hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-09
+     - route-09-t8
+   * - Detailed placement HPWL
+     - 511,815.4 um
+     - 511,815.5 um
+   * - Clock trees
+     - -3.2 ps, -0.015 ns, hold +2.6 ps, 119,132 cells
+     - -3.2 ps, -0.015 ns, +2.6 ps, 119,153 cells
+   * - Global routing
+     - -16.6 ps, -0.679 ns, hold -1.0 ps, 119,663
+     - -20.5 ps, -1.114 ns, -1.0 ps, 119,682
+   * - Detailed routing
+     - +4.4 ps, hold -2.7 ps
+     - -2.6 ps, -2.5 ps
+   * - ECO round 1, routed
+     - +7.3 ps, hold -0.2 ps
+     - +5.7 ps, 0.0 ps
+   * - ECO round 2, routed
+     - +7.8 ps, hold +7.8 ps, 119,948 cells
+     - +7.8 ps, +8.1 ps, 119,900 cells
+   * - Sign-off (``--release``)
+     - PASS, 29 checks: setup +7.846 ps SS, hold +7.816 ps FF, +15.7 SS;
+       slew 0.2719 ns SS, 0.1875 FF; 104.2 mW; IR 1.58%
+     - PASS, 29 checks: +7.798, +8.066, +15.4; slew 0.2746, 0.1972;
+       104.3 mW; IR 1.58%
+
+Own checks, both runs: SLVT 29.3% and 29.4%; outline and 54.0%
+utilization met; every clock within 350 ps and 80 ps (core_clk 327.4/61.3
+and 328.5/62.6 ps); lanes at most 24.6 ps; 13 chains shifted; reset; loop
+21 cycles; electrical report 5% kept at every corner and mode; each must-fail
+case rejected. ``make handoff``, ``check-models`` (36 arcs within 1 ps at SS,
+FF, TT) and ``check-sdc`` passed on route-09 (``lane-table-route-09.rst``).
+
+A first build of the same commit on another machine of this kind (its build
+folder is gone with that machine) gave the same figures through the clock
+tree stage and differed from global routing on (-16.6 ps, -0.895 ns; routed
++6.4 ps), and signed off at +8.3 ps setup and +7.7 ps hold; its eight-thread
+twin at +8.6 and +7.0 ps. The cause of that difference in global routing at
+one thread count is not found.

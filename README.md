@@ -12,86 +12,110 @@ Yosys and OpenROAD Tcl flow driven by make.
 
 ![placed layout](runs/layout.png)
 
-The routed block of run route-08, with the registers coloured by unit: lanes
+The routed block of run route-09, with the registers coloured by unit: lanes
 and history orange and brown, acquisition green, accumulator and
 interpolators blue, slicers and detector purple, east pins red, register
-bank and parameter tables yellow, macros dark grey. `runs/layout-route-08.png`
+bank and parameter tables yellow, macros dark grey. `runs/layout-route-09.png`
 shows its GDS.
 
-## Release 1.0
+## Release 1.0.1
 
-This is release 1.0 of vychegda-str, tagged `v1.0`. The design is **signed
-off** by run route-08: `SIGNOFF PASS` from the sign-off command under its
+Releases are named by commit. Release 1.0.1 is commit the commit that carries this README (code of 5629f8c); release
+1.0 is commit c385ea3 (the checkout in which 1.0 landed holds no tag, so a
+`v1.0` tag is only an extra name where one exists). The design is **signed
+off** by run route-09: `SIGNOFF PASS` from the sign-off command under its
 release bars (`--release`), on the ECO's output, in both modes (`func` and
 `shift`) at SS, TT and FF, with every own check within its target and
-`signoff/pending` empty. doc/release-notes.rst lists what the release
-contains, and doc/integration.rst is the guide for the receiver's top level.
+`signoff/pending` empty. Run route-09-t8, a second layout of the same
+checkout, passed as well. doc/release-notes.rst lists what the release
+contains and what 1.0.1 changes, and doc/integration.rst is the guide for
+the receiver's top level.
 
-Run route-08 built the block with `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of d67e94f and an empty `build/`, through synthesis,
-placement, clock trees, routing, the final database, the scripted ECO and its
-timing views, to the GDS of the ECO's output. The testbench, document and
-hand-off commits up to 9231f0c were pulled into that checkout before the
-sign-off step; none of them changes a file that a flow stage reads, so the
-sign-off ran with the bench of 9231f0c on the layout that `make signoff`
-gives at that commit. `make handoff` then built the views from the same
-output. The commits after 9231f0c, up to the release commit, add the run's
-records, the release documents and the default run name of the hand-off
-files, and change nothing that a stage or the sign-off command reads. The RTL is frozen at the RTL of e54162f, and the outline at
-181.116 x 235.440 um. runs/route-08.rst has the stages, the worst paths per
-mode and corner, the own checks and the hand-off.
+Why 1.0.1: release 1.0 did not rebuild to `SIGNOFF PASS`. Built again with
+`make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from a clean checkout
+of c385ea3 on a second machine of the same kind, it placed differently from
+route-08 and failed the electrical check: 17 SE pins of the correlator's
+`live` buffer at 0.333 ns of slew at FF, against 0.32. runs/route-09.rst
+gives that rebuild stage by stage as the run before, and the causes found:
 
-| Target (requirements) | Limit | Measured | Run |
+- Synthesis gave a different netlist from run to run with the same inputs:
+  Yosys's `insbuf` numbered the feed-through buffers in a varying order (a
+  third synthesis of c385ea3 here gave a third netlist, differing from
+  route-08's in those buffers alone). The cell order, and so every layout
+  after it, followed. The project read no order from the file system, the
+  environment or the machine, and every OpenROAD stage runs at a pinned
+  thread count.
+- `scan_en` was a chain of about 200 large buffers built by `repair_design`,
+  each driving 29 to 83 SE pins over up to 44 um. Routed on M2 and M3, its
+  nets read 1.6 times their placement slew (166 ps at placement, 0.297 ns
+  routed on route-08), so the 10% margin of placement did not hold.
+- Hold repair was allowed to take setup, and put hold buffers for scan shift
+  paths on drivers that setup-critical paths share: the rebuild's worst path
+  began with two of them (63.5 ps).
+
+What 1.0.1 changes, in the flow only (the RTL of e54162f, the constraints
+and the testbench are those of 1.0):
+
+- synthesis names each feed-through buffer after its wire and writes the
+  netlist sorted; six syntheses gave the same netlist;
+- detailed placement builds the scan-enable tree by region
+  (`flow/scan_enable.tcl`, doc/plan.rst, Scan enable); global routing
+  repairs slew again after its timing repair, the ECO with 15% of margin;
+- hold repair keeps setup at every stage;
+- the ECO repairs to 8 ps of setup and 9 ps of hold, and runs a second
+  round from its routed output when the routed block keeps less than 3 ps
+  of either (doc/plan.rst, Margins);
+- `make signoff` reads the routed block at SS, TT and FF in both modes and
+  fails where a worst slew or capacitance keeps less than 5% of its limit
+  (`flow/electrical.tcl`);
+- `THREADS` pins the OpenROAD thread count per run (6 by default) and is
+  stamped, and `NETLIST_ORDER` puts the feed-through buffers in another
+  order in the netlist file, a check that the file order alone does not
+  move the layout.
+
+Run route-09 built 5629f8c with `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from a clean clone and an empty `build/` (six threads, 2 h 48 min to the ECO's views, two ECO rounds); `make handoff`, `check-models` and `check-sdc` and their must-fail cases passed on its output. Run route-09-t8 built the same checkout at eight threads with `NETLIST_ORDER=1` side by side, and also gave `SIGNOFF PASS`. The commits after 5629f8c change only documents, records, the hand-off run name and a comment in `scripts/shuffle_feed.py`. runs/route-09.rst has both runs stage by stage.
+
+| Target (requirements) | Limit | route-09 | route-09-t8 |
 | --- | --- | --- | --- |
-| Output rate, 3.0 GS/s at 2.05 samples per symbol | at least 1,460 MBaud | 1,463.5 MBaud | bench `test=workload`, route-08 sign-off |
-| Decision loop latency | at most 24 cycles | 21 cycles | bench and `scripts/loop_latency.py`, route-08 |
-| Core clock, SS, 5% OCV, 3% uncertainty, extracted | 888.9 ps | worst setup slack +5.1 ps | route-08 sign-off |
-| Hold, every mode and corner | 0 ps | worst +1.9 ps (FF), +21.8 ps at SS | route-08 sign-off |
-| SLVT share of cells | at most 35% | 29.5% | route-08, `scripts/check_slvt.tcl` |
-| Outline | 1.3 tall to wide, die at most 42,650 um2 | die 181.116 x 235.440 um (1.300), 42,642 um2 | route-08, `scripts/check_outline.tcl` and sign-off |
-| Utilization | 54% | 53.9% | route-08, `scripts/check_outline.tcl` |
-| Insertion delay and skew, every clock | 350 ps, 80 ps | core_clk 326.6 ps and 63.2 ps, lanes 81.1 to 92.5 ps and at most 50.4 ps, cfg_clk 67.8 ps | route-08, `scripts/check_clocks.tcl` |
-| Lane clock minus data | within 60 ps | at most 20.9 ps (lane 2) | route-08, `runs/lane-table-route-08.rst` |
-| Static IR drop per rail, SS | 2% | 1.58% (VDD), 1.56% (VSS) | route-08 sign-off |
-| Power, SS, workload | | 104.4 mW (estimate) | route-08 sign-off |
-| Cells | about 50,000 | 112,618 synthesized, 119,466 routed | route-08 |
+| Output rate | at least 1,460 MBaud | 1,463.5 MBaud | 1,463.5 MBaud |
+| Decision loop latency | at most 24 cycles | 21 cycles | 21 cycles |
+| Setup, SS (sign-off) | 0 ps, 3 ps kept | +7.8 ps | +7.8 ps |
+| Hold, FF (sign-off) | 0 ps, 3 ps kept | +7.8 ps (SS +15.7) | +8.1 ps (SS +15.4) |
+| Worst slew, SS / FF (sign-off) | 0.32 ns, 5% kept | 0.272 / 0.188 ns | 0.275 / 0.197 ns |
+| SLVT share | at most 35% | 29.3% | 29.4% |
+| Outline, utilization | 181.116 x 235.440 um, 54% | met, 54.0% | met, 54.0% |
+| core_clk insertion / skew | 350 / 80 ps | 327.4 / 61.3 ps | 328.5 / 62.6 ps |
+| Lane clocks insertion / skew | 350 / 80 ps | 83.3 to 96.8 / at most 49.9 ps | 82.9 to 97.5 / at most 50.4 ps |
+| Lane clock minus data | within 60 ps | at most 24.6 ps | at most 24.6 ps |
+| IR drop, SS | 2% | 1.58% / 1.56% | 1.58% / 1.56% |
+| Power, SS, workload | | 104.2 mW (estimate) | 104.3 mW (estimate) |
+| Cells | about 50,000 | 119,948 routed | 119,900 routed |
 
 Each figure names the run that made it; runs/README.rst has the table of runs
 and the commits behind them. The power, the IR drop, every path through a
 memory and the insertion of the trees that reach the memories rest on the
 typical-only SRAM views and are estimates.
 
-Closed in this release: the outline is frozen and held by the outline check;
-a displaced header behind a missed header, the recovery after a lane FIFO
-overflow and the shortest frame that the block follows are settled in the
-specification and held by bench runs (doc/design_review.rst, V1 to V3);
-the planned size is corrected from a count by unit (doc/plan.rst, Sizes); CI
-takes 11 to 15 minutes; the hand-off views are built and checked.
+Closed in this release: a clean checkout rebuilds the same netlist; the
+scan-enable slew keeps 15% (0.272 ns of 0.32 at SS, route-09) of its limit; hold repair no longer sits
+on setup-critical paths; the flow reports slew and capacitance at every
+corner and mode and holds a 5% margin; the routed block keeps at least 7.8 ps of setup and hold
+on two layouts. Closed in 1.0: the outline is frozen and held by the outline
+check; a displaced header behind a missed header, the recovery after a lane
+FIFO overflow and the shortest frame that the block follows are settled in
+the specification and held by bench runs (doc/design_review.rst, V1 to V3);
+the planned size is corrected from a count by unit (doc/plan.rst, Sizes); the
+hand-off views are built and checked.
 
 Open:
 
-- The block has 119,466 cells against the roughly 50,000 that the
-  requirements expect. The count comes from the RTL as frozen, and no area
-  recovery has been tried (doc/plan.rst, Sizes).
-- The worst setup slack is +5.1 ps and the worst hold slack +1.9 ps at FF:
-  met, with little margin.
-- The flow's own timing views (`6_final_slow.lib`, `6_final_fast.lib` from
-  `flow/finish.tcl`) are timed without the extracted wires, because that
-  session extracts but does not read the parasitics back. They are not
-  handed off; the hand-off uses the models of `flow/handoff.tcl`.
-- OpenROAD's `write_timing_model` gave setup and hold arcs up to 19 ps
-  optimistic at the `core_clk` pins against the block's own paths. The
-  hand-off models take every clocked arc from the block's timing; the reset
-  and scan-input setup arcs and the scan-output arcs keep the tool's values,
-  and `check-models` takes the block's figures with the same procedure that
-  sets the arcs.
-- The abstract, the models and the stand-alone SDC have not been used in a
-  top-level floorplan, router or timing run.
-- Two places still repeat code: `scripts/unit_size.tcl` repeats the
-  synthesis steps of `flow/synth.tcl`, which a stage reads and which was not
-  split while the release run used it, and the setup of
-  `scripts/check_sdc.tcl` and `scripts/handoff_sdc.tcl` has the same shape,
-  as have two stimulus blocks of the `overflow` run in the testbench.
+- The block has 119,948 cells against the roughly 50,000 that the requirements expect; no area recovery has been tried (doc/plan.rst, Sizes).
+- The same commit at the same thread count did not give the same layout on two machines: a first build of 5629f8c on another machine of this kind matched route-09 through the clock tree stage (CTS -3.2 ps, 119,132 cells) and differed from global routing on (TNS -0.895 against -0.679 ns). The cause is not found; both builds passed sign-off (+8.3 / +7.7 ps there). runs/route-09.rst gives the figures.
+- The ECO's first round misses the 3 ps hold margin on nets that its slew repair splits (route-09: -0.2 ps after round 1), so a second round (about 30 minutes) is needed.
+- `u_nco.loop_held` is launched about 64 ps later than `u_nco.base` captures (route-08); that negative skew on the worst loop is not addressed.
+- The flow's own views from `flow/finish.tcl` are timed without extracted wires and are not handed off; write_timing_model's arcs are replaced by the block's figures; the views have not been used in a top-level run.
+- `scripts/unit_size.tcl` repeats synthesis steps; `check_sdc.tcl` and `handoff_sdc.tcl` share setup code.
+- Control mutants 102, 105 and 108 survive (75%, limit 70%).
 
 Weaknesses that a probe found and that no test holds yet:
 
