@@ -1,7 +1,7 @@
 # vychegda-str: limits from the requirements (ASAP7, flat block)
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 # core_clk 1.125 GHz; setup uncertainty 3% of each period, hold 8 ps
 [[timing.clock]]
