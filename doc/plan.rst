@@ -1158,7 +1158,7 @@ against the largest values away from the header and the pilot block.
      - 35
      - 3,102 to 3,201
      - 1,734
-   * - 96 LSB (reset ``HEADER_RADIUS``)
+   * - 96 LSB (``HEADER_RADIUS`` 0x180)
      - 50
      - 35
      - 4,629 to 4,765
@@ -1168,9 +1168,9 @@ The recommended settings are an RMS symbol radius of 64 LSB at the input,
 ``HEADER_RADIUS`` 0x100, ``LOOP_GAIN`` 0x00040C04, ``SOF_THRESHOLD`` 0x5026
 and ``PILOT_THRESHOLD`` 0x0900. The candidate threshold of 38 keeps the
 search clear of the data, and the pilot threshold lies between the largest
-misaligned sum and about 70% of the peak. At the reset ``HEADER_RADIUS`` of
-0x180 the matching input level clips 3% to 9% of the samples, and you should
-raise ``PILOT_THRESHOLD`` to about 0x0D00 there.
+misaligned sum and about 70% of the peak. At the input level that matches
+``HEADER_RADIUS`` 0x180, 3% to 9% of the samples clip, and you should raise
+``PILOT_THRESHOLD`` to about 0x0D00 there.
 
 Resets
 ------

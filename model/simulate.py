@@ -12,8 +12,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from vychegda import constellation, frame, loop, search  # noqa: E402
 
-RESET = {"rms_radius": 384, "header_radius": 0x180, "kp_shift": 5, "ki_shift": 12,
-         "pilot_shift": 2}
+RESET = {"rms_radius": 256, "header_radius": 0x100, "kp_shift": 4, "ki_shift": 12,
+         "pilot_shift": 4}
 RECOMMENDED = {"rms_radius": 256, "header_radius": 0x100, "kp_shift": 4, "ki_shift": 12,
                "pilot_shift": 4}
 CONDITIONS = [(0.2, 2.05), (0.35, 2.05), (0.2, 2.6), (0.35, 2.6)]
