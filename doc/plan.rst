@@ -788,7 +788,10 @@ leaves stage 2, the header is found (``header_found``) if ``M +
 M_P`` reaches ``SOF_HEADER``. Otherwise the candidate is dropped and the search goes on from
 the current trial position with a new count of 25 symbols. A header that
 begins within the 90 symbols of a dropped candidate is therefore found one
-frame later.
+frame later. With random quadrants ``M`` reaches 36 for about 7 in a million
+branch symbols and 38 for about 1.3 in a million, so a long search meets false
+candidates. The first header of a dwell that random symbols precede is found a
+frame later in the same way.
 
 In track, a frame of ``L`` symbols puts the next header's correlation peak on
 symbol ``L + 25``. The decision compares symbols ``L + 24`` to ``L + 26``. If
@@ -1141,8 +1144,8 @@ linear interpolation of six-bit samples always lies between -128 and 124.
 
 The model's branch symbol, SOF magnitude and pilot magnitude follow the trial
 correlator section bit for bit. The SOF magnitude is built from hard decisions,
-so a clean SOF gives 50 at any level and any carrier phase, and random symbols
-stay below 36. ``python3 model/simulate.py --thresholds`` prints the peaks
+so a clean SOF gives 50 at any level and any carrier phase.
+``python3 model/simulate.py --thresholds`` prints the peaks
 against the largest values away from the header and the pilot block.
 
 .. list-table::
@@ -1150,27 +1153,27 @@ against the largest values away from the header and the pilot block.
 
    * - RMS radius at the input
      - SOF peak
-     - SOF elsewhere, at most
+     - SOF elsewhere, largest
      - Pilot peak
-     - Pilot elsewhere, at most
+     - Pilot elsewhere, largest
    * - 64 LSB (recommended)
      - 50
-     - 35
+     - 34
      - 3,102 to 3,201
      - 1,734
    * - 96 LSB (``HEADER_RADIUS`` 0x180)
      - 50
-     - 35
+     - 33
      - 4,629 to 4,765
      - 2,565
 
 The recommended settings are an RMS symbol radius of 64 LSB at the input,
 ``HEADER_RADIUS`` 0x100, ``LOOP_GAIN`` 0x00040C04, ``SOF_THRESHOLD`` 0x5026
-and ``PILOT_THRESHOLD`` 0x0900. The candidate threshold of 38 keeps the
-search clear of the data, and the pilot threshold lies between the largest
-misaligned sum and about 70% of the peak. At the input level that matches
-``HEADER_RADIUS`` 0x180, 3% to 9% of the samples clip, and you should raise
-``PILOT_THRESHOLD`` to about 0x0D00 there.
+and ``PILOT_THRESHOLD`` 0x0900. The candidate threshold of 38 gives about a
+fifth of the false candidates of 36 (`Header decision`_), and the pilot
+threshold lies between the largest misaligned sum and about 70% of the peak.
+At the input level that matches ``HEADER_RADIUS`` 0x180, 3% to 9% of the
+samples clip, and you should raise ``PILOT_THRESHOLD`` to about 0x0D00 there.
 
 Resets
 ------
