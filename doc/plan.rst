@@ -171,14 +171,15 @@ samples. At the reset ``LAG_MIN`` of 608 samples the second condition holds
 for any two frames of two slots or more, which span at least 1,107 samples at
 2.05 samples per symbol.
 
-If either condition fails, frame ``n + 1`` is lost. The correlator reaches
+If either condition fails, frame ``n + 1`` can be lost. The correlator reaches
 the decision point before it knows the length, reports the header as missed
 (``HEADER_MISS``, state Miss) and searches the live stream from there. It
 finds the header after the lost frame, and that frame is released with
 ``frame_restart``, so the output goes on from its header. The loss is
 certain at 2.05 samples per symbol when frame ``n`` has one data slot or
 none, and at any oversampling once ``LAG_MIN`` exceeds ``L_n-1 + L_n + 24``
-symbols, taken in samples, by 16 samples or more.
+symbols, taken in samples, by 16 samples or more, unless frame ``n - 1``
+carries ``frame_restart``.
 
 The frames that DVB-S2 and DVB-S2X define are far longer. A PLFRAME is a
 90-symbol PLHEADER followed by ``S`` slots of 90 symbols, with a 36-symbol
@@ -1017,8 +1018,8 @@ description leaves a choice.
    * - ``reg_rdata`` after a write
      - 0
    * - ``FIFO_OVERFLOW``
-     - Set when a lane's overflow level rises. The level stays high until the
-       lane is reset, so clearing the bit does not set it again.
+     - Set by each overflow pulse, so a word dropped after a clear sets it
+       again.
    * - ``LANE_ERROR``, ``HISTORY_OVERRUN``, ``HEADER_MISS``
      - Set by a one-cycle pulse from their unit
    * - ``FRAME_COUNT``, ``SYMBOL_COUNT``
