@@ -115,7 +115,7 @@ Open:
 - `u_nco.loop_held` is launched about 64 ps later than `u_nco.base` captures (route-08); that negative skew on the worst loop is not addressed.
 - The flow's own views from `flow/finish.tcl` are timed without extracted wires and are not handed off; write_timing_model's arcs are replaced by the block's figures; the views have not been used in a top-level run.
 - `scripts/unit_size.tcl` repeats synthesis steps; `check_sdc.tcl` and `handoff_sdc.tcl` share setup code.
-- Control mutants 102, 105 and 108 survive (75%, limit 70%).
+- Control mutants 98, 100, 102, 105 and 108 survive (75%, limit 70%).
 
 Weaknesses that a probe found and that no test holds yet:
 
