@@ -119,10 +119,11 @@ Symbols leave in stream order: lane 0 before lane 1 in a cycle, and a cycle
 before the next. A cycle carries zero, one or two symbols. Every frame's first
 symbol is on lane 0, and ``cr_pls_code`` never changes within a frame. The
 outputs begin, after each dwell start, with the first header that the search
-finds in that dwell. When the next dwell starts, the frame being output ends
-with its last symbol whose samples lie before the dwell start, and frames of
-the old dwell that the accumulator has not reached yet are not output. A
-header cut short by the dwell start is never output.
+finds in that dwell. When the next dwell starts, every frame of the old dwell
+whose header was decoded before it, queued or not, is output up to its last
+symbol whose samples lie before the dwell start, except where a waiting
+restart is dropped (see Where requests meet). A header cut short by the dwell
+start is never output.
 
 ``cr_phase`` sampled at the rising edge ``t`` of ``core_clk`` applies to the
 symbols that the neighbor captured at edge ``t - 2``. It must be the
@@ -342,8 +343,10 @@ Where requests meet
    * - ``rst_cfg_n`` during an access
      - The access may complete in the core domain; its acknowledge is
        discarded.
-   * - A dwell start while the accumulator restarts from a header
-     - The newer dwell wins; the pending header is dropped.
+   * - A dwell start while a restart (a frame that carries ``frame_restart``,
+       specification, Frame control) waits or has been released
+     - A waiting restart is dropped with any frame queued behind it. A
+       released one is output up to the dwell start.
    * - A dwell start while a frame is being output
      - The frame ends at the last symbol before the dwell start.
    * - A status bit set in the cycle that a write clears it

@@ -888,10 +888,11 @@ Frame control
      - the accumulator finishes the current frame; then search on the live stream
 
 A dwell start in any state ends the current dwell: the accumulator finishes
-the frame it is in, up to the last symbol whose samples lie before the dwell
-start, and then restarts from the new dwell's first header once search has
-found it. A dwell start during a restart (a rewind that has not reached its
-header yet) replaces the pending header: the newer dwell wins. A header that
+the frame it is in and the decoded frames queued behind it, each up to the
+last symbol whose samples lie before the dwell start, and then restarts from
+the new dwell's first header once search has found it. A waiting frame that
+carries ``frame_restart`` is dropped with any frame behind it, and one already
+released is output up to the dwell start like any other frame. A header that
 the dwell start cuts short is never confirmed, because its PLS field is not
 whole, so its frame is not output and the old dwell's output ends with the
 frame before it.
