@@ -559,9 +559,10 @@ later ``(y2, d2)``:
 
 The pairs are (previous cycle's last symbol, lane 0) and (lane 0, lane 1), over
 the symbols in the order that they were emitted, across idle cycles. The first
-symbol of a dwell has no predecessor and gives no error. The two errors of a
-cycle are summed, and ``e_out = (e_a + e_b) >>> 10`` saturated to s16 is passed
-on with a valid flag. Sampling late gives a negative error on average.
+symbol of every restarted frame (one released with ``frame_restart``) has no
+predecessor and gives no error. The two errors of a cycle are summed, and
+``e_out = (e_a + e_b) >>> 10`` saturated to s16 is passed on with a valid
+flag. Sampling late gives a negative error on average.
 
 Both pairs share the lane 0 symbol, so their sum needs only four products:
 
@@ -574,7 +575,7 @@ symbol out of the differences. The detector takes five cycles: the
 differences, each product in two halves of its lane 0 factor (the low six bits
 unsigned, the high six signed), the whole products, two partial sums, and the
 total with its shift and saturation. Only a reset makes it forget the previous
-symbol. A dwell's first symbol starts a new chain whatever came before it.
+symbol.
 
 Loop filter
 ~~~~~~~~~~~
