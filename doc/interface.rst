@@ -230,7 +230,8 @@ reset values.
      - ``PLS_CODE``
      - RO
      - 0
-     - [7:0] code of the frame being output, [8] valid
+     - [7:0] code of the last symbol output, [8] set from the first symbol
+       output after reset
    * - 0x12
      - ``PERIOD_ESTIMATE``
      - RO
@@ -241,7 +242,8 @@ reset values.
      - ``FRAME_COUNT``
      - RO
      - 0
-     - Frames output since reset
+     - Frames whose first symbol was output since reset, whole or cut short
+       by a dwell start
    * - 0x14
      - ``SYMBOL_COUNT``
      - RO
@@ -263,11 +265,13 @@ reset values.
      - WO
      -
      - [7:0] PLS code, [8] table. Writes ``TABLE_DATA`` into that entry.
+       A read returns 0.
    * - 0x25
      - ``TABLE_READ``
      - WO
      -
      - [7:0] PLS code, [8] table. Reads that entry into ``TABLE_DATA``.
+       A read returns 0.
 
 Parameter table entries
 ~~~~~~~~~~~~~~~~~~~~~~~
