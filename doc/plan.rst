@@ -877,13 +877,18 @@ Frame control
      - Action
    * - Idle
      - after reset, a lane error, or ``ENABLE`` low
-     - waits for a dwell start
+     - waits for a dwell start. A dwell start while ``ENABLE`` is low is
+       ignored, and the first one after ``ENABLE`` is set is followed.
    * - Search
      - at a dwell start
      - branches at the nominal period; the first header found is decoded
    * - Track
      - when a header is decoded and its table entry read
-     - predicts headers and pilots, gates the branches between them
+     - predicts headers and pilots, gates the branches between them. When the
+       old dwell's last decoded header has its entry read just after a dwell
+       start, the state reads Track while the correlator searches the new
+       dwell, and the trial position steps by the loop's period estimate,
+       until the new dwell's first header is read.
    * - Miss
      - when a predicted header is not found
      - the accumulator finishes the current frame; then search on the live stream
