@@ -171,14 +171,15 @@ samples. At the reset ``LAG_MIN`` of 608 samples the second condition holds
 for any two frames of two slots or more, which span at least 1,107 samples at
 2.05 samples per symbol.
 
-If either condition fails, frame ``n + 1`` is lost. The correlator reaches
+If either condition fails, frame ``n + 1`` can be lost. The correlator reaches
 the decision point before it knows the length, reports the header as missed
 (``HEADER_MISS``, state Miss) and searches the live stream from there. It
 finds the header after the lost frame, and that frame is released with
 ``frame_restart``, so the output goes on from its header. The loss is
 certain at 2.05 samples per symbol when frame ``n`` has one data slot or
 none, and at any oversampling once ``LAG_MIN`` exceeds ``L_n-1 + L_n + 24``
-symbols, taken in samples, by 16 samples or more.
+symbols, taken in samples, by 16 samples or more, unless frame ``n - 1``
+carries ``frame_restart``.
 
 The frames that DVB-S2 and DVB-S2X define are far longer. A PLFRAME is a
 90-symbol PLHEADER followed by ``S`` slots of 90 symbols, with a 36-symbol
@@ -558,9 +559,10 @@ later ``(y2, d2)``:
 
 The pairs are (previous cycle's last symbol, lane 0) and (lane 0, lane 1), over
 the symbols in the order that they were emitted, across idle cycles. The first
-symbol of a dwell has no predecessor and gives no error. The two errors of a
-cycle are summed, and ``e_out = (e_a + e_b) >>> 10`` saturated to s16 is passed
-on with a valid flag. Sampling late gives a negative error on average.
+symbol of every restarted frame (one released with ``frame_restart``) has no
+predecessor and gives no error. The two errors of a cycle are summed, and
+``e_out = (e_a + e_b) >>> 10`` saturated to s16 is passed on with a valid
+flag. Sampling late gives a negative error on average.
 
 Both pairs share the lane 0 symbol, so their sum needs only four products:
 
@@ -573,7 +575,7 @@ symbol out of the differences. The detector takes five cycles: the
 differences, each product in two halves of its lane 0 factor (the low six bits
 unsigned, the high six signed), the whole products, two partial sums, and the
 total with its shift and saturation. Only a reset makes it forget the previous
-symbol. A dwell's first symbol starts a new chain whatever came before it.
+symbol.
 
 Loop filter
 ~~~~~~~~~~~
@@ -788,7 +790,10 @@ leaves stage 2, the header is found (``header_found``) if ``M +
 M_P`` reaches ``SOF_HEADER``. Otherwise the candidate is dropped and the search goes on from
 the current trial position with a new count of 25 symbols. A header that
 begins within the 90 symbols of a dropped candidate is therefore found one
-frame later.
+frame later. With random quadrants ``M`` reaches 36 for about 7 in a million
+branch symbols and 38 for about 1.3 in a million, so a long search meets false
+candidates. The first header of a dwell that random symbols precede is found a
+frame later in the same way.
 
 In track, a frame of ``L`` symbols puts the next header's correlation peak on
 symbol ``L + 25``. The decision compares symbols ``L + 24`` to ``L + 26``. If
@@ -872,22 +877,28 @@ Frame control
      - Action
    * - Idle
      - after reset, a lane error, or ``ENABLE`` low
-     - waits for a dwell start
+     - waits for a dwell start. A dwell start while ``ENABLE`` is low is
+       ignored, and the first one after ``ENABLE`` is set is followed.
    * - Search
      - at a dwell start
      - branches at the nominal period; the first header found is decoded
    * - Track
      - when a header is decoded and its table entry read
-     - predicts headers and pilots, gates the branches between them
+     - predicts headers and pilots, gates the branches between them. When the
+       old dwell's last decoded header has its entry read just after a dwell
+       start, the state reads Track while the correlator searches the new
+       dwell, and the trial position steps by the loop's period estimate,
+       until the new dwell's first header is read.
    * - Miss
      - when a predicted header is not found
      - the accumulator finishes the current frame; then search on the live stream
 
 A dwell start in any state ends the current dwell: the accumulator finishes
-the frame it is in, up to the last symbol whose samples lie before the dwell
-start, and then restarts from the new dwell's first header once search has
-found it. A dwell start during a restart (a rewind that has not reached its
-header yet) replaces the pending header: the newer dwell wins. A header that
+the frame it is in and the decoded frames queued behind it, each up to the
+last symbol whose samples lie before the dwell start, and then restarts from
+the new dwell's first header once search has found it. A waiting frame that
+carries ``frame_restart`` is dropped with any frame behind it, and one already
+released is output up to the dwell start like any other frame. A header that
 the dwell start cuts short is never confirmed, because its PLS field is not
 whole, so its frame is not output and the old dwell's output ends with the
 frame before it.
@@ -1014,8 +1025,8 @@ description leaves a choice.
    * - ``reg_rdata`` after a write
      - 0
    * - ``FIFO_OVERFLOW``
-     - Set when a lane's overflow level rises. The level stays high until the
-       lane is reset, so clearing the bit does not set it again.
+     - Set by each overflow pulse, so a word dropped after a clear sets it
+       again.
    * - ``LANE_ERROR``, ``HISTORY_OVERRUN``, ``HEADER_MISS``
      - Set by a one-cycle pulse from their unit
    * - ``FRAME_COUNT``, ``SYMBOL_COUNT``
@@ -1141,8 +1152,8 @@ linear interpolation of six-bit samples always lies between -128 and 124.
 
 The model's branch symbol, SOF magnitude and pilot magnitude follow the trial
 correlator section bit for bit. The SOF magnitude is built from hard decisions,
-so a clean SOF gives 50 at any level and any carrier phase, and random symbols
-stay below 36. ``python3 model/simulate.py --thresholds`` prints the peaks
+so a clean SOF gives 50 at any level and any carrier phase.
+``python3 model/simulate.py --thresholds`` prints the peaks
 against the largest values away from the header and the pilot block.
 
 .. list-table::
@@ -1150,27 +1161,27 @@ against the largest values away from the header and the pilot block.
 
    * - RMS radius at the input
      - SOF peak
-     - SOF elsewhere, at most
+     - SOF elsewhere, largest
      - Pilot peak
-     - Pilot elsewhere, at most
+     - Pilot elsewhere, largest
    * - 64 LSB (recommended)
      - 50
-     - 35
+     - 34
      - 3,102 to 3,201
      - 1,734
-   * - 96 LSB (reset ``HEADER_RADIUS``)
+   * - 96 LSB (``HEADER_RADIUS`` 0x180)
      - 50
-     - 35
+     - 33
      - 4,629 to 4,765
      - 2,565
 
 The recommended settings are an RMS symbol radius of 64 LSB at the input,
 ``HEADER_RADIUS`` 0x100, ``LOOP_GAIN`` 0x00040C04, ``SOF_THRESHOLD`` 0x5026
-and ``PILOT_THRESHOLD`` 0x0900. The candidate threshold of 38 keeps the
-search clear of the data, and the pilot threshold lies between the largest
-misaligned sum and about 70% of the peak. At the reset ``HEADER_RADIUS`` of
-0x180 the matching input level clips 3% to 9% of the samples, and you should
-raise ``PILOT_THRESHOLD`` to about 0x0D00 there.
+and ``PILOT_THRESHOLD`` 0x0900. The candidate threshold of 38 gives about a
+fifth of the false candidates of 36 (`Header decision`_), and the pilot
+threshold lies between the largest misaligned sum and about 70% of the peak.
+At the input level that matches ``HEADER_RADIUS`` 0x180, 3% to 9% of the
+samples clip, and you should raise ``PILOT_THRESHOLD`` to about 0x0D00 there.
 
 Resets
 ------
