@@ -142,9 +142,11 @@ def detector_vectors():
 
 def filter_vectors():
     generator = np.random.default_rng(404)
+    header_generator = np.random.default_rng(405)
     lines = header("Loop filter vectors", [
         "One cycle per line from reset, hex, two's complement:",
-        "err_valid err (s16) loop_enable clear kp_shift ki_shift (u5) period_nominal (u26)",
+        "err_valid err (s16) err_header loop_enable clear kp_shift ki_shift (u5)",
+        "period_nominal (u26)",
         "corr_valid corr (s26) period (u26). corr and period follow the line's own",
         "inputs and are due after the filter's latency.",
     ])
@@ -165,9 +167,11 @@ def filter_vectors():
         else:
             error = int(generator.integers(-600, 601))
         clear = int(generator.random() < 0.01)
+        error_header = int(header_generator.random() < 0.2)
         correction, period = loop_filter.step(error if valid else None, loop_enable, kp_shift,
-                                              ki_shift, period_nominal, bool(clear))
-        fields = [str(valid), hexfield(error, 16), str(loop_enable), str(clear),
+                                              ki_shift, period_nominal, bool(clear),
+                                              bool(error_header))
+        fields = [str(valid), hexfield(error, 16), str(error_header), str(loop_enable), str(clear),
                   hexfield(kp_shift, 5), hexfield(ki_shift, 5), hexfield(period_nominal, 26),
                   "0" if correction is None else "1",
                   hexfield(0 if correction is None else correction, 26), hexfield(period, 26)]

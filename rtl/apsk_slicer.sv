@@ -10,6 +10,7 @@ module apsk_slicer
   input  logic                  in_header,
   input  logic                  in_first,
   input  logic                  in_dwell_first,
+  input  logic                  in_frame_header,
   input  logic [PHASE_BITS-1:0] phase,
   input  logic [PARAM_BITS-1:0] params,
   input  logic [9:0]            header_radius,
@@ -19,7 +20,8 @@ module apsk_slicer
   output logic [SYM_BITS-1:0]   out_y_q,
   output logic [SYM_BITS-1:0]   out_d_i,
   output logic [SYM_BITS-1:0]   out_d_q,
-  output logic                  out_dwell_first
+  output logic                  out_dwell_first,
+  output logic                  out_frame_header
 );
 
   localparam int STAGES = 12;
@@ -37,6 +39,7 @@ module apsk_slicer
   logic [STAGES:1][SYM_BITS-1:0]  y_i_pipe;
   logic [STAGES:1][SYM_BITS-1:0]  y_q_pipe;
   logic [STAGES:1]                dwell_pipe;
+  logic [STAGES:1]                frame_header_pipe;
   logic [RING_STAGE:1]            header_pipe;
   logic [CORDIC_STAGES:1]         first_pipe;
 
@@ -52,6 +55,7 @@ module apsk_slicer
     y_i_pipe <= {y_i_pipe[STAGES-1:1], in_i};
     y_q_pipe <= {y_q_pipe[STAGES-1:1], in_q};
     dwell_pipe <= {dwell_pipe[STAGES-1:1], in_dwell_first};
+    frame_header_pipe <= {frame_header_pipe[STAGES-1:1], in_frame_header};
     header_pipe <= {header_pipe[RING_STAGE-1:1], in_header};
     first_pipe <= {first_pipe[CORDIC_STAGES-1:1], in_first};
   end
@@ -336,5 +340,6 @@ module apsk_slicer
   assign out_y_i = y_i_pipe[STAGES];
   assign out_y_q = y_q_pipe[STAGES];
   assign out_dwell_first = dwell_pipe[STAGES];
+  assign out_frame_header = frame_header_pipe[STAGES];
 
 endmodule

@@ -6,6 +6,7 @@ module loop_filter
   input  logic                   rst_n,
   input  logic                   err_valid,
   input  logic [ERR_BITS-1:0]    err,
+  input  logic                   err_header,
   input  logic                   loop_enable,
   input  logic [4:0]             kp_shift,
   input  logic [4:0]             ki_shift,
@@ -39,20 +40,47 @@ module loop_filter
   assign integral_step = error_wide >>> ki_held;
   assign proportional = error_wide >>> kp_held;
 
+  // Errors of symbols emitted before a restart reach the filter up to 21
+  // cycles after the clear, and the restarted frame's first error 25 cycles
+  // after it at the earliest. Hold the integrator for the 22 cycles after the
+  // clear, the errors whose corrections the accumulator drops.
+  localparam int CLEAR_HOLD = 22;
+
+  logic [4:0] hold_count;
+  logic       hold_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+      hold_open <= 1'b1;
+    end else if (clear) begin
+      hold_count <= 5'(CLEAR_HOLD);
+      hold_open <= 1'b0;
+    end else begin
+      if (hold_count != '0) begin
+        hold_count <= hold_count - 5'd1;
+      end
+      hold_open <= hold_count <= 5'd1;
+    end
+  end
+
   // stage 1: integrator and proportional term, both saturated to s26
   logic signed [PERIOD_BITS-1:0] integral;
   logic signed [WIDE_BITS:0]     integral_sum;
   logic signed [PERIOD_BITS-1:0] proportional_held;
   logic                          proportional_valid;
   logic                          take_error;
+  logic                          integrate;
 
   assign take_error = err_valid & loop_enable & ~clear;
+  assign integrate = err_valid & ~err_header & hold_open;
   assign integral_sum = (WIDE_BITS+1)'(integral) + (WIDE_BITS+1)'(integral_step);
 
+  // keep header errors out of the integrator
   always_ff @(posedge clk) begin
     if (!rst_n || clear || !loop_enable) begin
       integral <= '0;
-    end else if (err_valid) begin
+    end else if (integrate) begin
       if (integral_sum > LARGEST) begin
         integral <= LARGEST[PERIOD_BITS-1:0];
       end else if (integral_sum < SMALLEST) begin

@@ -10,8 +10,10 @@ module mm_detector
   input  logic [1:0][SYM_BITS-1:0] in_d_i,
   input  logic [1:0][SYM_BITS-1:0] in_d_q,
   input  logic [1:0]               in_dwell_first,
+  input  logic [1:0]               in_header,
   output logic                     err_valid,
-  output logic [ERR_BITS-1:0]      err
+  output logic [ERR_BITS-1:0]      err,
+  output logic                     err_header
 );
 
   localparam int STAGES = 5;
@@ -27,6 +29,7 @@ module mm_detector
   logic [SYM_BITS-1:0] last_y_q;
   logic [SYM_BITS-1:0] last_d_i;
   logic [SYM_BITS-1:0] last_d_q;
+  logic                last_header;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,11 +45,13 @@ module mm_detector
       last_y_q <= in_y_q[1];
       last_d_i <= in_d_i[1];
       last_d_q <= in_d_q[1];
+      last_header <= in_header[1];
     end else if (in_valid[0]) begin
       last_y_i <= in_y_i[0];
       last_y_q <= in_y_q[0];
       last_d_i <= in_d_i[0];
       last_d_q <= in_d_q[0];
+      last_header <= in_header[0];
     end
   end
 
@@ -65,6 +70,16 @@ module mm_detector
     end else begin
       valid_pipe <= {valid_pipe[STAGES-1:1], pair_a | pair_b};
     end
+  end
+
+  // mark a sum that any header symbol enters
+  logic            pair_header;
+  logic [STAGES:1] header_pipe;
+
+  assign pair_header = (pair_a & (last_header | in_header[0])) | (pair_b & (in_header[0] | in_header[1]));
+
+  always_ff @(posedge clk) begin
+    header_pipe <= {header_pipe[STAGES-1:1], pair_header};
   end
 
   // Both pairs share lane 0, so their sum needs only four products:
@@ -142,5 +157,6 @@ module mm_detector
   end
 
   assign err_valid = valid_pipe[STAGES];
+  assign err_header = header_pipe[STAGES];
 
 endmodule

@@ -329,6 +329,7 @@ module vychegda_str
   logic [1:0][SYM_BITS-1:0]  slice_d_i;
   logic [1:0][SYM_BITS-1:0]  slice_d_q;
   logic [1:0]                slice_dwell_first;
+  logic [1:0]                slice_header;
   logic [1:0]                slice_swap;
 
   for (genvar sym = 0; sym < 2; sym++) begin : gen_slicer
@@ -341,6 +342,7 @@ module vychegda_str
       .in_header      (interp_tag[sym][TAG_HEADER] | interp_tag[sym][TAG_PILOT]),
       .in_first       (interp_tag[sym][TAG_FIRST]),
       .in_dwell_first (interp_tag[sym][TAG_DWELL]),
+      .in_frame_header(interp_tag[sym][TAG_HEADER]),
       .phase          (phase_retimed),
       .params         (params_active),
       .header_radius  (cfg.header_radius),
@@ -350,7 +352,8 @@ module vychegda_str
       .out_y_q        (slice_y_q[sym]),
       .out_d_i        (slice_d_i[sym]),
       .out_d_q        (slice_d_q[sym]),
-      .out_dwell_first(slice_dwell_first[sym])
+      .out_dwell_first(slice_dwell_first[sym]),
+      .out_frame_header(slice_header[sym])
     );
   end
 
@@ -359,6 +362,7 @@ module vychegda_str
 
   logic                err_valid;
   logic [ERR_BITS-1:0] err;
+  logic                err_header;
 
   mm_detector u_detector (
     .clk            (core_clk),
@@ -369,8 +373,10 @@ module vychegda_str
     .in_d_i         (slice_d_i),
     .in_d_q         (slice_d_q),
     .in_dwell_first (slice_dwell_first),
+    .in_header      (slice_header),
     .err_valid      (err_valid),
-    .err            (err)
+    .err            (err),
+    .err_header     (err_header)
   );
 
   loop_filter u_loop_filter (
@@ -378,6 +384,7 @@ module vychegda_str
     .rst_n          (core_rst_n),
     .err_valid      (err_valid),
     .err            (err),
+    .err_header     (err_header),
     .loop_enable    (cfg.loop_enable),
     .kp_shift       (cfg.kp_shift),
     .ki_shift       (cfg.ki_shift),

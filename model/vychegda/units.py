@@ -138,23 +138,33 @@ def pair_error(earlier, later):
 class MuellerMuller:
     def __init__(self):
         self.last = None
+        self.last_header = False
+        self.header = False
 
     def reset(self):
         self.last = None
+        self.last_header = False
+        self.header = False
 
     def step(self, symbols):
-        """symbols: up to two (y_i, y_q, d_i, d_q, dwell_first), lane 0 first.
+        """symbols: up to two (y_i, y_q, d_i, d_q, dwell_first[, header]), lane 0 first.
 
-        Returns e_out (s16) or None when the cycle gives no error.
+        Returns e_out (s16) or None when the cycle gives no error. header is
+        then True when a header symbol is in any pair of the error.
         """
         errors = []
-        for y_i, y_q, d_i, d_q, dwell_first in symbols:
+        self.header = False
+        for symbol in symbols:
+            y_i, y_q, d_i, d_q, dwell_first = symbol[:5]
+            header = len(symbol) > 5 and bool(symbol[5])
             current = (y_i, y_q, d_i, d_q)
             if dwell_first:
                 self.last = None
             if self.last is not None:
                 errors.append(pair_error(self.last, current))
+                self.header = self.header or self.last_header or header
             self.last = current
+            self.last_header = header
         if not errors:
             return None
         return saturate(sum(errors) >> 10, 16)
@@ -162,26 +172,41 @@ class MuellerMuller:
 
 # Loop filter
 
+# Errors that reach the filter in the cycles after a clear come from symbols
+# emitted before the restart, as do their corrections, which the accumulator drops.
+CLEAR_HOLD = 22
+
+
 class LoopFilter:
     def __init__(self):
         self.integral = 0
+        self.hold = 0
 
     def reset(self):
         self.integral = 0
+        self.hold = 0
 
-    def step(self, error, loop_enable, kp_shift, ki_shift, period_nominal, clear=False):
-        """One cycle. error is e_out or None.
+    def step(self, error, loop_enable, kp_shift, ki_shift, period_nominal, clear=False,
+             header=False):
+        """One cycle. error is e_out or None, header its header flag.
 
         Returns (correction or None, period). The correction is saturated to
         s26, the period to u26, and the integrator is held at zero while the
-        loop is disabled.
+        loop is disabled. A header error and an error in the CLEAR_HOLD cycles
+        after a clear give a correction but leave the integrator as it is.
         """
         correction = None
+        held = self.hold > 0
+        if self.hold:
+            self.hold -= 1
+        if clear:
+            self.hold = CLEAR_HOLD
         if clear or not loop_enable:
             self.integral = 0
         elif error is not None:
             scaled = error << 16
-            self.integral = saturate(self.integral + (scaled >> ki_shift), PERIOD_BITS)
+            if not header and not held:
+                self.integral = saturate(self.integral + (scaled >> ki_shift), PERIOD_BITS)
             correction = saturate(scaled >> kp_shift, PERIOD_BITS)
         period = max(0, min(PERIOD_MASK, period_nominal + self.integral))
         return correction, period

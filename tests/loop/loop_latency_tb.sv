@@ -211,6 +211,7 @@ module loop_latency_tb;
     logic [1:0][SYM_BITS-1:0] slice_d_i;
     logic [1:0][SYM_BITS-1:0] slice_d_q;
     logic [1:0]               slice_dwell_first;
+    logic [1:0]               slice_header;
 
     for (genvar sym = 0; sym < 2; sym++) begin : gen_slicer
       apsk_slicer u_slicer (
@@ -222,6 +223,7 @@ module loop_latency_tb;
         .in_header      (interp_tag[sym][TAG_HEADER] | interp_tag[sym][TAG_PILOT]),
         .in_first       (interp_tag[sym][TAG_FIRST]),
         .in_dwell_first (interp_tag[sym][TAG_DWELL]),
+        .in_frame_header(interp_tag[sym][TAG_HEADER]),
         .phase          (phase_retimed),
         .params         (PARAMS),
         .header_radius  (10'h100),
@@ -231,12 +233,14 @@ module loop_latency_tb;
         .out_y_q        (slice_y_q[sym]),
         .out_d_i        (slice_d_i[sym]),
         .out_d_q        (slice_d_q[sym]),
-        .out_dwell_first(slice_dwell_first[sym])
+        .out_dwell_first(slice_dwell_first[sym]),
+        .out_frame_header(slice_header[sym])
       );
     end
 
     logic                err_valid;
     logic [ERR_BITS-1:0] err;
+    logic                err_header;
 
     mm_detector u_detector (
       .clk            (clk),
@@ -247,8 +251,10 @@ module loop_latency_tb;
       .in_d_i         (slice_d_i),
       .in_d_q         (slice_d_q),
       .in_dwell_first (slice_dwell_first),
+      .in_header      (slice_header),
       .err_valid      (err_valid),
-      .err            (err)
+      .err            (err),
+      .err_header     (err_header)
     );
 
     loop_filter u_loop_filter (
@@ -256,6 +262,7 @@ module loop_latency_tb;
       .rst_n          (rst_n),
       .err_valid      (err_valid),
       .err            (err),
+      .err_header     (err_header),
       .loop_enable    (1'b1),
       .kp_shift       (5'd4),
       .ki_shift       (5'd12),

@@ -225,6 +225,24 @@ def detector_pairs():
 
 
 @test
+def detector_header_flag():
+    detector = units.MuellerMuller()
+    header = (100, 0, 128, 0, True, True)
+    data = (0, 100, 0, 128, False, False)
+    detector.step([header])
+    check(detector.step([data]) is not None and detector.header, "pair from the last header symbol")
+    check(detector.step([data]) is not None and not detector.header, "pair of data symbols")
+    detector.step([data, data])
+    check(not detector.header, "data pairs on both lanes")
+    detector.step([data, (0, 100, 0, 128, False, True)])
+    check(detector.header, "header symbol on lane 1")
+    detector.step([data, data])
+    check(detector.header, "header symbol as the previous cycle's last")
+    detector.step([data])
+    check(not detector.header, "data pair after the header")
+
+
+@test
 def loop_filter_arithmetic():
     loop_filter = units.LoopFilter()
     correction, period = loop_filter.step(100, True, 5, 12, 0x020CCCCD)
@@ -236,6 +254,14 @@ def loop_filter_arithmetic():
     check(correction is None and period == 0x020CCCCD, "loop disabled")
     correction, period = loop_filter.step(50, True, 5, 12, 0x020CCCCD, clear=True)
     check(correction is None and period == 0x020CCCCD, "clear")
+    for cycle in range(units.CLEAR_HOLD):
+        correction, period = loop_filter.step(100, True, 5, 12, 0x020CCCCD)
+        check(correction is not None and period == 0x020CCCCD, f"cycle {cycle + 1} after a clear")
+    correction, period = loop_filter.step(100, True, 5, 12, 0x020CCCCD)
+    check(period == 0x020CCCCD + ((100 << 16) >> 12), "integrator after the hold")
+    correction, period = loop_filter.step(-100, True, 5, 12, 0x020CCCCD, header=True)
+    check(correction == (-100 << 16) >> 5 and period == 0x020CCCCD + ((100 << 16) >> 12),
+          "header error")
 
 
 @test

@@ -18,6 +18,7 @@ module apsk_slicer_tb;
   logic                  in_header = 1'b0;
   logic                  in_first = 1'b0;
   logic                  in_dwell_first = 1'b0;
+  logic                  in_frame_header = 1'b0;
   logic [PHASE_BITS-1:0] phase = '0;
   logic [PARAM_BITS-1:0] params = SLICER_PARAMS_A;
   logic [9:0]            header_radius = SLICER_HEADER_RADIUS;
@@ -28,6 +29,7 @@ module apsk_slicer_tb;
   logic [SYM_BITS-1:0]   out_d_i;
   logic [SYM_BITS-1:0]   out_d_q;
   logic                  out_dwell_first;
+  logic                  out_frame_header;
 
   apsk_slicer dut (
     .clk             (clk),
@@ -38,6 +40,7 @@ module apsk_slicer_tb;
     .in_header       (in_header),
     .in_first        (in_first),
     .in_dwell_first  (in_dwell_first),
+    .in_frame_header (in_frame_header),
     .phase           (phase),
     .params          (params),
     .header_radius   (header_radius),
@@ -47,7 +50,8 @@ module apsk_slicer_tb;
     .out_y_q         (out_y_q),
     .out_d_i         (out_d_i),
     .out_d_q         (out_d_q),
-    .out_dwell_first (out_dwell_first)
+    .out_dwell_first (out_dwell_first),
+    .out_frame_header(out_frame_header)
   );
 
   always #0.4445 clk = ~clk;
@@ -80,6 +84,7 @@ module apsk_slicer_tb;
         in_header <= SLICER_HEADER[index][0];
         in_first <= index == SLICER_SWAP_AT;
         in_dwell_first <= index % 5 == 0;
+        in_frame_header <= index % 3 == 1;
       end
       if (index >= PHASE_DELAY && index - PHASE_DELAY < SLICER_COUNT) begin
         phase <= SLICER_PHASE[index-PHASE_DELAY];
@@ -212,6 +217,10 @@ module apsk_slicer_tb;
       end
       if (out_dwell_first != (checked % 5 == 0)) begin
         $display("apsk_slicer_tb: dwell flag of symbol %0d lost", checked);
+        errors++;
+      end
+      if (out_frame_header != (checked % 3 == 1)) begin
+        $display("apsk_slicer_tb: header tag of symbol %0d lost", checked);
         errors++;
       end
       if (out_d_i != SLICER_D_I[checked] || out_d_q != SLICER_D_Q[checked]) begin

@@ -10,6 +10,7 @@ module loop_filter_tb;
   logic                   rst_n = 1'b0;
   logic                   err_valid = 1'b0;
   logic [ERR_BITS-1:0]    err = '0;
+  logic                   err_header = 1'b0;
   logic                   loop_enable = 1'b1;
   logic [4:0]             kp_shift = 5'd5;
   logic [4:0]             ki_shift = 5'd12;
@@ -24,6 +25,7 @@ module loop_filter_tb;
     .rst_n          (rst_n),
     .err_valid      (err_valid),
     .err            (err),
+    .err_header     (err_header),
     .loop_enable    (loop_enable),
     .kp_shift       (kp_shift),
     .ki_shift       (ki_shift),
@@ -70,12 +72,13 @@ module loop_filter_tb;
     int file;
     int count;
     string line;
-    logic valid_in, enable_in, clear_in, valid_out;
+    logic valid_in, header_in, enable_in, clear_in, valid_out;
     logic [15:0] err_in;
     logic [4:0] kp_in, ki_in;
     logic [25:0] nominal_in, corr_out, period_out;
     logic take_valid [$];
     logic [15:0] take_err [$];
+    logic take_header [$];
     logic take_enable [$];
     logic take_clear [$];
     logic [4:0] take_kp [$];
@@ -94,6 +97,7 @@ module loop_filter_tb;
     @(negedge clk);
     rst_n = 1'b0;
     err_valid = 1'b0;
+    err_header = 1'b0;
     clear = 1'b0;
     repeat (2) @(negedge clk);
     rst_n = 1'b1;
@@ -102,12 +106,13 @@ module loop_filter_tb;
       if (line.len() < 2 || line.substr(0, 1) == "//") begin
         continue;
       end
-      if ($sscanf(line, "%h %h %h %h %h %h %h %h %h %h", valid_in, err_in, enable_in, clear_in,
-                  kp_in, ki_in, nominal_in, valid_out, corr_out, period_out) != 10) begin
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h %h %h %h", valid_in, err_in, header_in, enable_in,
+                  clear_in, kp_in, ki_in, nominal_in, valid_out, corr_out, period_out) != 11) begin
         continue;
       end
       take_valid.push_back(valid_in);
       take_err.push_back(err_in);
+      take_header.push_back(header_in);
       take_enable.push_back(enable_in);
       take_clear.push_back(clear_in);
       take_kp.push_back(kp_in);
@@ -127,6 +132,7 @@ module loop_filter_tb;
     for (int index = 0; index < count; index++) begin
       err_valid = take_valid[index];
       err = take_err[index];
+      err_header = take_header[index];
       loop_enable = take_enable[index];
       clear = take_clear[index];
       period_nominal = take_nominal[index];
@@ -190,6 +196,7 @@ module loop_filter_tb;
       $display("loop_filter_tb: period 0x%0h after clear", period);
       errors++;
     end
+    repeat (22) @(negedge clk);
 
     $display("loop_filter_tb: errors are ignored with the loop off");
     loop_enable <= 1'b0;
@@ -197,6 +204,30 @@ module loop_filter_tb;
     ki_shift <= 5'd12;
     apply(1000, 0, 0, NOMINAL);
     loop_enable <= 1'b1;
+    apply(1000, 1, 2048000, NOMINAL + 16000);
+
+    $display("loop_filter_tb: a header error moves P but not the integrator");
+    err_header = 1'b1;
+    apply(-1000, 1, -2048000, NOMINAL + 16000);
+    err_header = 1'b0;
+    apply(-1000, 1, -2048000, NOMINAL);
+
+    $display("loop_filter_tb: the integrator holds for 22 cycles after a clear");
+    @(negedge clk);
+    clear = 1'b1;
+    @(negedge clk);
+    clear = 1'b0;
+    for (int cycle = 1; cycle <= 22; cycle++) begin
+      err_valid = 1'b1;
+      err = 16'd1000;
+      @(negedge clk);
+    end
+    err_valid = 1'b0;
+    repeat (2) @(negedge clk);
+    if (period != NOMINAL) begin
+      $display("loop_filter_tb: period 0x%0h after errors in the hold", period);
+      errors++;
+    end
     apply(1000, 1, 2048000, NOMINAL + 16000);
 
     run_model_vectors();

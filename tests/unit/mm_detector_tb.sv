@@ -14,8 +14,10 @@ module mm_detector_tb;
   logic [1:0][SYM_BITS-1:0] in_d_i = '0;
   logic [1:0][SYM_BITS-1:0] in_d_q = '0;
   logic [1:0]               in_dwell_first = '0;
+  logic [1:0]               in_header = '0;
   logic                     err_valid;
   logic [ERR_BITS-1:0]      err;
+  logic                     err_header;
 
   mm_detector dut (
     .clk            (clk),
@@ -26,8 +28,10 @@ module mm_detector_tb;
     .in_d_i         (in_d_i),
     .in_d_q         (in_d_q),
     .in_dwell_first (in_dwell_first),
+    .in_header      (in_header),
     .err_valid      (err_valid),
-    .err            (err)
+    .err            (err),
+    .err_header     (err_header)
   );
 
   always #0.4445 clk = ~clk;
@@ -36,6 +40,11 @@ module mm_detector_tb;
   int cycle = 0;
   int expected_cycle [$];
   int expected_value [$];
+  bit expected_header [$];
+
+  // header tags of the next send and the flag that its error must carry
+  logic [1:0] header_next = '0;
+  bit         header_expect = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -48,6 +57,7 @@ module mm_detector_tb;
                       input bit expect_error, input int value);
     in_valid <= valid;
     in_dwell_first <= dwell;
+    in_header <= header_next;
     in_y_i <= {12'(y1_i), 12'(y0_i)};
     in_y_q <= {12'(y1_q), 12'(y0_q)};
     in_d_i <= {12'(d1_i), 12'(d0_i)};
@@ -55,9 +65,11 @@ module mm_detector_tb;
     if (expect_error) begin
       expected_cycle.push_back(cycle + LATENCY);
       expected_value.push_back(value);
+      expected_header.push_back(header_expect);
     end
     @(negedge clk);
     in_valid <= '0;
+    in_header <= '0;
     in_dwell_first <= '0;
   endtask
 
@@ -70,17 +82,22 @@ module mm_detector_tb;
         if ($signed(err) != expected_value[0]) begin
           $display("mm_detector_tb: error %0d in cycle %0d, expected %0d", $signed(err), cycle, expected_value[0]);
           errors++;
+        end else if (err_header !== expected_header[0]) begin
+          $display("mm_detector_tb: header flag %0b in cycle %0d, expected %0b", err_header, cycle, expected_header[0]);
+          errors++;
         end else begin
           $display("mm_detector_tb: error %0d in cycle %0d as expected", $signed(err), cycle);
         end
         void'(expected_cycle.pop_front());
         void'(expected_value.pop_front());
+        void'(expected_header.pop_front());
       end
     end else if (rst_n && expected_cycle.size() != 0 && expected_cycle[0] == cycle) begin
       $display("mm_detector_tb: missing error in cycle %0d", cycle);
       errors++;
       void'(expected_cycle.pop_front());
       void'(expected_value.pop_front());
+      void'(expected_header.pop_front());
     end
   end
 
@@ -107,6 +124,24 @@ module mm_detector_tb;
 
     $display("mm_detector_tb: extreme products");
     send(2'b11, 2'b00, 2047, 2047, 2047, 2047, 2047, 2047, -2048, -2048, 1, 17371);
+
+    $display("mm_detector_tb: an error with a header symbol in any pair is marked");
+    header_next = 2'b01;
+    header_expect = 1'b1;
+    send(2'b01, 2'b00, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0);
+    header_next = 2'b00;
+    send(2'b01, 2'b00, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0);
+    header_expect = 1'b0;
+    send(2'b11, 2'b00, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0);
+    header_next = 2'b10;
+    header_expect = 1'b1;
+    send(2'b11, 2'b00, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0);
+    header_next = 2'b00;
+    send(2'b11, 2'b00, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0);
+    header_expect = 1'b0;
+    send(2'b01, 2'b00, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0);
+    header_next = 2'b10;
+    send(2'b11, 2'b10, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0);
 
     repeat (LATENCY + 3) @(posedge clk);
     if (expected_cycle.size() != 0) begin
