@@ -83,7 +83,7 @@ def main():
     parser.add_argument("--codes", type=lambda text: [int(code, 0) for code in text.split(",")],
                         default=[0x06, 0x46, 0xC6], help="PLS codes, comma separated")
     parser.add_argument("--slots", type=int, default=None, help="data slots per frame")
-    parser.add_argument("--offset", type=float, default=0.0625,
+    parser.add_argument("--offset", type=float, default=0.125,
                         help="start error in symbols")
     parser.add_argument("--ppm", type=float, default=50.0, help="symbol rate offset")
     parser.add_argument("--snr", type=float, default=None, help="Es/N0 in dB")

@@ -7,6 +7,7 @@ import numpy as np
 from . import constellation, frame, units
 
 HEADER, DATA, PILOT = 0, 1, 2
+TRIAL_PHASES = 4
 
 
 def raised_cosine(t, rolloff):
@@ -225,10 +226,10 @@ def simulate(settings, progress=None):
     position = int(round((true_position[0] + settings.timing_offset * actual) * 2**24))
     position &= units.POSITION_MASK
 
-    # pilot positions as the trial grid would measure them
+    # pilot positions as the trial grid would measure them, up to half a branch off
     grid_error = settings.pilot_grid_error
     if grid_error is None:
-        grid_error = 0.5 / 8
+        grid_error = 0.5 / TRIAL_PHASES
     pilot_positions = {}
     for index in dwell.pilot_starts:
         error = generator.uniform(-grid_error, grid_error) * actual
@@ -296,14 +297,15 @@ def simulate(settings, progress=None):
             lanes[index] = lane
             decision_errors[index] = (detail["ring"] != dwell.ring_index[index]
                                       or detail["point"] != dwell.point_index[index])
-            emitted.append((y_i, y_q, d_i, d_q, index == 0))
+            emitted.append((y_i, y_q, d_i, d_q, index == 0, dwell.kinds[index] == HEADER))
             position = units.advance(position, period)
             unwrapped += units.to_signed(position - unwrapped, units.POSITION_BITS)
             index += 1
 
         error = detector.step(emitted) if emitted else None
         correction, new_period = loop_filter.step(error, settings.loop_enable, settings.kp_shift,
-                                                  settings.ki_shift, period_nominal)
+                                                  settings.ki_shift, period_nominal,
+                                                  header=detector.header)
         if correction is not None or new_period != period:
             pending[cycle + settings.delay] = (correction, new_period)
         cycle += 1
