@@ -575,14 +575,40 @@ unsigned, the high six signed), the whole products, two partial sums, and the
 total with its shift and saturation. Only a reset makes it forget the previous
 symbol. A dwell's first symbol starts a new chain whatever came before it.
 
+Each error carries a header flag, which is set when a header symbol (one of
+the 90 SOF and PLS symbols of any frame) belongs to either pair of the cycle.
+The pair of a header's last symbol and the first data symbol therefore gives a
+header error, and so does the whole sum of the cycle that holds that pair.
+Pilot symbols are not header symbols.
+
 Loop filter
 ~~~~~~~~~~~
 
 On each valid error, ``integ += (e_out << 16) >>> KI_SHIFT`` (s26,
 saturating) and the phase correction ``(e_out << 16) >>> KP_SHIFT`` is sent to
-the accumulator, once. The period estimate is ``T = PERIOD_NOMINAL + integ``. The
-integrator is cleared when a dwell starts. With ``LOOP_ENABLE`` low the
-detector's errors are ignored and ``T = PERIOD_NOMINAL``.
+the accumulator, once. The period estimate is ``T = PERIOD_NOMINAL + integ``.
+With ``LOOP_ENABLE`` low the detector's errors are ignored and ``T =
+PERIOD_NOMINAL``.
+
+A header error is sent as a correction but leaves the integrator as it is. A
+found header can be 1/8 symbol off (see `Header decision`_), and while the
+proportional path pulls that error in during the header, the integrator would
+otherwise take up a frequency error of a few hundred ppm. The decision-directed
+detector on 256APSK cannot pull such an error back.
+
+The integrator is cleared by ``loop_clear``, which comes with the ``frame_go``
+of every frame that carries ``frame_restart``, in the cycle of the
+accumulator's restart. An error of a symbol emitted before a restart changes
+neither the correction nor the integrator. The accumulator drops the
+corrections (see `Timing accumulator`_), and the filter leaves the integrator
+as it is for every error that arrives in the 22 cycles after the clear. A
+symbol emitted in cycle ``c`` reaches the filter in cycle ``c + 23``. The old
+frame's last symbol leaves at least two cycles before the restart, so its
+errors arrive up to 21 cycles after the clear, and the restarted frame's first
+symbol leaves at least two cycles after it, so its first error arrives 25
+cycles after the clear at the earliest. The accumulator drops the corrections
+of exactly the errors that arrive up to 22 cycles after the clear, because a
+correction reaches it two cycles after its error reaches the filter.
 
 The integrator is updated in the cycle after the error arrives, and the
 correction and ``T`` are registered together one cycle later. The filter keeps
@@ -592,7 +618,9 @@ is written. The correction
 is saturated to s26, because ``KP_SHIFT`` below 6 can exceed it, and ``T`` is
 saturated to 0 to ``2^26 - 1``. While ``LOOP_ENABLE`` is low the integrator is
 held at zero, so the loop starts from ``PERIOD_NOMINAL`` when you enable it.
-A clear also drops the error that is in flight.
+A clear also drops the error that is in flight. The header flag and the count
+after a clear are registers that only enable the integrator register, so they
+stay off the loop's critical path.
 
 Trial correlator and PLS decoder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -778,6 +806,12 @@ compared symbols. The peak less ``25 T`` is the candidate header position. It
 is formed in three cycles relative to the position of the first symbol of the
 plateau, so only the last addition is as wide as a position.
 
+The middle of the first and the last branch on the plateau lies less than half
+a branch spacing from the middle of the plateau. On a clean signal the plateau
+is centred on the header, so with four trial phases a found header is placed
+less than 1/8 symbol plus 2^-10 sample from its true position. The 2^-10
+sample covers the branch grid of 2^-12 sample and the interpolation instants.
+
 The trial position then moves back to the candidate position less the offset
 of the centre branch (``TRIAL_PHASES / 2``), so that the centre branch
 interpolates exactly at the header, and ``pls_decoder`` starts. The centre
@@ -801,7 +835,10 @@ sums are selected and their sizes taken, the magnitude is formed, and it is
 compared with the best so far. A block whose largest magnitude reaches
 ``PILOT_THRESHOLD`` is matched two cycles after the last branch is selected.
 A matched block moves ``Q`` by the best branch offset less the centre branch
-offset.
+offset. The pilot magnitude falls off on both sides of the best timing, so on
+a clean signal the best branch is the nearest one, and with four trial phases
+``P_pilot`` is less than 1/8 symbol plus 2^-10 sample from the block's true
+position.
 
 The branch clocks run while the trial position is on the header (symbols 0
 to 91), on symbols ``L - 4`` to ``L + 28``, and on each pilot block from four
