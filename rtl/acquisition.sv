@@ -15,6 +15,7 @@ module acquisition
   input  logic                   lane_error,
   input  logic [INDEX_BITS-1:0]  write_pointer,
   input  logic [INDEX_BITS-1:0]  read_index,
+  input  logic                   history_lost,
   input  logic [PERIOD_BITS-1:0] period,
 
   // timing accumulator
@@ -133,6 +134,7 @@ module acquisition
     .lane_error               (lane_error),
     .write_pointer            (write_pointer),
     .read_index               (read_index),
+    .history_lost             (history_lost),
     .corr_stop                (corr_stop),
     .corr_search              (corr_search),
     .corr_jump                (corr_jump),

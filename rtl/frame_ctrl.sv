@@ -13,6 +13,7 @@ module frame_ctrl
   input  logic                   lane_error,
   input  logic [INDEX_BITS-1:0]  write_pointer,
   input  logic [INDEX_BITS-1:0]  read_index,
+  input  logic                   history_lost,
 
   // trial correlator
   output logic                   corr_stop,
@@ -117,7 +118,8 @@ module frame_ctrl
 
   // Release of the oldest frame. The age check is registered, so it sees the
   // write pointer of the cycle before. A new oldest frame is not loaded yet
-  // and cannot be released in its first cycle.
+  // and cannot be released in its first cycle. A frame that would continue
+  // on a lost window is stale as well, because only a restart refills it.
   logic                  release_frame;
   logic                  release_stale;
   logic [INDEX_BITS-1:0] header_age;
@@ -125,7 +127,7 @@ module frame_ctrl
   assign header_age = write_pointer - entry[0].position[POS_BITS-1:FRAC_BITS];
 
   always_ff @(posedge clk) begin
-    release_stale <= entry[0].restart && (header_age >= HISTORY_REACH);
+    release_stale <= entry[0].restart ? (header_age >= HISTORY_REACH) : history_lost;
   end
 
   assign release_frame = frame_done && !go_wait && entry_valid[0] && entry[0].loaded && !halt && !dwell_start;

@@ -15,6 +15,7 @@ module sample_history
   output logic                       win_valid,
   output logic [WORD_INDEX_BITS-1:0] win_word,
   output logic [12*16-1:0]           win_data,
+  output logic                       win_lost,
   output logic                       overrun
 );
 
@@ -313,6 +314,7 @@ module sample_history
   end
 
   assign win_valid = active & ~lost & ~restart & (filled == 2'd3);
+  assign win_lost = lost & ~restart;
 
   // show the new word from the cycle after the request, as the accumulator
   // counts P from it while the window is still invalid

@@ -7,6 +7,7 @@ module timing_nco
 
   // read window of the sample history
   input  logic                       win_valid,
+  input  logic                       win_lost,
   input  logic [WORD_INDEX_BITS-1:0] win_word,
   input  logic [12*16-1:0]           win_data,
   output logic                       win_advance,
@@ -166,6 +167,7 @@ module timing_nco
   logic emit0;
   logic emit1;
   logic dwell_reached;
+  logic window_lost;
   logic frame_last;
   logic start;
   logic restart;
@@ -176,6 +178,11 @@ module timing_nco
   assign emit0 = checks_ready & frame_active & win_valid & fits[0] & lag_ok[0] & dwell_ok[0];
   assign emit1 = emit0 & left_many & fits[1] & lag_ok[1] & dwell_ok[1];
   assign dwell_reached = checks_ready & frame_active & fits[0] & !dwell_ok[0];
+
+  // A lost window stays invalid until the next restart, so the frame ends at
+  // once instead of waiting for symbols that cannot come.
+  assign window_lost = checks_ready & frame_active & win_lost;
+
   assign frame_last = emit1 ? (state.left == 16'd2) : (emit0 & (state.left == 16'd1));
   assign rewind = checks_ready & frame_active & reach_lost;
 
@@ -416,7 +423,7 @@ module timing_nco
       pilots_on <= frame_pilots;
       pls <= frame_pls;
     end else begin
-      if (frame_last | dwell_reached) begin
+      if (frame_last | dwell_reached | window_lost) begin
         frame_done <= 1'b1;
       end
       if (emit1) begin
@@ -444,7 +451,7 @@ module timing_nco
       pilot_pending <= 1'b0;
     end else if (pilot_valid) begin
       pilot_pending <= 1'b1;
-    end else if ((|pilot_hit) | frame_last | dwell_reached) begin
+    end else if ((|pilot_hit) | frame_last | dwell_reached | window_lost) begin
       pilot_pending <= 1'b0;
     end
   end

@@ -180,6 +180,7 @@ module vychegda_str
   // sample history and read window
   logic [INDEX_BITS-1:0]      write_pointer;
   logic                       win_valid;
+  logic                       win_lost;
   logic [WORD_INDEX_BITS-1:0] win_word;
   logic [12*16-1:0]           win_data;
   logic                       win_advance;
@@ -200,6 +201,7 @@ module vychegda_str
     .win_valid        (win_valid),
     .win_word         (win_word),
     .win_data         (win_data),
+    .win_lost         (win_lost),
     .overrun          (history_overrun)
   );
 
@@ -234,6 +236,7 @@ module vychegda_str
     .clk              (core_clk),
     .rst_n            (core_rst_n),
     .win_valid        (win_valid),
+    .win_lost         (win_lost),
     .win_word         (win_word),
     .win_data         (win_data),
     .win_advance      (win_advance),
@@ -408,6 +411,7 @@ module vychegda_str
     .lane_error      (lane_error),
     .write_pointer   (write_pointer),
     .read_index      (read_index),
+    .history_lost    (win_lost),
     .period          (period),
     .frame_go        (frame_go),
     .frame_restart   (frame_restart),

@@ -22,6 +22,7 @@ module sample_history_tb;
   logic                 win_valid;
   logic [WB-1:0]        win_word;
   logic [12*16-1:0]     win_data;
+  logic                 win_lost;
   logic                 overrun;
 
   sample_history dut (
@@ -38,6 +39,7 @@ module sample_history_tb;
     .win_valid        (win_valid),
     .win_word         (win_word),
     .win_data         (win_data),
+    .win_lost         (win_lost),
     .overrun          (overrun)
   );
 
@@ -128,6 +130,9 @@ module sample_history_tb;
       if (cycle != lost_cycle + 1) begin
         fail($sformatf("overrun at cycle %0d, the window was lost at %0d", cycle, lost_cycle));
       end
+    end
+    if (win_lost !== (lost_cycle >= 0 && cycle > lost_cycle)) begin
+      fail($sformatf("win_lost %b, the window was lost at %0d", win_lost, lost_cycle));
     end
     if (expect_valid && !win_valid) begin
       late++;

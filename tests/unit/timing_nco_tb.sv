@@ -16,6 +16,7 @@ module timing_nco_tb;
 
   // accumulator ports
   logic                       win_valid;
+  logic                       win_lost;
   logic [WORD_INDEX_BITS-1:0] win_word = '0;
   logic [12*16-1:0]           win_data;
   logic                       win_advance;
@@ -51,6 +52,7 @@ module timing_nco_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .win_valid        (win_valid),
+    .win_lost         (win_lost),
     .win_word         (win_word),
     .win_data         (win_data),
     .win_advance      (win_advance),
@@ -94,6 +96,7 @@ module timing_nco_tb;
   bit  stall_now;
   int  writer_phase = 0;
   bit  writer_on = 1'b0;
+  bit  lost_now = 1'b0;
 
   always_comb begin
     for (int s = 0; s < 12; s++) begin
@@ -101,15 +104,16 @@ module timing_nco_tb;
     end
   end
 
-  assign win_valid = refill == 0 && !stall_now;
+  assign win_valid = refill == 0 && !stall_now && !lost_now;
+  assign win_lost = lost_now;
 
   int cycle = 0;
   int rewinds = 0;
   int rewind_cycle = -100;
   int errors = 0;
 
-  // Like the history, ignore an advance while the window is invalid, and
-  // refill for six cycles after a restart.
+  // Like the history, ignore an advance while the window is invalid, refill
+  // for six cycles after a restart, and keep a lost window until a restart.
   always @(posedge clk) begin
     stall_now <= stalls && ($urandom_range(9) == 0);
     if (win_restart && !(frame_go && frame_done)) begin
@@ -123,6 +127,7 @@ module timing_nco_tb;
     if (win_restart) begin
       win_word <= win_restart_word;
       refill <= RESTART_DELAY;
+      lost_now <= 1'b0;
     end else begin
       if (win_advance && win_valid) begin
         win_word <= win_word + 1'b1;
@@ -520,6 +525,40 @@ module timing_nco_tb;
     end
     pilot_target = -1;
     stalls = 1'b0;
+
+    $display("timing_nco_tb: a lost window ends the frame at once");
+    write_pointer = 16'd13000;
+    start_frame(1'b1, {16'd12000, 24'h000000}, 1000, 1'b0, 8'h61);
+    wait (symbols > 100);
+    @(negedge clk);
+    lost_now = 1'b1;
+    start_cycle = cycle;
+    while (!frame_done && cycle - start_cycle < 10) begin
+      @(negedge clk);
+    end
+    if (!frame_done) begin
+      $display("timing_nco_tb: the frame did not end within 10 cycles of the lost window");
+      errors++;
+    end else begin
+      $display("timing_nco_tb: frame ended %0d cycles after the lost window, %0d symbols out",
+               cycle - start_cycle, symbols);
+    end
+    wait_done();
+    if (symbols < 100 || symbols >= 1000) begin
+      $display("timing_nco_tb: the cut frame gave %0d symbols", symbols);
+      errors++;
+    end
+    symbols = 0;
+
+    $display("timing_nco_tb: a frame that continues on the lost window ends empty");
+    start_frame(1'b0, '0, 200, 1'b0, 8'h62);
+    wait_done();
+    expect_symbols("frame on a lost window", 0);
+
+    $display("timing_nco_tb: a restart refills the lost window");
+    start_frame(1'b1, {16'd12600, 24'h000000}, 200, 1'b0, 8'h63);
+    wait_done();
+    expect_symbols("frame after the lost window", 200);
 
     $display("timing_nco_tb: %0d window moves outside restarts", rewinds);
     if (rewinds < 2) begin
