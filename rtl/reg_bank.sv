@@ -70,6 +70,11 @@ module reg_bank
 
   localparam logic [31:0] BLOCK_ID = 32'h5653_5452;
 
+  // A LAG_MIN above 3,968 samples is clamped to it. With a larger lag a new
+  // dwell's first header can leave the 4,096-sample history before the old
+  // dwell ends.
+  localparam logic [11:0] LAG_MIN_MAX = 12'hF80;
+
   // scrambling states of code number 0
   // The DVB-S2 x and y sequences were run from their starting states (x = 1,
   // y = all ones) for 131072 steps, and bits x(131072) to x(131089) and
@@ -102,6 +107,11 @@ module reg_bank
   assign write = start & port_we;
   assign table_write = write & (port_addr == ADDR_TABLE_WRITE);
   assign table_read = write & (port_addr == ADDR_TABLE_READ);
+
+  // clamp LAG_MIN
+  logic lag_min_over;
+
+  assign lag_min_over = (port_wdata[11:7] == 5'h1F) & (port_wdata[6:0] != 7'd0);
 
   // write the configuration
   always_ff @(posedge clk) begin
@@ -141,18 +151,20 @@ module reg_bank
         ADDR_SCRAMBLE_XS: cfg.scramble_xs <= port_wdata[17:0];
         ADDR_SCRAMBLE_YS: cfg.scramble_ys <= port_wdata[17:0];
         ADDR_HEADER_RADIUS: cfg.header_radius <= port_wdata[9:0];
-        ADDR_LAG_MIN: cfg.lag_min <= port_wdata[11:0];
+        ADDR_LAG_MIN: cfg.lag_min <= lag_min_over ? LAG_MIN_MAX : port_wdata[11:0];
         default: ;
       endcase
     end
   end
 
   // hold the table entry
+  // TABLE_DATA keeps its words through a core reset, so that a TABLE_WRITE
+  // held over the reset writes the entry that was set up before it.
   logic [3:0][31:0] table_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_data <= '0;
+      table_data <= table_data;
     end else if (tbl_rd_req & tbl_rd_done) begin
       table_data <= tbl_rd_data;
     end else if (write) begin
@@ -169,8 +181,8 @@ module reg_bank
   assign tbl_wr_data = table_data;
 
   // collect the sticky status bits
-  // A lane's overflow flag is a level that stays high until the lane is
-  // reset, so only its rising edge sets FIFO_OVERFLOW.
+  // A lane's overflow is a one-cycle pulse for each dropped word. Each pulse
+  // is a rising edge, so every dropped word sets FIFO_OVERFLOW.
   logic [LANES-1:0] overflow_last;
   logic [6:0]       sticky;
   logic [6:0]       sticky_set;

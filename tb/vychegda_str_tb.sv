@@ -2983,11 +2983,8 @@ module vychegda_str_tb;
     pattern[0] = 32'hFFFFFFFF;
     pattern[1] = 32'hA5A5A5A5;
 
-    // reset values
+    // reset values, TABLE_DATA having none
     expect_reset_values("reset value");
-    for (int word = 0; word < 4; word++) begin
-      reg_expect(ADDR_TABLE_DATA0 + word, 32'd0, 32'hFFFFFFFF, "TABLE_DATA reset value");
-    end
 
     // read and write
     address = '{ADDR_CONTROL, ADDR_PERIOD_NOMINAL, ADDR_LOOP_GAIN, ADDR_SOF_THRESHOLD,
@@ -2997,8 +2994,12 @@ module vychegda_str_tb;
              32'h0003FFFF, 32'h0003FFFF, 32'h000003FF, 32'h00000FFF, 32'hFFFFFFFF, 32'hFFFFFFFF};
     for (int p = 0; p < 2; p++) begin
       for (int r = 0; r < 12; r++) begin
+        value = pattern[p] & mask[r];
+        if (address[r] == ADDR_LAG_MIN && value > 32'h00000F80) begin
+          value = 32'h00000F80;
+        end
         reg_write(address[r], pattern[p]);
-        reg_expect(address[r], pattern[p] & mask[r], 32'hFFFFFFFF, $sformatf("read back of 0x%02h", address[r]));
+        reg_expect(address[r], value, 32'hFFFFFFFF, $sformatf("read back of 0x%02h", address[r]));
       end
     end
     reg_write(ADDR_LAG_MIN, RESET_LAG_MIN);

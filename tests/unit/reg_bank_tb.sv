@@ -229,6 +229,34 @@ module reg_bank_tb;
     if (data !== expected) fail($sformatf("%s: address %h reads %h, expected %h", what, addr, data, expected));
   endtask
 
+  // write with a core reset asserted some cfg cycles after reg_req rises
+  task automatic reg_write_reset(input logic [7:0] addr, input logic [31:0] data, input int delay,
+                                 input int length);
+    fork
+      reg_write(addr, data);
+      begin
+        do @(posedge cfg_clk); while (!reg_req);
+        repeat (delay) @(posedge cfg_clk);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (length) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // an entry after a request that met a core reset is the old one or the new one
+  task automatic expect_old_or_new(input int table_index, input int code, input logic [127:0] old_entry,
+                                   input logic [127:0] new_entry, input string what, ref int new_count);
+    logic [127:0] entry;
+    table_read(table_index, code, entry);
+    if (entry === new_entry) begin
+      new_count++;
+    end else if (entry !== old_entry) begin
+      fail($sformatf("%s: entry %h, neither the old %h nor the new %h", what, entry, old_entry, new_entry));
+    end
+  endtask
+
   // configuration struct as the registers describe it
   function automatic config_t config_of(input logic [31:0] value [RW_COUNT]);
     config_t result;
@@ -249,6 +277,18 @@ module reg_bank_tb;
     result.lag_min = value[9][11:0];
     return result;
   endfunction
+
+  // LAG_MIN holds at most 0xF80
+  function automatic logic [31:0] lag_min_read(input logic [31:0] written);
+    return (written[11:0] > 12'hF80) ? 32'h0000_0F80 : {20'd0, written[11:0]};
+  endfunction
+
+  // a core reset returns every register but TABLE_DATA to its reset value
+  task automatic reset_except_table(ref logic [31:0] value [RW_COUNT]);
+    for (int index = 0; index < 10; index++) begin
+      value[index] = rw_reset[index];
+    end
+  endtask
 
   task automatic check_all(input logic [31:0] value [RW_COUNT], input string what);
     for (int index = 0; index < RW_COUNT; index++) begin
@@ -335,6 +375,10 @@ module reg_bank_tb;
     cfg_reset(1'b1);
 
     $display("reg_bank: reset values");
+    // TABLE_DATA has no reset value
+    for (int word = 0; word < 4; word++) begin
+      reg_write(ADDR_TABLE_DATA0 + word[7:0], 32'd0);
+    end
     current = rw_reset;
     check_all(current, "reset");
     expect_read(ADDR_ID, 32'h5653_5452, "ID");
@@ -349,6 +393,7 @@ module reg_bank_tb;
       reg_write(rw_addr[index], 32'hFFFF_FFFF);
       current[index] = rw_mask[index];
     end
+    current[9] = lag_min_read(32'hFFFF_FFFF);
     check_all(current, "all ones");
     for (int index = 0; index < RW_COUNT; index++) begin
       reg_write(rw_addr[index], 32'd0);
@@ -360,7 +405,19 @@ module reg_bank_tb;
       reg_write(rw_addr[index], data);
       current[index] = data & rw_mask[index];
     end
+    current[9] = lag_min_read(current[9]);
     check_all(current, "pattern");
+
+    $display("reg_bank: LAG_MIN clamped to 0xF80");
+    for (int value = 'hF7F; value <= 'hFFF; value += 'h20) begin
+      reg_write(ADDR_LAG_MIN, 32'(value));
+      expect_read(ADDR_LAG_MIN, lag_min_read(32'(value)), $sformatf("LAG_MIN written 0x%03h", value));
+    end
+    reg_write(ADDR_LAG_MIN, 32'h0000_1F81);
+    expect_read(ADDR_LAG_MIN, 32'h0000_0F80, "LAG_MIN written 0x1F81");
+    reg_write(ADDR_LAG_MIN, 32'h0000_0F80);
+    expect_read(ADDR_LAG_MIN, 32'h0000_0F80, "LAG_MIN written 0xF80");
+    reg_write(ADDR_LAG_MIN, current[9]);
 
     $display("reg_bank: read-only registers ignore writes");
     reg_write(ADDR_ID, 32'h0);
@@ -489,7 +546,10 @@ module reg_bank_tb;
       end
     join
     if (data !== 32'h0000_0260) fail($sformatf("pending read after the core reset gave %h", data));
-    current = rw_reset;
+    reset_except_table(current);
+    for (int word = 0; word < 4; word++) begin
+      current[10 + word] = entry_pattern(0, 171, 7) >> (32 * word);
+    end
     core_reset(1'b0);
     fork
       reg_write(ADDR_LAG_MIN, 32'h0000_0123);
@@ -515,7 +575,7 @@ module reg_bank_tb;
       end
     join
     if (data !== 32'h0000_0260) fail($sformatf("read released with the core reset gave %h", data));
-    current = rw_reset;
+    reset_except_table(current);
 
     $display("reg_bank: core reset in mid-access");
     for (int delay = 0; delay < 14; delay++) begin
@@ -530,12 +590,64 @@ module reg_bank_tb;
           core_rst_n = 1'b1;
         end
       join
-      if (data !== 32'h5500_0000 + delay && data !== 32'd0) fail($sformatf("read cut by a core reset gave %h", data));
-      expect_read(ADDR_TABLE_DATA0 + 8'd1, 32'd0, "after a core reset in mid-access");
+      if (data !== 32'h5500_0000 + delay) fail($sformatf("read cut by a core reset gave %h", data));
+      expect_read(ADDR_TABLE_DATA0 + 8'd1, 32'h5500_0000 + delay, "after a core reset in mid-access");
     end
     accesses_before = core_accesses;
     expect_read(ADDR_LAG_MIN, 32'h0000_0260, "after the core resets");
     if (core_accesses != accesses_before + 1) fail("one read performed more than once");
+
+    $display("reg_bank: TABLE_WRITE held over a core reset");
+    begin
+      int new_count = 0;
+      int cases = 0;
+      for (int delay = 0; delay <= 6; delay++) begin
+        for (int length = 3; length <= 30; length += 9) begin
+          logic [127:0] old_entry;
+          logic [127:0] new_entry;
+          old_entry = entry_pattern(1, 60, 2 * cases);
+          new_entry = entry_pattern(1, 60, 2 * cases + 1);
+          table_write(1, 60, old_entry);
+          for (int word = 0; word < 4; word++) begin
+            reg_write(ADDR_TABLE_DATA0 + word[7:0], new_entry[32*word +: 32]);
+          end
+          reg_write_reset(ADDR_TABLE_WRITE, 32'h0000_013C, delay, length);
+          expect_old_or_new(1, 60, old_entry, new_entry,
+                            $sformatf("TABLE_WRITE, reset %0d cfg cycles in for %0d cycles", delay, length),
+                            new_count);
+          cases++;
+        end
+      end
+      $display("  %0d of %0d entries are the new one", new_count, cases);
+    end
+
+    $display("reg_bank: TABLE_DATA write held over a core reset, then TABLE_WRITE");
+    begin
+      int new_count = 0;
+      int cases = 0;
+      for (int cut = 0; cut < 4; cut++) begin
+        for (int delay = 0; delay <= 6; delay += 2) begin
+          logic [127:0] old_entry;
+          logic [127:0] new_entry;
+          old_entry = entry_pattern(0, 61, 2 * cases);
+          new_entry = entry_pattern(0, 61, 2 * cases + 1);
+          table_write(0, 61, old_entry);
+          for (int word = 0; word < 4; word++) begin
+            if (word == cut) begin
+              reg_write_reset(ADDR_TABLE_DATA0 + word[7:0], new_entry[32*word +: 32], delay, 12);
+            end else begin
+              reg_write(ADDR_TABLE_DATA0 + word[7:0], new_entry[32*word +: 32]);
+            end
+          end
+          reg_write(ADDR_TABLE_WRITE, 32'h0000_003D);
+          expect_old_or_new(0, 61, old_entry, new_entry,
+                            $sformatf("TABLE_DATA%0d cut by a reset %0d cfg cycles in", cut, delay), new_count);
+          cases++;
+        end
+      end
+      $display("  %0d of %0d entries are the new one", new_count, cases);
+    end
+    reset_except_table(current);
 
     $display("reg_bank: cfg reset in mid-access");
     table_write(0, 200, entry_pattern(0, 200, 1));
