@@ -223,9 +223,9 @@ release to take effect.
      - While asserted
    * - ``rst_core_n``
      - ``core_clk``
-     - every core register at reset (the parameter tables keep their
-       contents), each lane's FIFO write side held too, ``cr_valid`` low,
-       register requests held
+     - every core register at reset (the parameter tables and
+       ``TABLE_DATA0`` to ``TABLE_DATA3`` keep their contents), each lane's
+       FIFO write side held too, ``cr_valid`` low, register requests held
    * - ``rst_fe0_n`` .. ``rst_fe3_n``
      - ``fe_clk0`` .. ``fe_clk3``
      - the lane's capture, word count and FIFO cleared and its data ignored,
@@ -256,8 +256,10 @@ the traffic can carry: write ``TABLE_DATA0`` to ``TABLE_DATA3``, then
 for table 1. Set ``PERIOD_NOMINAL``, ``LOOP_GAIN``, ``SOF_THRESHOLD``,
 ``PILOT_THRESHOLD``, the three scrambling states, ``HEADER_RADIUS`` and
 ``LAG_MIN`` where their reset values do not fit. Then write ``CONTROL`` with
-``ENABLE`` set (0x0000000F keeps the other bits at their reset values). The tables keep their contents through a core reset, but the
-registers do not.
+``ENABLE`` set (0x0000000F keeps the other bits at their reset values). The tables keep their contents through a core reset, and so
+do ``TABLE_DATA0`` to ``TABLE_DATA3``, but the other registers do not.
+``TABLE_DATA`` is unknown after power-up, so write all four words before the
+first ``TABLE_WRITE``.
 
 While traffic runs, the following writes are defined:
 

@@ -122,7 +122,9 @@ outputs begin, after each dwell start, with the first header that the search
 finds in that dwell. When the next dwell starts, the frame being output ends
 with its last symbol whose samples lie before the dwell start, and frames of
 the old dwell that the accumulator has not reached yet are not output. A
-header cut short by the dwell start is never output.
+header cut short by the dwell start is never output. A frame also ends early
+when the history overruns the read window (``HISTORY_OVERRUN``), and the
+output goes on from the header of a later frame.
 
 ``cr_phase`` sampled at the rising edge ``t`` of ``core_clk`` applies to the
 symbols that the neighbor captured at edge ``t - 2``. It must be the
@@ -149,7 +151,8 @@ Registers
 ---------
 
 The registers are in the core domain, so a core reset returns them to their
-reset values.
+reset values. ``TABLE_DATA0`` to ``TABLE_DATA3`` have no reset value and keep
+their contents through a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +220,9 @@ reset values.
      - ``LAG_MIN``
      - RW
      - 0x00000260
-     - [11:0] least lag of the interpolators behind the write pointer, samples
+     - [11:0] least lag of the interpolators behind the write pointer,
+       samples. A value above 0xF80 (3,968), the largest lag that the block
+       serves, is stored as 0xF80.
    * - 0x10
      - ``STATUS``
      - RO, W1C
@@ -255,8 +260,9 @@ reset values.
    * - 0x20 .. 0x23
      - ``TABLE_DATA0`` .. ``TABLE_DATA3``
      - RW
-     - 0
-     - Bits 31:0 to 127:96 of a table entry
+     - none
+     - Bits 31:0 to 127:96 of a table entry. Unknown after power-up until
+       written or loaded by ``TABLE_READ``, and kept through a core reset.
    * - 0x24
      - ``TABLE_WRITE``
      - WO
@@ -339,6 +345,10 @@ Where requests meet
      - The frame keeps the parameters it read at its header.
    * - A register access while the core domain is in reset
      - Held, and acknowledged after the reset ends.
+   * - ``TABLE_DATA`` writes and a ``TABLE_WRITE``, any of them held over a
+       core reset
+     - The entry stays the old one until the ``TABLE_WRITE`` lands, and it
+       then holds the four words last written to ``TABLE_DATA``.
    * - ``rst_cfg_n`` during an access
      - The access may complete in the core domain; its acknowledge is
        discarded.

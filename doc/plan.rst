@@ -180,6 +180,33 @@ certain at 2.05 samples per symbol when frame ``n`` has one data slot or
 none, and at any oversampling once ``LAG_MIN`` exceeds ``L_n-1 + L_n + 24``
 symbols, taken in samples, by 16 samples or more.
 
+The largest ``LAG_MIN`` is set by the history. Inside a frame, a symbol at
+``n`` waits while ``n + 2`` is above the write pointer of two cycles before
+less ``LAG_MIN``, and one group of eight samples can arrive in those two
+cycles, so the writer is at most ``LAG_MIN + 9`` samples ahead of the waiting
+symbol. The window's first sample lies at most 16 samples behind ``n``,
+because the accumulator rewinds the window beyond that. The writer is
+therefore at most ``LAG_MIN + 25`` samples ahead of the window, which the
+4,096 samples serve up to a ``LAG_MIN`` of 4,071 (Sample history). A rewind
+restarts the window at most four samples behind the symbol but keeps it
+invalid for up to seven cycles, in which four more groups can arrive, so a
+rewind after a correction of ``d`` samples backwards puts the writer up to
+``LAG_MIN + 45 + d`` samples ahead.
+
+A dwell start sets a tighter limit. The old dwell's last frame ends when its
+next symbol reaches the dwell start. The symbol before it left when the write
+pointer of two cycles before was at most ``LAG_MIN + 6`` samples past the
+dwell start. The dwell end is found in the next cycle, and the age check of
+the release sees the write pointer three cycles after the one that let that
+symbol leave, so two more groups can have arrived. The new dwell's first
+header, which can begin at the dwell start, is then up to ``LAG_MIN + 22``
+samples behind the writer, and it is restarted only while it lies less than
+4,032 samples behind (Frame control). That holds up to a ``LAG_MIN`` of
+4,009, or 3,977 if a rewind stops the window for seven cycles just before the
+dwell end. ``LAG_MIN`` is therefore held at 3,968 (0xF80), and a larger value
+written to it is stored as 3,968. A rewind inside a frame then has room for a
+backward correction of up to 83 samples.
+
 The frames that DVB-S2 and DVB-S2X define are far longer. A PLFRAME is a
 90-symbol PLHEADER followed by ``S`` slots of 90 symbols, with a 36-symbol
 pilot block after every 16 slots when pilots are on (ETSI EN 302 307-1,
@@ -193,7 +220,7 @@ Extensions (DVB-S2X), clause 5.5). That is 3,330 symbols without pilots. A
 normal FECFRAME of 64,800 bits fills at least 90 slots, even at 256APSK, and
 the VL-SNR frames of DVB-S2X carry one bit per symbol or less, so they are
 longer still. Two frames of 3,330 symbols span 13,653 samples at 2.05 samples
-per symbol, more than the largest ``LAG_MIN`` of 4,095, so every frame of the
+per symbol, more than the largest ``LAG_MIN``, so every frame of the
 standards is followed at any ``LAG_MIN``. These figures are taken from the
 standards as published, whose text is not among the project's references.
 
@@ -359,8 +386,8 @@ the word is still in the write buffer, from the buffer.
    * - ``win_advance`` while ``win_valid`` is low
      - ignored
    * - writer more than 4,096 samples ahead of ``win_word``
-     - ``overrun`` pulses once, and the window stays invalid until the next
-       restart
+     - ``overrun`` pulses once, and the window stays invalid, with
+       ``win_lost`` high, until the next restart
 
 After an advance, the window is late by up to two cycles in one case only: the
 new last word belongs to the group before the latest one, and the latest
@@ -450,8 +477,9 @@ edge where the accumulator registers are loaded.
        restart no symbol leaves in the next cycle, and the window restarts at
        word ``(n - 1) >> 2`` in the cycle of ``frame_go``.
    * - Frame end
-     - ``frame_done`` rises in the cycle after the frame's last symbol or after
-       the cycle in which the dwell end was found
+     - ``frame_done`` rises in the cycle after the frame's last symbol, after
+       the cycle in which the dwell end was found, or after a cycle with
+       ``win_lost`` high, other than the first cycle of a frame that restarts
    * - Corrections after a restart
      - A loop correction presented in the cycle of a restart or in the 24
        cycles after it comes from the previous dwell and is dropped, and so
@@ -914,6 +942,18 @@ searches at once on the live stream, and the state stays Miss until a header
 is decoded and its entry read. A lane error or ``ENABLE`` low returns to
 idle, empties the queue and ends the dwell at the next live sample.
 
+A history overrun inside a frame (``HISTORY_OVERRUN``) ends that frame at
+once. The symbols already output stand, and the rest of the frame is not
+output. Only a restart refills the window, so the next frame that is
+released without ``frame_restart`` is dropped like a restart that is no longer
+in the history, with ``HEADER_MISS`` and state Miss, and the output goes on
+from the next header that the search finds. A lane error, ``ENABLE`` low or a
+dwell start after an overrun acts as in any other state. With any
+``LAG_MIN`` that the register holds (Shortest frame), an overrun inside a
+frame takes a period estimate below 4/3 samples per symbol, at which two
+symbols a cycle fall behind the writer, or a backward correction of more
+than 83 samples.
+
 ``LOCKED`` is set in track when a predicted header or a pilot block is found,
 and cleared when one is missed and when track is left. A pilot measurement is
 passed to the accumulator once its frame has been released, and only while
@@ -1028,7 +1068,7 @@ description leaves a choice.
      - Acknowledged after the table access is done. ``TABLE_DATA0`` to
        ``TABLE_DATA3`` hold the entry after a ``TABLE_READ``.
 
-Three groups of registers are kept out of the resets on purpose. The held access in
+Four groups of registers are kept out of the resets on purpose. The held access in
 ``reg_port`` has no reset, because a cfg reset must not change an access that
 the core may be performing. The synchronizer of ``port_ack`` is outside the
 cfg reset, so that right after that reset it shows whether the core still
@@ -1037,7 +1077,13 @@ acknowledges an older access, and a new request waits until it falls.
 the read data under an acknowledge that ``reg_port`` has already
 synchronized. A request that meets a core reset before its acknowledge
 reaches ``reg_port`` is performed again after the reset, like any request that
-is held during the core reset.
+is held during the core reset. ``TABLE_DATA0`` to ``TABLE_DATA3`` have no
+reset, so that such a ``TABLE_WRITE`` writes the words that were written
+before the reset, and a ``TABLE_DATA`` write that is performed again joins
+them. Whatever the order of the requests and a core reset, a ``TABLE_WRITE``
+writes the four words last written to ``TABLE_DATA``, and the entry stays the
+old one until it lands. After power-up the four registers are unknown until
+they are written or loaded by a ``TABLE_READ``.
 
 The held access (``port_we``, ``port_addr``, ``port_wdata``) is qualified in
 the core by the synchronized ``port_req``, and ``port_rdata`` in the cfg
@@ -1187,7 +1233,8 @@ synchronizers.
      - Effect
    * - ``rst_core_n``
      - Every register of the core domain returns to its reset value (the
-       configuration too; the tables keep their contents). Each lane's write
+       configuration too; the tables and ``TABLE_DATA0`` to ``TABLE_DATA3``
+       keep their contents). Each lane's write
        side is held in reset as well, through the core reset carried into each
        ``fe_clk`` domain, so both pointers are cleared together. ``cr_valid``
        is low while the reset is asserted. A register request is held and is
