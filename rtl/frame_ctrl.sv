@@ -196,8 +196,7 @@ module frame_ctrl
     end
   end
 
-  // table reads: one at a time, for the oldest frame only, so that the
-  // slicer's second set is not overwritten before its frame begins
+  // format reads: one at a time, for the oldest frame only
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
       table_load <= 1'b0;

@@ -17,7 +17,7 @@ module param_table
   output logic                  rd_done,
   output logic [TABLE_BITS-1:0] rd_data,
 
-  // frame load into the shadow set
+  // frame format read
   input  logic                  load_req,
   input  logic [7:0]            load_code,
   output logic                  load_done,
@@ -26,6 +26,8 @@ module param_table
   output logic                  load_pilots,
 
   // slicer parameters
+  input  logic                  first_valid,
+  input  logic [7:0]            first_code,
   input  logic                  params_swap,
   output logic [PARAM_BITS-1:0] params_active
 );
@@ -34,11 +36,14 @@ module param_table
   logic issue_load;
   logic issue_read;
   logic issue_table;
+  logic issue_rings;
   logic macro_load;
   logic macro_read;
   logic macro_table;
+  logic macro_rings;
   logic data_load;
   logic data_table;
+  logic data_rings;
 
   // macro pins
   logic [1:0]            ram_ce;
@@ -49,25 +54,62 @@ module param_table
   logic [TABLE_BITS-1:0] table1_rdata;
 
   logic [PARAM_BITS-1:0] params_shadow;
+  logic [13:0]           format;
+
+  // Read the rings of a frame when its first symbol leaves the interpolator.
+  // They reach the shadow set one edge before that symbol swaps it in, and
+  // after the frame ahead, whose first symbol came at least one cycle
+  // earlier, has swapped its own set in.
+  logic       rings_req;
+  logic [7:0] rings_code;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rings_req <= 1'b0;
+    end else begin
+      rings_req <= first_valid;
+    end
+    rings_code <= first_code;
+  end
+
+  // A format read that meets a ring read waits one cycle. The code stays
+  // on load_code until load_done.
+  logic format_wait;
+  logic format_req;
+
+  assign format_req = load_req | format_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      format_wait <= 1'b0;
+    end else begin
+      format_wait <= format_req & rings_req;
+    end
+  end
 
   // pick one access a cycle, a load first
   // A port request stays high for a cycle after its done flag, so it is
   // blocked until then to avoid serving it twice.
   logic port_busy;
+  logic take_load;
   logic take_write;
   logic take_read;
 
   assign port_busy = issue_read | macro_read | rd_done | wr_done;
-  assign take_write = wr_req & ~load_req & ~port_busy;
-  assign take_read = rd_req & ~wr_req & ~load_req & ~port_busy;
+  assign take_load = rings_req | format_req;
+  assign take_write = wr_req & ~take_load & ~port_busy;
+  assign take_read = rd_req & ~wr_req & ~take_load & ~port_busy;
 
   // drive the macro pins from registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_ce <= 2'b00;
       ram_we <= 1'b0;
-    end else if (load_req) begin
+    end else if (rings_req) begin
       ram_ce <= 2'b11;
+      ram_we <= 1'b0;
+    end else if (format_req) begin
+      ram_ce <= 2'b01;
       ram_we <= 1'b0;
     end else if (take_write) begin
       ram_ce <= {wr_table, ~wr_table};
@@ -82,7 +124,9 @@ module param_table
   end
 
   always_ff @(posedge clk) begin
-    if (load_req) begin
+    if (rings_req) begin
+      ram_addr <= rings_code;
+    end else if (format_req) begin
       ram_addr <= load_code;
     end else if (take_write) begin
       ram_addr <= wr_code;
@@ -127,14 +171,14 @@ module param_table
       wr_done <= 1'b0;
       load_done <= 1'b0;
     end else begin
-      issue_load <= load_req;
+      issue_load <= take_load;
       issue_read <= take_read;
       macro_load <= issue_load;
       macro_read <= issue_read;
       data_load <= macro_load;
       rd_done <= macro_read;
       wr_done <= take_write;
-      load_done <= data_load;
+      load_done <= data_load & ~data_rings;
     end
   end
 
@@ -142,15 +186,26 @@ module param_table
     issue_table <= rd_table;
     macro_table <= issue_table;
     data_table <= macro_table;
+    issue_rings <= rings_req;
+    macro_rings <= issue_rings;
+    data_rings <= macro_rings;
   end
 
   assign rd_data = data_table ? table1_rdata : table0_rdata;
 
-  // load the shadow and active sets
+  // load the format, the shadow and the active set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      format <= '0;
+    end else if (data_load && !data_rings) begin
+      format <= table0_rdata[125:112];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       params_shadow <= '0;
-    end else if (data_load) begin
+    end else if (data_load && data_rings) begin
       params_shadow <= {table1_rdata, table0_rdata};
     end
   end
@@ -163,8 +218,8 @@ module param_table
     end
   end
 
-  assign load_rings = params_shadow[114:112];
-  assign load_slots = params_shadow[124:115];
-  assign load_pilots = params_shadow[125];
+  assign load_rings = format[2:0];
+  assign load_slots = format[12:3];
+  assign load_pilots = format[13];
 
 endmodule

@@ -522,6 +522,8 @@ module vychegda_str
     .load_rings    (table_rings),
     .load_slots    (table_slots),
     .load_pilots   (table_pilots),
+    .first_valid   (interp_valid[0] & interp_tag[0][TAG_FIRST]),
+    .first_code    (interp_tag[0][LANE_TAG_BITS-1:TAG_BITS]),
     .params_swap   (params_swap),
     .params_active (params_active)
   );

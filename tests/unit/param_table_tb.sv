@@ -24,6 +24,8 @@ module param_table_tb;
   logic [2:0]            load_rings;
   logic [9:0]            load_slots;
   logic                  load_pilots;
+  logic                  first_valid = 1'b0;
+  logic [7:0]            first_code = '0;
   logic                  params_swap = 1'b0;
   logic [PARAM_BITS-1:0] params_active;
 
@@ -46,6 +48,8 @@ module param_table_tb;
     .load_rings    (load_rings),
     .load_slots    (load_slots),
     .load_pilots   (load_pilots),
+    .first_valid   (first_valid),
+    .first_code    (first_code),
     .params_swap   (params_swap),
     .params_active (params_active)
   );
@@ -136,7 +140,30 @@ module param_table_tb;
     if (!load_done) fail("load never done");
   endtask
 
-  task automatic check_shadow(input logic [7:0] code);
+  // a frame's first symbol leaves the interpolator, which reads its rings
+  task automatic first_symbol(input logic [7:0] code);
+    @(negedge clk);
+    first_valid = 1'b1;
+    first_code = code;
+    @(negedge clk);
+    first_valid = 1'b0;
+  endtask
+
+  // Pulse params_swap so that it is sampled the given number of edges after
+  // the last first_symbol sampled first_valid. The slicer swaps five edges
+  // after it.
+  task automatic swap_after(input int edges);
+    repeat (edges - 1) @(negedge clk);
+    params_swap = 1'b1;
+    @(negedge clk);
+    params_swap = 1'b0;
+  endtask
+
+  task automatic check_active(input logic [7:0] code, input string when);
+    if (params_active !== {model[1][code], model[0][code]}) fail($sformatf("active set is not code %0d %s", code, when));
+  endtask
+
+  task automatic check_format(input logic [7:0] code);
     logic [TABLE_BITS-1:0] entry;
     entry = model[0][code];
     if (load_rings !== entry[114:112]) fail($sformatf("code %0d rings %0d, expected %0d", code, load_rings, entry[114:112]));
@@ -145,11 +172,9 @@ module param_table_tb;
   endtask
 
   task automatic swap_and_check(input logic [7:0] code);
-    @(negedge clk);
-    params_swap = 1'b1;
-    @(negedge clk);
-    params_swap = 1'b0;
-    if (params_active !== {model[1][code], model[0][code]}) fail($sformatf("active set after swap is not code %0d", code));
+    first_symbol(code);
+    swap_after(5);
+    check_active(code, "after its swap");
   endtask
 
   // watchdog
@@ -194,14 +219,58 @@ module param_table_tb;
     end
     $display("  read latency %0d cycles", longest);
 
-    $display("param_table: load, format fields and swap");
+    $display("param_table: format read, ring read and swap");
     for (int code = 0; code < 256; code += 37) begin
       table_load(code[7:0], cycles);
-      check_shadow(code[7:0]);
-      if (code == 0) $display("  load latency %0d cycles", cycles);
-      if (code != 0 && params_active !== {model[1][code-37], model[0][code-37]}) fail("active set changed without a swap");
+      check_format(code[7:0]);
+      if (code == 0) $display("  format read latency %0d cycles", cycles);
+      if (code != 0) check_active(code[7:0] - 8'd37, "after a format read");
       swap_and_check(code[7:0]);
     end
+
+    $display("param_table: a format read leaves the shadow set alone");
+    first_symbol(8'd37);
+    table_load(8'd74, cycles);
+    check_format(8'd74);
+    swap_after(2);
+    check_active(8'd37, "after a format read of code 74");
+
+    $display("param_table: ring read lands between the two swaps");
+    first_symbol(8'd111);
+    swap_after(5);
+    first_symbol(8'd148);
+    swap_after(4);
+    check_active(8'd111, "at the swap one edge before its own");
+    swap_after(2);
+    check_active(8'd148, "at its own swap");
+
+    $display("param_table: format read meeting a ring read waits a cycle");
+    fork
+      first_symbol(8'd185);
+      begin
+        @(negedge clk);
+        @(negedge clk);
+        load_req = 1'b1;
+        load_code = 8'd222;
+        @(negedge clk);
+        load_req = 1'b0;
+        cycles = 1;
+        while (!load_done && cycles < 20) begin
+          @(negedge clk);
+          cycles++;
+        end
+      end
+      begin
+        @(negedge clk);
+        table_write(1'b1, 8'd0, pattern(1, 0, 4), longest);
+      end
+    join
+    if (cycles != 5) fail($sformatf("format read behind a ring read took %0d cycles", cycles));
+    check_format(8'd222);
+    $display("  write behind both reads %0d cycles", longest);
+    if (longest > 3) fail($sformatf("write behind two loads took %0d cycles", longest));
+    swap_after(2);
+    check_active(8'd185, "after a ring read that met a format read");
 
     $display("param_table: write colliding with a load, the load first");
     fork
@@ -218,12 +287,7 @@ module param_table_tb;
     wait (load_done);
     #0.1;
     data = pattern(0, 74, 0);
-    if (load_slots !== data[124:115]) fail("load did not go before the colliding write");
-    @(negedge clk);
-    params_swap = 1'b1;
-    @(negedge clk);
-    params_swap = 1'b0;
-    if (params_active !== {model[1][74], data}) fail("active set holds the colliding write");
+    if ({load_pilots, load_slots, load_rings} !== data[125:112]) fail("load did not go before the colliding write");
     table_read(1'b0, 8'd74, data, cycles);
     if (data !== pattern(0, 74, 5)) fail("colliding write lost");
 
@@ -239,24 +303,15 @@ module param_table_tb;
       end
     join
     if (data !== model[1][111]) fail("colliding read returned wrong data");
-    check_shadow(8'd148);
-    swap_and_check(8'd148);
+    check_format(8'd148);
 
-    $display("param_table: write then load in the next cycle sees the write");
+    $display("param_table: write then ring read in the next cycle sees the write");
     fork
       table_write(1'b1, 8'd185, pattern(1, 185, 9), cycles);
-      begin
-        @(negedge clk);
-        @(negedge clk);
-        load_req = 1'b1;
-        load_code = 8'd185;
-        @(negedge clk);
-        load_req = 1'b0;
-      end
+      first_symbol(8'd185);
     join
-    wait (load_done);
-    #0.1;
-    swap_and_check(8'd185);
+    swap_after(6);
+    check_active(8'd185, "after a ring read behind a write");
 
     $display("param_table: loads in every other cycle do not starve a write");
     fork
@@ -280,13 +335,15 @@ module param_table_tb;
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
     if (params_active !== '0) fail("active set not cleared by reset");
-    if (load_rings !== '0 || load_slots !== '0 || load_pilots !== 1'b0) fail("shadow not cleared by reset");
+    if (load_rings !== '0 || load_slots !== '0 || load_pilots !== 1'b0) fail("format not cleared by reset");
     rst_n = 1'b1;
+    swap_after(2);
+    if (params_active !== '0) fail("shadow set not cleared by reset");
     table_load(8'd222, cycles);
-    check_shadow(8'd222);
+    check_format(8'd222);
     swap_and_check(8'd222);
 
-    $display("param_table: load in the first cycle after reset");
+    $display("param_table: format and ring read in the first cycle after reset");
     @(negedge clk);
     rst_n = 1'b0;
     @(negedge clk);
@@ -297,8 +354,17 @@ module param_table_tb;
     load_req = 1'b0;
     wait (load_done);
     #0.1;
-    check_shadow(8'd111);
-    swap_and_check(8'd111);
+    check_format(8'd111);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    first_valid = 1'b1;
+    first_code = 8'd74;
+    @(negedge clk);
+    first_valid = 1'b0;
+    swap_after(5);
+    check_active(8'd74, "after a ring read in the first cycle after reset");
 
     repeat (4) @(posedge clk);
     if (write_dones != write_requests) fail($sformatf("%0d write done pulses for %0d writes", write_dones, write_requests));

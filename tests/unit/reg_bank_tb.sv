@@ -73,6 +73,8 @@ module reg_bank_tb;
   logic                   pilot_found = 1'b0;
   logic                   load_req = 1'b0;
   logic [7:0]             load_code = '0;
+  logic                   first_valid = 1'b0;
+  logic [7:0]             first_code = '0;
   logic                   params_swap = 1'b0;
 
   // register path as in the top level
@@ -169,6 +171,8 @@ module reg_bank_tb;
     .load_rings    (load_rings),
     .load_slots    (load_slots),
     .load_pilots   (load_pilots),
+    .first_valid   (first_valid),
+    .first_code    (first_code),
     .params_swap   (params_swap),
     .params_active (params_active)
   );
@@ -290,14 +294,14 @@ module reg_bank_tb;
     end
   endtask
 
+  // read the rings as a frame's first symbol does, and swap them in
   task automatic load_and_swap(input int code);
     @(negedge core_clk);
-    load_req = 1'b1;
-    load_code = code[7:0];
+    first_valid = 1'b1;
+    first_code = code[7:0];
     @(negedge core_clk);
-    load_req = 1'b0;
-    wait (load_done);
-    @(negedge core_clk);
+    first_valid = 1'b0;
+    repeat (4) @(negedge core_clk);
     params_swap = 1'b1;
     @(negedge core_clk);
     params_swap = 1'b0;
@@ -464,14 +468,10 @@ module reg_bank_tb;
         @(negedge core_clk);
         load_req = 1'b0;
         @(posedge load_done);
-        @(negedge core_clk);
-        params_swap = 1'b1;
-        @(negedge core_clk);
-        params_swap = 1'b0;
       end
     join
     entry = entry_pattern(0, 171, 0);
-    if (params_active[127:0] !== entry) fail("colliding load did not see the old entry");
+    if ({load_pilots, load_slots, load_rings} !== entry[125:112]) fail("colliding load did not see the old entry");
     table_read(0, 171, entry);
     if (entry !== entry_pattern(0, 171, 7)) fail("colliding write lost");
 
