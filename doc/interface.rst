@@ -332,11 +332,14 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A table write while ``frame_ctrl`` reads the tables
-     - The read goes first; the write follows within two cycles and is then
-       acknowledged.
-   * - A write to the entry of the frame being output
-     - The frame keeps the parameters it read at its header.
+   * - A table write while the block reads the tables for a frame
+     - The block's reads go first. The write follows within three cycles and
+       is then acknowledged.
+   * - A write to the entry of a frame that has been decoded
+     - The frame reads its length and pilot flag when the accumulator takes
+       the frame ahead of it, or at its decode if it waits behind none, and
+       its rings when its own first symbol is output. A write that lands
+       later does not change the frame.
    * - A register access while the core domain is in reset
      - Held, and acknowledged after the reset ends.
    * - ``rst_cfg_n`` during an access

@@ -43,8 +43,8 @@ The trial correlator works ahead of the interpolators on the live stream. Its
 branches interpolate the stream at ``TRIAL_PHASES`` trial phases, one symbol
 apart in total, and correlate against the start-of-frame field and the pilot
 blocks. When a header is found, ``pls_decoder`` decodes its PLS code from the
-best branch, ``param_table`` reads the frame's constellation and length, and
-``frame_ctrl`` releases the frame to ``timing_nco``. The interpolators lag the
+best branch, ``param_table`` reads the frame's length, and ``frame_ctrl``
+releases the frame to ``timing_nco``. The interpolators lag the
 write pointer by at least ``LAG_MIN`` samples (a header plus the decode and
 table-read latency), so every header is decoded before they reach it.
 
@@ -153,13 +153,13 @@ that header. It must therefore have ``L_n`` from the parameter table before
 then, and two limits follow from that.
 
 * Decode. The code of frame ``n`` is decoded within 100 cycles of the last
-  symbol of its header, and the table read adds four. The decision on the
+  symbol of its header, and the format read adds four. The decision on the
   next header comes ``L_n - 65`` symbols after that last symbol. At 2.05
   samples per symbol 100 cycles are 130 symbols, so ``L_n`` must exceed about
   195 symbols. A frame of two data slots (270 symbols) meets this at every
   oversampling from 2.05 to 2.6. One data slot (180 symbols) is enough only
   from about 2.3 samples per symbol up, and a header alone never is.
-* Queue. The table is read for the oldest waiting frame only, so ``L_n`` is
+* Queue. The format is read for the oldest waiting frame only, so ``L_n`` is
   read once frame ``n - 1`` has been released to the accumulator, which runs
   ``LAG_MIN`` samples behind the write pointer. The header of frame ``n + 1``
   must therefore begin at least ``LAG_MIN`` samples after the header of frame
@@ -855,7 +855,7 @@ far from the decoder, and the SOF sum would otherwise end a long path.
 
 Note that the header is confirmed when its last symbol reaches the
 correlator, and decoded 86 cycles (229 samples) later. Together with the
-table read, a frame is ready about 520 samples after its header began on the
+format read, a frame is ready about 520 samples after its header began on the
 live stream. A ``LAG_MIN`` below that lets the accumulator reach a header
 before its frame is released, and it then waits for ``frame_go``.
 
@@ -877,7 +877,7 @@ Frame control
      - at a dwell start
      - branches at the nominal period; the first header found is decoded
    * - Track
-     - when a header is decoded and its table entry read
+     - when a header is decoded and its format read
      - predicts headers and pilots, gates the branches between them
    * - Miss
      - when a predicted header is not found
@@ -892,9 +892,9 @@ the dwell start cuts short is never confirmed, because its PLS field is not
 whole, so its frame is not output and the old dwell's output ends with the
 frame before it.
 
-Decoded frames wait in a queue of two for the accumulator. The table is read
-for the oldest waiting frame only, because a read overwrites the slicer's
-second set, and the frame is released with ``frame_go`` once the accumulator
+Decoded frames wait in a queue of two for the accumulator. The format is read
+for the oldest waiting frame only, and the frame is released with
+``frame_go`` once its format is read and the accumulator
 has no frame. The first frame after a dwell start, a missed header or lost
 samples carries ``frame_restart``, ``frame_pos`` and ``loop_clear``. A restart
 whose header lies 4,032 samples or more behind the write pointer is no longer
@@ -911,7 +911,7 @@ and stays until the new dwell's first frame is released. If an older dwell
 end is still pending, it is kept, and every waiting frame that starts a dwell
 is dropped with the frames behind it. After a missed header the correlator
 searches at once on the live stream, and the state stays Miss until a header
-is decoded and its entry read. A lane error or ``ENABLE`` low returns to
+is decoded and its format read. A lane error or ``ENABLE`` low returns to
 idle, empties the queue and ends the dwell at the next live sample.
 
 ``LOCKED`` is set in track when a predicted header or a pilot block is found,
@@ -933,19 +933,24 @@ Parameter table
 
 Two ``fakeram_256x128`` tables, indexed by PLS code, hold each code's
 constellation (up to eight rings) and frame format. They are written over the
-register port. When a header is decoded, ``param_table`` reads both tables at
-that code into a second set of slicer registers, which takes over at the
-frame's first data symbol. A table read by ``frame_ctrl`` has priority over a
-write from the register port, which waits until the read is done (at most two
-cycles) and is acknowledged after it. A write to the code of the frame in
-progress changes that frame's parameters only if the write lands before the
-frame's header is decoded.
+register port. Each frame reads its entry twice, and each read has its own
+timing:
+
+* The format read gives ``frame_ctrl`` the number of data slots and the pilot
+  flag from table 0 as soon as the frame is the oldest waiting frame, so that
+  the correlator gets the frame length early enough to predict the next
+  header.
+* The ring read fills the slicer's second set of registers, the shadow set,
+  with both tables' entries when the frame's first symbol leaves the
+  interpolator on symbol lane 0. The PLS code comes with the symbol's tag.
+  The same symbol swaps the shadow set in when it reaches ring selection.
 
 Each table sits behind an ``sram_256x128`` wrapper. The wrapper registers the
 macro's read data in the cycle after a read, because the macro output is
 undefined after any other cycle, and ``param_table`` drives the macro pins
-from registers. One access reaches the macros in each cycle. A load goes
-first, then a register-port write, then a register-port read.
+from registers. One access reaches the macros in each cycle. A ring read goes
+first, then a format read, then a register-port write, then a
+register-port read.
 
 .. list-table::
    :header-rows: 1
@@ -953,33 +958,46 @@ first, then a register-port write, then a register-port read.
    * - Access
      - Request
      - Completion
-   * - Load by ``frame_ctrl``
-     - ``load_req`` high for one cycle, with ``load_code``
-     - ``load_done`` pulses four cycles later. The shadow set and its format
-       fields (``load_rings``, ``load_slots``, ``load_pilots``) hold the entry
-       from then on.
+   * - Format read by ``frame_ctrl``
+     - ``load_req`` high for one cycle, with ``load_code`` held until
+       ``load_done``
+     - ``load_done`` pulses four cycles later, or five when the request meets
+       a ring read. ``load_rings``, ``load_slots`` and ``load_pilots`` hold the
+       entry's fields from then on.
+   * - Ring read
+     - ``first_valid`` high for one cycle, with ``first_code``
+     - The shadow set holds the entry from the fourth edge after the one that
+       samples ``first_valid``.
    * - Register-port write
      - ``wr_req`` held until ``wr_done``
-     - ``wr_done`` one cycle later, or two behind a load
+     - ``wr_done`` one cycle later, plus one cycle for each read that is
+       taken while it waits
    * - Register-port read
      - ``rd_req`` held until ``rd_done``
-     - ``rd_done`` three cycles later, or four behind a load. ``rd_data`` is
-       valid while ``rd_done`` is high.
+     - ``rd_done`` three cycles later, plus one cycle for each read that is
+       taken while it waits. ``rd_data`` is valid while ``rd_done`` is high.
 
 ``load_rings`` is the number of rings less one, as the entry stores it. The
 active set (``params_active``, table 1 entry above table 0 entry) is loaded
 from the shadow set at every clock edge where ``params_swap`` is high. The
 core reset clears both sets to 0, and the tables keep their contents.
 
-A register-port access waits one cycle for each load that is taken while it
-is pending. The bound of two cycles therefore holds as long as ``frame_ctrl``
-leaves at least one cycle between two load pulses. A load sees every write
-that was taken before it, and a write that waits behind a load is not seen by
-that load.
+``frame_ctrl`` has one format read in flight at a time, the first symbols of
+two frames are at least three cycles apart, and a format read that meets a
+ring read waits one cycle. At most two reads therefore come back to back, and
+a register-port access waits at most two cycles for them. A read sees every
+write that was taken before it, and a write that waits behind a read is not
+seen by that read.
 
-The shadow set holds a single entry. You must not load the entry of a frame
-before the previous frame's first data symbol has swapped the shadow set in,
-or the previous frame would take over the new frame's rings.
+The shadow set holds a single entry, which is enough because the ring reads
+come in the order of the frames' first symbols. ``first_valid`` is the
+interpolator output register of symbol lane 0 with its first-symbol tag, so
+if it is sampled at edge ``e``, the ring read fills the shadow set at edge
+``e + 4`` and the slicer raises ``params_swap`` for edge ``e + 5``. The frame
+ahead swapped its set in at edge ``e + 4`` or earlier, since its first symbol
+came at least one cycle before. Every frame is therefore decided on its own
+entry, whatever the order of releases, restarts, dwell starts and missed
+headers. A frame of which no symbol is output reads no rings.
 
 Register port
 ~~~~~~~~~~~~~
