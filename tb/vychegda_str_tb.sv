@@ -1802,6 +1802,7 @@ module vychegda_str_tb;
   int last_y_q;
   int last_d_i;
   int last_d_q;
+  bit last_header = 1'b0;
   int loop_kp_shift = 4;
   longint loop_nominal = 0;
   longint integral = 0;
@@ -1925,6 +1926,7 @@ module vychegda_str_tb;
     longint corr_used;
     longint error_sum = 0;
     bit error_valid = 1'b0;
+    bit error_header = 1'b0;
     longint error_out;
     longint corr = 0;
     int d_i [2];
@@ -1966,7 +1968,11 @@ module vychegda_str_tb;
         error_sum += longint'(last_d_i) * y_i + longint'(last_d_q) * y_q
                      - longint'(d_i[lane]) * last_y_i - longint'(d_q[lane]) * last_y_q;
         error_valid = 1'b1;
+        if (last_header || (symbols[index].set == SET_HEADER && !symbols[index].pilot)) begin
+          error_header = 1'b1;
+        end
       end
+      last_header = symbols[index].set == SET_HEADER && !symbols[index].pilot;
       have_last = 1'b1;
       last_y_i = y_i;
       last_y_q = y_q;
@@ -1977,7 +1983,9 @@ module vychegda_str_tb;
     // loop filter
     if (error_valid) begin
       error_out = clamp(error_sum >>> 10, -32768, 32767);
-      integral = clamp(integral + ((error_out <<< 16) >>> KI_SHIFT_RUN), -(64'd1 << 25), (64'd1 << 25) - 1);
+      if (!error_header) begin
+        integral = clamp(integral + ((error_out <<< 16) >>> KI_SHIFT_RUN), -(64'd1 << 25), (64'd1 << 25) - 1);
+      end
       corr = clamp((error_out <<< 16) >>> loop_kp_shift, -(64'd1 << 25), (64'd1 << 25) - 1);
       period_estimate = clamp(loop_nominal + integral, 0, (64'd1 << 26) - 1);
       loop_errors++;
