@@ -117,7 +117,10 @@
       "+test=rst_cfg",
       "+test=regs",
       "+test=overflow",
-      "+test=exact"
+      "+test=exact",
+      "+test=pull_in",
+      "+test=restart",
+      "+test=rings"
     ]
   },
   "spec": "doc/plan.rst",

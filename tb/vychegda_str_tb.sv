@@ -103,6 +103,10 @@ module vychegda_str_tb;
   localparam int SET_8PSK = 2;
   localparam int SET_16APSK = 3;
   localparam int SET_32APSK = 4;
+  localparam int SET_128APSK = 5;
+  localparam int SET_256APSK = 6;
+  localparam int SETS = 7;
+  localparam int RINGS = 8;
 
   // clocks, resets and ports
   logic core_clk = 1'b0;
@@ -251,13 +255,14 @@ module vychegda_str_tb;
   // constellations, PLS codes and scrambling
   // ------------------------------------------------------------------
 
-  int ring_count [5];
-  real ring_radius [5][4];
-  int ring_points [5][4];
-  int ring_offset [5][4];
-  int point_count [5];
-  real point_re [5][32];
-  real point_im [5][32];
+  int ring_count [SETS];
+  real ring_radius [SETS][RINGS];
+  int ring_points [SETS][RINGS];
+  int ring_offset [SETS][RINGS];
+  int point_count [SETS];
+  real point_re [SETS][256];
+  real point_im [SETS][256];
+  bit set_dense [SETS];
 
   int code_set [256];
   int code_slots [256];
@@ -306,6 +311,33 @@ module vychegda_str_tb;
     end
   endfunction
 
+  // Rings of the reference model's 128APSK and 256APSK, at unit mean energy.
+  // Their points lie closer together than the interpolation error, so the
+  // checker does not decide their symbols.
+  function automatic void define_rings(int set, int rings, int points [RINGS], int offsets [RINGS],
+                                       real radii [RINGS]);
+    real energy = 0.0;
+    int total = 0;
+    ring_count[set] = rings;
+    set_dense[set] = 1'b1;
+    for (int ring = 0; ring < rings; ring++) begin
+      total += points[ring];
+      energy += points[ring] * radii[ring] * radii[ring];
+    end
+    point_count[set] = 0;
+    for (int ring = 0; ring < rings; ring++) begin
+      ring_points[set][ring] = points[ring];
+      ring_offset[set][ring] = offsets[ring];
+      ring_radius[set][ring] = radii[ring] * $sqrt(total / energy);
+      for (int k = 0; k < points[ring]; k++) begin
+        real angle = 2.0 * PI * (k + offsets[ring] / 4.0) / points[ring];
+        point_re[set][point_count[set]] = ring_radius[set][ring] * $cos(angle);
+        point_im[set][point_count[set]] = ring_radius[set][ring] * $sin(angle);
+        point_count[set]++;
+      end
+    end
+  endfunction
+
   function automatic void define_code(int code, int set, int slots, bit pilots);
     code_set[code] = set;
     code_slots[code] = slots;
@@ -318,6 +350,10 @@ module vychegda_str_tb;
     define_set(SET_8PSK, 1, 1.0, 1.0, 8, 0, 0, 0, 0, 0);
     define_set(SET_16APSK, 2, 2.57, 1.0, 4, 12, 0, 2, 2, 0);
     define_set(SET_32APSK, 3, 2.53, 4.30, 4, 12, 16, 2, 2, 0);
+    define_rings(SET_128APSK, 6, '{16, 16, 16, 16, 16, 48, 0, 0}, '{0, 2, 0, 2, 0, 2, 0, 0},
+                 '{1.0, 1.7, 2.3, 2.9, 3.5, 4.3, 0.0, 0.0});
+    define_rings(SET_256APSK, 8, '{32, 32, 32, 32, 32, 32, 32, 32}, '{0, 2, 0, 2, 0, 2, 0, 2},
+                 '{1.0, 1.6, 2.2, 2.8, 3.4, 4.0, 4.6, 5.2});
 
     define_code(CODE_QPSK, SET_QPSK, 17, 1'b1);
     define_code(CODE_QPSK_SHORT, SET_QPSK, 9, 1'b0);
@@ -395,25 +431,39 @@ module vychegda_str_tb;
     return {sof, pls_bits(code)};
   endfunction
 
+  function automatic logic [27:0] ring_field(int set, int ring);
+    logic [27:0] field;
+    int radius = int'(ring_radius[set][ring] * OUT_UNIT);
+    int bound = 1023;
+    if (ring < ring_count[set] - 1) begin
+      bound = int'((ring_radius[set][ring] + ring_radius[set][ring + 1]) / 2.0 * OUT_UNIT * 0.82338);
+    end
+    field[9:0] = radius[9:0];
+    field[19:10] = bound[9:0];
+    field[25:20] = 6'(ring_points[set][ring] - 1);
+    field[27:26] = 2'(ring_offset[set][ring]);
+    return field;
+  endfunction
+
   function automatic logic [127:0] table_entry(int code);
     logic [127:0] entry = '0;
     int set = code_set[code];
-    for (int ring = 0; ring < ring_count[set]; ring++) begin
-      logic [27:0] field;
-      int radius = int'(ring_radius[set][ring] * OUT_UNIT);
-      int bound = 1023;
-      if (ring < ring_count[set] - 1) begin
-        bound = int'((ring_radius[set][ring] + ring_radius[set][ring + 1]) / 2.0 * OUT_UNIT * 0.82338);
-      end
-      field[9:0] = radius[9:0];
-      field[19:10] = bound[9:0];
-      field[25:20] = 6'(ring_points[set][ring] - 1);
-      field[27:26] = 2'(ring_offset[set][ring]);
-      entry[ring * 28 +: 28] = field;
+    for (int ring = 0; ring < ring_count[set] && ring < 4; ring++) begin
+      entry[ring * 28 +: 28] = ring_field(set, ring);
     end
     entry[114:112] = 3'(ring_count[set] - 1);
     entry[124:115] = 10'(code_slots[code]);
     entry[125] = code_pilots[code];
+    return entry;
+  endfunction
+
+  // rings 4 to 7, in table 1
+  function automatic logic [127:0] table_entry_outer(int code);
+    logic [127:0] entry = '0;
+    int set = code_set[code];
+    for (int ring = 4; ring < ring_count[set]; ring++) begin
+      entry[(ring - 4) * 28 +: 28] = ring_field(set, ring);
+    end
     return entry;
   endfunction
 
@@ -473,6 +523,7 @@ module vychegda_str_tb;
   bit group_flag [];
   int total_groups = 0;
   int saturated = 0;
+  int run_lag_min = RESET_LAG_MIN;
 
   function automatic void plan_frame(int code, bit corrupt, int displaced = 0);
     plan_codes.push_back(code);
@@ -664,10 +715,10 @@ module vychegda_str_tb;
         // LAG_MIN samples behind it. It finishes the frame that it is in, and
         // the frames queued behind that one are dropped.
         if (dwell.out_count > 0) begin
-          if (symbols[s].position >= limit - RESET_LAG_MIN + ENTRY_MARGIN) begin
+          if (symbols[s].position >= limit - run_lag_min + ENTRY_MARGIN) begin
             break;
           end
-          if (symbols[s].position >= limit - RESET_LAG_MIN - ENTRY_MARGIN) begin
+          if (symbols[s].position >= limit - run_lag_min - ENTRY_MARGIN) begin
             frame_optional = 1'b1;
           end
         end
@@ -677,8 +728,8 @@ module vychegda_str_tb;
         // pending header to the next one.
         if (dwell.out_count == 0) begin
           reach = symbols[s].position + FRAME_READY;
-          if (reach < dwell.start * 8 + RESET_LAG_MIN) begin
-            reach = dwell.start * 8 + RESET_LAG_MIN;
+          if (reach < dwell.start * 8 + run_lag_min) begin
+            reach = dwell.start * 8 + run_lag_min;
           end
           if (limit < reach + REACH_MARGIN) begin
             frame_optional = 1'b1;
@@ -1004,6 +1055,9 @@ module vychegda_str_tb;
     reg_write(ADDR_SCRAMBLE_XS, scramble_state(1'b0, SCRAMBLE_CODE + 131072));
     reg_write(ADDR_SCRAMBLE_YS, scramble_state(1'b1, 131072));
     reg_write(ADDR_HEADER_RADIUS, int'(OUT_UNIT));
+    if (run_lag_min != RESET_LAG_MIN) begin
+      reg_write(ADDR_LAG_MIN, run_lag_min);
+    end
     reg_write(ADDR_CONTROL, 32'h0000000F);
   endtask
 
@@ -1014,6 +1068,9 @@ module vychegda_str_tb;
       if (symbols[i].first && !done[code]) begin
         done[code] = 1'b1;
         write_table(code, 0, table_entry(code));
+        if (ring_count[code_set[code]] > 4) begin
+          write_table(code, 1, table_entry_outer(code));
+        end
       end
     end
   endtask
@@ -1456,6 +1513,9 @@ module vychegda_str_tb;
     if (track_on) begin
       track_symbol(lane, value_i, value_q, index, position == 0);
     end
+    if (pull_in_checked) begin
+      pull_in_take(symbol, value_i, value_q);
+    end
     if (loop_checked) begin
       loop_take(lane, value_i, value_q, index, position == 0);
     end
@@ -1605,7 +1665,9 @@ module vychegda_str_tb;
     if (timing_checked) begin
       measure_timing(symbol, back_re, back_im);
     end
-    if ((point_re[symbol.set][pick] - symbol.re) ** 2 + (point_im[symbol.set][pick] - symbol.im) ** 2 > 1.0e-6) begin
+    if (set_dense[symbol.set]) begin
+      // judged by the timing windows and the RMS error alone
+    end else if ((point_re[symbol.set][pick] - symbol.re) ** 2 + (point_im[symbol.set][pick] - symbol.im) ** 2 > 1.0e-6) begin
       fail($sformatf("dwell %0d symbol %0d: decision (%.3f, %.3f) for (%.3f, %.3f), received (%0d, %0d)",
                      current, position, point_re[symbol.set][pick], point_im[symbol.set][pick],
                      symbol.re, symbol.im, value_i, value_q));
@@ -1816,7 +1878,7 @@ module vychegda_str_tb;
   // nearest constellation point, in the interpolator's frame
   function automatic void decide(int y_i, int y_q, int phi, bit header, int code, output int d_i,
                                  output int d_q);
-    logic [127:0] entry = table_entry(code);
+    logic [255:0] entry = {table_entry_outer(code), table_entry(code)};
     logic [27:0] field;
     int x = y_i;
     int z = y_q;
@@ -1862,11 +1924,11 @@ module vychegda_str_tb;
     end else begin
       ring = entry[114:112];
       for (int r = entry[114:112] - 1; r >= 0; r--) begin
-        if (size <= entry[r * 28 + 10 +: 10]) begin
+        if (size <= entry[(r < 4 ? r * 28 : 128 + (r - 4) * 28) + 10 +: 10]) begin
           ring = r;
         end
       end
-      field = ring < 4 ? entry[ring * 28 +: 28] : '0;
+      field = entry[(ring < 4 ? ring * 28 : 128 + (ring - 4) * 28) +: 28];
       radius = field[9:0];
       points = field[25:20] + 1;
       offset = field[27:26];
@@ -3220,6 +3282,291 @@ module vychegda_str_tb;
     reg_expect(ADDR_STATUS, STATUS_HEADER_MISS, STATUS_HEADER_MISS, "two-slot frames beyond the LAG_MIN bound");
   endtask
 
+
+  // ------------------------------------------------------------------
+  // pull-in from the search, restarts and ring sets
+  // ------------------------------------------------------------------
+
+  // One 256APSK or 128APSK frame a dwell, 111 ppm fast, each header placed
+  // where the search model puts the found header farthest from it, late and
+  // early in turn. Every 128-symbol window after PULL_IN_SYMBOLS must show a
+  // timing error within PULL_IN_LIMIT, the worst error of the lower orders.
+  localparam int CODE_256APSK = 8'hC0;
+  localparam int CODE_128APSK = 8'hA0;
+  localparam int PULL_IN_SLOTS = 20;
+  localparam real PULL_IN_PPM = 111.0;
+  localparam int PULL_IN_GAP = 100;
+  localparam int PULL_IN_SYMBOLS = 512;
+  localparam real PULL_IN_LIMIT = 0.03;
+  localparam int PLACE_STEPS = 24;
+
+  bit pull_in_checked = 1'b0;
+  int pull_in_dwell = -1;
+  int pull_in_last = -1;
+  real pull_in_sum = 0.0;
+  int pull_in_count = 0;
+  real pull_in_gain = 1.0;
+  real pull_in_back_re = 0.0;
+  real pull_in_back_im = 0.0;
+  real pull_in_sent_re = 0.0;
+  real pull_in_sent_im = 0.0;
+  int pull_in_windows = 0;
+  real pull_in_worst = 0.0;
+  real pull_in_first [int];
+  real pull_in_placed [int];
+  bit pull_in_lost [int];
+
+  // render the samples that the search of dwell d sees up to sample last
+  function automatic void render_start(int d, real last);
+    int stop = int'($ceil(last)) + 8;
+    int kept = saturated;
+    real re;
+    real im;
+    if (sample_i.size() < stop) begin
+      sample_i = new[stop](sample_i);
+      sample_q = new[stop](sample_q);
+    end
+    for (int n = dwells[d].start * 8; n < stop; n++) begin
+      waveform(d, n, re, im);
+      sample_i[n] = quantize(re);
+      sample_q[n] = quantize(im);
+    end
+    saturated = kept;
+  endfunction
+
+  // Add a dwell of one frame whose header the search model places nearest
+  // 1/8 symbol late (late = 1) or early, over offsets one branch apart.
+  function automatic void add_placed_dwell(int code, real beta, real phase, int lead, bit late);
+    longint unsigned seed = random_state;
+    int symbol_size = symbols.size();
+    int expected_size = expected.size();
+    int frames = frame_total;
+    real step = run_sps / (1.0 + PULL_IN_PPM * 1.0e-6);
+    real best_offset = 0.3;
+    real best_error = 0.0;
+    for (int c = 0; c < PLACE_STEPS; c++) begin
+      real offset = 0.3 + c * step / TRIAL_PHASES / PLACE_STEPS;
+      int d;
+      int header;
+      int found_at;
+      int peak_at;
+      longint found;
+      real error;
+      random_state = seed;
+      plan_frame(code, 1'b0);
+      add_dwell(0, run_sps, beta, offset, PULL_IN_PPM, phase, 0.0, lead, 1'b1);
+      d = dwells.size() - 1;
+      header = expected[dwells[d].out_first];
+      render_start(d, symbols[header].position + (SOF_TERMS + PEAK_MARGIN + 4) * step);
+      found = search_header(d, found_at, peak_at);
+      error = found < 0 ? 0.0 : (found * 1.0 / SAMPLE_STEP - symbols[header].position) / step;
+      if (found >= 0 && (late ? error > best_error : error < best_error)) begin
+        best_error = error;
+        best_offset = offset;
+      end
+
+      // take the trial dwell out again
+      void'(dwells.pop_back());
+      while (symbols.size() > symbol_size) begin
+        void'(symbols.pop_back());
+      end
+      while (expected.size() > expected_size) begin
+        void'(expected.pop_back());
+      end
+      frame_total = frames;
+    end
+    random_state = seed;
+    plan_frame(code, 1'b0);
+    add_dwell(0, run_sps, beta, best_offset, PULL_IN_PPM, phase, 0.0, lead, 1'b1);
+    pull_in_placed[dwells.size() - 1] = best_error;
+    note($sformatf("dwell %0d: code 0x%02h, roll-off %.2f, offset %.4f sample, search model places the header %.4f symbol %s",
+                   dwells.size() - 1, code, beta, best_offset, best_error, late ? "late" : "early"));
+  endfunction
+
+  // Pull-in from 1/8 symbol depends on the data, so the run draws its
+  // symbols from a state of its own, whose streams are among the harder ones.
+  localparam longint unsigned PULL_IN_STATE = 64'h18EF8FFD664B1621;
+
+  task automatic build_pull_in();
+    define_code(CODE_256APSK, SET_256APSK, PULL_IN_SLOTS, 1'b0);
+    define_code(CODE_128APSK, SET_128APSK, PULL_IN_SLOTS, 1'b0);
+    run_sof_candidate = 38;
+    random_state = PULL_IN_STATE;
+    add_placed_dwell(CODE_256APSK, 0.2, 0.07, 20, 1'b1);
+    add_quiet(PULL_IN_GAP);
+    add_placed_dwell(CODE_256APSK, 0.35, 0.19, 22, 1'b0);
+    add_quiet(PULL_IN_GAP);
+    add_placed_dwell(CODE_256APSK, 0.2, 0.41, 24, 1'b0);
+    add_quiet(PULL_IN_GAP);
+    add_placed_dwell(CODE_256APSK, 0.35, 0.83, 21, 1'b1);
+    add_quiet(PULL_IN_GAP);
+    add_placed_dwell(CODE_128APSK, 0.2, 0.28, 23, 1'b1);
+    add_quiet(64);
+  endtask
+
+  // Late sampling gives a negative mean of the error that measure_timing
+  // forms from the symbols sent, window by window from the dwell's first symbol.
+  function automatic void pull_in_take(symbol_t symbol, int value_i, int value_q);
+    real re = value_i / OUT_UNIT;
+    real im = value_q / OUT_UNIT;
+    real angle = -2.0 * PI * symbol.phase;
+    real back_re = re * $cos(angle) - im * $sin(angle);
+    real back_im = re * $sin(angle) + im * $cos(angle);
+    if (pull_in_dwell != current) begin
+      pull_in_dwell = current;
+      pull_in_sum = 0.0;
+      pull_in_count = 0;
+      pull_in_gain = 2.0 * $cos(PI * dwells[current].beta) / (1.0 - 4.0 * dwells[current].beta ** 2);
+    end else if (pull_in_last == position - 1) begin
+      pull_in_sum += pull_in_sent_re * back_re + pull_in_sent_im * back_im
+                     - symbol.re * pull_in_back_re - symbol.im * pull_in_back_im;
+      pull_in_count++;
+    end
+    pull_in_last = position;
+    pull_in_back_re = back_re;
+    pull_in_back_im = back_im;
+    pull_in_sent_re = symbol.re;
+    pull_in_sent_im = symbol.im;
+
+    // judge each whole window
+    if (pull_in_count == TIMING_WINDOW) begin
+      real tau = -pull_in_sum / pull_in_count / pull_in_gain;
+      real size = tau < 0.0 ? -tau : tau;
+      pull_in_sum = 0.0;
+      pull_in_count = 0;
+      if (!pull_in_first.exists(current)) begin
+        pull_in_first[current] = tau;
+      end
+      note($sformatf("dwell %0d: timing error %.1f milli-symbol over symbols %0d to %0d", current, 1000.0 * tau,
+                     position - TIMING_WINDOW, position));
+      if (position - TIMING_WINDOW >= PULL_IN_SYMBOLS) begin
+        pull_in_windows++;
+        if (size > pull_in_worst) begin
+          pull_in_worst = size;
+        end
+        if (size > PULL_IN_LIMIT && !pull_in_lost.exists(current)) begin
+          pull_in_lost[current] = 1'b1;
+          fail($sformatf("dwell %0d: timing error %.1f milli-symbol over symbols %0d to %0d, limit %.1f after symbol %0d",
+                         current, 1000.0 * tau, position - TIMING_WINDOW, position, 1000.0 * PULL_IN_LIMIT,
+                         PULL_IN_SYMBOLS));
+        end
+      end
+    end
+  endfunction
+
+  task automatic report_pull_in();
+    foreach (pull_in_placed[d]) begin
+      $display("dwell %0d: header placed %.1f milli-symbol off by the search model, first window %.1f milli-symbol",
+               d, 1000.0 * pull_in_placed[d], pull_in_first.exists(d) ? 1000.0 * pull_in_first[d] : 0.0);
+      if (!pull_in_first.exists(d)) begin
+        fail($sformatf("dwell %0d: no timing window was measured", d));
+      end
+    end
+    $display("pull-in: %0d windows after symbol %0d, timing error at most %.1f milli-symbol, %0d dwells over the limit",
+             pull_in_windows, PULL_IN_SYMBOLS, 1000.0 * pull_in_worst, pull_in_lost.num());
+    if (pull_in_windows == 0) begin
+      fail("pull-in: no window after the pull-in was measured");
+    end
+  endtask
+
+  // At LAG_MIN 2,500 each dwell's last frame is still output when the next
+  // dwell's first frame, of two data slots, is decoded and queued. That frame
+  // is released right after the old frame's last symbol and leaves about 200
+  // cycles later. A long frame behind it, of the same ring set, is cut by the
+  // next dwell start. PERIOD_ESTIMATE is read in that gap, after the old
+  // frame's errors have reached the loop filter.
+  localparam int RESTART_LAG = 2500;
+  localparam int RESTART_LEAD = 250;
+  localparam real RESTART_CUT = 2750.0;
+  localparam int RESTART_READ_DELAY = 30;
+  localparam int CODE_QPSK_LONG = 8'h31;
+  localparam int CODE_8PSK_LONG = 8'h51;
+  localparam int CODE_16APSK_LONG_RESTART = 8'h91;
+  localparam int CODE_32APSK_LONG = 8'hB1;
+  localparam int CODE_8PSK_TWO = 8'h52;
+  localparam int CODE_16APSK_TWO = 8'h92;
+  localparam int CODE_32APSK_TWO = 8'hB2;
+
+  int restart_dwells [$];
+  int restart_reads = 0;
+
+  // groups from the dwell start to RESTART_CUT after the header of its last frame
+  function automatic int restart_groups(real offset, int lead, int earlier);
+    return int'($ceil((offset + (lead + earlier) * run_sps + RESTART_CUT) / 8.0));
+  endfunction
+
+  task automatic build_restart();
+    int two [3] = '{CODE_8PSK_TWO, CODE_16APSK_TWO, CODE_32APSK_TWO};
+    int long_codes [3] = '{CODE_8PSK_LONG, CODE_16APSK_LONG_RESTART, CODE_32APSK_LONG};
+    int sets [3] = '{SET_8PSK, SET_16APSK, SET_32APSK};
+    run_lag_min = RESTART_LAG;
+    define_code(CODE_QPSK_LONG, SET_QPSK, 16, 1'b0);
+    foreach (two[k]) begin
+      define_code(two[k], sets[k], 2, 1'b0);
+      define_code(long_codes[k], sets[k], 16, 1'b0);
+    end
+
+    // a long QPSK frame, then for each set a frame of two slots and a long one
+    plan_frame(CODE_QPSK_LONG, 1'b0);
+    add_dwell(restart_groups(0.4, 20, 0), run_sps, 0.25, 0.4, 0.0, 0.1, 0.0, 20, 1'b1);
+    restart_dwells.push_back(dwells.size() - 1);
+    foreach (two[k]) begin
+      real offset = 0.9 + 0.3 * k;
+      plan_frame(two[k], 1'b0);
+      plan_frame(long_codes[k], 1'b0);
+      add_dwell(restart_groups(offset, RESTART_LEAD, 270), run_sps, 0.25, offset, 0.0, 0.2 + 0.1 * k, 0.0,
+                RESTART_LEAD, 1'b1);
+      restart_dwells.push_back(dwells.size() - 1);
+    end
+    add_quiet(64);
+  endtask
+
+  task automatic run_restart();
+    logic [31:0] nominal = longint'(run_sps * 16777216.0 + 0.5);
+    for (int k = 0; k + 1 < restart_dwells.size(); k++) begin
+      int d = restart_dwells[k];
+      logic [31:0] value;
+      wait_output(d, dwells[d].out_required);
+      wait_cycles(RESTART_READ_DELAY);
+      reg_read(ADDR_PERIOD_ESTIMATE, value);
+      read_checked++;
+      if (current != d) begin
+        fail($sformatf("dwell %0d started before PERIOD_ESTIMATE was read after dwell %0d", current, d));
+      end else if (value !== nominal) begin
+        fail($sformatf("PERIOD_ESTIMATE 0x%08h after the last symbol of dwell %0d, before the first of dwell %0d, expected PERIOD_NOMINAL 0x%08h",
+                       value, d, restart_dwells[k + 1], nominal));
+      end else begin
+        restart_reads++;
+        note($sformatf("PERIOD_ESTIMATE at PERIOD_NOMINAL between dwells %0d and %0d", d, restart_dwells[k + 1]));
+      end
+    end
+  endtask
+
+  // Ten frames of four data slots, QPSK and 16APSK in turn, at LAG_MIN 1,460:
+  // each frame is decoded before the accumulator reaches the frame before it.
+  // The dwell ends RINGS_CUT samples into a long frame behind them, so that no
+  // decoded frame waits behind the accumulator's frame at the dwell end.
+  localparam int RINGS_LAG = 1460;
+  localparam real RINGS_CUT = 1700.0;
+  localparam int CODE_QPSK_FOUR = 8'h33;
+  localparam int CODE_16APSK_FOUR = 8'h93;
+
+  task automatic build_rings();
+    real offset = 0.58;
+    int lead = 22;
+    run_lag_min = RINGS_LAG;
+    define_code(CODE_QPSK_FOUR, SET_QPSK, 4, 1'b0);
+    define_code(CODE_16APSK_FOUR, SET_16APSK, 4, 1'b0);
+    define_code(CODE_QPSK_LONG, SET_QPSK, 16, 1'b0);
+    for (int f = 0; f < 10; f++) begin
+      plan_frame(f % 2 == 0 ? CODE_QPSK_FOUR : CODE_16APSK_FOUR, 1'b0);
+    end
+    plan_frame(CODE_QPSK_LONG, 1'b0);
+    add_dwell(int'($ceil((offset + (lead + 10 * 450) * run_sps + RINGS_CUT) / 8.0)), run_sps, 0.25, offset, 0.0,
+              0.05, 0.0, lead, 1'b1);
+    add_quiet(64);
+  endtask
+
   // ------------------------------------------------------------------
   // summary
   // ------------------------------------------------------------------
@@ -3587,6 +3934,18 @@ module vychegda_str_tb;
         loop_checked = 1'b1;
         build_exact();
       end
+      "pull_in": begin
+        pull_in_checked = 1'b1;
+        build_pull_in();
+      end
+      "restart": begin
+        loop_checked = 1'b1;
+        build_restart();
+      end
+      "rings": begin
+        loop_checked = 1'b1;
+        build_rings();
+      end
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -3664,6 +4023,7 @@ module vychegda_str_tb;
       end
       "overflow": run_overflow();
       "exact": run_exact();
+      "restart": run_restart();
       default: ;
     endcase
 
@@ -3685,6 +4045,13 @@ module vychegda_str_tb;
     end
     if (test_name == "regs") begin
       report_lag();
+    end
+    if (test_name == "pull_in") begin
+      report_pull_in();
+    end
+    if (test_name == "restart") begin
+      $display("restart: PERIOD_ESTIMATE read at PERIOD_NOMINAL in %0d of %0d gaps", restart_reads,
+               restart_dwells.size() - 1);
     end
     if (track_on) begin
       report_tracking();
