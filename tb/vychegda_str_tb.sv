@@ -912,9 +912,6 @@ module vychegda_str_tb;
     do begin
       @(posedge cfg_clk);
       cycles++;
-      if (reg_ack && !rst_core_n) begin
-        fail($sformatf("reg_ack rose while the core domain is in reset (address 0x%02h)", address));
-      end
     end while (!reg_ack && cycles < 4000);
     if (!reg_ack) begin
       fail($sformatf("no acknowledge for address 0x%02h", address));
@@ -1743,6 +1740,23 @@ module vychegda_str_tb;
   endfunction
 
   assert property (@(posedge core_clk) disable iff (!rst_core_n) cr_valid[1] |-> cr_valid[0]);
+
+  // Sample reg_ack at the falling edge, half a cycle after reg_port moves
+  // it, and the core reset at the rising edge, so that an acknowledge that
+  // rose before a core reset is not taken for one that rose during it.
+  logic core_reset_at_edge = 1'b0;
+  logic ack_at_negedge = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    core_reset_at_edge = !rst_core_n;
+  end
+
+  always @(negedge cfg_clk) begin
+    if (reg_ack === 1'b1 && ack_at_negedge !== 1'b1 && core_reset_at_edge) begin
+      fail($sformatf("reg_ack rose while the core domain is in reset (address 0x%02h)", reg_addr));
+    end
+    ack_at_negedge = reg_ack;
+  end
 
   logic cfg_reset_before = 1'b0;
 
@@ -2848,6 +2862,124 @@ module vychegda_str_tb;
     check_schedule(2, "reprogramming after the reset in a header");
   endtask
 
+  // A core reset that meets a table write in flight. Each trial writes a
+  // new entry over a known one, with rst_core_n asserted some cfg cycles
+  // after reg_req rises on one of the five accesses, and then reads the
+  // entry back. The first trial comes in the middle of a frame, the others
+  // in the quiet span behind it.
+  localparam int TABLE_RESET_SPAN = 4100;
+  localparam int TABLE_RESET_TRIALS = 11;
+  localparam int TABLE_RESET_WRITE = 4;
+
+  int table_reset_first = -1;
+  int table_reset_last = -1;
+  logic [127:0] table_reset_known [2];
+
+  task automatic build_table_reset();
+    plan_frame(CODE_8PSK, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.52, 0.0, 0.0, 0.0, 23, 1'b1);
+    table_reset_first = dwells.size() - 1;
+    add_quiet(TABLE_RESET_SPAN);
+    plan_frame(CODE_QPSK_SHORT, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.71, 0.0, 0.0, 0.0, 21, 1'b1);
+    table_reset_last = dwells.size() - 1;
+    add_quiet(64);
+  endtask
+
+  // Run one register write and assert rst_core_n for the given number of
+  // core cycles, delay cfg cycles after reg_req rises.
+  task automatic write_over_reset(logic [7:0] address, logic [31:0] data, int delay, int cycles);
+    fork
+      reg_write(address, data);
+      begin
+        @(posedge reg_req);
+        #(delay * cfg_fs / 1.0e6 + 0.37);
+        if (reg_ack) begin
+          note($sformatf("reg_ack already high %0d cfg cycles into the write to 0x%02h", delay, address));
+        end
+        disrupt(0);
+        rst_core_n = 1'b0;
+        note($sformatf("rst_core_n asserted %0d cfg cycles into the write to 0x%02h, for %0d core cycles",
+                       delay, address, cycles));
+        repeat (cycles) @(posedge core_clk);
+        #0.29;
+        rst_core_n = 1'b1;
+        disrupt(16);
+      end
+    join
+  endtask
+
+  // Write a new entry with the reset on access met (TABLE_DATA0 to
+  // TABLE_DATA3, or TABLE_RESET_WRITE for TABLE_WRITE) and check that the
+  // entry reads back as the old one or the new one.
+  task automatic table_reset_trial(int trial, int table_index, int met, int delay, int cycles);
+    logic [127:0] old_entry = table_reset_known[table_index];
+    logic [127:0] new_entry;
+    logic [127:0] read_entry;
+    logic [31:0] value;
+    logic [31:0] command = {23'd0, 1'(table_index), 8'(CODE_SPARE)};
+    new_entry = {next_random(), next_random(), next_random(), next_random()};
+    if (new_entry == old_entry) begin
+      new_entry = ~old_entry;
+    end
+
+    // new entry, one access met by the reset
+    for (int word = 0; word < 4; word++) begin
+      if (word == met) begin
+        write_over_reset(ADDR_TABLE_DATA0 + word, new_entry[word * 32 +: 32], delay, cycles);
+      end else begin
+        reg_write(ADDR_TABLE_DATA0 + word, new_entry[word * 32 +: 32]);
+      end
+    end
+    if (met == TABLE_RESET_WRITE) begin
+      write_over_reset(ADDR_TABLE_WRITE, command, delay, cycles);
+    end else begin
+      reg_write(ADDR_TABLE_WRITE, command);
+    end
+
+    // read the entry back
+    reg_write(ADDR_TABLE_READ, command);
+    for (int word = 0; word < 4; word++) begin
+      reg_read(ADDR_TABLE_DATA0 + word, value);
+      read_checked++;
+      read_entry[word * 32 +: 32] = value;
+    end
+    if (read_entry === old_entry) begin
+      note($sformatf("table trial %0d: the old entry was kept", trial));
+    end else if (read_entry === new_entry) begin
+      note($sformatf("table trial %0d: the new entry was written", trial));
+    end else begin
+      fail($sformatf("table trial %0d (%s met by a %0d-cycle core reset %0d cfg cycles after reg_req): table %0d entry 0x%02h reads 0x%032h, old 0x%032h, new 0x%032h",
+                     trial, met == TABLE_RESET_WRITE ? "TABLE_WRITE" : $sformatf("TABLE_DATA%0d", met),
+                     cycles, delay, table_index, CODE_SPARE, read_entry, old_entry, new_entry));
+
+      // start the next trial on this table from an entry that was written
+      read_entry = {next_random(), next_random(), next_random(), next_random()};
+      write_table(CODE_SPARE, table_index, read_entry);
+    end
+    table_reset_known[table_index] = read_entry;
+  endtask
+
+  task automatic run_table_reset();
+    int met [TABLE_RESET_TRIALS] = '{4, 4, 4, 4, 4, 4, 4, 1, 2, 3, 0};
+    int delay [TABLE_RESET_TRIALS] = '{2, 0, 1, 3, 4, 5, 6, 2, 0, 4, 3};
+    int cycles [TABLE_RESET_TRIALS] = '{11, 3, 30, 7, 22, 16, 30, 3, 30, 9, 14};
+
+    // known entries in both tables
+    for (int t = 0; t < 2; t++) begin
+      table_reset_known[t] = {next_random(), next_random(), next_random(), next_random()};
+      write_table(CODE_SPARE, t, table_reset_known[t]);
+    end
+
+    // first trial in mid-frame, the others behind it
+    wait_output(table_reset_first, 300);
+    for (int trial = 0; trial < TABLE_RESET_TRIALS; trial++) begin
+      table_reset_trial(trial, trial % 2, met[trial], delay[trial], cycles[trial]);
+    end
+    program_config();
+    check_schedule(table_reset_last, "table writes over core resets");
+  endtask
+
   task automatic run_rst_lane();
     logic [31:0] value;
     for (int lane = 0; lane < 4; lane++) begin
@@ -3141,6 +3273,214 @@ module vychegda_str_tb;
              lag_last_farthest);
     if (lag_frames < 3) begin
       fail($sformatf("LAG_MIN 0: %0d frames ended in the dwell, 3 expected", lag_frames));
+    end
+  endtask
+
+  // LAG_MIN near the top of its field, then back at reset. The block serves
+  // a lag of LAG_MIN_LARGEST at most, and a larger value written to LAG_MIN
+  // is stored as that value. Dwells of 36-slot frames, the shortest of the
+  // standards, must be followed at every value that the register takes, at
+  // the lag that it reads back.
+  localparam int CODE_SHORTEST = 8'h5E;
+  localparam int CODE_SHORTEST_8PSK = 8'h5F;
+  localparam int LAG_MIN_LARGEST = 12'hF80;
+  localparam int LAG_TOP_NEAR = 4080;
+  localparam int LAG_TOP_FIELD = 4095;
+  localparam int LAG_TOP_SETUP = 160;
+  localparam int LAG_TOP_GAP = 300;
+  localparam int LAG_HISTORY_GROUPS = 4096 / 8;
+
+  // An overrun inside a frame is forced with the loop off and a period of
+  // 0.25 sample, at which two symbols a cycle fall behind the writer by 2.2
+  // samples a cycle. From a lag of 2,048 the history runs out some 950
+  // cycles later, about 2,300 symbols into the frame. The next dwell start
+  // must then recover the block.
+  localparam int LAG_OVERRUN = 2048;
+  localparam logic [31:0] PERIOD_OVERRUN = 32'h00400000;
+  localparam int OVERRUN_DWELL_GROUPS = 1100;
+  localparam int OVERRUN_WAIT_GROUPS = 480;
+
+  int lag_top_first = -1;
+  int lag_expect [int];
+  real lag_least [int];
+  real lag_most [int];
+  int lag_count [int];
+  int lag_top_dwell = -1;
+  int lag_top_taken = 0;
+
+  task automatic build_lag_top();
+    define_code(CODE_SHORTEST, SET_32APSK, 36, 1'b0);
+    define_code(CODE_SHORTEST_8PSK, SET_8PSK, 36, 1'b0);
+    add_quiet(LAG_TOP_SETUP);
+
+    // two frames at the top LAG_MIN, one after ENABLE low and LAG_MIN at reset
+    lag_top_first = dwells.size();
+    plan_frame(CODE_SHORTEST, 1'b0);
+    plan_frame(CODE_SHORTEST, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.58, 0.0, 0.07, 0.0, 22, 1'b1);
+    add_quiet(LAG_HISTORY_GROUPS + LAG_TOP_GAP);
+    plan_frame(CODE_SHORTEST, 1'b0);
+    add_dwell(0, 2.05, 0.25, 1.13, 0.0, 0.19, 0.0, 24, 1'b1);
+    add_quiet(LAG_TOP_GAP);
+
+    // One frame with 4,095 written, and the next dwell right behind it, whose
+    // first header must still be in the history when the last frame ends.
+    plan_frame(CODE_SHORTEST, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.36, 0.0, 0.11, 0.0, 21, 1'b1);
+    plan_frame(CODE_SHORTEST, 1'b0);
+    add_dwell(0, 2.05, 0.25, 1.52, 0.0, 0.23, 0.0, 19, 1'b1);
+    add_quiet(LAG_HISTORY_GROUPS + LAG_TOP_GAP);
+
+    // A frame that overruns the history, then the next dwell. Their codes
+    // differ, so that the checker cannot take the next frame for the rest of
+    // the one cut short.
+    plan_frame(CODE_SHORTEST_8PSK, 1'b0);
+    add_dwell(OVERRUN_DWELL_GROUPS, 2.05, 0.25, 0.84, 0.0, 0.02, 0.0, 23, 1'b0);
+    dwells[dwells.size() - 1].cut = 1'b1;
+    dwells[dwells.size() - 1].open_loop = 1'b1;
+    plan_frame(CODE_SHORTEST, 1'b0);
+    add_dwell(0, 2.05, 0.25, 0.27, 0.0, 0.15, 0.0, 20, 1'b1);
+    add_quiet(LAG_OVERRUN / 8 + LAG_TOP_GAP);
+  endtask
+
+  // Write LAG_MIN, check the value stored and measure the lag of dwell d
+  // against it.
+  task automatic set_lag_top(int lag, int d);
+    logic [31:0] value;
+    int stored = lag > LAG_MIN_LARGEST ? LAG_MIN_LARGEST : lag;
+    reg_write(ADDR_LAG_MIN, lag);
+    reg_read(ADDR_LAG_MIN, value);
+    read_checked++;
+    note($sformatf("LAG_MIN %0d written, %0d read back", lag, value));
+    if (value !== stored) begin
+      fail($sformatf("LAG_MIN %0d written, read %0d, expected %0d", lag, value, stored));
+    end
+    watch_lag(d, value);
+  endtask
+
+  function automatic void watch_lag(int d, int lag);
+    lag_expect[d] = lag;
+    lag_least[d] = 1.0e9;
+    lag_most[d] = 0.0;
+    lag_count[d] = 0;
+  endfunction
+
+  task automatic expect_whole(int d, string what);
+    if (reached[d] < dwells[d].out_required) begin
+      fail($sformatf("%s: dwell %0d output %0d of %0d symbols", what, d, reached[d], dwells[d].out_required));
+    end
+  endtask
+
+  // Read STATUS and check that the state is one of those allowed (bit per
+  // state) and that none of the sticky bits in flags is set.
+  task automatic expect_status(int states, logic [31:0] flags, string what);
+    logic [31:0] value;
+    reg_read(ADDR_STATUS, value);
+    read_checked++;
+    note($sformatf("%s: STATUS 0x%03h", what, value));
+    if (!states[value[1:0]] || (value & flags) != 0) begin
+      fail($sformatf("%s: STATUS 0x%03h", what, value));
+    end
+  endtask
+
+  task automatic run_lag_top();
+    int first = lag_top_first;
+    logic [31:0] period = longint'(run_sps * 16777216.0 + 0.5);
+
+    // top LAG_MIN before two shortest frames
+    wait_group(dwells[lag_dwell].stop + 24);
+    set_lag_top(LAG_TOP_NEAR, first);
+    reg_write(ADDR_STATUS, STATUS_STICKY);
+    check_schedule(first, "LAG_MIN near the top");
+
+    // after their output, ENABLE low, LAG_MIN at reset, ENABLE high
+    wait_group(dwells[first].stop + LAG_HISTORY_GROUPS + 24);
+    expect_whole(first, "LAG_MIN near the top");
+    expect_status(4'b0011, STATUS_HEADER_MISS | STATUS_LANE_ERROR, "after frames at LAG_MIN near the top");
+    reg_write(ADDR_CONTROL, 32'h0000000E);
+    set_lag_top(RESET_LAG_MIN, first + 2);
+    reg_write(ADDR_CONTROL, 32'h0000000F);
+    expect_status(4'b0001, 32'd0, "ENABLE low and high again");
+    reg_write(ADDR_STATUS, STATUS_STICKY);
+    check_schedule(first + 2, "ENABLE low and high again");
+
+    // the next dwell output whole, STATUS clean
+    wait_group(dwells[first + 2].stop + RESET_LAG_MIN / 8 + 24);
+    expect_whole(first + 2, "dwell after ENABLE low and high");
+    expect_status(4'b0110, STATUS_STICKY, "after the dwell at LAG_MIN 0x260");
+
+    // 4,095 written, two dwells back to back
+    set_lag_top(LAG_TOP_FIELD, first + 4);
+    watch_lag(first + 5, lag_expect[first + 4]);
+    reg_write(ADDR_STATUS, STATUS_STICKY);
+    check_schedule(first + 4, "LAG_MIN 4095");
+    wait_group(dwells[first + 5].stop + LAG_HISTORY_GROUPS + 24);
+    expect_whole(first + 4, "LAG_MIN 4095");
+    expect_whole(first + 5, "LAG_MIN 4095, dwell start behind a frame");
+    expect_status(4'b0111, STATUS_HEADER_MISS | STATUS_LANE_ERROR, "after the frames with LAG_MIN 4095 written");
+
+    // overrun inside a frame
+    set_lag_top(LAG_OVERRUN, first + 8);
+    reg_write(ADDR_STATUS, STATUS_STICKY);
+    check_schedule(first + 7, "LAG_MIN for the overrun");
+    wait_output(first + 7, 200);
+    reg_write(ADDR_CONTROL, 32'h0000000D);
+    reg_write(ADDR_PERIOD_NOMINAL, PERIOD_OVERRUN);
+    note("loop off and a period of 0.25 sample in mid-frame");
+    wait_group(now_group() + OVERRUN_WAIT_GROUPS);
+    reg_expect(ADDR_STATUS, 32'h00000200, 32'h00000200, "HISTORY_OVERRUN inside a frame");
+    note($sformatf("dwell %0d: %0d of %0d symbols output by the overrun", first + 7, reached[first + 7],
+                   dwells[first + 7].out_count));
+    if (reached[first + 7] >= dwells[first + 7].out_count) begin
+      fail($sformatf("dwell %0d: the frame ended before the history overran", first + 7));
+    end
+    reg_write(ADDR_PERIOD_NOMINAL, period);
+    reg_write(ADDR_CONTROL, 32'h0000000F);
+    reg_write(ADDR_STATUS, STATUS_STICKY);
+    check_schedule(first + 8, "period restored after the overrun");
+    wait_group(dwells[first + 8].stop + LAG_OVERRUN / 8 + 24);
+    expect_whole(first + 8, "dwell after an overrun inside a frame");
+    expect_status(4'b0110, STATUS_STICKY, "after the dwell that follows the overrun");
+  endtask
+
+  // lag behind the lane input of every symbol, and of each frame's last symbol
+  always @(negedge core_clk) begin
+    symbol_t symbol;
+    real behind;
+    if (current != lag_top_dwell) begin
+      lag_top_dwell = current;
+      lag_top_taken = 0;
+    end
+    if (current >= 0 && lag_expect.exists(current) && last_output_cycle == core_cycle) begin
+      for (int p = lag_top_taken; p < position; p++) begin
+        symbol = symbols[expected[dwells[current].out_first + p]];
+        behind = now_group() * 8.0 - symbol.position;
+        if (behind < lag_expect[current] && lag_least[current] >= lag_expect[current]) begin
+          fail($sformatf("dwell %0d symbol %0d left %.1f samples behind the lane input, under LAG_MIN %0d",
+                         current, p, behind, lag_expect[current]));
+        end
+        if (behind < lag_least[current]) begin
+          lag_least[current] = behind;
+        end
+        if (symbol.last && behind > lag_most[current]) begin
+          lag_most[current] = behind;
+        end
+        lag_count[current]++;
+      end
+      lag_top_taken = position;
+    end
+  end
+
+  task automatic report_lag_top();
+    foreach (lag_expect[d]) begin
+      $display("LAG_MIN %0d: dwell %0d, %0d symbols at least %.1f samples behind the lane input, frame ends at most %.1f",
+               lag_expect[d], d, lag_count[d], lag_least[d], lag_most[d]);
+      if (lag_count[d] == 0) begin
+        fail($sformatf("LAG_MIN %0d: no symbol of dwell %0d was output", lag_expect[d], d));
+      end else if (lag_most[d] > lag_expect[d] + LAG_NEAR) begin
+        fail($sformatf("LAG_MIN %0d: dwell %0d ended a frame %.1f samples behind the lane input, over %.1f",
+                       lag_expect[d], d, lag_most[d], lag_expect[d] + LAG_NEAR));
+      end
     end
   endtask
 
@@ -3571,13 +3911,17 @@ module vychegda_str_tb;
       "rst_core": begin
         header_miss_allowed = 1'b1;
         build_rst_core();
+        build_table_reset();
       end
       "rst_lane": begin
         header_miss_allowed = 1'b1;
         build_resets(4, 400);
       end
       "rst_cfg": build_rst_cfg();
-      "regs": build_regs();
+      "regs": begin
+        build_regs();
+        build_lag_top();
+      end
       "overflow": begin
         header_miss_allowed = 1'b1;
         build_overflow();
@@ -3655,12 +3999,16 @@ module vychegda_str_tb;
         reg_write(ADDR_CONTROL, 32'h0000000B);
         check_schedule(twin_pilot, "pilot correction off");
       end
-      "rst_core": run_rst_core();
+      "rst_core": begin
+        run_rst_core();
+        run_table_reset();
+      end
       "rst_lane": run_rst_lane();
       "rst_cfg": run_rst_cfg();
       "regs": begin
         run_regs_traffic();
         run_regs_lag();
+        run_lag_top();
       end
       "overflow": run_overflow();
       "exact": run_exact();
@@ -3685,6 +4033,7 @@ module vychegda_str_tb;
     end
     if (test_name == "regs") begin
       report_lag();
+      report_lag_top();
     end
     if (track_on) begin
       report_tracking();
