@@ -1288,9 +1288,10 @@ Resets
 ------
 
 Each clock domain has its own active-low reset, asserted asynchronously and
-released through a synchronizer in its own domain. All flip-flops but those of
-the reset synchronizers use synchronous reset. ``scan_mode`` bypasses the
-synchronizers.
+released through a synchronizer in its own domain. Only the synchronizers are
+reset asynchronously. Control flip-flops take the synchronized reset
+synchronously, and datapath registers and ``TABLE_DATA0`` to ``TABLE_DATA3``
+have no reset. ``scan_mode`` bypasses the synchronizers.
 
 .. list-table::
    :header-rows: 1
