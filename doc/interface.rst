@@ -352,7 +352,10 @@ Where requests meet
        its rings when its own first symbol is output. A write that lands
        later does not change the frame.
    * - A register access while the core domain is in reset
-     - Held, and acknowledged after the reset ends.
+     - Held, and acknowledged after the reset ends. An access that the core
+       performed before the reset can still be acknowledged at the first
+       three ``cfg_clk`` edges of the reset, because its acknowledge is
+       already in the synchronizer.
    * - ``TABLE_DATA`` writes and a ``TABLE_WRITE``, any of them held over a
        core reset
      - The entry stays the old one until the ``TABLE_WRITE`` lands, and it

@@ -1304,8 +1304,8 @@ have no reset. ``scan_mode`` bypasses the synchronizers.
        keep their contents). Each lane's write
        side is held in reset as well, through the core reset carried into each
        ``fe_clk`` domain, so both pointers are cleared together. ``cr_valid``
-       is low while the reset is asserted. A register request is held and is
-       not acknowledged until the reset ends. After the reset the FIFOs are
+       is low while the reset is asserted. A register request that the core
+       has not performed is held and is acknowledged after the reset ends. After the reset the FIFOs are
        flushed and the lanes realign at the next frame flag.
    * - ``rst_fek_n``
      - Lane ``k``'s capture registers, word count and FIFO write side are

@@ -1805,16 +1805,24 @@ module vychegda_str_tb;
 
   // Sample reg_ack at the falling edge, half a cycle after reg_port moves
   // it, and the core reset at the rising edge, so that an acknowledge that
-  // rose before a core reset is not taken for one that rose during it.
+  // rose before a core reset is not taken for one that rose during it. An
+  // acknowledge that the core gave before the reset may still rise at the
+  // first three cfg_clk edges of the reset (two synchronizer stages and the
+  // reg_ack register).
+  localparam int ACK_IN_FLIGHT_EDGES = 3;
+
   logic core_reset_at_edge = 1'b0;
   logic ack_at_negedge = 1'b0;
+  int core_reset_edges = 0;
 
   always @(posedge cfg_clk) begin
     core_reset_at_edge = !rst_core_n;
+    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
   end
 
   always @(negedge cfg_clk) begin
-    if (reg_ack === 1'b1 && ack_at_negedge !== 1'b1 && core_reset_at_edge) begin
+    if (reg_ack === 1'b1 && ack_at_negedge !== 1'b1 && core_reset_at_edge
+        && core_reset_edges > ACK_IN_FLIGHT_EDGES) begin
       fail($sformatf("reg_ack rose while the core domain is in reset (address 0x%02h)", reg_addr));
     end
     ack_at_negedge = reg_ack;
