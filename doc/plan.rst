@@ -1409,9 +1409,9 @@ branches first planned and comes to 41,800 with four. The counts are those of
 ``scripts/unit_size.py``. The script synthesizes the RTL with the Liberty and
 the steps of ``flow/synth.tcl`` but counts each module before the netlist is
 flattened. You run it from the repository root, and it takes a few minutes
-on one thread. Its hierarchical count is 112,877 cells and 13,234
-flip-flops. The flat netlist of the same run has 112,618 cells and 13,114
-flip-flops, as route-07 has, because the cleanup after the flatten removes
+on one thread. Its hierarchical count is 113,932 cells and 13,297
+flip-flops. The flat netlist of the same run has 113,611 cells and 13,163
+flip-flops, because the cleanup after the flatten removes
 flip-flops and gates whose outputs no other unit reads. For example, the PLS
 code is carried through the interpolator of symbol lane 1 as well, but only
 lane 0 passes it east.
@@ -1442,13 +1442,13 @@ lane 0 passes it east.
      -
    * - ``sample_history``
      - 3,500
-     - 3,754
+     - 3,830
      - 800
      - The write buffer, the four read slots and the 12-sample window hold
        most of the 800 flip-flops.
    * - ``timing_nco``
      - 1,500
-     - 10,674
+     - 10,847
      - 600
      - To close its one-cycle loop, the accumulator forms the position after
        no, one and two steps in parallel, each with the positions one and two
@@ -1465,7 +1465,7 @@ lane 0 passes it east.
        stage, with a copy of ``mu`` for each multiplier.
    * - ``trial_branch`` x4
      - 12,000
-     - 17,156
+     - 17,664
      - 1,068
      - 4,289 cells a branch. Each branch interpolates two symbols a cycle,
        each through a tap select over up to seven samples and two
@@ -1473,7 +1473,7 @@ lane 0 passes it east.
        a cycle.
    * - ``trial_correlator``, shared logic
      -
-     - 18,043
+     - 17,646
      - 3,940
      - Not in the estimate. The live buffer of 20 groups at 12 bits a sample
        (1,920 flip-flops) with its 20-way read, the three-group hold and the
@@ -1482,29 +1482,29 @@ lane 0 passes it east.
        scrambler.
    * - ``pls_decoder``
      - 2,500
-     - 5,602
+     - 5,763
      - 939
      - The 64 soft values wait in a register store (384 flip-flops), and the
        phase reference, the products with its weight and the five butterfly
        stages of the transform are pipelined.
    * - ``frame_ctrl``
      - 1,500
-     - 2,443
+     - 2,470
      - 409
      - A queue of two decoded frames, each with its 40-bit position, code and
        length, a held pilot measurement with its position, and the frame
        length formed from the table fields.
    * - ``param_table``
      - 1,000
-     - 4,555
-     - 920
+     - 4,610
+     - 947
      - The active and the shadow parameter set of 256 bits each, the 128-bit
        write data at the macro pins and the read data registered behind each
        macro.
    * - ``apsk_slicer`` x2
      - 5,000
-     - 18,152
-     - 1,566
+     - 18,755
+     - 1,590
      - Each slicer carries the symbol through 12 stages (288 flip-flops)
        beside a five-stage CORDIC of two iterations a cycle. It selects the
        ring against seven bounds, forms the point index and the decision angle
@@ -1513,14 +1513,14 @@ lane 0 passes it east.
        products of 11 by 11 bits.
    * - ``mm_detector``, ``loop_filter``
      - 2,000
-     - 7,320
-     - 616
+     - 7,346
+     - 628
      - The detector forms four 13 by 12 products, each in two halves that are
        added a stage later, over five stages (5,845 cells). The loop filter
        shifts by the programmed gains and saturates (1,475 cells).
    * - ``reg_port``, ``reg_bank``
      - 2,000
-     - 3,443
+     - 3,265
      - 511
      - The bank holds 152 configuration bits, a 128-bit table entry, three
        32-bit counters and the read select.
@@ -1536,13 +1536,13 @@ lane 0 passes it east.
      -
    * - Top level and ``acquisition`` wiring
      -
-     - 63
+     - 64
      - 0
      -
    * - Total
      - 41,800
-     - 112,877
-     - 13,234
+     - 113,932
+     - 13,297
      -
 
 Two things raise the count in every unit. The arithmetic is pipelined for
@@ -1560,9 +1560,9 @@ its planned size. The open candidates are the following:
 * the 3,708 hold buffers that repair added in route-07,
 * the 13,094 scan flip-flops, of which the correlator's live buffer holds
   1,920,
-* the largest units: the two slicers (18,152 cells), the correlator's shared
-  logic (18,043), the four trial branches (17,156), the two interpolators
-  (16,962) and the timing accumulator (10,674).
+* the largest units: the two slicers (18,755 cells), the four trial branches
+  (17,664), the correlator's shared logic (17,646), the two interpolators
+  (16,962) and the timing accumulator (10,847).
 
 Throughput
 ~~~~~~~~~~
