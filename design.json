@@ -117,10 +117,7 @@
       "+test=rst_cfg",
       "+test=regs",
       "+test=overflow",
-      "+test=exact",
-      "+test=pull_in",
-      "+test=restart",
-      "+test=rings"
+      "+test=exact"
     ]
   },
   "spec": "doc/plan.rst",

@@ -242,7 +242,9 @@ module vychegda_str_tb;
   // pseudo-random numbers, independent of the simulator's seeding
   // ------------------------------------------------------------------
 
-  longint unsigned random_state = 64'h9E3779B97F4A7C15;
+  localparam longint unsigned RANDOM_SEED = 64'h9E3779B97F4A7C15;
+
+  longint unsigned random_state = RANDOM_SEED;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -508,6 +510,12 @@ module vychegda_str_tb;
     int pilot_required;
     int pilot_optional;
     bit open_loop;
+    int lag_min;
+    int sof_header;
+    int sof_candidate;
+    bit timed;
+    bit looped;
+    bit pulled;
   } dwell_t;
 
   symbol_t symbols [$];
@@ -523,7 +531,18 @@ module vychegda_str_tb;
   bit group_flag [];
   int total_groups = 0;
   int saturated = 0;
+
+  // Settings and checks of the run. add_dwell gives each dwell the values
+  // that are set while it is built, and a run that changes them between
+  // dwells writes the registers in the gap.
+  real run_sps = 2.05;
+  int run_kp_shift = 4;
   int run_lag_min = RESET_LAG_MIN;
+  int run_sof_header = 80;
+  int run_sof_candidate = 36;
+  bit timing_checked = 1'b0;
+  bit loop_checked = 1'b0;
+  bit pull_in_checked = 1'b0;
 
   function automatic void plan_frame(int code, bit corrupt, int displaced = 0);
     plan_codes.push_back(code);
@@ -653,6 +672,13 @@ module vychegda_str_tb;
     dwell.symbol_first = symbols.size();
     dwell.symbol_count = 0;
     dwell.first_code = -1;
+    dwell.open_loop = 1'b0;
+    dwell.lag_min = run_lag_min;
+    dwell.sof_header = run_sof_header;
+    dwell.sof_candidate = run_sof_candidate;
+    dwell.timed = timing_checked;
+    dwell.looped = loop_checked;
+    dwell.pulled = pull_in_checked;
 
     // lead-in, frames
     for (int i = 0; i < LEAD_BEFORE + lead; i++) begin
@@ -796,6 +822,13 @@ module vychegda_str_tb;
     dwell.first_code = -1;
     dwell.pilot_required = 0;
     dwell.pilot_optional = 0;
+    dwell.open_loop = 1'b0;
+    dwell.lag_min = run_lag_min;
+    dwell.sof_header = run_sof_header;
+    dwell.sof_candidate = run_sof_candidate;
+    dwell.timed = 1'b0;
+    dwell.looped = 1'b0;
+    dwell.pulled = 1'b0;
     dwells.push_back(dwell);
   endfunction
 
@@ -1021,12 +1054,6 @@ module vychegda_str_tb;
     end
   endtask
 
-  // configuration of the runs
-  real run_sps = 2.05;
-  int run_kp_shift = 4;
-  int run_sof_header = 80;
-  int run_sof_candidate = 36;
-
   // A clean header scores exactly 50 on its SOF and 64 on its PLS pairs. The
   // runs whose headers are all clean require that sum, so that a single wrong
   // pair turn loses the header. The codes run puts the header symbols on the
@@ -1102,7 +1129,6 @@ module vychegda_str_tb;
   int cumulative [$];
 
   // recovered timing of the loop
-  bit timing_checked = 1'b0;
   int timing_dwell = -1;
   int timing_position = -1;
   real timing_back_re = 0.0;
@@ -1510,7 +1536,7 @@ module vychegda_str_tb;
     if (track_on) begin
       track_symbol(lane, value_i, value_q, index, position == 0);
     end
-    if (pull_in_checked) begin
+    if (dwells[current].pulled) begin
       pull_in_take(symbol, value_i, value_q);
     end
     if (loop_checked) begin
@@ -1659,7 +1685,7 @@ module vychegda_str_tb;
       end
     end
     error = $sqrt((back_re - symbol.re) ** 2 + (back_im - symbol.im) ** 2);
-    if (timing_checked) begin
+    if (dwells[current].timed) begin
       measure_timing(symbol, back_re, back_im);
     end
     if (set_dense[symbol.set]) begin
@@ -1852,7 +1878,6 @@ module vychegda_str_tb;
   localparam int CYCLE_RING = 32;
   localparam int KI_SHIFT_RUN = 12;
 
-  bit loop_checked = 1'b0;
   bit loop_following = 1'b0;
   bit loop_widen = 1'b0;
   longint loop_pilot_cycle = -1;
@@ -2023,7 +2048,7 @@ module vychegda_str_tb;
     end
     if (cycle_count[slot] > 0 && cycle_first[slot] && loop_checked) begin
       close_origin();
-      if (dwells[cycle_dwell[slot]].open_loop) begin
+      if (dwells[cycle_dwell[slot]].open_loop || !dwells[cycle_dwell[slot]].looped) begin
         loop_following = 1'b0;
       end else begin
         loop_start();
@@ -2236,7 +2261,7 @@ module vychegda_str_tb;
   // Compare symbols from..to, the first of which opens the candidate, and
   // return the middle of the plateau less 25 periods.
   function automatic longint plateau_header(longint anchor, longint period, int from, int to,
-                                            output bit reach);
+                                            int candidate, output bit reach);
     int peak;
     int first;
     int last;
@@ -2247,12 +2272,12 @@ module vychegda_str_tb;
     longint plateau;
     longint span;
     peak = sof_peak(anchor, period, from, first_branch, last_branch);
-    reach = peak >= run_sof_candidate;
+    reach = peak >= candidate;
     for (int i = from + 1; i <= to; i++) begin
       int size = sof_peak(anchor, period, i, first, last);
       if (size > peak) begin
         peak = size;
-        reach = size >= run_sof_candidate;
+        reach = size >= candidate;
         first_branch = first;
         first_symbol = i;
       end
@@ -2280,7 +2305,7 @@ module vychegda_str_tb;
     found_at = -1;
     peak_at = int'($floor((symbols[header].position - dwell.start * 8) / dwell.step + 0.5)) + SOF_TERMS;
     for (int i = SOF_TERMS; i <= peak_at + PEAK_MARGIN; i++) begin
-      if (sof_peak(start, period, i, first, last) >= run_sof_candidate) begin
+      if (sof_peak(start, period, i, first, last) >= dwell.sof_candidate) begin
         found_at = i;
         break;
       end
@@ -2288,7 +2313,7 @@ module vychegda_str_tb;
     if (found_at < 0 || found_at < peak_at - PEAK_MARGIN) begin
       return -1;
     end
-    return plateau_header(start, period, found_at, found_at + 1, reach);
+    return plateau_header(start, period, found_at, found_at + 1, dwell.sof_candidate, reach);
   endfunction
 
   // Match a pilot block on every branch, with C the sum of z j^-R (1 - j)
@@ -2355,7 +2380,7 @@ module vychegda_str_tb;
         pilot_predicted.push_back(anchor + (1476 * j + 54) * period + best_branch * branch_offset);
         anchor += best_branch * branch_offset - centre;
       end
-      anchor = plateau_header(anchor, period, length + 24, length + 26, reach);
+      anchor = plateau_header(anchor, period, length + 24, length + 26, dwell.sof_candidate, reach);
       if (!reach) begin
         return;
       end
@@ -2812,11 +2837,6 @@ module vychegda_str_tb;
 
   task automatic configure_exact();
     reg_write(ADDR_CONTROL, 32'h0000000F);
-
-    // Both thresholds at their largest value accept only a header without a
-    // single wrong differential, which every header of this run is.
-    run_sof_header = SOF_HEADER_CLEAN;
-    run_sof_candidate = 50;
     reg_write(ADDR_SOF_THRESHOLD, {16'd0, 8'(run_sof_header), 8'(run_sof_candidate)});
     track_period = longint'(run_sps * 16777216.0 + 0.5);
     track_on = 1'b1;
@@ -3641,6 +3661,71 @@ module vychegda_str_tb;
 
 
   // ------------------------------------------------------------------
+  // second parts of the hop, codes and rst_cfg runs
+  // ------------------------------------------------------------------
+
+  // A part adds its dwells behind the host run's, with its own checks. It
+  // starts from the reset settings and the first random state, so that its
+  // symbols are those that it would have in a run of its own. The host's
+  // settings are then restored for program_config, and the run keeps every
+  // check that either of them needs. The registers that the part changes are
+  // written in the gap in front of it, once the host's output has ended.
+  localparam int PART_GAP = 200;
+
+  typedef struct {
+    longint unsigned random_state;
+    int lag_min;
+    int sof_header;
+    int sof_candidate;
+    bit timed;
+    bit looped;
+    bit pulled;
+  } settings_t;
+
+  settings_t host_settings;
+  int part_first = -1;
+
+  function automatic void begin_part();
+    host_settings = '{random_state, run_lag_min, run_sof_header, run_sof_candidate, timing_checked,
+                      loop_checked, pull_in_checked};
+    add_quiet(PART_GAP);
+    part_first = dwells.size();
+    random_state = RANDOM_SEED;
+    run_lag_min = RESET_LAG_MIN;
+    run_sof_header = RESET_SOF_THRESHOLD[15:8];
+    run_sof_candidate = RESET_SOF_THRESHOLD[7:0];
+    timing_checked = 1'b0;
+    loop_checked = 1'b0;
+    pull_in_checked = 1'b0;
+  endfunction
+
+  function automatic void end_part();
+    random_state = host_settings.random_state;
+    run_lag_min = host_settings.lag_min;
+    run_sof_header = host_settings.sof_header;
+    run_sof_candidate = host_settings.sof_candidate;
+    timing_checked |= host_settings.timed;
+    loop_checked |= host_settings.looped;
+    pull_in_checked |= host_settings.pulled;
+  endfunction
+
+  task automatic start_part();
+    int host = part_first - 1;
+    dwell_t part = dwells[part_first];
+    while (dwells[host].quiet) begin
+      host--;
+    end
+
+    // wait for the host's last symbols, then set the part's registers
+    wait_group(dwells[host].stop + dwells[host].lag_min / 8 + 24);
+    reg_write(ADDR_LAG_MIN, part.lag_min);
+    reg_write(ADDR_SOF_THRESHOLD, {16'd0, 8'(part.sof_header), 8'(part.sof_candidate)});
+    note($sformatf("second part from dwell %0d: LAG_MIN %0d, SOF_THRESHOLD %0d and %0d", part_first,
+                   part.lag_min, part.sof_header, part.sof_candidate));
+    check_schedule(part_first, "settings of the second part");
+  endtask
+
+  // ------------------------------------------------------------------
   // pull-in from the search, restarts and ring sets
   // ------------------------------------------------------------------
 
@@ -3657,7 +3742,6 @@ module vychegda_str_tb;
   localparam real PULL_IN_LIMIT = 0.03;
   localparam int PLACE_STEPS = 24;
 
-  bit pull_in_checked = 1'b0;
   int pull_in_dwell = -1;
   int pull_in_last = -1;
   real pull_in_sum = 0.0;
@@ -3747,6 +3831,8 @@ module vychegda_str_tb;
   task automatic build_pull_in();
     define_code(CODE_256APSK, SET_256APSK, PULL_IN_SLOTS, 1'b0);
     define_code(CODE_128APSK, SET_128APSK, PULL_IN_SLOTS, 1'b0);
+    begin_part();
+    pull_in_checked = 1'b1;
     run_sof_candidate = 38;
     random_state = PULL_IN_STATE;
     add_placed_dwell(CODE_256APSK, 0.2, 0.07, 20, 1'b1);
@@ -3759,6 +3845,7 @@ module vychegda_str_tb;
     add_quiet(PULL_IN_GAP);
     add_placed_dwell(CODE_128APSK, 0.2, 0.28, 23, 1'b1);
     add_quiet(64);
+    end_part();
   endtask
 
   // Late sampling gives a negative mean of the error that measure_timing
@@ -3856,6 +3943,8 @@ module vychegda_str_tb;
     int two [3] = '{CODE_8PSK_TWO, CODE_16APSK_TWO, CODE_32APSK_TWO};
     int long_codes [3] = '{CODE_8PSK_LONG, CODE_16APSK_LONG_RESTART, CODE_32APSK_LONG};
     int sets [3] = '{SET_8PSK, SET_16APSK, SET_32APSK};
+    begin_part();
+    loop_checked = 1'b1;
     run_lag_min = RESTART_LAG;
     define_code(CODE_QPSK_LONG, SET_QPSK, 16, 1'b0);
     foreach (two[k]) begin
@@ -3876,6 +3965,7 @@ module vychegda_str_tb;
       restart_dwells.push_back(dwells.size() - 1);
     end
     add_quiet(64);
+    end_part();
   endtask
 
   task automatic run_restart();
@@ -3911,6 +4001,8 @@ module vychegda_str_tb;
   task automatic build_rings();
     real offset = 0.58;
     int lead = 22;
+    begin_part();
+    loop_checked = 1'b1;
     run_lag_min = RINGS_LAG;
     define_code(CODE_QPSK_FOUR, SET_QPSK, 4, 1'b0);
     define_code(CODE_16APSK_FOUR, SET_16APSK, 4, 1'b0);
@@ -3922,6 +4014,7 @@ module vychegda_str_tb;
     add_dwell(int'($ceil((offset + (lead + 10 * 450) * run_sps + RINGS_CUT) / 8.0)), run_sps, 0.25, offset, 0.0,
               0.05, 0.0, lead, 1'b1);
     add_quiet(64);
+    end_part();
   endtask
 
   // ------------------------------------------------------------------
@@ -4258,11 +4351,15 @@ module vychegda_str_tb;
         timing_checked = 1'b1;
         build_sps26();
       end
-      "hop": build_hop();
+      "hop": begin
+        build_hop();
+        build_restart();
+      end
       "codes": begin
         run_sof_header = SOF_HEADER_CLEAN;
         timing_checked = 1'b1;
         build_codes();
+        build_rings();
       end
       "corrupt": begin
         header_miss_allowed = 1'b1;
@@ -4281,7 +4378,10 @@ module vychegda_str_tb;
         header_miss_allowed = 1'b1;
         build_resets(4, 400);
       end
-      "rst_cfg": build_rst_cfg();
+      "rst_cfg": begin
+        build_rst_cfg();
+        build_pull_in();
+      end
       "regs": begin
         build_regs();
         build_lag_top();
@@ -4293,19 +4393,12 @@ module vychegda_str_tb;
       "exact": begin
         header_miss_allowed = 1'b1;
         loop_checked = 1'b1;
+
+        // Both thresholds at their largest value accept only a header without
+        // a single wrong differential, which every header of this run is.
+        run_sof_header = SOF_HEADER_CLEAN;
+        run_sof_candidate = 50;
         build_exact();
-      end
-      "pull_in": begin
-        pull_in_checked = 1'b1;
-        build_pull_in();
-      end
-      "restart": begin
-        loop_checked = 1'b1;
-        build_restart();
-      end
-      "rings": begin
-        loop_checked = 1'b1;
-        build_rings();
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));
@@ -4362,7 +4455,14 @@ module vychegda_str_tb;
 
     // run events
     case (test_name)
-      "codes": run_codes();
+      "hop": begin
+        start_part();
+        run_restart();
+      end
+      "codes": begin
+        run_codes();
+        start_part();
+      end
       "corrupt": run_corrupt();
       "phase": begin
         wait_group(dwells[twin_reference].start - 90);
@@ -4380,7 +4480,10 @@ module vychegda_str_tb;
         run_table_reset();
       end
       "rst_lane": run_rst_lane();
-      "rst_cfg": run_rst_cfg();
+      "rst_cfg": begin
+        run_rst_cfg();
+        start_part();
+      end
       "regs": begin
         run_regs_traffic();
         run_regs_lag();
@@ -4388,7 +4491,6 @@ module vychegda_str_tb;
       end
       "overflow": run_overflow();
       "exact": run_exact();
-      "restart": run_restart();
       default: ;
     endcase
 
@@ -4412,10 +4514,10 @@ module vychegda_str_tb;
       report_lag();
       report_lag_top();
     end
-    if (test_name == "pull_in") begin
+    if (pull_in_checked) begin
       report_pull_in();
     end
-    if (test_name == "restart") begin
+    if (restart_dwells.size() > 0) begin
       $display("restart: PERIOD_ESTIMATE read at PERIOD_NOMINAL in %0d of %0d gaps", restart_reads,
                restart_dwells.size() - 1);
     end
