@@ -12,6 +12,8 @@ module vychegda_str_tb;
   localparam int LEAD_BEFORE = 10;
   localparam int SETTLE_SYMBOLS = 180;
   localparam real ENTRY_MARGIN = 24.0;
+  localparam real DECODE_SPAN = 229.0;
+  localparam real DECODE_MARGIN = 48.0;
   localparam real FRAME_READY = 515.0;
   localparam real REACH_MARGIN = 160.0;
   localparam real ERROR_LIMIT = 0.2;
@@ -657,6 +659,7 @@ module vychegda_str_tb;
     real limit;
     real header_last;
     real reach;
+    real released;
     bit frame_optional;
     bit output_optional [int];
     int last;
@@ -737,14 +740,29 @@ module vychegda_str_tb;
           frame_optional = 1'b1;
         end
 
-        // When the dwell end reaches frame_ctrl, the accumulator is about
-        // LAG_MIN samples behind it. It finishes the frame that it is in, and
-        // the frames queued behind that one are dropped.
+        // Every frame decoded before the dwell end reaches frame_ctrl is
+        // output up to the dwell end, queued or not. The decode ends
+        // DECODE_SPAN samples after the header's last symbol, and later by
+        // up to DECODE_MARGIN for the correlator's own pipeline.
         if (dwell.out_count > 0) begin
-          if (symbols[s].position >= limit - run_lag_min + ENTRY_MARGIN) begin
+          if (header_last + DECODE_SPAN >= limit) begin
             break;
           end
-          if (symbols[s].position >= limit - run_lag_min - ENTRY_MARGIN) begin
+          if (header_last + DECODE_SPAN >= limit - DECODE_MARGIN) begin
+            frame_optional = 1'b1;
+          end
+        end
+
+        // A restart behind a missed header is released once the accumulator,
+        // about LAG_MIN samples behind the lanes, has finished the frame
+        // before it. A restart that still waits at the dwell end is dropped
+        // with the frames behind it.
+        if (dwell.out_count > 0 && symbols[s].restart) begin
+          released = symbols[expected[expected.size() - 1]].position + run_lag_min;
+          if (released >= limit + ENTRY_MARGIN) begin
+            break;
+          end
+          if (released >= limit - ENTRY_MARGIN) begin
             frame_optional = 1'b1;
           end
         end
