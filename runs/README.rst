@@ -6,9 +6,10 @@ of its own in this folder. Figures are at the slow corner (SS, 0.63 V, 100 C)
 with 5% on-chip variation and the SDC's uncertainty, from the flow's own
 reports unless the row says otherwise.
 
-The RTL is frozen at e54162f, the RTL of place-03 and of route-02 to
-route-08. A later RTL change needs a reason from a report, a review or a
-failing test.
+The RTL of place-03 and of route-02 to route-09 is that of e54162f. Route-10
+has the RTL of 75347ce, which mends five defects that failing bench runs
+show (``route-10.rst``). A later RTL change needs a reason from a report, a
+review or a failing test.
 
 .. list-table::
    :header-rows: 1
