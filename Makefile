@@ -301,7 +301,7 @@ checks-layout:
 # folder of another run's build, which is then only read, and HANDOFF_RUN is
 # the run that the generated files name.
 HANDOFF_FROM ?= $(OUT)/eco
-HANDOFF_RUN ?= route-09
+HANDOFF_RUN ?= route-10
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/vychegda_str_$(mode)_$(corner).sdc))

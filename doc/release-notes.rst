@@ -4,15 +4,65 @@ vychegda-str release notes
 Releases are named by commit. The checkout in which release 1.0 landed
 holds no tag, so a ``v1.0`` tag, where one exists, is only an extra name.
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit that carries these notes. Its layout, figures and
+hand-off views come from run route-10 (runs/route-10.rst). The block is **not
+signed off**: its synthesized netlist has 113,610 cells (105,690 as the
+sign-off command's size check counts them, buffers and ties aside) against
+the 50,000 that the requirements plan, and that check allows 75,000. The
+size row stands in ``signoff/pending``, so the verdict without the release
+bars is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``. «VERDICT»
+
+What changes in the RTL, each change held by a bench run that fails on the
+RTL of 1.0.1:
+
+- Errors of header symbols move the accumulator through the correction but
+  no longer step the integrator (specification, Loop filter). A header
+  found up to 1/8 symbol off had charged the integrator during its pull-in
+  with a few hundred ppm, which the decision-directed loop could not pull
+  back on 256APSK. Run ``rst_cfg`` (its second part) holds 256APSK and
+  128APSK within 0.03 symbol from headers placed up to 0.116 symbol off, at
+  111 ppm.
+- The integrator takes no step for 22 cycles after a restart clears it, the
+  errors of symbols emitted before the restart, whose corrections the
+  accumulator already drops. A restarted frame starts from
+  ``PERIOD_NOMINAL`` with its own errors only. Run ``hop`` (second part).
+- A history overrun inside a frame ends the frame, so that ``ENABLE`` low, a
+  lane error or the next dwell start recover the block, and ``LAG_MIN``
+  above 3,968 (0xF80), the largest lag that the history serves, is stored
+  as 0xF80. Run ``regs``.
+- A frame's rings are read from the tables when its own first symbol leaves
+  the interpolator, and its length and pilot flag at the read as before, so
+  a frame decoded behind it no longer overwrites its rings. Run ``codes``
+  (second part).
+- ``TABLE_DATA0`` to ``TABLE_DATA3`` have no reset and keep their words
+  through a core reset, so a ``TABLE_WRITE`` held over the reset writes the
+  entry that was set up before it. Run ``rst_core``.
+
+The specification and the interface also state the rules that a testbench
+needed and correct several figures (the reset value of ``HEADER_RADIUS``,
+the recommended register values in one place, the rate of false SOF
+candidates, ``FIFO_OVERFLOW`` on every dropped word, frames at a dwell
+start, ``FRAME_COUNT``, ``PLS_CODE``, and the reads of ``TABLE_WRITE`` and
+``TABLE_READ``). The flow, the constraints and the outline are those of
+1.0.1.
+
+Figures: «FIGURES» (runs/route-10.rst).
+
 Release 1.0.1
 -------------
 
-Release 1.0.1 is commit the commit that carries these notes; its flow is that of 5629f8c. Its layout, figures and hand-off views
+Release 1.0.1 is commit 32ee50c; its flow is that of 5629f8c. It is
+superseded by 1.1, which mends five defects of its RTL. Its layout, figures and hand-off views
 come from run route-09, built with ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout and an empty ``build/``, which gave ``SIGNOFF PASS``
 under the release bars with every own check passing. Run route-09-t8, the
 same checkout at eight threads with the netlist's feed-through buffers in
-another order, passed too (runs/route-09.rst).
+another order, passed too (runs/route-09.rst). Both verdicts rest on the size limit of
+100,000 cells that was then locked. At the requirements' 50,000 the size
+check allows 75,000, and their 112,618 synthesized cells fail it.
 
 Why: release 1.0 (c385ea3, run route-08) did not rebuild to ``SIGNOFF
 PASS``. Built again from a clean checkout on a second machine of the same

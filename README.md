@@ -18,104 +18,53 @@ interpolators blue, slicers and detector purple, east pins red, register
 bank and parameter tables yellow, macros dark grey. `runs/layout-route-09.png`
 shows its GDS.
 
-## Release 1.0.1
+## Release 1.1
 
-Releases are named by commit. Release 1.0.1 is commit the commit that carries this README (code of 5629f8c); release
-1.0 is commit c385ea3 (the checkout in which 1.0 landed holds no tag, so a
-`v1.0` tag is only an extra name where one exists). The design is **signed
-off** by run route-09: `SIGNOFF PASS` from the sign-off command under its
-release bars (`--release`), on the ECO's output, in both modes (`func` and
-`shift`) at SS, TT and FF, with every own check within its target and
-`signoff/pending` empty. Run route-09-t8, a second layout of the same
-checkout, passed as well. doc/release-notes.rst lists what the release
-contains and what 1.0.1 changes, and doc/integration.rst is the guide for
-the receiver's top level.
+Release 1.1 is the commit that carries this README. It mends five defects of
+the RTL of release 1.0.1 (32ee50c), each held now by a bench run that fails
+on that RTL, and corrects the specification and the interface where they
+were false or silent. The flow, the constraints and the outline are those of
+1.0.1. doc/release-notes.rst lists the changes, and doc/integration.rst is
+the guide for the receiver's top level.
 
-Why 1.0.1: release 1.0 did not rebuild to `SIGNOFF PASS`. Built again with
-`make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from a clean checkout
-of c385ea3 on a second machine of the same kind, it placed differently from
-route-08 and failed the electrical check: 17 SE pins of the correlator's
-`live` buffer at 0.333 ns of slew at FF, against 0.32. runs/route-09.rst
-gives that rebuild stage by stage as the run before, and the causes found:
+**The block is not signed off.** Its synthesized netlist has 113,610 cells,
+105,690 as the sign-off command's size check counts them (buffers and ties
+aside), against the 50,000 that the requirements plan; the check allows 1.5
+times that, 75,000. The size row stands in `signoff/pending`. «VERDICT»
+No area recovery has been tried (doc/plan.rst, Sizes).
 
-- Synthesis gave a different netlist from run to run with the same inputs:
-  Yosys's `insbuf` numbered the feed-through buffers in a varying order (a
-  third synthesis of c385ea3 here gave a third netlist, differing from
-  route-08's in those buffers alone). The cell order, and so every layout
-  after it, followed. The project read no order from the file system, the
-  environment or the machine, and every OpenROAD stage runs at a pinned
-  thread count.
-- `scan_en` was a chain of about 200 large buffers built by `repair_design`,
-  each driving 29 to 83 SE pins over up to 44 um. Routed on M2 and M3, its
-  nets read 1.6 times their placement slew (166 ps at placement, 0.297 ns
-  routed on route-08), so the 10% margin of placement did not hold.
-- Hold repair was allowed to take setup, and put hold buffers for scan shift
-  paths on drivers that setup-critical paths share: the rebuild's worst path
-  began with two of them (63.5 ps).
+The layout is run route-10 (runs/route-10.rst): a clean clone of 2c4e409,
+whose RTL, flow and constraints are those of this commit, built at six
+threads with `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`.
+«RUNNOTE»
 
-What 1.0.1 changes, in the flow only (the RTL of e54162f, the constraints
-and the testbench are those of 1.0):
-
-- synthesis names each feed-through buffer after its wire and writes the
-  netlist sorted; six syntheses gave the same netlist;
-- detailed placement builds the scan-enable tree by region
-  (`flow/scan_enable.tcl`, doc/plan.rst, Scan enable); global routing
-  repairs slew again after its timing repair, the ECO with 15% of margin;
-- hold repair keeps setup at every stage;
-- the ECO repairs to 8 ps of setup and 9 ps of hold, and runs a second
-  round from its routed output when the routed block keeps less than 3 ps
-  of either (doc/plan.rst, Margins);
-- `make signoff` reads the routed block at SS, TT and FF in both modes and
-  fails where a worst slew or capacitance keeps less than 5% of its limit
-  (`flow/electrical.tcl`);
-- `THREADS` pins the OpenROAD thread count per run (6 by default) and is
-  stamped, and `NETLIST_ORDER` puts the feed-through buffers in another
-  order in the netlist file, a check that the file order alone does not
-  move the layout.
-
-Run route-09 built 5629f8c with `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release` from a clean clone and an empty `build/` (six threads, 2 h 48 min to the ECO's views, two ECO rounds); `make handoff`, `check-models` and `check-sdc` and their must-fail cases passed on its output. Run route-09-t8 built the same checkout at eight threads with `NETLIST_ORDER=1` side by side, and also gave `SIGNOFF PASS`. The commits after 5629f8c change only documents, records, the hand-off run name and a comment in `scripts/shuffle_feed.py`. runs/route-09.rst has both runs stage by stage.
-
-| Target (requirements) | Limit | route-09 | route-09-t8 |
-| --- | --- | --- | --- |
-| Output rate | at least 1,460 MBaud | 1,463.5 MBaud | 1,463.5 MBaud |
-| Decision loop latency | at most 24 cycles | 21 cycles | 21 cycles |
-| Setup, SS (sign-off) | 0 ps, 3 ps kept | +7.8 ps | +7.8 ps |
-| Hold, FF (sign-off) | 0 ps, 3 ps kept | +7.8 ps (SS +15.7) | +8.1 ps (SS +15.4) |
-| Worst slew, SS / FF (sign-off) | 0.32 ns, 5% kept | 0.272 / 0.188 ns | 0.275 / 0.197 ns |
-| SLVT share | at most 35% | 29.3% | 29.4% |
-| Outline, utilization | 181.116 x 235.440 um, 54% | met, 54.0% | met, 54.0% |
-| core_clk insertion / skew | 350 / 80 ps | 327.4 / 61.3 ps | 328.5 / 62.6 ps |
-| Lane clocks insertion / skew | 350 / 80 ps | 83.3 to 96.8 / at most 49.9 ps | 82.9 to 97.5 / at most 50.4 ps |
-| Lane clock minus data | within 60 ps | at most 24.6 ps | at most 24.6 ps |
-| IR drop, SS | 2% | 1.58% / 1.56% | 1.58% / 1.56% |
-| Power, SS, workload | | 104.2 mW (estimate) | 104.3 mW (estimate) |
-| Cells | about 50,000 | 119,948 routed | 119,900 routed |
+| Target (requirements) | Limit | route-10 |
+| --- | --- | --- |
+«TABLE»
 
 Each figure names the run that made it; runs/README.rst has the table of runs
 and the commits behind them. The power, the IR drop, every path through a
 memory and the insertion of the trees that reach the memories rest on the
 typical-only SRAM views and are estimates.
 
-Closed in this release: a clean checkout rebuilds the same netlist; the
-scan-enable slew keeps 15% (0.272 ns of 0.32 at SS, route-09) of its limit; hold repair no longer sits
-on setup-critical paths; the flow reports slew and capacitance at every
-corner and mode and holds a 5% margin; the routed block keeps at least 7.8 ps of setup and hold
-on two layouts. Closed in 1.0: the outline is frozen and held by the outline
-check; a displaced header behind a missed header, the recovery after a lane
-FIFO overflow and the shortest frame that the block follows are settled in
-the specification and held by bench runs (doc/design_review.rst, V1 to V3);
-the planned size is corrected from a count by unit (doc/plan.rst, Sizes); the
-hand-off views are built and checked.
+Closed in this release: 256APSK and 128APSK are followed from a header that
+the four-branch search places up to 1/8 symbol off; a restarted frame starts
+from `PERIOD_NOMINAL` with its own errors only; a history overrun inside a
+frame no longer stops the block, and `LAG_MIN` is held to the 3,968 samples
+that the history serves; each frame is decided on its own table entry; a
+`TABLE_WRITE` held over a core reset writes the entry set up before it.
 
 Open:
 
-- The block has 119,948 cells against the roughly 50,000 that the requirements expect; no area recovery has been tried (doc/plan.rst, Sizes).
-- The same commit at the same thread count did not give the same layout on two machines: a first build of 5629f8c on another machine of this kind matched route-09 through the clock tree stage (CTS -3.2 ps, 119,132 cells) and differed from global routing on (TNS -0.895 against -0.679 ns). The cause is not found; both builds passed sign-off (+8.3 / +7.7 ps there). runs/route-09.rst gives the figures.
-- The ECO's first round misses the 3 ps hold margin on nets that its slew repair splits (route-09: -0.2 ps after round 1), so a second round (about 30 minutes) is needed.
+- The size: 113,610 synthesized cells against 50,000 planned (above).
+«OPEN»
+- The same commit at the same thread count gave different layouts on two machines from global routing on (route-09; cause not found).
 - `u_nco.loop_held` is launched about 64 ps later than `u_nco.base` captures (route-08); that negative skew on the worst loop is not addressed.
 - The flow's own views from `flow/finish.tcl` are timed without extracted wires and are not handed off; write_timing_model's arcs are replaced by the block's figures; the views have not been used in a top-level run.
 - `scripts/unit_size.tcl` repeats synthesis steps; `check_sdc.tcl` and `handoff_sdc.tcl` share setup code.
-- Control mutants 98, 100, 102, 105 and 108 survive (75%, limit 70%).
+- Control mutants 98, 100, 102, 105 and 108 survive (15 of 20, 75%, limit 70%); the reasoning for each is below.
+- The history overrun inside a frame is reached at the top level only by a loop period far outside 2.05 to 2.6 samples per symbol (run `regs`), and its recovery by a lane error or by `ENABLE` low after a real overrun is not run; the frame end is held by the `timing_nco` unit test.
+- The bench's rule for frames queued at a dwell end follows the specification, but no run has such a frame or a restart near a dwell end.
 
 Weaknesses that a probe found and that no test holds yet:
 
