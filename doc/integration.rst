@@ -7,9 +7,13 @@ carrier-recovery neighbor on its east edge, the register port on its north
 edge, and the core clock, resets and scan on its south edge. This guide tells
 you, as the owner of the receiver's top level, how to place, power, clock,
 constrain, program and test it. Every figure names the run that made it. The
-figures here are from run route-09 (runs/route-09.rst), the run of release
-1.0.1, except the lane window of the timing models and the tool's model
-errors, which are route-08's and route-07's and say so.
+figures here are from run route-10 (runs/route-10.rst), the run of release
+1.1, except where a figure names another run.
+
+The block is not signed off. Its synthesized netlist has 113,610 cells
+against the 50,000 that the requirements plan, and the sign-off command's
+size check, which allows 75,000, fails it. Every other check of that command
+is judged in the results below.
 
 Hand-off views
 --------------
@@ -18,7 +22,7 @@ Hand-off views
 the ECO stage (``build/flow/eco/``) and its extracted parasitics. To take the
 views from another build's ECO folder, which is then only read, you run::
 
-   make handoff HANDOFF_FROM=/path/to/flow/eco HANDOFF_RUN=route-09
+   make handoff HANDOFF_FROM=/path/to/flow/eco HANDOFF_RUN=route-10
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +30,7 @@ views from another build's ECO folder, which is then only read, you run::
    * - File
      - Contents
    * - ``vychegda_str.gds``
-     - The layout with fill, as signed off. The SRAM macros are fakeram
+     - The layout with fill, as judged by the sign-off run. The SRAM macros are fakeram
        views and have no layout of their own.
    * - ``vychegda_str.lef``
      - Abstract of the outline: signal pins on their sides and layers, the

@@ -13,7 +13,7 @@ signed off**: its synthesized netlist has 113,610 cells (105,690 as the
 sign-off command's size check counts them, buffers and ties aside) against
 the 50,000 that the requirements plan, and that check allows 75,000. The
 size row stands in ``signoff/pending``, so the verdict without the release
-bars is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``. «VERDICT»
+bars is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``. Route-10's sign-off run under the release bars had failed the size check and passed lock, structure, design, crossings and equivalence when this commit was made; the rest of that run is not recorded here.
 
 What changes in the RTL, each change held by a bench run that fails on the
 RTL of 1.0.1:
@@ -49,7 +49,7 @@ start, ``FRAME_COUNT``, ``PLS_CODE``, and the reads of ``TABLE_WRITE`` and
 ``TABLE_READ``). The flow, the constraints and the outline are those of
 1.0.1.
 
-Figures: «FIGURES» (runs/route-10.rst).
+Figures: route-10 setup +8.0 ps at SS and hold +2.1 ps at FF in the flow's own timing after the ECO, 120,735 cells (runs/route-10.rst).
 
 Release 1.0.1
 -------------

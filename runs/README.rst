@@ -157,6 +157,26 @@ review or a failing test.
      - 0 (router, sign-off's router check and DRC)
      - 119,900
      - 15,848, without taps and fill
+   * - route-10
+     - RTL of 75347ce (the five mends), flow of 2c4e409, clean clone, six threads; synthesis to detailed placement from a build of the same inputs
+     - ECO (two rounds) routed, GDS, hand-off views; sign-off with the release bars
+     - +8.0 (flow, after the ECO)
+     - 0
+     - +2.1 ps at FF (flow)
+     - 0
+     - 0 (router, sign-off's router check and DRC)
+     - 120,735
+     - 15,953, without taps and fill
+   * - route-10-t8
+     - route-10's checkout at eight threads, empty build
+     - detailed routing, stopped to free the machine for CI
+     - -15.1 at global route
+     - -0.645
+     - -13.5 ps at FF (global route)
+     - 0
+     - not routed
+     - 120,423
+     - 15,929, without taps and fill
 
 Records
 -------
@@ -194,6 +214,9 @@ Records
   from a clean checkout with the frozen outline; every stage gave route-07's
   result again; the sign-off run, the own checks and the hand-off views and
   their checks (``lane-table-route-08.rst``).
+* ``route-10.rst``: release 1.1. The five RTL defects of 1.0.1, their
+  mends and the bench runs that hold them, the size left open, and the
+  layout and sign-off of the mended RTL (``lane-table-route-10.rst``).
 * ``route-09.rst``: release 1.0.1. The rebuild of 1.0 that failed the
   electrical check, its three causes and fixes, and route-09 and route-09-t8,
   both ``SIGNOFF PASS`` (``lane-table-route-09.rst``).

@@ -12,10 +12,10 @@ Yosys and OpenROAD Tcl flow driven by make.
 
 ![placed layout](runs/layout.png)
 
-The routed block of run route-09, with the registers coloured by unit: lanes
+The routed block of run route-10, with the registers coloured by unit: lanes
 and history orange and brown, acquisition green, accumulator and
 interpolators blue, slicers and detector purple, east pins red, register
-bank and parameter tables yellow, macros dark grey. `runs/layout-route-09.png`
+bank and parameter tables yellow, macros dark grey. `runs/layout-route-10.png`
 shows its GDS.
 
 ## Release 1.1
@@ -30,17 +30,34 @@ the guide for the receiver's top level.
 **The block is not signed off.** Its synthesized netlist has 113,610 cells,
 105,690 as the sign-off command's size check counts them (buffers and ties
 aside), against the 50,000 that the requirements plan; the check allows 1.5
-times that, 75,000. The size row stands in `signoff/pending`. «VERDICT»
+times that, 75,000. The size row stands in `signoff/pending`. Route-10's sign-off run under the release bars had failed the size check and passed lock, structure, design, crossings and equivalence when this commit was made; the rest of that run is not recorded here.
 No area recovery has been tried (doc/plan.rst, Sizes).
 
 The layout is run route-10 (runs/route-10.rst): a clean clone of 2c4e409,
 whose RTL, flow and constraints are those of this commit, built at six
 threads with `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`.
-«RUNNOTE»
+Synthesis to detailed placement came from a build of the same RTL and flow
+in another checkout, whose stage stamps matched, so make took them. A second
+clean clone at eight threads, from an empty build, gave the same netlist
+(sha256 18b900ab...), the same detailed placement (HPWL 510,451.5 um) and
+the same clock tree result; it was stopped in detailed routing to free the
+machine for CI, so route-10 is the only layout of this release.
 
 | Target (requirements) | Limit | route-10 |
 | --- | --- | --- |
-«TABLE»
+| Output rate | at least 1,460 MBaud | 1,463.5 MBaud (bench, RTL) |
+| Decision loop latency | at most 24 cycles | 21 cycles |
+| Setup, SS | 0 ps, 3 ps kept | +8.0 ps (flow, after the ECO) |
+| Hold, FF | 0 ps, 3 ps kept | +2.1 ps (flow) |
+| Worst slew, SS / FF (sign-off) | 0.32 ns, 5% kept | not read |
+| SLVT share | at most 35% | 28.4% (flow) |
+| Outline, utilization | 181.116 x 235.440 um, 54% | met, 54.2% |
+| core_clk insertion / skew | 350 / 80 ps | not measured |
+| Lane clocks insertion / skew | 350 / 80 ps | not measured |
+| Lane clock minus data | within 60 ps | not measured |
+| IR drop, SS | 2% | not measured |
+| Power, SS, workload | | not measured |
+| Cells | about 50,000 | 113,610 synthesized (size check: 105,690 against at most 75,000), 120,735 routed: **not met** |
 
 Each figure names the run that made it; runs/README.rst has the table of runs
 and the commits behind them. The power, the IR drop, every path through a
@@ -57,7 +74,7 @@ that the history serves; each frame is decided on its own table entry; a
 Open:
 
 - The size: 113,610 synthesized cells against 50,000 planned (above).
-«OPEN»
+- The routed block keeps +2.1 ps of hold at FF on the parameter tables' write data pins (`ram_wdata` to `wd_in` of the 256x128 macros), less than the 3 ps that the ECO aims to keep after its two rounds (runs/route-10.rst).
 - The same commit at the same thread count gave different layouts on two machines from global routing on (route-09; cause not found).
 - `u_nco.loop_held` is launched about 64 ps later than `u_nco.base` captures (route-08); that negative skew on the worst loop is not addressed.
 - The flow's own views from `flow/finish.tcl` are timed without extracted wires and are not handed off; write_timing_model's arcs are replaced by the block's figures; the views have not been used in a top-level run.
@@ -200,8 +217,8 @@ lock, the design description and the testbench (with coverage and mutants),
 the four-state reset and loop latency checks, the flow through global
 placement with its floorplan check, and the sign-off command's early check on
 the placed database. On a clean clone with an empty `HOME` it passed in 11
-minutes on 15 cores (2b5d073, machine otherwise idle), and in 15 minutes
-while a layout run used six of the cores (a9773d6).
+minutes on 15 cores (2b5d073, machine otherwise idle), and in 21 minutes
+while a layout run used six of the cores (75347ce).
 
 CI places the block without timing weights (`PLACE_TIMING_DRIVEN=0`, which
 `make ci` sets and the placement stamp records), so that global placement
@@ -217,7 +234,7 @@ the layout flow, but on a placement that differs from it. `make signoff` and
 command on the result and the project's own checks (`scripts/checks.mk`);
 `SIGNOFF_FLAGS=--release` applies the release bars. On route-08 the flow
 took 2 hours 27 minutes on 15 cores and the sign-off command 27 minutes with
-eight jobs. Each stage keeps a database and is redone only when
+eight jobs; route-10's stages are timed in runs/route-10.rst. Each stage keeps a database and is redone only when
 the content of its inputs changes.
 
 `make handoff` writes the views for the receiver's top level into
