@@ -78,6 +78,7 @@ Open:
 - The same commit at the same thread count gave different layouts on two machines from global routing on (route-09; cause not found).
 - `u_nco.loop_held` is launched about 64 ps later than `u_nco.base` captures (route-08); that negative skew on the worst loop is not addressed.
 - The flow's own views from `flow/finish.tcl` are timed without extracted wires and are not handed off; write_timing_model's arcs are replaced by the block's figures; the views have not been used in a top-level run.
+- The testbench's new parts repeat lines of older tasks (`duplicates --change --base 32ee50c`: 24 runs between `tb/vychegda_str_tb.sv` lines 3744-3758 and 2748-2757 and others), and two unit benches repeat their own cases; they were not merged.
 - `scripts/unit_size.tcl` repeats synthesis steps; `check_sdc.tcl` and `handoff_sdc.tcl` share setup code.
 - Control mutants 98, 100, 102, 105 and 108 survive (15 of 20, 75%, limit 70%); the reasoning for each is below.
 - The history overrun inside a frame is reached at the top level only by a loop period far outside 2.05 to 2.6 samples per symbol (run `regs`), and its recovery by a lane error or by `ENABLE` low after a real overrun is not run; the frame end is held by the `timing_nco` unit test.
