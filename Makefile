@@ -10,8 +10,9 @@ LOGS := $(OUT)/logs
 REPORTS := $(OUT)/reports
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -exit
-# threads of every OpenROAD stage, recorded in each stamp
-THREADS ?= 6
+# threads of every OpenROAD stage, recorded in each stamp; 8 is the count of
+# the release run, which a build at another count does not repeat exactly
+THREADS ?= 8
 export FLOW_THREADS := $(THREADS)
 OPENROAD_VERSION := openroad -version; echo "threads $(THREADS)"
 
@@ -233,7 +234,8 @@ electrical-fails: $(OUT)/eco/6_final.odb
 
 # sign-off: the flow through the ECO, then the command and the own checks
 # Both parts run whatever the first one says, so that one run gives every figure.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# SIGNOFF_FLAGS=--release applies the release bars, which compare the figures
+# with runs/signoff.csv; SIGNOFF_FLAGS=--record, without them, renews that file.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 signoff: $(OUT)/eco/6_final.odb $(OUT)/eco/6_final.gds $(OUT)/eco/6_final_slow.lib $(OUT)/eco/6_final_fast.lib
@@ -301,7 +303,7 @@ checks-layout:
 # folder of another run's build, which is then only read, and HANDOFF_RUN is
 # the run that the generated files name.
 HANDOFF_FROM ?= $(OUT)/eco
-HANDOFF_RUN ?= route-10
+HANDOFF_RUN ?= route-11-t8
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF)/vychegda_str_$(mode)_$(corner).sdc))

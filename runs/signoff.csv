@@ -7,16 +7,16 @@ vychegda_str,bench_out_mbaud,1463.5
 vychegda_str,bench_steady_end_ns,14094.4
 vychegda_str,bench_steady_start_ns,1876.5
 vychegda_str,bench_symbols,18792
-vychegda_str,cell_area_um2,15833.8
+vychegda_str,cell_area_um2,15953.3
 vychegda_str,core_area_um2,40861.1
 vychegda_str,die_area_um2,42642
-vychegda_str,excepted_endpoints,7416
+vychegda_str,excepted_endpoints,7434
 vychegda_str,exceptions,19
-vychegda_str,hold_slack_ns,0.001886
+vychegda_str,hold_slack_ns,0.002007
 vychegda_str,max_delays_ns,5.8889
 vychegda_str,period_ns,0.8889
-vychegda_str,power_mw,104.376
-vychegda_str,setup_slack_ns,0.005056
-vychegda_str,synth_cells,112618
-vychegda_str,timed_endpoints,54122
-vychegda_str,wire_length_um,603939
+vychegda_str,power_mw,103.956
+vychegda_str,setup_slack_ns,0.007633
+vychegda_str,synth_cells,113611
+vychegda_str,timed_endpoints,54319
+vychegda_str,wire_length_um,608496
