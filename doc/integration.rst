@@ -7,13 +7,15 @@ carrier-recovery neighbor on its east edge, the register port on its north
 edge, and the core clock, resets and scan on its south edge. This guide tells
 you, as the owner of the receiver's top level, how to place, power, clock,
 constrain, program and test it. Every figure names the run that made it. The
-figures here are from run route-10 (runs/route-10.rst), the run of release
-1.1, except where a figure names another run.
+figures here are from run route-11-t8 (runs/route-11.rst), the run of
+release 1.1, except where a figure names another run.
 
-The block is not signed off. Its synthesized netlist has 113,610 cells
-against the 50,000 that the requirements plan, and the sign-off command's
-size check, which allows 75,000, fails it. Every other check of that command
-is judged in the results below.
+The block is not signed off. Its synthesized netlist has 113,611 cells
+(105,689 as the sign-off command's size check counts them, buffers and ties
+aside) against the 50,000 that the requirements plan, and that check, which
+allows 75,000, fails it. The size row stands in the block's pending list, so
+the sign-off command ends in ``SIGNOFF OPEN``; every other check of that
+command passed on route-11-t8, and the results below are judged.
 
 Hand-off views
 --------------
@@ -22,7 +24,7 @@ Hand-off views
 the ECO stage (``build/flow/eco/``) and its extracted parasitics. To take the
 views from another build's ECO folder, which is then only read, you run::
 
-   make handoff HANDOFF_FROM=/path/to/flow/eco HANDOFF_RUN=route-10
+   make handoff HANDOFF_FROM=/path/to/flow/eco HANDOFF_RUN=route-11-t8
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +82,7 @@ other block shape lies on M9.
 
 The block's static IR drop was held to 2% per rail at SS (12.6 mV of 0.63 V),
 with the macros at their stated power (3.0 mW for each 256x64 bank, 4.0 mW
-for each 256x128 table, 1.5 mW for each lane FIFO). Route-07 gives 1.58% on VDD (9.95 mV) and 1.56% on VSS (9.82 mV),
+for each 256x128 table, 1.5 mW for each lane FIFO). Route-11-t8 gives 1.58% on VDD (9.94 mV) and 1.56% on VSS (9.82 mV),
 worst at the lane FIFO macros. The macro powers are assumed figures, not
 measured ones, so these drops are estimates.
 
@@ -102,22 +104,22 @@ Clocks
      - Mean arrival, FF (ps)
    * - ``core_clk``
      - south
-     - 327.4
-     - 61.3
-     - 277.2
-     - 189.6
+     - 313.2
+     - 59.0
+     - 259.1
+     - 177.7
    * - ``fe_clk0`` .. ``fe_clk3``
      - west, one per lane
-     - 83.3 to 96.8
-     - at most 49.9
-     - 58.9 to 72.2
-     - 37.2 to 46.3
+     - 78.8 to 91.2
+     - at most 47.5
+     - 59.2 to 66.9
+     - 37.9 to 42.6
    * - ``cfg_clk``
      - north
-     - 67.9
-     - 4.7
-     - 60.1
-     - 38.9
+     - 68.3
+     - 6.1
+     - 60.7
+     - 39.7
 
 The insertion is the latest arrival at any register, latch or macro clock pin
 after the clock port, with the late derate (``scripts/check_clocks.tcl``),
@@ -125,7 +127,7 @@ and the skew is the spread of those arrivals. Because the ``core_clk`` tree
 and each lane tree reach macro clock pins, whose views are typical only, their
 insertion and skew are estimates. The mean arrival is the mean over the
 block's registers with the assumed port drivers, and it is what the east and
-north port budgets count from (``scripts/handoff_sdc.tcl``, route-09).
+north port budgets count from (``scripts/handoff_sdc.tcl``).
 
 The east and north budgets assume that your registers on the other side of
 the port see the same clock edge as the block's registers. You must balance
@@ -158,7 +160,7 @@ still cover 200 ps either side of each edge at the block.
 Inside the block, the capture flip-flops sit on their own clock branch, one
 buffer deep like their data. The hand-off models give the window that the
 block needs at its pins, as the largest setup and hold arc over the 68 lane
-data pins (route-08; not read again from route-09's models):
+data pins:
 
 .. list-table::
    :header-rows: 1
@@ -169,15 +171,15 @@ data pins (route-08; not read again from route-09's models):
      - Setup before a falling edge (ps)
      - Hold after a falling edge (ps)
    * - SS
-     - 34.5
-     - 8.4
-     - 38.4
-     - 25.0
+     - 32.7
+     - 6.3
+     - 37.8
+     - 23.3
    * - FF
-     - 16.0
-     - 12.9
-     - 18.4
-     - 18.4
+     - 16.4
+     - 12.0
+     - 18.9
+     - 17.6
 
 Within the 200 ps either side of each edge, this leaves the rest for the
 mismatch between the clock and its data, for jitter, and for the 80 ps of
@@ -185,9 +187,9 @@ setup uncertainty that the block's constraints keep. The models leave out the
 port drivers, whereas the per-lane table (``lane_table.rst``) times the lanes
 with the assumed ``BUFx4`` drivers on the clock and data pins. The table gives,
 at every capture flip-flop, the setup and hold slack against the 200 ps
-window and the clock minus data offset inside the block: at least +92.6 ps of
-setup and +147.9 ps of hold slack at SS, and at most 24.6 ps of offset
-against 60 ps (route-09).
+window and the clock minus data offset inside the block: at least +91.5 ps of
+setup and +152.5 ps of hold slack at SS, and at most 20.9 ps of offset
+against 60 ps.
 
 Constraints
 -----------
@@ -203,7 +205,7 @@ that counts from it adds the early arrival for ``-min`` and the late arrival
 for ``-max``. Read into a timing run of the block's netlist and parasitics,
 each stand-alone file gives the same worst slack on every port group as the
 block's own file, within 0.1 ps in both modes at SS and FF (``make
-check-sdc``, route-09).
+check-sdc``).
 
 The last part of each file, below its marked line, holds the environment that
 the block assumed: a ``BUFx4_ASAP7_75t_R`` driving every input, clocks
@@ -307,7 +309,7 @@ shifting.
 
    * - Chains
      - Clock
-     - Stages each (route-09)
+     - Stages each
    * - 0 to 3
      - ``fe_clk0`` to ``fe_clk3``
      - 119: 118 flip-flops and one lockup latch
@@ -316,7 +318,7 @@ shifting.
      - 78 flip-flops
    * - 5 to 12
      - ``core_clk``
-     - 1,568 flip-flops
+     - 1,574 flip-flops (chain 12: 1,575)
 
 A lane chain begins and ends on rising-edge flip-flops. Its falling-edge
 flip-flops follow the first flip-flop behind a ``DLLx1`` lockup latch, which
@@ -333,11 +335,12 @@ What was checked
    :header-rows: 1
 
    * - Item
-     - Result (route-09)
+     - Result (route-11-t8)
    * - Block sign-off
-     - ``SIGNOFF PASS`` in both modes at SS, TT and FF: setup +7.8 ps at SS,
-       hold +7.8 ps at FF, with DRC, LVS, IR drop and the project's own
-       checks (runs/route-09.rst)
+     - ``SIGNOFF OPEN``, and ``SIGNOFF FAIL`` under the release bars, on the
+       size alone; every other check passed in both modes at SS, TT and FF:
+       setup +7.6 ps at SS, hold +2.0 ps at FF, with DRC, LVS and IR drop;
+       the project's own checks passed (runs/route-11.rst)
    * - Timing models
      - ``make check-models``: 36 arcs of nine ports at each of SS, FF and TT
        within 1 ps of the block's own paths (a data pin of lanes 0 and 3 on
@@ -347,7 +350,7 @@ What was checked
    * - Stand-alone SDC
      - ``make check-sdc``: the worst slack from and to each port group in
        both modes at SS and FF within 0.1 ps of the block's own constraints
-       (0.05 ps at most on route-08). ``make check-sdc-fails`` rejects a file with one
+       ``make check-sdc-fails`` rejects a file with one
        delay 5 ps late.
    * - Abstract
      - VDD and VSS pins on M9, obstructions on M1 to M8, checked when it is

@@ -6,8 +6,8 @@ source-synchronous lanes deliver 3.0 GS/s of matched-filtered samples at 2.05
 to 2.6 samples per symbol. The block interpolates up to two symbols per core
 cycle at the recovered symbol instants and hands them to the carrier-recovery
 neighbor on the east side, tagged with slot, pilot and PLS code. It is one flat
-ASAP7 block clocked at 1.125 GHz with ten SRAM macros. In run route-10 it
-synthesized to 113,610 standard cells and was routed with 120,735, of which
+ASAP7 block clocked at 1.125 GHz with ten SRAM macros. In run route-11-t8 it
+synthesized to 113,610 standard cells and was routed with 120,736, of which
 13,143 are scan flip-flops.
 
 This document is the specification. The ports and registers are given in the
@@ -1396,9 +1396,9 @@ samples a cycle. The 4,096-sample history leaves room for a dwell whose first
 header starts up to about 2,900 samples after the dwell start.
 
 The block was planned at about 50,000 standard cells, less than half of the
-route-10 count given at the top of this document. Repair in that run added
-3,277 hold buffers, 2,834 after the clock trees and 443 after global routing,
-and the ECO's two rounds added 208 more. Beside the scan flip-flops, the 20 flip-flops of
+route-11-t8 count given at the top of this document. Repair in that run added
+3,274 hold buffers, 2,834 after the clock trees and 440 after global routing,
+and the ECO's two rounds added 211 more. Beside the scan flip-flops, the 20 flip-flops of
 the reset synchronizers stay without scan.
 
 The table below gives the count by unit, with the estimate per unit that the
@@ -1557,7 +1557,7 @@ the four branches together. The eight branches first planned would add about
 No area recovery has been attempted, and the block stays at more than twice
 its planned size. The open candidates are the following:
 
-* the 3,485 hold buffers that repair added in route-10,
+* the 3,485 hold buffers that repair added in route-11-t8,
 * the 13,143 scan flip-flops, of which the correlator's live buffer holds
   1,920,
 * the largest units: the two slicers (18,755 cells), the four trial branches

@@ -8,12 +8,14 @@ Release 1.1
 -----------
 
 Release 1.1 is the commit that carries these notes. Its layout, figures and
-hand-off views come from run route-10 (runs/route-10.rst). The block is **not
-signed off**: its synthesized netlist has 113,610 cells (105,690 as the
+hand-off views come from run route-11-t8 (runs/route-11.rst). The block is
+**not signed off**: its synthesized netlist has 113,611 cells (105,689 as the
 sign-off command's size check counts them, buffers and ties aside) against
 the 50,000 that the requirements plan, and that check allows 75,000. The
-size row stands in ``signoff/pending``, so the verdict without the release
-bars is ``SIGNOFF OPEN``, not ``SIGNOFF PASS``. Route-10's sign-off run under the release bars had failed the size check and passed lock, structure, design, crossings and equivalence when this commit was made; the rest of that run is not recorded here.
+size row stands in ``signoff/pending``, so the verdict is ``SIGNOFF OPEN``,
+not ``SIGNOFF PASS``, and under the release bars ``SIGNOFF FAIL`` on size
+alone. Under the release bars 28 checks passed and size
+was the only failure; the project's own checks passed.
 
 What changes in the RTL, each change held by a bench run that fails on the
 RTL of 1.0.1:
@@ -49,7 +51,16 @@ start, ``FRAME_COUNT``, ``PLS_CODE``, and the reads of ``TABLE_WRITE`` and
 ``TABLE_READ``). The flow, the constraints and the outline are those of
 1.0.1.
 
-Figures: route-10 setup +8.0 ps at SS and hold +2.1 ps at FF in the flow's own timing after the ECO, 120,735 cells (runs/route-10.rst).
+Figures of route-11-t8 (sign-off command): setup +7.6 ps at SS, hold
++2.0 ps at FF (less than the 3 ps that the ECO aims to keep), worst slew
+0.281 ns at SS, IR drop 1.58%, 104.0 mW, 120,736 cells routed.
+
+The default thread count of the flow (``THREADS``) is now 8, that of the
+release run, so that ``make signoff`` on this commit builds at
+route-11-t8's thread count.
+A release run records its figures first with ``SIGNOFF_FLAGS=--record`` and
+then runs with ``SIGNOFF_FLAGS=--release``, since the command refuses the
+two together.
 
 Release 1.0.1
 -------------

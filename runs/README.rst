@@ -7,8 +7,8 @@ with 5% on-chip variation and the SDC's uncertainty, from the flow's own
 reports unless the row says otherwise.
 
 The RTL of place-03 and of route-02 to route-09 is that of e54162f. Route-10
-has the RTL of 75347ce, which mends five defects that failing bench runs
-show (``route-10.rst``). A later RTL change needs a reason from a report, a
+and route-11 have the RTL of 75347ce, which mends five defects that failing
+bench runs show (``route-10.rst``). A later RTL change needs a reason from a report, a
 review or a failing test.
 
 .. list-table::
@@ -159,7 +159,8 @@ review or a failing test.
      - 15,848, without taps and fill
    * - route-10
      - RTL of 75347ce (the five mends), flow of 2c4e409, clean clone, six threads; synthesis to detailed placement from a build of the same inputs
-     - ECO (two rounds) routed, GDS, hand-off views; sign-off with the release bars
+     - ECO (two rounds) routed, GDS; sign-off with the release bars failed
+       size and record, and its build folder was lost before its figures were read
      - +8.0 (flow, after the ECO)
      - 0
      - +2.1 ps at FF (flow)
@@ -177,6 +178,28 @@ review or a failing test.
      - not routed
      - 120,423
      - 15,929, without taps and fill
+   * - route-11-t8
+     - RTL, flow and constraints of route-10, clean clone of d3a4b70, eight
+       threads, empty build; the layout of release 1.1
+     - ECO (two rounds) routed, GDS, hand-off views; sign-off OPEN, and FAIL
+       on size alone under the release bars
+     - +7.6 extracted (sign-off)
+     - 0
+     - +2.0 ps at FF, +12.9 ps at SS (sign-off)
+     - 0
+     - 0 (router, sign-off's router check and DRC)
+     - 120,736
+     - 15,953, without taps and fill
+   * - route-11
+     - route-11-t8's commit in a second clone at six threads, side by side
+     - ECO round 2 routing, killed for memory
+     - +5.6 after ECO round 1 (flow)
+     - 0
+     - +2.3 ps at FF after ECO round 1 (flow)
+     - 0
+     - 0 after ECO round 1 (router)
+     - 120,652
+     - 15,947, without taps and fill
 
 Records
 -------
@@ -216,7 +239,11 @@ Records
   their checks (``lane-table-route-08.rst``).
 * ``route-10.rst``: release 1.1. The five RTL defects of 1.0.1, their
   mends and the bench runs that hold them, the size left open, and the
-  layout and sign-off of the mended RTL (``lane-table-route-10.rst``).
+  first layout of the mended RTL and its sign-off verdict.
+* ``route-11.rst``: release 1.1 built again from empty build folders at
+  eight and six threads after route-10's figures were lost; the sign-off of
+  route-11-t8, its own checks and hand-off views
+  (``lane-table-route-11-t8.rst``).
 * ``route-09.rst``: release 1.0.1. The rebuild of 1.0 that failed the
   electrical check, its three causes and fixes, and route-09 and route-09-t8,
   both ``SIGNOFF PASS`` (``lane-table-route-09.rst``).

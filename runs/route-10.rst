@@ -78,7 +78,7 @@ The mended RTL synthesizes to 113,610 cells (sha256 18b900ab...), 992 more
 than 1.0.1: the header tag through the slicers and detector, the filter's
 hold counter, the format register and ring read of the parameter table, and
 ABC's mapping of the changed units (``doc/unit_size.rst``). The sign-off
-command's size check counts 105,690 cells, buffers and ties aside, against a
+command's size check counts 105,689 cells (as route-11 reports them for the same netlist), buffers and ties aside, against a
 bar of 75,000 (1.5 times the 50,000 planned)::
 
    OPEN  size         1 of 2 items passed
@@ -152,14 +152,19 @@ violations in its first iteration, none at the end).
 Sign-off
 --------
 
-``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` on the ECO's
-output. When this record was written the run had given::
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` on the ECO's output
+ended::
 
-   PASS  lock         3 of 3 items passed
-   FAIL  size         1 of 2 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  design       14 of 14 items passed
-   PASS  crossings    11 of 11 items passed
-   PASS  equiv        6 of 6 items passed
+   SIGNOFF FAIL vychegda_str: 27 passed; failed: size, record
 
-and the remaining checks were still running.
+The size check failed as above. The record check compares the run's main
+figures with ``runs/signoff.csv``, which still held route-08's, and passes
+within 2%; route-10's failing figure was not read. On the same netlist,
+route-11-t8's run failed it on one figure only, 7,434 excepted endpoints
+against 7,416 recorded: the mended RTL's netlist has 18 more endpoints
+under the constraints' exceptions than that of route-08 and route-09. The other 27 checks passed, among them lvs, drc,
+slack, electrical, ir, clocks, power, gatesim, mutants, coverage, bench and
+routing. Their figures, and those of the project's own checks that ran after
+the command, were not read before route-10's build folder was lost.
+Route-11 (``route-11.rst``) builds the same commit again, and its figures
+are the release's.

@@ -12,11 +12,11 @@ Yosys and OpenROAD Tcl flow driven by make.
 
 ![placed layout](runs/layout.png)
 
-The routed block of run route-10, with the registers coloured by unit: lanes
-and history orange and brown, acquisition green, accumulator and
+The routed block of run route-11-t8, with the registers coloured by unit:
+lanes and history orange and brown, acquisition green, accumulator and
 interpolators blue, slicers and detector purple, east pins red, register
-bank and parameter tables yellow, macros dark grey. `runs/layout-route-10.png`
-shows its GDS.
+bank and parameter tables yellow, macros dark grey.
+`runs/layout-route-11-t8.png` shows its GDS.
 
 ## Release 1.1
 
@@ -24,40 +24,48 @@ Release 1.1 is the commit that carries this README. It mends five defects of
 the RTL of release 1.0.1 (32ee50c), each held now by a bench run that fails
 on that RTL, and corrects the specification and the interface where they
 were false or silent. The flow, the constraints and the outline are those of
-1.0.1. doc/release-notes.rst lists the changes, and doc/integration.rst is
-the guide for the receiver's top level.
+1.0.1; the default thread count is now eight, that of the release run.
+doc/release-notes.rst lists the changes, and doc/integration.rst is the
+guide for the receiver's top level.
 
-**The block is not signed off.** Its synthesized netlist has 113,610 cells,
-105,690 as the sign-off command's size check counts them (buffers and ties
+**The block is not signed off.** Its synthesized netlist has 113,611 cells,
+105,689 as the sign-off command's size check counts them (buffers and ties
 aside), against the 50,000 that the requirements plan; the check allows 1.5
-times that, 75,000. The size row stands in `signoff/pending`. Route-10's sign-off run under the release bars had failed the size check and passed lock, structure, design, crossings and equivalence when this commit was made; the rest of that run is not recorded here.
-No area recovery has been tried (doc/plan.rst, Sizes).
+times that, 75,000. The size row stands in `signoff/pending`, so the sign-off
+command ends in `SIGNOFF OPEN`, and under the release bars, where nothing may
+be open, in `SIGNOFF FAIL` on size alone. No area recovery has been tried
+(doc/plan.rst, Sizes). Every other check of the command passed on the layout
+below.
 
-The layout is run route-10 (runs/route-10.rst): a clean clone of 2c4e409,
-whose RTL, flow and constraints are those of this commit, built at six
-threads with `make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`.
-Synthesis to detailed placement came from a build of the same RTL and flow
-in another checkout, whose stage stamps matched, so make took them. A second
-clean clone at eight threads, from an empty build, gave the same netlist
-(sha256 18b900ab...), the same detailed placement (HPWL 510,451.5 um) and
-the same clock tree result; it was stopped in detailed routing to free the
-machine for CI, so route-10 is the only layout of this release.
+The layout is run route-11-t8 (runs/route-11.rst): a clean clone of d3a4b70,
+whose RTL, flow and constraints are those of this commit, built from an
+empty `build/` at eight threads with `make signoff THREADS=8 SIGNOFF_JOBS=8`.
+The sign-off command refuses `--record` together with `--release`, so it ran
+on the ECO output first with `--record`, which wrote `runs/signoff.csv` and
+ended `SIGNOFF OPEN` (27 passed, size open), and then, from a checkout of
+the commit with that record, in `make signoff THREADS=8 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--release`, which ended `SIGNOFF FAIL` with 28 passed and size
+the only failure. The project's own checks that `make signoff` runs after the
+command passed, and each rejected its bad input. The layout is a whole new run of
+the flow, its ECO stage included: the ECO scripts in the tree
+(`flow/eco.tcl`, `flow/eco_route.tcl`, `flow/useful_skew.tcl`) are all part of
+that flow, and no script or patch of an earlier ECO is left outside it.
 
-| Target (requirements) | Limit | route-10 |
+| Target (requirements) | Limit | route-11-t8 |
 | --- | --- | --- |
 | Output rate | at least 1,460 MBaud | 1,463.5 MBaud (bench, RTL) |
 | Decision loop latency | at most 24 cycles | 21 cycles |
-| Setup, SS | 0 ps, 3 ps kept | +8.0 ps (flow, after the ECO) |
-| Hold, FF | 0 ps, 3 ps kept | +2.1 ps (flow) |
-| Worst slew, SS / FF (sign-off) | 0.32 ns, 5% kept | not read |
-| SLVT share | at most 35% | 28.4% (flow) |
+| Setup, SS | 0 ps, 3 ps kept | +7.6 ps |
+| Hold, FF | 0 ps, 3 ps kept | +2.0 ps (**3 ps not kept**; +12.9 ps at SS) |
+| Worst slew, SS / FF | 0.32 ns, 5% kept | 0.281 / 0.179 ns |
+| SLVT share | at most 35% | 28.4% |
 | Outline, utilization | 181.116 x 235.440 um, 54% | met, 54.2% |
-| core_clk insertion / skew | 350 / 80 ps | not measured |
-| Lane clocks insertion / skew | 350 / 80 ps | not measured |
-| Lane clock minus data | within 60 ps | not measured |
-| IR drop, SS | 2% | not measured |
-| Power, SS, workload | | not measured |
-| Cells | about 50,000 | 113,610 synthesized (size check: 105,690 against at most 75,000), 120,735 routed: **not met** |
+| core_clk insertion / skew | 350 / 80 ps | 313.2 / 59.0 ps |
+| Lane clocks insertion / skew | 350 / 80 ps | at most 91.2 / 47.5 ps |
+| Lane clock minus data | within 60 ps | at most 20.9 ps |
+| IR drop, SS | 2% | 1.58% |
+| Power, SS, workload | | 104.0 mW |
+| Cells | about 50,000 | 113,611 synthesized (size check: 105,689 against at most 75,000), 120,736 routed: **not met** |
 
 Each figure names the run that made it; runs/README.rst has the table of runs
 and the commits behind them. The power, the IR drop, every path through a
@@ -73,9 +81,10 @@ that the history serves; each frame is decided on its own table entry; a
 
 Open:
 
-- The size: 113,610 synthesized cells against 50,000 planned (above).
-- The routed block keeps +2.1 ps of hold at FF on the parameter tables' write data pins (`ram_wdata` to `wd_in` of the 256x128 macros), less than the 3 ps that the ECO aims to keep after its two rounds (runs/route-10.rst).
-- The same commit at the same thread count gave different layouts on two machines from global routing on (route-09; cause not found).
+- The size: 113,611 synthesized cells against 50,000 planned (above).
+- The routed block keeps +2.0 ps of hold at FF on the parameter tables' write data pins (`ram_wdata` to `wd_in` of the 256x128 macros), less than the 3 ps that the ECO aims to keep after its two rounds (runs/route-11.rst).
+- The same commit at the same thread count gave different layouts on two machines from global routing on (route-09, and route-11 against route-10; cause not found).
+- The ECO's detailed routing needs about 19 GB; route-11's second round was killed for memory beside another run's sign-off, so a layout run and a sign-off run must not share this 48 GB machine during the ECO.
 - `u_nco.loop_held` is launched about 64 ps later than `u_nco.base` captures (route-08); that negative skew on the worst loop is not addressed.
 - The flow's own views from `flow/finish.tcl` are timed without extracted wires and are not handed off; write_timing_model's arcs are replaced by the block's figures; the views have not been used in a top-level run.
 - The testbench's new parts repeat lines of older tasks (`duplicates --change --base 32ee50c`: 24 runs between `tb/vychegda_str_tb.sv` lines 3744-3758 and 2748-2757 and others), and two unit benches repeat their own cases; they were not merged.
@@ -218,8 +227,9 @@ lock, the design description and the testbench (with coverage and mutants),
 the four-state reset and loop latency checks, the flow through global
 placement with its floorplan check, and the sign-off command's early check on
 the placed database. On a clean clone with an empty `HOME` it passed in 11
-minutes on 15 cores (2b5d073, machine otherwise idle), and in 21 minutes
-while a layout run used six of the cores (75347ce).
+minutes on 15 cores (2b5d073, machine otherwise idle), in 21 minutes
+while a layout run used six of the cores (75347ce), and in 18 minutes beside
+a sign-off run with eight jobs (105f76f).
 
 CI places the block without timing weights (`PLACE_TIMING_DRIVEN=0`, which
 `make ci` sets and the placement stamp records), so that global placement
@@ -233,9 +243,12 @@ the layout flow, but on a placement that differs from it. `make signoff` and
 `make final` builds the routed database and the GDS in `build/flow/`, and
 `make signoff` goes on through the scripted ECO stage, then runs the sign-off
 command on the result and the project's own checks (`scripts/checks.mk`);
-`SIGNOFF_FLAGS=--release` applies the release bars. On route-08 the flow
-took 2 hours 27 minutes on 15 cores and the sign-off command 27 minutes with
-eight jobs; route-10's stages are timed in runs/route-10.rst. Each stage keeps a database and is redone only when
+`SIGNOFF_FLAGS=--release` applies the release bars, which compare the run's
+main figures with `runs/signoff.csv`; a run with `SIGNOFF_FLAGS=--record`,
+without the release bars, renews that file, and the command refuses the two
+together. On route-11-t8 the flow took 2 hours 21 minutes at eight threads on
+15 cores, beside route-11 at six, and the sign-off command 29 minutes with eight jobs
+(runs/route-11.rst). Each stage keeps a database and is redone only when
 the content of its inputs changes.
 
 `make handoff` writes the views for the receiver's top level into
