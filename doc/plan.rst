@@ -621,10 +621,10 @@ With ``LOOP_ENABLE`` low the detector's errors are ignored and ``T =
 PERIOD_NOMINAL``.
 
 A header error is sent as a correction but leaves the integrator as it is. A
-found header can be 1/8 symbol off (see `Header decision`_), and while the
-proportional path pulls that error in during the header, the integrator would
-otherwise take up a frequency error of a few hundred ppm. The decision-directed
-detector on 256APSK cannot pull such an error back.
+found header can be a fraction of a symbol off (see `Header decision`_), and
+while the proportional path pulls that error in during the header, the
+integrator would otherwise take up a frequency error of a few hundred ppm. The
+decision-directed detector on 256APSK cannot pull such an error back.
 
 The integrator is cleared by ``loop_clear``, which comes with the ``frame_go``
 of every frame that carries ``frame_restart``, in the cycle of the
@@ -837,10 +837,14 @@ is formed in three cycles relative to the position of the first symbol of the
 plateau, so only the last addition is as wide as a position.
 
 The middle of the first and the last branch on the plateau lies less than half
-a branch spacing from the middle of the plateau. On a clean signal the plateau
-is centred on the header, so with four trial phases a found header is placed
-less than 1/8 symbol plus 2^-10 sample from its true position. The 2^-10
-sample covers the branch grid of 2^-12 sample and the interpolation instants.
+a branch spacing from the middle of the plateau. The plateau is not centred on
+the header even on a clean signal, because the symbols on either side of the
+SOF make the eye asymmetric about the true instant. A found header is placed
+less than ``1 / (2 TRIAL_PHASES) + 1/8`` symbol from its true position, which
+is 1/4 symbol with four trial phases. The 1/8 symbol holds the largest offset
+of the plateau's middle that the reference model gives on clean signals,
+0.081 symbol, with a margin that also covers the branch grid of 2^-12 sample
+and the interpolation instants (see `Reference model`_ for the cases).
 
 The trial position then moves back to the candidate position less the offset
 of the centre branch (``TRIAL_PHASES / 2``), so that the centre branch
@@ -868,10 +872,15 @@ sums are selected and their sizes taken, the magnitude is formed, and it is
 compared with the best so far. A block whose largest magnitude reaches
 ``PILOT_THRESHOLD`` is matched two cycles after the last branch is selected.
 A matched block moves ``Q`` by the best branch offset less the centre branch
-offset. The pilot magnitude falls off on both sides of the best timing, so on
-a clean signal the best branch is the nearest one, and with four trial phases
-``P_pilot`` is less than 1/8 symbol plus 2^-10 sample from the block's true
-position.
+offset. The pilot magnitude does not peak at the true instant. Its form
+``max + min / 2`` exceeds ``|C|`` by up to 12% depending on the phase of
+``C``, and the symbols around the block turn that phase as the timing
+changes, so the flat top of ``|C|`` is tilted. The linear interpolation adds a
+smaller pull towards the sample instants. ``P_pilot`` therefore lies less than
+``1 / (2 TRIAL_PHASES) + 1/4`` symbol from the block's true position, which is
+3/8 symbol with four trial phases. The 1/4 symbol holds the largest offset of
+the peak that the reference model gives on clean signals, 0.173 symbol, with a
+margin.
 
 The branch clocks run while the trial position is on the header (symbols 0
 to 91), on symbols ``L - 4`` to ``L + 28``, and on each pilot block from four
@@ -1283,6 +1292,76 @@ fifth of the false candidates of 36 (`Header decision`_), and the pilot
 threshold lies between the largest misaligned sum and about 70% of the peak.
 At the input level that matches ``HEADER_RADIUS`` 0x180, 3% to 9% of the
 samples clip, and you should raise ``PILOT_THRESHOLD`` to about 0x0D00 there.
+
+``python3 model/placement.py`` finds headers and measures pilot blocks by the
+header decision and the branch scan of `Header decision`_, at the recommended
+thresholds, and gives the largest position errors behind the bounds there.
+Each case is a clean signal at an RMS radius of 64 LSB: s8 raised-cosine
+samples at roll-off 0.2 or 0.35, a constant carrier phase, -200 to 200 ppm and
+2.05 to 2.6 samples per symbol. Half of the cases take one of the rates 2.05, 2.1, 2.125, 2.2, 2.25,
+7/3, 2.4, 2.5 and 2.6, the ends of the range and rates at which the symbol
+instants repeat on the sample grid within a few symbols. A header of a random
+PLS code lies between random data of random modulations. The search starts at
+a random place before it. In track the branches are centred up to 3/8 symbol
+from it, as far as a matched pilot block can move ``Q``. A pilot block with
+random scrambling phases lies between data, with the branches centred up to
+3/8 symbol from it. With 64 trial phases the branch spacing no longer
+matters, so that row gives the offsets of the plateau's middle and of the
+pilot peak (``--phases 64``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial phases
+     - Header, search
+     - Header, track
+     - Pilot block
+   * - 4
+     - 0.162
+     - 0.155
+     - 0.230
+   * - 5
+     - 0.128
+     - 0.127
+     - 0.228
+   * - 6
+     - 0.135
+     - 0.131
+     - 0.187
+   * - 7
+     - 0.122
+     - 0.107
+     - 0.184
+   * - 8
+     - 0.108
+     - 0.105
+     - 0.168
+   * - 9
+     - 0.103
+     - 0.103
+     - 0.176
+   * - 10
+     - 0.108
+     - 0.097
+     - 0.166
+   * - 11
+     - 0.095
+     - 0.091
+     - 0.149
+   * - 12
+     - 0.089
+     - 0.091
+     - 0.168
+   * - 64
+     - 0.076
+     - 0.081
+     - 0.173
+
+The errors are the largest over 20,000 cases for each count and kind, in
+symbols. At roll-off 0.05, 0.1 and 0.15 (``--rolloffs 0.05,0.1,0.15``, 5,000
+cases at 4 and 64 trial phases) the largest errors of headers and of pilot
+blocks were 0.165 and 0.230 symbol with four trial phases and 0.074 and 0.164
+symbol with 64.
 
 Resets
 ------

@@ -21,12 +21,12 @@ What changes in the RTL, each change held by a bench run that fails on the
 RTL of 1.0.1:
 
 - Errors of header symbols move the accumulator through the correction but
-  no longer step the integrator (specification, Loop filter). A header
-  found up to 1/8 symbol off had charged the integrator during its pull-in
-  with a few hundred ppm, which the decision-directed loop could not pull
-  back on 256APSK. Run ``rst_cfg`` (its second part) holds 256APSK and
-  128APSK within 0.03 symbol from headers placed up to 0.116 symbol off, at
-  111 ppm.
+  no longer step the integrator (specification, Loop filter). A found
+  header's offset (specification, Header decision) had charged the
+  integrator during its pull-in with a few hundred ppm, which the
+  decision-directed loop could not pull back on 256APSK. Run ``rst_cfg``
+  (its second part) holds 256APSK and 128APSK within 0.03 symbol from
+  headers placed up to 0.116 symbol off, at 111 ppm.
 - The integrator takes no step for 22 cycles after a restart clears it, the
   errors of symbols emitted before the restart, whose corrections the
   accumulator already drops. A restarted frame starts from

@@ -28,7 +28,8 @@ def loop_table(arguments, registers):
             settings = loop.LoopSettings(
                 samples_per_symbol=samples_per_symbol, rolloff=rolloff, codes=(code, code),
                 slots=arguments.slots, timing_offset=arguments.offset, ppm=arguments.ppm,
-                snr_db=arguments.snr, delay=arguments.delay, seed=arguments.seed, **registers)
+                snr_db=arguments.snr, delay=arguments.delay, seed=arguments.seed,
+                pilot_grid_error=arguments.pilot_error, **registers)
             result = loop.simulate(settings)
             summary = result.summary()
             modulation = constellation.example_format(code)[0]
@@ -83,8 +84,10 @@ def main():
     parser.add_argument("--codes", type=lambda text: [int(code, 0) for code in text.split(",")],
                         default=[0x06, 0x46, 0xC6], help="PLS codes, comma separated")
     parser.add_argument("--slots", type=int, default=None, help="data slots per frame")
-    parser.add_argument("--offset", type=float, default=0.125,
+    parser.add_argument("--offset", type=float, default=0.25,
                         help="start error in symbols")
+    parser.add_argument("--pilot-error", type=float, default=0.375,
+                        help="largest pilot position error in symbols")
     parser.add_argument("--ppm", type=float, default=50.0, help="symbol rate offset")
     parser.add_argument("--snr", type=float, default=None, help="Es/N0 in dB")
     parser.add_argument("--delay", type=int, default=27, help="loop delay in cycles")
@@ -98,7 +101,8 @@ def main():
           "RMS radius %d input LSB" % (registers["header_radius"], registers["kp_shift"],
                                         registers["ki_shift"], registers["pilot_shift"],
                                         registers["rms_radius"] // 4))
-    print(f"start error {arguments.offset} symbol, {arguments.ppm} ppm, delay "
+    print(f"start error {arguments.offset} symbol, pilot error up to {arguments.pilot_error} "
+          f"symbol, {arguments.ppm} ppm, delay "
           f"{arguments.delay} cycles, Es/N0 {arguments.snr or 'noise-free'}", flush=True)
     began = time.time()
     failures = loop_table(arguments, registers)

@@ -226,7 +226,7 @@ def simulate(settings, progress=None):
     position = int(round((true_position[0] + settings.timing_offset * actual) * 2**24))
     position &= units.POSITION_MASK
 
-    # pilot positions as the trial grid would measure them, up to half a branch off
+    # draw each pilot position up to pilot_grid_error symbol off, half a branch if unset
     grid_error = settings.pilot_grid_error
     if grid_error is None:
         grid_error = 0.5 / TRIAL_PHASES

@@ -72,8 +72,10 @@ and the commits behind them. The power, the IR drop, every path through a
 memory and the insertion of the trees that reach the memories rest on the
 typical-only SRAM views and are estimates.
 
-Closed in this release: 256APSK and 128APSK are followed from a header that
-the four-branch search places up to 1/8 symbol off; a restarted frame starts
+Closed in this release: 256APSK and 128APSK are followed from a found header
+as far off as the four-branch search places one, 1/4 symbol (specification,
+Header decision), in the reference model's loop table, and from 0.116 symbol
+off in bench run `rst_cfg`; a restarted frame starts
 from `PERIOD_NOMINAL` with its own errors only; a history overrun inside a
 frame no longer stops the block, and `LAG_MIN` is held to the 3,968 samples
 that the history serves; each frame is decided on its own table entry; a
@@ -109,13 +111,14 @@ Weaknesses that a probe found and that no test holds yet:
   mutant at every fill offset with the RTL passing, because a kept dwell
   start delays lanes 0, 1 and 3 by the same 31 cycles that the mutant costs
   lane 1.
-- A frame found again behind a missed header is placed up to 1/8 symbol off
-  by the four-branch search, as specified, so the bench judges its decisions
-  and error vectors only from 180 symbols after its first symbol, as after a
-  dwell start (runs/bench-corrupt-turned.rst). In the `corrupt` run this
-  leaves 116 undisplaced symbols of each QPSK frame unjudged, and nothing
-  tighter holds them. A header more than 1/8 symbol off, which two plateau
-  edges moving the same way would give, was not seen and no run holds it.
+- A frame found again behind a missed header is placed up to 1/4 symbol off
+  by the four-branch search (specification, Header decision), so the bench
+  judges its decisions and error vectors only from 180 symbols after its
+  first symbol, as after a dwell start (runs/bench-corrupt-turned.rst). In
+  the `corrupt` run this leaves 116 undisplaced symbols of each QPSK frame
+  unjudged, and nothing tighter holds them. No bench run sets a header at
+  that bound; the pull-in from there is held by the reference model's loop
+  table alone.
 - The aligner starting on two different dwells, which a derivation gives
   and one local experiment showed (the error found within 44 groups and
   nothing output), is not held by a bench run.
